@@ -1,0 +1,31 @@
+include = "signoff/apricot.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/apricot/results/asap7/apricot/base/1_2_yosys.v"
+odb = "build/apricot/results/asap7/apricot/base/6_final.odb"
+gds = "build/apricot/results/asap7/apricot/base/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into twelve chains after synthesis"
+
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "sustained_start_ns"
+to_ns = "idle_end_ns"
