@@ -403,8 +403,8 @@ Registers
 
 A write to a read-only register changes nothing, and its frame returns the register's contents.
 
-``AGE_LIMIT`` is the number of cycles that a vector or write-back request may wait on a bank held by a matrix stream before it takes priority over the streams. With 0 it takes priority at once.
+``AGE_LIMIT`` is the number of cycles that a vector or write-back request may wait for its bank before it takes priority over the matrix streams. Every cycle in which the request is not granted counts. With 0 it takes priority at once.
 
-``MROWS`` and ``VOPS`` are snapshots. Each read returns a value that the core's counter held at some cycle during the preceding round trip of the status crossing, about 40 ns, and successive snapshots never move backwards in the counter's sequence except across a core reset. After a ring reset they read zero until the next snapshot arrives.
+``MROWS`` and ``VOPS`` are snapshots. Each read returns a value that the core's counter held at some earlier cycle, at most two round trips of the status crossing (about 100 ns) before the read. Successive reads never move backwards in the counter's sequence except across a core reset. After a ring reset they read zero until the next snapshot arrives.
 
 The core uses ``CLK_ON`` and ``AGE_LIMIT`` from a shadow copy. A write takes effect in the core within a few ring cycles of the frame's execution. The exact delay is free, and nothing at the core ports depends on it except timing.
