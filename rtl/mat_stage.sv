@@ -1,0 +1,91 @@
+module mat_stage #(
+  parameter int STAGE_DEPTH = 2,
+  parameter int INFO_BITS = 1
+) (
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 port_clear,
+  input  logic                 in_valid,
+  input  logic [255:0]         in_data,
+  input  logic [INFO_BITS-1:0] in_info,
+  input  logic                 pop,
+  output logic                 head_valid,
+  output logic [255:0]         head_data,
+  output logic [INFO_BITS-1:0] head_info,
+  output logic                 busy
+);
+
+  localparam int ROW_BITS = 256 + INFO_BITS;
+
+  // rows alternate between the halves, and a half shifts towards slot 0 as its head leaves
+  logic [1:0][STAGE_DEPTH-1:0][ROW_BITS-1:0] row_q;
+  logic [1:0][1:0]                           count_q;
+  logic [1:0][1:0]                           count_next;
+  logic [1:0][1:0]                           slot;
+  logic [1:0]                                write;
+  logic [1:0]                                shift;
+  logic                                      wr_half_q;
+  logic                                      rd_half_q;
+  logic                                      rd_half_next;
+  logic                                      head_valid_q;
+  logic [ROW_BITS-1:0]                       head_row;
+
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    assign write[h] = in_valid & (wr_half_q == 1'(h));
+    assign shift[h] = pop & (rd_half_q == 1'(h));
+    assign slot[h] = count_q[h] - {1'b0, shift[h]};
+    assign count_next[h] = count_q[h] + {1'b0, write[h]} - {1'b0, shift[h]};
+
+    for (genvar j = 0; j < STAGE_DEPTH; j++) begin : g_row
+      logic take;
+
+      assign take = write[h] & (slot[h] == 2'(j));
+
+      if (j < STAGE_DEPTH - 1) begin : g_shift
+        always_ff @(posedge clk) begin
+          if (take) begin
+            row_q[h][j] <= {in_info, in_data};
+          end else if (shift[h]) begin
+            row_q[h][j] <= row_q[h][j + 1];
+          end
+        end
+      end else begin : g_tail
+        always_ff @(posedge clk) begin
+          if (take) begin
+            row_q[h][j] <= {in_info, in_data};
+          end
+        end
+      end
+    end
+  end
+
+  assign rd_half_next = rd_half_q ^ pop;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count_q <= '0;
+      wr_half_q <= 1'b0;
+      rd_half_q <= 1'b0;
+    end else begin
+      count_q <= count_next;
+      wr_half_q <= wr_half_q ^ in_valid;
+      rd_half_q <= rd_half_next;
+    end
+  end
+
+  // port valid
+  always_ff @(posedge clk) begin
+    if (port_clear) begin
+      head_valid_q <= 1'b0;
+    end else begin
+      head_valid_q <= (count_next[rd_half_next] != 2'd0);
+    end
+  end
+
+  assign head_row = rd_half_q ? row_q[1][0] : row_q[0][0];
+  assign head_valid = head_valid_q;
+  assign head_data = head_row[255:0];
+  assign head_info = head_row[ROW_BITS-1:256];
+  assign busy = (count_q[0] != 2'd0) | (count_q[1] != 2'd0);
+
+endmodule
