@@ -1,5 +1,5 @@
 module apricot #(
-  parameter int STAGE_DEPTH = 2
+  parameter int STAGE_DEPTH = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,

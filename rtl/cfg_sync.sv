@@ -23,6 +23,8 @@ module cfg_sync (
   logic        vop_fire_q;
   logic [7:0]  mrows_q;
   logic [7:0]  vops_q;
+  logic [4:0]  settle_q;
+  logic        snap;
 
   // configuration from the ring
   sync_2ff u_sync_cfg_req (
@@ -76,15 +78,31 @@ module cfg_sync (
     .q  (ack_sync)
   );
 
+  // a core reset drops the request without waiting for the ring, which can still capture for
+  // two ring cycles, so the snapshot is not reset and stays put for 31 cycles after the reset
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      settle_q <= 5'd31;
+    end else begin
+      settle_q <= settle_q - {4'd0, settle_q != 5'd0};
+    end
+  end
+
+  assign snap = ~status_req & ~ack_sync & (settle_q == 5'd0);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       status_req <= 1'b0;
-      status_data <= 16'd0;
-    end else if (~status_req & ~ack_sync) begin
+    end else if (snap) begin
       status_req <= 1'b1;
-      status_data <= {vops_q, mrows_q};
     end else if (status_req & ack_sync) begin
       status_req <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (snap) begin
+      status_data <= {vops_q, mrows_q};
     end
   end
 

@@ -40,9 +40,8 @@ module clk_ctrl #(
   assign vwb_wake = vwb_wake_q;
   assign mdr_wake = mdr_wake_q;
 
-  // The registered enable terms are collected in one flop, a cycle after they occur. Work only
-  // starts at an edge that was itself enabled, so its source term already holds the next edge,
-  // and the wake terms match the wake registers. The clock runs one cycle past the last work.
+  // the other terms reach the gate through one flop, a cycle late. new work only starts at an
+  // enabled edge, whose own term then holds the next edge, so the clock just runs a cycle longer
   always_ff @(posedge clk) begin
     hold_q <= iss_valid | ((vwb_valid | mdr_valid) & ~port_clear) | queue_busy | (|unit_busy) | port_clear | clk_on;
   end

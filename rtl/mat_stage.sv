@@ -17,13 +17,15 @@ module mat_stage #(
 
   localparam int ROW_BITS = 256 + INFO_BITS;
 
-  // rows alternate between the halves, and a half shifts towards slot 0 as its head leaves
+  // rows alternate between the halves, so a half that has just delivered its head is not read
+  // in the next cycle. it shifts towards slot 0 a cycle after the pop, from a flop, which keeps
+  // mop_ready off the rows
   logic [1:0][STAGE_DEPTH-1:0][ROW_BITS-1:0] row_q;
   logic [1:0][1:0]                           count_q;
   logic [1:0][1:0]                           count_next;
-  logic [1:0][1:0]                           slot;
   logic [1:0]                                write;
-  logic [1:0]                                shift;
+  logic [1:0]                                popped;
+  logic [1:0]                                shift_q;
   logic                                      wr_half_q;
   logic                                      rd_half_q;
   logic                                      rd_half_next;
@@ -32,20 +34,19 @@ module mat_stage #(
 
   for (genvar h = 0; h < 2; h++) begin : g_half
     assign write[h] = in_valid & (wr_half_q == 1'(h));
-    assign shift[h] = pop & (rd_half_q == 1'(h));
-    assign slot[h] = count_q[h] - {1'b0, shift[h]};
-    assign count_next[h] = count_q[h] + {1'b0, write[h]} - {1'b0, shift[h]};
+    assign popped[h] = pop & (rd_half_q == 1'(h));
+    assign count_next[h] = count_q[h] + {1'b0, write[h]} - {1'b0, popped[h]};
 
     for (genvar j = 0; j < STAGE_DEPTH; j++) begin : g_row
       logic take;
 
-      assign take = write[h] & (slot[h] == 2'(j));
+      assign take = write[h] & (count_q[h] == 2'(j));
 
       if (j < STAGE_DEPTH - 1) begin : g_shift
         always_ff @(posedge clk) begin
           if (take) begin
             row_q[h][j] <= {in_info, in_data};
-          end else if (shift[h]) begin
+          end else if (shift_q[h]) begin
             row_q[h][j] <= row_q[h][j + 1];
           end
         end
@@ -64,10 +65,12 @@ module mat_stage #(
   always_ff @(posedge clk) begin
     if (rst) begin
       count_q <= '0;
+      shift_q <= 2'd0;
       wr_half_q <= 1'b0;
       rd_half_q <= 1'b0;
     end else begin
       count_q <= count_next;
+      shift_q <= popped;
       wr_half_q <= wr_half_q ^ in_valid;
       rd_half_q <= rd_half_next;
     end

@@ -54,15 +54,16 @@ module wb_ctrl (
     end
   end
 
+  // a free entry loads whatever is offered, since only the pending flag waits for the valid input
   always_ff @(posedge clk) begin
-    if (vwb_take) begin
+    if (vwb_ready) begin
       vwb_reg_q <= vwb_reg;
       vwb_data_q <= vwb_data;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (mdr_take) begin
+    if (mdr_ready) begin
       mdr_reg_q <= mdr_reg;
       mdr_data_q <= mdr_data;
     end
