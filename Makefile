@@ -1,0 +1,121 @@
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+WORK_HOME := $(CURDIR)/build/apricot
+RESULTS := $(WORK_HOME)/results/asap7/apricot/base
+LOGS := $(WORK_HOME)/logs/asap7/apricot/base
+STAMPS := $(WORK_HOME)/stamps
+NUM_CORES := 8
+
+# The platform sets DONT_USE_CELLS itself, so the list is given here.
+# DFFHQx4 has no scan twin.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+# stage inputs
+RTL := design.json $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SETTINGS := flow/config.mk flow/setup.tcl
+SYNTH_INPUTS := $(RTL) $(SETTINGS) flow/registers.tcl $(STAMPS)/clock_period
+FLOORPLAN_INPUTS := $(STAMPS)/synth $(SETTINGS) \
+  flow/io.tcl flow/scan_swap.tcl flow/macros.tcl flow/floorplan.tcl flow/pdn.tcl
+GLOBAL_PLACE_INPUTS := $(STAMPS)/floorplan $(SETTINGS) flow/scan_stitch.tcl constraints/func.sdc
+PLACE_INPUTS := $(STAMPS)/global_place $(SETTINGS) flow/supplies.tcl
+CTS_INPUTS := $(STAMPS)/place $(SETTINGS) flow/cts.tcl constraints/func.sdc
+ROUTE_INPUTS := $(STAMPS)/cts $(SETTINGS)
+FINAL_INPUTS := $(STAMPS)/route $(SETTINGS)
+
+# A stage is redone when the content of its inputs differs from that of
+# its last good run: the checkout is laid anew each session, so file
+# dates mean nothing here. The tool versions and the command-line
+# settings count as inputs too.
+TOOLS := $(shell (openroad -version; yosys -V) 2>/dev/null | tr '\n' ' ')
+define run_stage
+	@mkdir -p $(STAMPS) $(LOGS)
+	@hash=$$( (echo '$(TOOLS) $(DONT_USE_CELLS) $(STAGE_DEPTH)'; cat $(2)) | sha256sum | cut -c1-32); \
+	if [ -f $(3) ] && [ "$$hash" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged, $(3) kept"; \
+	else \
+	  rm -f $(STAMPS)/$(1); \
+	  $(ORFS) $(4) && echo $$hash > $(STAMPS)/$(1); \
+	fi
+	@test -f $(STAMPS)/$(1)
+endef
+
+.PHONY: all synth floorplan global_place place cts route final gds ci-flow early \
+  check-floorplan test-check-floorplan test-check-setup clean
+
+all: place
+
+# Synthesis takes only the clock period from the constraints.
+synth:
+	@mkdir -p $(STAMPS)
+	@grep -m1 '^set clk_period' constraints/func.sdc > $(STAMPS)/clock_period
+	$(call run_stage,synth,$(SYNTH_INPUTS),$(RESULTS)/1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
+
+floorplan: synth
+	$(call run_stage,floorplan,$(FLOORPLAN_INPUTS),$(RESULTS)/2_floorplan.odb,do-floorplan)
+
+# The floorplan stage hands on the constraints as they were then, so the
+# current ones are laid in before placement.
+global_place: floorplan
+	@cmp -s constraints/func.sdc $(RESULTS)/2_floorplan.sdc || cp constraints/func.sdc $(RESULTS)/2_floorplan.sdc
+	$(call run_stage,global_place,$(GLOBAL_PLACE_INPUTS),$(RESULTS)/3_3_place_gp.odb,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+place: global_place
+	$(call run_stage,place,$(PLACE_INPUTS),$(RESULTS)/3_place.odb,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+cts: place
+	$(call run_stage,cts,$(CTS_INPUTS),$(RESULTS)/4_cts.odb,do-cts)
+
+route: cts
+	$(call run_stage,route,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,do-route)
+
+final: route
+	$(call run_stage,final,$(FINAL_INPUTS),$(RESULTS)/6_final.odb,do-finish)
+
+gds: final
+
+CHECK = CHECK_PLACED=$(1) CHECK_START=$(RESULTS)/2_1_floorplan.odb CHECK_CHAINS=$(2) \
+  CHECK_CONFIG=$(3) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+CHECK_SETUP = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_setup.tcl RUN_LOG_NAME_STEM=check_setup_$(1) \
+  CHECK_ODB=$(RESULTS)/$(1).odb
+
+# CI stops after global placement.
+ci-flow: global_place
+	$(call CHECK_SETUP,3_3_place_gp)
+	$(call CHECK,$(RESULTS)/3_3_place_gp.odb,$(WORK_HOME)/scan_chains.txt,flow/config.mk)
+
+check-floorplan: place
+	$(call CHECK_SETUP,3_place)
+	$(call CHECK,$(RESULTS)/3_place.odb,$(WORK_HOME)/scan_chains.txt,flow/config.mk)
+
+# The check is run once on a known bad chain record and settings, and
+# must fail on them.
+test-check-floorplan: place
+	@mkdir -p build/check-floorplan
+	@if $(call CHECK,$(RESULTS)/3_place.odb,tests/cases/bad_scan_chains.txt,tests/cases/bad_config.mk) \
+	  > build/check-floorplan/bad_input.log 2>&1; then \
+	  echo "check_floorplan passed a bad input (build/check-floorplan/bad_input.log)"; exit 1; \
+	fi
+	@grep FAIL build/check-floorplan/bad_input.log
+	@echo "check_floorplan failed on the bad input, as it must"
+
+# check_setup is run once on constraints that name a missing flop.
+test-check-setup: global_place
+	@mkdir -p build/check-floorplan
+	@if $(call CHECK_SETUP,3_3_place_gp) APRICOT_SDC=$(CURDIR)/tests/cases/unmatched.sdc \
+	  > build/check-floorplan/unmatched.log 2>&1; then \
+	  echo "check_setup passed a bad input (build/check-floorplan/unmatched.log)"; exit 1; \
+	fi
+	@grep -A1 FAIL build/check-floorplan/unmatched.log
+	@echo "check_setup failed on the bad input, as it must"
+
+early: place
+	signoff run signoff/apricot.toml -j $(NUM_CORES) --early $(RESULTS)/3_place.odb --out build/signoff-early
+
+clean:
+	rm -rf $(WORK_HOME)
