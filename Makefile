@@ -16,7 +16,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 # stage inputs
-RTL := design.json $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SETTINGS := flow/config.mk flow/setup.tcl
 SYNTH_INPUTS := $(RTL) $(SETTINGS) flow/registers.tcl $(STAMPS)/clock_period
 FLOORPLAN_INPUTS := $(STAMPS)/synth $(SETTINGS) \
@@ -44,7 +44,7 @@ define run_stage
 	@test -f $(STAMPS)/$(1)
 endef
 
-.PHONY: all synth floorplan global_place place cts route final gds ci-flow early \
+.PHONY: ci bench picture all synth floorplan global_place place cts route final gds ci-flow early \
   check-floorplan test-check-floorplan test-check-setup clean
 
 all: place
@@ -95,9 +95,13 @@ check-floorplan: place
 
 # The check is run once on a known bad chain record and settings, and
 # must fail on them.
-test-check-floorplan: place
+CHECK_DB ?= 3_place
+
+PLACE_STAGE ?= place
+
+test-check-floorplan: $(PLACE_STAGE)
 	@mkdir -p build/check-floorplan
-	@if $(call CHECK,$(RESULTS)/3_place.odb,tests/cases/bad_scan_chains.txt,tests/cases/bad_config.mk) \
+	@if $(call CHECK,$(RESULTS)/$(CHECK_DB).odb,tests/cases/bad_scan_chains.txt,tests/cases/bad_config.mk) \
 	  > build/check-floorplan/bad_input.log 2>&1; then \
 	  echo "check_floorplan passed a bad input (build/check-floorplan/bad_input.log)"; exit 1; \
 	fi
@@ -116,6 +120,26 @@ test-check-setup: global_place
 
 early: place
 	signoff run signoff/apricot.toml -j $(NUM_CORES) --early $(RESULTS)/3_place.odb --out build/signoff-early
+
+# the test command of CI: function checks, then the flow through global
+# placement with its own checks and the early sign-off of that database
+SIGNOFF_CI := lock,design,bench
+
+ci:
+	signoff run signoff/apricot.toml -j $(NUM_CORES) --only $(SIGNOFF_CI) --out build/signoff-ci
+	$(MAKE) ci-flow
+	$(MAKE) test-check-floorplan test-check-setup CHECK_DB=3_3_place_gp PLACE_STAGE=global_place
+	signoff run signoff/apricot.toml -j $(NUM_CORES) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff-ci-early
+
+bench:
+	signoff run signoff/apricot.toml -j $(NUM_CORES) --only design,bench --out build/signoff-bench
+
+# layout picture of the placed design, committed as doc/images/apricot_place.png
+picture: place
+	@mkdir -p build/picture
+	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_BOXES=build/picture/boxes.txt \
+	  openroad -exit -no_init -no_splash scripts/layout_boxes.tcl > build/picture/boxes.log
+	python3 scripts/layout_picture.py build/picture/boxes.txt doc/images/apricot_place.png
 
 clean:
 	rm -rf $(WORK_HOME)

@@ -29,3 +29,14 @@ mode = "func"
 workload = "test=workload"
 from_ns = "sustained_start_ns"
 to_ns = "idle_end_ns"
+
+# Register names are the netlist's: a flop that drives a module port takes the port's name.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.cfg_req", "u_ring.status_ack", "u_sync.cfg_ack", "u_sync.reload_req", "u_sync.status_req"]
+reason = "request and acknowledge of the configuration and status handshakes, each through a sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.cfg_data", "u_sync.status_data"]
+reason = "configuration word and status snapshot, held until the synchronized request captures them"
