@@ -44,7 +44,7 @@ define run_stage
 	@test -f $(STAMPS)/$(1)
 endef
 
-.PHONY: ci bench picture all synth floorplan global_place place cts route final gds ci-flow early \
+.PHONY: ci bench picture report-place all synth floorplan global_place place cts route final gds ci-flow early \
   check-floorplan test-check-floorplan test-check-setup clean
 
 all: place
@@ -120,6 +120,11 @@ test-check-setup: global_place
 
 early: place
 	signoff run signoff/apricot.toml -j $(NUM_CORES) --early $(RESULTS)/3_place.odb --out build/signoff-early
+
+# path reports of the placed design: worst paths, the arbiter loop and the gate enable
+report-place: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_paths.tcl RUN_LOG_NAME_STEM=paths_place \
+	  REPORT_ODB=$(RESULTS)/3_place.odb REPORT_SDC=$(CURDIR)/constraints/func.sdc
 
 # the test command of CI: function checks, then the flow through global
 # placement with its own checks and the early sign-off of that database

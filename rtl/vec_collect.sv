@@ -48,6 +48,9 @@ module vec_collect (
   logic                pop;
   logic                vop_valid_q;
 
+  // The head select drives 784 output muxes, so each output group gets its own copy.
+  (* keep *) logic [3:0] head_sel_q;
+
   // sources at or beyond nsrc are delivered as zeros
   assign unused[0] = (vq_nsrc == 2'd0);
   assign unused[1] = (vq_nsrc < 2'd2);
@@ -111,10 +114,12 @@ module vec_collect (
     if (rst) begin
       valid_q <= 2'd0;
       head_q <= 1'b0;
+      head_sel_q <= 4'd0;
       tail_q <= 1'b0;
     end else begin
       valid_q <= valid_next;
       head_q <= head_next;
+      head_sel_q <= {4{head_next}};
       tail_q <= tail_q ^ vq_pop;
     end
   end
@@ -129,10 +134,10 @@ module vec_collect (
   end
 
   assign vop_valid = vop_valid_q;
-  assign vop_src0 = head_q ? data_q[3] : data_q[0];
-  assign vop_src1 = head_q ? data_q[4] : data_q[1];
-  assign vop_src2 = head_q ? data_q[5] : data_q[2];
-  assign vop_ctl = head_q ? ctl_q[1] : ctl_q[0];
+  assign vop_src0 = head_sel_q[0] ? data_q[3] : data_q[0];
+  assign vop_src1 = head_sel_q[1] ? data_q[4] : data_q[1];
+  assign vop_src2 = head_sel_q[2] ? data_q[5] : data_q[2];
+  assign vop_ctl = head_sel_q[3] ? ctl_q[1] : ctl_q[0];
   assign vec_head = head_q;
   assign busy = |valid_q;
 

@@ -1,0 +1,33 @@
+source $::env(FLOW_HOME)/scripts/load.tcl
+foreach v {CORNERS SLOW_LIB_FILES FAST_LIB_FILES PLATFORM_DIR} { if {![info exists ::env($v)]} { error "missing $v" } }
+source $::env(FLOW_HOME)/scripts/read_liberty.tcl
+read_db $::env(REPORT_ODB)
+if {[info exists ::env(REPORT_TREE)]} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(REPORT_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+puts "== setup (worst corner): WNS [sta::format_time [sta::worst_slack_cmd max] 1] TNS [sta::format_time [sta::total_negative_slack_cmd max] 1]"
+puts "== hold (worst corner): WNS [sta::format_time [sta::worst_slack_cmd min] 1] TNS [sta::format_time [sta::total_negative_slack_cmd min] 1]"
+report_checks -corner slow -path_delay max -format end -group_path_count 3 -digits 1
+report_checks -corner fast -path_delay min -format end -group_path_count 3 -digits 1
+set regs [all_registers -cells]
+proc regs_matching {patterns} {
+  set found {}
+  foreach reg $::regs { set name [get_full_name $reg]; foreach p $patterns { if {[string match $p $name]} { lappend found $reg; break } } }
+  return $found
+}
+set arb [regs_matching {u_arb.* u_tile.*}]
+set bank [regs_matching {u_bank*}]
+puts "== arbiter loop: [llength $arb] u_arb/u_tile registers to [llength $bank] bank registers"
+report_checks -corner slow -path_delay max -from $arb -to $bank -format full_clock_expanded -fields {fanout cap slew} -digits 1 -group_path_count 1
+puts "== arbiter loop closing on itself"
+report_checks -corner slow -path_delay max -from $arb -to $arb -digits 1
+puts "== gate enable"
+report_checks -corner slow -path_delay max -from [get_ports iss_valid] -to [get_pins u_clk.u_gate.u_icg/ENA] -format full_clock_expanded -digits 1
+puts "== worst paths"
+report_checks -corner slow -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
+report_checks -corner slow -path_delay max -digits 1
+puts "== violating endpoints"
+report_checks -corner slow -path_delay max -group_path_count 100000 -endpoint_path_count 1 -format end -slack_max 0 -digits 1
