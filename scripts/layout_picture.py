@@ -44,7 +44,7 @@ with open(boxes_path) as boxes:
         top.shapes(layers[group]).insert(box)
 
 # database units are 1 nm in both
-gds_path = png_path + ".gds"
+gds_path = boxes_path + ".gds"
 picture.write(gds_path)
 
 entries = [f"<properties><frame-color>{color}</frame-color><fill-color>{color}</fill-color>"
@@ -52,7 +52,7 @@ entries = [f"<properties><frame-color>{color}</frame-color><fill-color>{color}</
            for index, (_, color) in enumerate(groups)]
 entries.append("<properties><frame-color>#000000</frame-color><dither-pattern>I1</dither-pattern>"
                "<source>100/0@1</source></properties>")
-lyp_path = png_path + ".lyp"
+lyp_path = boxes_path + ".lyp"
 with open(lyp_path, "w") as lyp:
     lyp.write("<?xml version=\"1.0\" encoding=\"utf-8\"?><layer-properties>" + "".join(entries) + "</layer-properties>")
 
