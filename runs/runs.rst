@@ -1,0 +1,58 @@
+Runs
+====
+
+Every run is at 850 MHz (1.176 ns), slow corner (SS), ``func`` mode, with the flow settings of its commit. Before the clock tree the clocks are ideal and hold is not repaired, so the hold column shows the unrepaired figure. Area is the standard-cell area with the macros left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - synth-depth
+     - a78c412
+     - synthesis at STAGE_DEPTH 1, 2, 3
+     -
+     -
+     -
+     -
+     -
+     - 5,000 at depth 3
+     - ``synth-depth.rst``
+   * - place-01
+     - before a78c412
+     - detailed placement
+     - -110.0
+     - -13,024
+     - not repaired
+     - not routed
+     - not routed
+     - not kept
+     - ``place-01.rst``
+   * - place-02
+     - a78c412
+     - detailed placement
+     - -18.0
+     - -83.6
+     - -11.1
+     - not routed
+     - not routed
+     - about 5,850
+     - ``place-01.rst``
+   * - place-03
+     - 00b5e9e
+     - detailed placement
+     - +28.9
+     - 0
+     - -11.3
+     - not routed
+     - not routed
+     - 5,858
+     - ``place-03.rst``
