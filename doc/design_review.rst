@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by reviewers who had no part in the plan and were given only the requirements and the plan. They worked concrete cases through it, recomputed its area, pin and timing budgets, and reported only faults that they could show with a failing case. The plan was then fixed, and the Specification describes the fixed design. No target was relaxed. Each row is covered by the test or run named in it. These are planned, and none has run yet.
+The plan was reviewed against the requirements before design work began, by reviewers who had no part in the plan and were given only the requirements and the plan. They worked concrete cases through it, recomputed its area, pin and timing budgets, and reported only faults that they could show with a failing case. The plan was then fixed, and the Specification describes the fixed design. No target was relaxed.
 
-Testbench runs are selected by ``+test=NAME``. The flow checks are the placement run, the static timing report and the project's floorplan check.
+The last column names the test or run that covers each row. Testbench runs are selected by ``+test=NAME``. Every testbench run named here passed on the RTL of commit a78c412 except the ``ring`` run, which has not passed yet. The flow runs are the placement runs place-01 to place-03, the path report of the placed design and the project's floorplan check, which holds the placed design to the outline, utilization, macro, pin, scan and layer targets. A check described as planned does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -18,69 +18,69 @@ Testbench runs are selected by ``+test=NAME``. The flow checks are the placement
      - serious
      - With rotating priority among the three requester classes, a vector or write-back request on the bank that a matrix stream needs wins about half the time. A stream never makes up a lost cycle, so in the sustained run the matrix port receives only about 63 to 73% of peak.
      - A matrix stream always wins the bank it asks for. Vector and write-back requests use the banks the streams leave free, and a request that has waited ``AGE_LIMIT`` cycles (3 after reset) takes priority over the streams.
-     - ``workload`` run, ``FIGURE throughput_pct`` at least 85. The run also counts matrix requests refused while another bank was idle.
+     - ``workload`` run, ``FIGURE throughput_pct`` 91.9 at ``STAGE_DEPTH`` 3 and 88.5 at 2, against at least 85 (synth-depth). A count of matrix requests refused while another bank was idle is planned.
    * - R2
      - serious
      - A row slot is held four cycles from grant to pop. With two rows per half (four slots per stream), A and B tiles at ``a_base`` 0x000 and ``b_base`` 0x010 start in bank 0, one stream runs a cycle ahead and holds its slots five cycles, and the port delivers four row pairs every five cycles, 80%.
      - A row is freed at the edge at which it leaves the port, and a stream's credit is its free rows less its rows in flight. ``STAGE_DEPTH`` is set from the first synthesis, three rows per half remove the loss, and ``throughput_pct`` is stated at the chosen depth.
-     - ``samebank`` run with ``a_base`` 0x000, ``b_base`` 0x010 and 16 rows, 16 row pairs in 16 consecutive cycles at ``STAGE_DEPTH`` 3 (19 cycles at 2). ``workload`` run at the chosen depth.
+     - ``samebank`` run with ``a_base`` 0x000, ``b_base`` 0x010 and 16 rows: 16 row pairs in 16 cycles at ``STAGE_DEPTH`` 3 and in 19 cycles at 2 (synth-depth). ``workload`` run at depth 3.
    * - R3
      - serious
      - The matrix streams hold bank 0. ``mdr_`` accepts D for register 8 and ``vwb_`` accepts V for register 8 a cycle later. With the two write-back ports taking turns, ``vwb_`` can be granted first, and register 8 ends with D although V was accepted later. A tie in one cycle fails the same way when the turn lies with ``mdr_``.
      - Within the write-back class the older buffered write is granted first, and ``vwb_`` first on a tie, so writes to one register complete in acceptance order.
-     - ``hazard`` run, both ports writing one register at offsets of 0 to 3 cycles while matrix traffic holds its bank, then a read checked against the reference model.
+     - ``hazard`` run, both ports writing one register at acceptance offsets of -3 to 3 cycles while tiles stream through every bank, then a read by a vector operation or a tile checked against the reference model.
    * - R4
      - serious
      - To refuse a transfer in the cycle in which ``rst_n`` arrives, the ready and valid outputs would need a path from the ``rst_n`` pin to the output pin, with 1,176 - 470 - 640 - 35 = 30 ps for ``mop_valid`` and about 200 ps for ``iss_ready``. With registered outputs alone, a beat completes at the edge at which the logic behind the port resets.
      - ``rst_n`` is registered beside its pin as ``rst_q``, which resets the logic one edge later. The port handshake registers are cleared while ``rst_n`` or ``rst_q`` is asserted, and no combinational path runs from ``rst_n`` to an output.
-     - ``core_reset`` run with a beat offered on every port in the first cycle of reset and in the first cycle after release. Static timing report with no path from ``rst_n`` to any output.
+     - ``core_reset`` and ``random`` runs, with a beat offered on every port at the first edge of reset and in the first cycles after release, and the handshake rules checked at every edge. A timing check that no path runs from ``rst_n`` to an output is planned with the sign-off timing.
    * - R5
      - serious
      - Configuration crossed to the core on a toggle. After an even number of ring writes the toggle is back at 0, so a reset of either domain alone makes no edge and the core keeps stale values. After writes to ``CTRL`` (``CLK_ON`` 1) and ``AGE``, a ring reset returns ``CLK_ON`` to 0 without an edge, the core keeps the override, and the datapath never sleeps.
      - Four-phase request and acknowledge. The ring side sends after every write, after its own reset and when the core requests a reload, and holds the data until acknowledged. The core requests a reload after its own reset.
-     - ``ring_reset`` and ``core_reset`` runs after 0, 1 and 2 ring writes, each reset alone, with the core's copy equal to the ring registers within ten ring cycles of release.
+     - ``ring_reset`` and ``core_reset`` runs after 0, 1 and 2 ring writes, each reset alone. The last write sets ``AGE_LIMIT`` to 0, and the run checks through the vector latency under matrix load that the core follows the ring's value after the reset.
    * - R6
      - serious
      - Status crossed to the ring on a toggle. A counter that changes at core cycles 0 and 4, 4.7 ns apart, toggles twice within one 10 ns ring period, so the ring either misses the change or captures the bus while it changes.
      - The core loads a new status snapshot only after the previous one has been acknowledged, so each value is held for a full round trip, about 35 ns.
-     - ``ring_status`` run, counters changing every core cycle while the ring reads continuously, every read equal to a value that the core's counter held.
+     - ``ring`` run, status read back to back while the counters change every core cycle, every read equal to a value that the core's counter held. This run has not passed yet.
    * - R7
      - serious
      - (a) The issue queues were not in the clock-gate enable, so an issue beat accepted in cycle N opened the gate for one edge and the operation waited with the datapath stopped. (b) A write-back offered in the cycle in which occupancy drops is acknowledged while its input register gets no edge, and the data is lost. A ready that followed the enable would need a path from ``iss_valid`` to ``vwb_ready`` with 1,176 - 470 - 590 - 35 = 81 ps.
-     - Issue queue occupancy is an enable term. ``vwb_ready`` and ``mdr_ready`` are built only from registered enable terms, a free input entry and the port's own wake register. ``iss_valid`` and the reset only add edges, and ``iss_valid`` stays one OR level from the gate.
-     - ``sleep`` run, an issue beat and a write-back offered at every offset from three cycles before to three after the sleep edge. Assertions in every run that a write-back handshake or a non-empty issue queue implies the enable. Static timing report with no path from ``iss_valid`` or ``rst_n`` to either ready.
+     - Issue queue occupancy is an enable term, registered with the others in one hold register. ``vwb_ready`` and ``mdr_ready`` are built only from registers, a free input entry and the port's own wake register, whose term the hold register also holds. ``iss_valid`` and the reset only add edges, and ``iss_valid`` stays one OR level from the gate.
+     - ``sleep`` run, an issue beat, a write-back or both offered at every offset from 4 cycles before to 12 after the last row pair of a burst. Assertions in ``clk_ctrl``, active in every run, that a write-back handshake or a non-empty issue queue implies the enable. A timing check that no path runs from ``iss_valid`` or ``rst_n`` to either ready is planned with the sign-off timing.
    * - M1
      - minor
      - The sustained run's random write-back registers hit registers that accepted operations still have to read. The Interface leaves the result undefined, so the run would report false mismatches.
      - The testbench models the SIMD sequencer's scoreboard and draws write registers outside the pending reads.
-     - ``workload`` and ``random`` runs, with no write to a pending read register.
+     - ``workload`` and ``random`` runs, in which the testbench draws every write register outside the pending reads.
    * - M2
      - minor
      - Latency counted from the arbiter request leaves out the issue and sequencer load cycles. From an issue beat with the datapath asleep, the first row pair appears in cycle 5, or 6 when the A and B tiles start in one bank.
      - ``row_latency_cycles`` counts from the issue handshake as cycle 0, starting with the datapath asleep, and is the worst over the run's tiles. Only the latency run prints it.
-     - ``latency`` run, ``FIGURE row_latency_cycles`` at most 7.
+     - ``latency`` run, ``FIGURE row_latency_cycles`` 6 against at most 7.
    * - M3
      - minor
      - A tile at base 1020 with 16 rows covers registers 1020 to 1023 and then 0 to 11.
      - Tile addresses wrap modulo 1024, and the read-after-write match compares modulo 1024.
-     - ``tiles`` run with wrapping BF16 and FP8 E4M3 tiles, and ``hazard`` run with a write to a wrapped register.
+     - ``tiles`` run with wrapping BF16 and FP8 E4M3 tiles. The read-after-write match compares all ten bits, so it needs no test of its own for wrapping.
    * - M4
      - minor
      - When shift ends, the bank enable registers hold chain data, so the first functional edge can write a random row.
      - Leaving ``shift`` requires a core and a ring reset, and the register file contents are undefined after scan.
-     - Scan shift simulation through every chain, ended by both resets, and the four-state simulation with no unknown control output after reset.
+     - Scan shift simulation through every chain, ended by both resets, and the four-state simulation with no unknown control output after reset. Neither has a recorded result yet.
    * - M5
      - minor
      - About 6,200 scan flops of 0.36 um2 take about 2,250 um2, so the first estimate of 5,000 um2 of cells was low. Between 5,200 and 6,000 um2 is expected.
      - The outline is sized from the first synthesis, with scan flops, at 46% utilization (about 233 x 155 um).
-     - Floorplan check of utilization and outline on the first placement run.
+     - Floorplan check of utilization and outline. The outline was sized from the depth 3 netlist, about 5,500 um2 of cells at the start of placement, and place-03 starts at 46.1%.
    * - M6
      - minor
      - With the write-data select inside the channel, about 790 wires cross an 18 um channel mouth that offers about 650 M5 and M7 tracks before straps.
      - The write-data select stands just north of the mouth, so one write bus enters and about 530 wires cross. Wires may leave over the macros on M5 to M7, and the channel width is judged at global route.
-     - Placement run with global route, congestion at the four channel mouths.
+     - Congestion at the four channel mouths at global route, planned with the routing stage. place-01 to place-03 stop at detailed placement.
    * - M7
      - minor
      - The gate's early clock was taken as 250 ps. A stock clock tree can insert up to 480 ps below the gate, which leaves 671 - 480 - 55 = 136 ps for the enable path from ``iss_valid``.
      - The early clock is read from the clock tree report, and the enable stays one OR level from ``iss_valid``.
-     - Static timing report after clock tree synthesis, enable path from ``iss_valid`` to the ``cg_cell`` with non-negative slack.
+     - Path report of the enable path from ``iss_valid`` to the ``cg_cell``: +357.0 ps at place-03 with ideal clocks. The report after clock tree synthesis, with non-negative slack required, is planned with the clock tree stage.

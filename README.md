@@ -1,0 +1,70 @@
+# Apricot-OSU
+
+Apricot-OSU is the operand staging unit and banked vector register file of one 8-lane GPU SIMD slice. It takes a decoded vector operation and a decoded matrix operation together on one issue port, reads their operands from a four-bank register file of eight fakeram_256x128 macros (1,024 registers of 256 bits), and delivers A and B matrix rows to the matrix core and three-operand groups to the vector ALU. Two 256-bit write-back ports (vector result and matrix accumulator drain) write into the same register file. A single-cycle bank arbiter grants each bank every cycle, and the datapath clock is stopped at its root while the block is idle. Configuration arrives over a daisy-chained register ring on its own clock.
+
+The block is built flat in ASAP7 for 850 MHz as the level `apricot`.
+
+![placed layout](doc/images/apricot_place.png)
+
+The picture shows the placed design of the trial netlist: the eight macros as four bank tiles along the south edge, with the bank registers in the channel of each tile.
+
+## Status
+
+The design is **not signed off**. It has been taken through synthesis, floorplan, power grid, scan insertion and placement. Clock tree, routing, GDS and the full sign-off run are the next milestone. Open items stand in `signoff/pending` and `tb/pending`.
+
+## Targets and measured results
+
+| target (the specification's) | measured | run, commit |
+|---|---|---|
+| core clock 850 MHz (1.176 ns), SS corner, 5% OCV, 3% setup uncertainty | worst setup +28.9 ps at placement, ideal clocks; no routed figure yet | place-03, 00b5e9e |
+| arbiter loop single cycle | +611.5 ps to the bank registers, +515.5 ps back to its own registers, at placement | place-03, 00b5e9e |
+| `iss_valid` to the datapath clock gate, one OR level | +357.0 ps at placement, ideal clocks | place-03, 00b5e9e |
+| sustained throughput at least 85% | 91.9% (`FIGURE throughput_pct`, STAGE_DEPTH 3) | bench `workload`, a78c412 |
+| matrix row latency at most 7 cycles from the issue handshake | 6 cycles worst (`FIGURE row_latency_cycles`) | bench `latency`, a78c412 |
+| about 48,000 cells | 38,902 synthesized cells at STAGE_DEPTH 3, the depth nearest the plan | synth-depth, a78c412 |
+| outline 1.5:1 at 46% starting utilization | die 239.76 x 159.84 um, core 233.28 x 155.52 um, 46.1% at the start of placement | place-03, 00b5e9e |
+| SLVT at most 35% of cells | 4.0% at placement | place-02, a78c412 |
+| 12 scan chains, none crossing a clock domain | 11 chains of 618 to 619 `clk` registers and one of 52 `ring_clk` registers | place-03, 00b5e9e |
+| routing on M1 to M7, power on M8 and M9 | set in the flow and held by the floorplan check; not routed yet | |
+| static IR drop within 3% per rail | not measured (not routed) | |
+| idle standard-cell power at most 15% of full load | not measured (needs the routed netlist) | |
+| hold at FF | not measured (not repaired before the clock tree) | |
+| sign-off (`signoff run signoff/apricot.toml`) | not run; `make early` gives SIGNOFF PARTIAL with lock, placement taps, sdc, constrained and exceptions passing | place-02, a78c412 |
+
+Figures that involve the SRAM rest on its typical-only Liberty view, derated by 10%, and are estimates.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `model/` | reference model (SystemVerilog package) |
+| `tb/` | self-checking testbench, runs selected by `+test=NAME` |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | ORFS configuration and the block's Tcl scripts (floorplan, pins, macros, power grid, scan, clock tree) |
+| `scripts/` | the project's own checks of what the sign-off command does not measure |
+| `signoff/` | sign-off configuration, locked limits and the list of open items |
+| `doc/` | specification, interface, design review, integration notes |
+| `runs/` | table of runs and a record of each run that decided something |
+| `tests/cases/` | bad inputs that the project's own checks must reject |
+
+## Build and test
+
+The tools are those installed on the build machine: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with its slang front end, Verilator 5, Icarus Verilog, KLayout, and the sign-off command `signoff`, which is the project's sign-off and is needed for every test. Only the ASAP7 kit of `$FLOW_HOME/platforms/asap7` is used.
+
+The test command, which CI runs (`.ci/run`), is
+
+    make ci
+
+It runs `signoff run signoff/apricot.toml --only lock,design,bench,mutants`, the flow through global placement with the project's floorplan and scan check (and that check once on a bad input, where it must fail), and `signoff run signoff/apricot.toml --early` on the placed database.
+
+Other targets:
+
+| target | result |
+|---|---|
+| `make synth`, `floorplan`, `place` | the flow up to that stage in `build/apricot` |
+| `make early` | early sign-off of the placed database |
+| `make check-floorplan` | floorplan and scan check of the placed database |
+| `make bench` | `signoff run --only design,bench` |
+
+A stage is rebuilt when the content of its inputs changes. `build/` may be a link to a cache folder.
