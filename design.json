@@ -39,7 +39,7 @@
       "+test=samebank",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=ring_status",
+      "+test=ring",
       "+test=tiles",
       "+test=sleep",
       "+test=random +seed=1"
