@@ -6,8 +6,8 @@ package apricot_model_pkg;
   // in its input register or waiting for its bank, so its target becomes unknown.
   localparam int DROP_WINDOW = 64;
 
-  // snapshot window for MROWS and VOPS, a few round trips of the status crossing
-  localparam realtime STATUS_WINDOW_NS = 150.0;
+  // snapshot age for MROWS and VOPS, about two round trips of the status crossing
+  localparam realtime STATUS_WINDOW_NS = 120.0;
   localparam realtime STATUS_ZERO_NS = 200.0;
 
   typedef logic [255:0] row_t;

@@ -95,8 +95,9 @@ module apricot_tb;
   } ring_item_t;
 
   // Random traffic knobs, in percent per cycle. Tiles and vector sources are
-  // drawn from read_low to read_high; in cadence mode the issue and write-back
-  // ports follow the sustained peak load instead of issue_pct, vwb_pct and mdr_pct.
+  // drawn from read_low to read_high and write-backs from write_low to
+  // write_high. In cadence mode the issue and write-back ports follow the
+  // sustained peak load instead of issue_pct, vwb_pct and mdr_pct.
   typedef struct {
     int issue_pct;
     int vop_pct;
@@ -113,6 +114,8 @@ module apricot_tb;
     int mop_outstanding_max;
     int read_low;
     int read_high;
+    int write_low;
+    int write_high;
     bit split_banks;
     bit cadence;
   } traffic_t;
@@ -423,7 +426,7 @@ module apricot_tb;
     int tries;
     tries = 0;
     do begin
-      item.index = $urandom_range(REGISTERS - 1);
+      item.index = $urandom_range(traffic.write_high, traffic.write_low);
       tries++;
     end while (!writable(item.index) && tries < 20);
     item.data = random_row();
@@ -547,12 +550,20 @@ module apricot_tb;
     mdr_data = mdr_valid ? mdr_offer.data : random_row();
   endfunction
 
-  task automatic step();
-    @(negedge clk);
+  // Inputs change once a cycle at the falling edge. Sequences wait for the
+  // event, so what they queue is driven from the next falling edge on.
+  event driven;
+
+  always @(negedge clk) begin
     negedge_outputs = core_outputs();
     negedge_sampled = 1'b1;
     rst_n = rst_drive;
     drive();
+    -> driven;
+  end
+
+  task automatic step();
+    @(driven);
   endtask
 
   task automatic run_cycles(int count);
@@ -664,10 +675,10 @@ module apricot_tb;
       directed_writes_left--;
 
     // progress
-    if (iss_fire || vwb_fire || mdr_fire || mop_fire || vop_fire || !rst_n)
+    if (iss_fire || vwb_fire || mdr_fire || mop_fire || vop_fire || !rst_n ||
+        !(issue_offered || vwb_offered || mdr_offered || mop_expected.size() > 0 || vop_expected.size() > 0))
       last_progress = cycle;
-    if (core_checking && cycle - last_progress > 600 &&
-        (issue_offered || vwb_offered || mdr_offered || mop_expected.size() > 0 || vop_expected.size() > 0))
+    if (core_checking && cycle - last_progress > 600)
       fail($sformatf("no transfer for 600 cycles (valid iss %b vwb %b mdr %b, ready iss %b vwb %b mdr %b, %0d rows and %0d vector operations outstanding)",
                      iss_valid, vwb_valid, mdr_valid, iss_ready, vwb_ready, mdr_ready, mop_expected.size(), vop_expected.size()));
     if (cycle > watchdog_cycles)
@@ -795,6 +806,8 @@ module apricot_tb;
     t.mop_outstanding_max = 0;
     t.read_low = 0;
     t.read_high = REGISTERS - 1;
+    t.write_low = 0;
+    t.write_high = REGISTERS - 1;
     t.split_banks = 1'b0;
     t.cadence = 1'b0;
     return t;
@@ -1002,7 +1015,8 @@ module apricot_tb;
   endtask
 
   // Vector latency from issue beat to vop_valid, idle and under a full
-  // matrix load. AGE_LIMIT 0 gives every vector request priority at once.
+  // matrix load. A request waits at most AGE_LIMIT cycles for a bank that a
+  // matrix stream holds, so the loaded latency exceeds the idle one by at most that.
   task automatic age_probe(output int idle_latency, output int loaded_latency);
     int latency;
     idle_latency = 1000;
@@ -1041,6 +1055,9 @@ module apricot_tb;
       run_cycles($urandom_range(3));
     end
     drain("age probe");
+    if (loaded_latency > idle_latency + age_limit)
+      fail($sformatf("vector operation waited %0d cycles for its banks under matrix load, AGE_LIMIT is %0d",
+                     loaded_latency - idle_latency, age_limit));
   endtask
 
   task automatic ring_write_config(int writes);
@@ -1049,6 +1066,60 @@ module apricot_tb;
       ring_send(ring_frame(1, 0, 1));
     if (writes >= 1)
       ring_send(ring_frame(1, 1, 0));
+    ring_flush();
+  endtask
+
+  // Reads and writes crowd a small window of registers at full rate while
+  // AGE_LIMIT 7 lets the streams keep their banks, so tile rows and vector
+  // sources often meet a write-back that is still buffered.
+  task automatic hot_window(int first, int size, int cycles);
+    ring_send(ring_frame(1, 1, 8'h07));
+    ring_flush();
+    traffic = mixed_traffic();
+    traffic.issue_pct = 80;
+    traffic.max_rows = 7;
+    traffic.vwb_pct = 90;
+    traffic.mdr_pct = 90;
+    traffic.read_low = first;
+    traffic.read_high = first + size - 1;
+    traffic.write_low = first;
+    traffic.write_high = first + size - 1;
+    run_cycles(cycles);
+    drain("hot window");
+    ring_send(ring_frame(1, 1, 8'h03));
+    ring_flush();
+  endtask
+
+  // A tile whose row 1 or 2 was written at the previous edge. Vector reads of
+  // the same bank and an older write (the vwb_ write wins a tie) are queued
+  // ahead of it, so the write is still buffered when the A stream reaches
+  // the row before it.
+  task automatic buffered_write_reads(int trials);
+    ring_send(ring_frame(1, 1, 8'h07));
+    ring_flush();
+    for (int trial = 0; trial < trials; trial++) begin
+      int     target;
+      int     other;
+      int     row;
+      issue_t op;
+      row = 1 + trial % 2;
+      target = 40 + $urandom_range(150);
+      other = target + 4 * (1 + $urandom_range(8));
+      while (pending[target] != 0 || pending[other] != 0)
+        step();
+      if (trial % 4 != 3) begin
+        push_issue(vop_op(3, target - 4, target - 8, target - 12));
+        push_issue(vop_op(3, target - 16, target - 20, target - 24));
+      end
+      push_write(0, other, random_row(), $urandom_range(1));
+      push_write(1, target, random_row(), $urandom_range(1));
+      op = mop_op(target - row, target + 4 * (10 + $urandom_range(5)), row + 2, trial % 2);
+      push_issue(op, 0, 1'b1);
+      wait_issue_taken("read of a buffered write");
+      run_cycles($urandom_range(3));
+    end
+    drain("buffered writes");
+    ring_send(ring_frame(1, 1, 8'h03));
     ring_flush();
   endtask
 
@@ -1198,8 +1269,6 @@ module apricot_tb;
           step();
         push_write(0, target, random_row(), offset < 0 ? -offset : 0);
         push_write(1, target, random_row(), offset > 0 ? offset : 0);
-        wait_writes_taken("hazard writes");
-        offsets_seen[int'(mdr_fire_cycle - vwb_fire_cycle)]++;
 
         // read in the cycle after the later write, by vector or by tile
         slot = $urandom_range(2);
@@ -1212,6 +1281,8 @@ module apricot_tb;
           op.rows = 3;
         end
         push_issue(op, 0, 1'b1);
+        wait_writes_taken("hazard writes");
+        offsets_seen[int'(mdr_fire_cycle - vwb_fire_cycle)]++;
         wait_issue_taken("hazard read");
         if (issue_fire_cycle - ((vwb_fire_cycle > mdr_fire_cycle) ? vwb_fire_cycle : mdr_fire_cycle) == 1)
           raw_next_edge++;
@@ -1228,7 +1299,6 @@ module apricot_tb;
         step();
       push_write(round % 2, target, random_row());
       push_write(round % 2, target, random_row());
-      wait_writes_taken("back-to-back writes");
       push_issue(vop_op(1, target, 0, 0), 0, 1'b1);
       wait_issue_taken("read after back-to-back writes");
       while (pending[target] != 0)
@@ -1248,6 +1318,10 @@ module apricot_tb;
       push_issue(vop_op(3, target, target + 1, target), 0, 1'b1);
       wait_issue_taken("read after write");
     end
+
+    buffered_write_reads(48);
+    hot_window(0, 40, 500);
+    hot_window(1000, 48, 300);
 
     foreach (offsets_seen[o])
       $display("mdr_ write accepted %0d cycles after vwb_ write: %0d times", o, offsets_seen[o]);
@@ -1312,8 +1386,6 @@ module apricot_tb;
       age_probe(idle_latency, loaded_latency);
       $display("after core reset with %0d ring writes: vector latency %0d idle, %0d at most under matrix load",
                writes, idle_latency, loaded_latency);
-      if (writes > 0 && loaded_latency > idle_latency)
-        fail($sformatf("AGE_LIMIT 0 not in force after the core reset (%0d ring writes)", writes));
       if (writes == 0 && loaded_latency <= idle_latency)
         fail("default AGE_LIMIT not in force after the core reset");
     end
@@ -1331,8 +1403,6 @@ module apricot_tb;
       ring_write_config(writes);
       if (writes > 0) begin
         age_probe(idle_latency, loaded_latency);
-        if (loaded_latency > idle_latency)
-          fail($sformatf("AGE_LIMIT 0 not in force after %0d ring writes", writes));
       end
 
       ring_random_pct = 60;
@@ -1396,8 +1466,6 @@ module apricot_tb;
     ring_flush();
     age_probe(idle_latency, loaded_latency);
     $display("AGE_LIMIT 0: vector latency %0d idle, %0d at most under matrix load", idle_latency, loaded_latency);
-    if (loaded_latency > idle_latency)
-      fail("AGE_LIMIT 0 does not give vector requests priority at once");
     ring_send(ring_frame(1, 1, 8'h07));
     ring_flush();
     age_probe(idle_latency, loaded_latency);
@@ -1563,6 +1631,12 @@ module apricot_tb;
       traffic.vop_ready_pct = $urandom_range(100, 30);
       traffic.mop_ready_pct = $urandom_range(100, 30);
       traffic.mop_outstanding_max = $urandom_range(3);
+      if (phase == 5) begin
+        traffic.read_low = $urandom_range(REGISTERS - 64);
+        traffic.read_high = traffic.read_low + 63;
+        traffic.write_low = traffic.read_low;
+        traffic.write_high = traffic.read_high;
+      end
       run_cycles(350);
       if (phase == 2 || phase == 6)
         core_reset_pulse($urandom_range(3, 1));
