@@ -128,7 +128,7 @@ report-place: place
 
 # the test command of CI: function checks, then the flow through global
 # placement with its own checks and the early sign-off of that database
-SIGNOFF_CI := lock,design,bench
+SIGNOFF_CI := lock,design,bench,mutants
 
 ci:
 	signoff run signoff/apricot.toml -j $(NUM_CORES) --only $(SIGNOFF_CI) --out build/signoff-ci
