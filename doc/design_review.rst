@@ -82,5 +82,35 @@ The last column names the test or run that covers each row. Testbench runs are s
    * - M7
      - minor
      - The gate's early clock was taken as 250 ps. A stock clock tree can insert up to 480 ps below the gate, which leaves 671 - 480 - 55 = 136 ps for the enable path from ``iss_valid``.
-     - The early clock is read from the clock tree report, and the enable stays one OR level from ``iss_valid``.
-     - Path report of the enable path from ``iss_valid`` to the ``cg_cell``: +357.0 ps at place-03 with ideal clocks. The report after clock tree synthesis, with non-negative slack required, is planned with the clock tree stage.
+     - The early clock is read from the clock tree report. Superseded by D2, which takes ``iss_valid`` off the gate.
+     - Path report of the enable path into the ``cg_cell`` after clock tree synthesis, with non-negative slack required, planned with the clock tree stage.
+
+Review of the design as built
+-----------------------------
+
+The specification as built was reviewed against the requirements and the reviewed plan in the same way, by a reviewer who had no part in the design, before the clock tree stage. Each fault was shown on a scratch copy of the RTL and the testbench. Six of the changes held (per-bank turns between vector and write-back requests, the one-cycle-late wake register, write-back entries that load whenever ready, the delayed staging shift, the copies of the vector head select, and the status crossing on a core reset at a 10 ns ring clock).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 28 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - D1
+     - serious
+     - ``iss_ready`` needs room in both issue queues. A sender that offers a three-source vector operation and a 16-row tile on every beat keeps the matrix queue full, so the port takes one beat per tile. Over 2,048 cycles that gave 1,996 row pairs and 125 vector operations, a ``throughput_pct`` of 24.4, against 93.7 with at most two matrix operations outstanding.
+     - No change to the RTL, since a registered ready cannot depend on the beat. The Interface now states that a full matrix queue holds off vector operations, and that the sustained throughput holds for a sender with at most two matrix operations issued and not completed.
+     - ``workload`` run, whose sender keeps that rule. A run without the rule, printing its own figure, is not written yet.
+   * - D2
+     - serious
+     - The direct ``iss_valid`` term of the clock-gate enable drove no register, since the issue queues run on the free clock and ``hold_q`` already enables the first edge that uses an accepted beat. It still set the enable's critical path. From place-03's +357.0 ps less the trial tree's 436 ps lead of the gate clock, the path would miss by about 79 ps after the clock tree.
+     - The gate enable is ``hold_q`` alone, and ``iss_valid`` ends at its D pin. Every bench run passes with the change.
+     - ``sleep`` and ``latency`` runs with the assertions in ``clk_ctrl``, and the path into the gate after clock tree synthesis (planned).
+   * - D3
+     - serious
+     - After a core reset, the reload capture clears ``reload_req`` and raises ``cfg_ack``. A second core reset seven cycles later raises ``reload_req`` again before the ring has seen it fall, because the two crossings differ in delay by up to a cycle. The ring side, which sent on the rising edge of ``reload_req``, saw no edge, and the core left reset with ``CLK_ON`` 0 and ``AGE_LIMIT`` 3 while the ring held ``CLK_ON`` 1.
+     - The ring side sends for as long as it sees the reload request high, which costs at most one extra send.
+     - ``core_reset`` run. A second reset 1 to 12 cycles after each reload capture, with the core's copy checked against the ring registers, is not written yet.

@@ -268,7 +268,9 @@ Operations
 Issue beat
 ~~~~~~~~~~
 
-An issue beat carries a vector operation when ``iss_vop_en`` is high and a matrix operation when ``iss_mop_en`` is high. Either, both or neither may be present. A beat with neither is accepted and has no effect. The vector and matrix operations go to separate queues of two entries and proceed independently.
+An issue beat carries a vector operation when ``iss_vop_en`` is high and a matrix operation when ``iss_mop_en`` is high. Either, both or neither may be present. A beat with neither is accepted and has no effect. The vector and matrix operations go to separate queues of two entries and proceed independently once accepted.
+
+``iss_ready`` is high only while both queues have room, whatever the next beat carries, because it is a register and cannot depend on the beat. A full matrix queue therefore also holds off vector operations. A matrix operation leaves its queue when both tile sequencers have taken it, which is as its first rows are requested.
 
 Vector operation
 ~~~~~~~~~~~~~~~~
@@ -314,6 +316,8 @@ Performance
 -----------
 
 A matrix operation issued to an idle block presents its first row pair on ``mop_`` at most seven cycles after its issue beat, counting the cycle of the issue beat as cycle 0. The sustained throughput is defined in the specification.
+
+The sustained throughput holds for a sender that keeps at most two matrix operations issued and not yet completed (its last row pair not yet taken on ``mop_``). A sender that offers a new tile on every beat fills the matrix queue, and vector operations then wait behind it.
 
 Resets
 ------

@@ -213,7 +213,7 @@ Datapath clock gate
 
 The datapath clock is gated once, by a ``cg_cell`` in ``clk_ctrl`` placed next to the ``clk`` pin on the west edge. When the gate is closed only ``iss_ctrl``, ``bank_arb``, ``cfg_sync``, ``clk_ctrl`` and the ring keep a clock.
 
-The enable is ``iss_valid`` OR ``hold_q``. ``hold_q`` is one free-running register in ``clk_ctrl``, which takes the OR of these terms every cycle:
+The enable is ``hold_q``, one free-running register in ``clk_ctrl`` placed beside the gate, which takes the OR of these terms every cycle:
 
 - ``iss_valid``,
 - ``vwb_valid`` and ``mdr_valid``, each masked while its port is cleared by a reset, which are the inputs of the two wake registers,
@@ -222,9 +222,11 @@ The enable is ``iss_valid`` OR ``hold_q``. ``hold_q`` is one free-running regist
 - ``~rst_n | rst_q``,
 - ``CLK_ON`` from the shadow copy of the configuration.
 
-Every term but ``iss_valid`` reaches the gate a cycle late. This is enough because work starts only at an enabled edge, and the term of that work holds the following edge. An issue beat accepted at the end of cycle N puts ``iss_valid`` into ``hold_q`` for cycle N+1, and the operation occupies its queue from cycle N+1, so queue occupancy keeps the clock on from cycle N+2. The queue head leaves at an enabled edge into a sequencer or collector entry, whose occupancy takes over a cycle later while the queue term still holds. The clock therefore stays on from the beat until the operation has passed through the datapath, and it runs one cycle past the last work.
+Every term reaches the gate a cycle late. This is enough because work starts only at an enabled edge, and the term of that work holds the following edge. The issue queues run on the free clock, so the edge that accepts an issue beat needs no datapath clock. An issue beat accepted at the end of cycle N puts ``iss_valid`` into ``hold_q`` for cycle N+1, and the operation occupies its queue from cycle N+1, so queue occupancy keeps the clock on from cycle N+2. The queue head leaves at an enabled edge into a sequencer or collector entry, whose occupancy takes over a cycle later while the queue term still holds. The clock therefore stays on from the beat until the operation has passed through the datapath, and it runs one cycle past the last work.
 
 ``vwb_ready`` and ``mdr_ready`` are the AND of the port's wake register and a free entry. ``hold_q`` holds the same term as the wake register in the same cycle, so the enable is high whenever a ready is high, and no transfer is acknowledged without its clock edge. A write-back offered while the datapath sleeps sets its wake register and ``hold_q`` at the next edge and is accepted at the second edge after its valid rises. ``rst_q`` is high only in a cycle after an edge that sampled ``rst_n`` low, and ``hold_q`` holds that ``~rst_n`` in the same cycle, so the gated units receive every reset edge. ``iss_valid`` and the reset can only add edges. These two arguments answer R7 of the Design review.
+
+The plan had ``iss_valid`` reach the gate directly, one OR level from the pin. Because the issue queues are free-running, that term enabled only the accepting edge, which no gated register uses, while it set the critical path of the enable against the earliest clock in the block. It was therefore taken out (finding D2 of the Design review), and ``iss_valid`` now ends at the D pin of ``hold_q``.
 
 ``clk_ctrl`` asserts that a write-back handshake or a non-empty issue queue implies the enable.
 
@@ -283,7 +285,7 @@ Arbiter loop. The loop from the stream address registers through bank decode and
 
 SRAM read stage. The macro clock-to-output is 218 ps typical and 240 ps derated. The read stage then has 1,176 - 35 - 240 = 901 ps for the route out of the channel, the crossbar and the setup of the staging or collector register. The longest route, from bank 0 to the matrix staging buffers at the east edge, is about 200 um. The macro clock pins must arrive with the staging registers, since any lateness of the macro clock is taken from this figure.
 
-Clock-gate enable. From the ``iss_valid`` pin the enable has 1,176 - 470 - 35 = 671 ps, less the ICGx1 setup (55.8 ps in place-03) and less the early arrival of the gate's own clock. The gate sits above the gated tree, so its clock arrives earlier than the mean register arrival by the insertion delay below it. place-03 gives +357.0 ps for an input buffer, an inverter and a NAND2 into the enable pin, with ideal clocks. A trial clock tree on the place-02 database brought the gate's clock about 436 ps ahead of the mean register arrival (58 ps against 494 ps) and left -0.5 ps before repair and +1.1 ps after it, so the clock tree will take most of this margin. The path must stay one OR level from the pin to the gate, and its slack is read after the clock tree stage. ``hold_q`` reaches the enable pin through the same OR gate, so its path is short as long as it stands beside the gate, and the terms it collects are ordinary register paths with a full cycle.
+Clock-gate enable. The enable pin is driven by ``hold_q`` alone. Its path runs from the free-branch clock of ``hold_q`` (a register at the mean arrival) to the gate, whose own clock arrives earlier than that mean by the insertion delay below the gate. A trial clock tree on the place-02 database brought the gate's clock about 436 ps ahead of the mean register arrival (58 ps against 494 ps). With ``hold_q`` beside the gate the path is a clock-to-output and a short wire, so about 1,176 - 436 - 35 - 56 (ICGx1 setup) - 120 = 529 ps remain. The ``iss_valid`` input ends at the D pin of ``hold_q`` with the ordinary input budget of 1,176 - 470 - 35 = 671 ps less the register's setup. In place-03, before this change, the direct path from ``iss_valid`` had +357.0 ps with ideal clocks, and the tree's early gate clock would have taken all of it (finding D2).
 
 Configuration ring
 ------------------
@@ -308,9 +310,9 @@ Data crosses between ``ring_clk`` and ``clk`` only as held data qualified by a f
      - ``u_sync.status_data`` (16 bits, ``VOPS`` and ``MROWS``)
      - ``status_req``, ``status_ack``
 
-Configuration to the core. The ring side loads ``cfg_data`` and raises ``cfg_req`` after every write to ``CTRL`` or ``AGE``, after its own reset, and when it sees ``reload_req`` rise. A send asked for during a handshake starts when that handshake completes, with the values current then. The core copies ``cfg_data`` into its shadow registers at the first edge at which it sees the request, and acknowledges. A write or the release of either reset therefore reaches the core's copy within ten ring cycles.
+Configuration to the core. The ring side loads ``cfg_data`` and raises ``cfg_req`` after every write to ``CTRL`` or ``AGE``, after its own reset, and for as long as it sees ``reload_req`` high. A send asked for during a handshake starts when that handshake completes, with the values current then. The core copies ``cfg_data`` into its shadow registers at the first edge at which it sees the request, and acknowledges. A write or the release of either reset therefore reaches the core's copy within ten ring cycles.
 
-Reload request. A core reset sets ``reload_req``, and the next capture clears it, even when that capture belongs to a handshake that was already under way at the reset. That is harmless because the held data was current when it was sent, and a later write has its own send pending.
+Reload request. A core reset sets ``reload_req``, and the next capture clears it, even when that capture belongs to a handshake that was already under way at the reset. That is harmless because the held data was current when it was sent, and a later write has its own send pending. The ring side takes the request as a level, not an edge. A second core reset can set ``reload_req`` again while the acknowledge of the last capture is still crossing, so the ring would never see a rising edge and the core would keep its reset values (finding D3 of the Design review). The level costs at most one extra send.
 
 Status to the ring. The core counts each ``mop_`` and ``vop_`` handshake a cycle after it. It loads a snapshot of both counters into ``status_data`` only when ``status_req`` and its synchronized acknowledge are both low, so each value is held for a full round trip. The ring copies the snapshot into ``MROWS`` and ``VOPS`` when it sees the request. A new snapshot reaches the ring about every 67 ns, and the ring captures it up to three ring cycles after it is loaded, so a read returns a value that the counter held up to about 97 ns earlier. A status counter may change every core cycle, and the ring still captures only held values.
 

@@ -39,7 +39,6 @@ module cfg_ring (
 
   logic        ack_sync;
   logic        reload_sync;
-  logic        reload_seen_q;
   logic        send;
   logic        pending_q;
   logic        status_sync;
@@ -122,14 +121,16 @@ module cfg_ring (
 
   assign send = pending_q & ~cfg_req & ~ack_sync;
 
+  // The reload request counts as a level, not an edge. A second core reset can raise it again
+  // while the acknowledge of the last capture is still crossing, and its edge is then never seen.
+  // The level costs at most one extra send.
+
   always_ff @(posedge ring_clk) begin
     if (ring_rst_q) begin
-      reload_seen_q <= 1'b0;
       pending_q <= 1'b1;
       cfg_req <= 1'b0;
     end else begin
-      reload_seen_q <= reload_sync;
-      pending_q <= (pending_q & ~send) | write_ctrl | write_age | (reload_sync & ~reload_seen_q);
+      pending_q <= (pending_q & ~send) | write_ctrl | write_age | reload_sync;
       cfg_req <= send | (cfg_req & ~ack_sync);
     end
   end

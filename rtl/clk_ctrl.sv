@@ -40,14 +40,15 @@ module clk_ctrl #(
   assign vwb_wake = vwb_wake_q;
   assign mdr_wake = mdr_wake_q;
 
-  // the other terms reach the gate through one flop, a cycle late. new work only starts at an
-  // enabled edge, whose own term then holds the next edge, so the clock just runs a cycle longer
+  // Every term reaches the gate through one flop, a cycle late. The issue queues run on the free
+  // clock, so an accepted beat first needs the datapath one edge after its own, and hold_q has
+  // enabled that edge. iss_valid therefore never drives the gate, whose clock is the earliest in the
+  // block.
   always_ff @(posedge clk) begin
     hold_q <= iss_valid | ((vwb_valid | mdr_valid) & ~port_clear) | queue_busy | (|unit_busy) | port_clear | clk_on;
   end
 
-  // iss_valid arrives late, so it stays one gate from the clock gate
-  assign gate_enable = iss_valid | hold_q;
+  assign gate_enable = hold_q;
 
   cg_cell u_gate (
     .clk    (clk),
