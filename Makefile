@@ -44,7 +44,7 @@ define run_stage
 	@test -f $(STAMPS)/$(1)
 endef
 
-.PHONY: ci bench picture report-place all synth floorplan global_place place cts route final gds ci-flow early \
+.PHONY: ci ci-function ci-bad-inputs ci-early bench picture report-place all synth floorplan global_place place cts route final gds ci-flow early \
   check-floorplan test-check-floorplan test-check-setup clean
 
 all: place
@@ -131,9 +131,20 @@ report-place: place
 SIGNOFF_CI := lock,design,bench,mutants
 
 ci:
+	@passed=0; failed=0; \
+	for step in ci-function ci-flow ci-bad-inputs ci-early; do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "$$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
 	signoff run signoff/apricot.toml -j $(NUM_CORES) --only $(SIGNOFF_CI) --out build/signoff-ci
-	$(MAKE) ci-flow
+
+ci-bad-inputs:
 	$(MAKE) test-check-floorplan test-check-setup CHECK_DB=3_3_place_gp PLACE_STAGE=global_place
+
+ci-early: global_place
 	signoff run signoff/apricot.toml -j $(NUM_CORES) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff-ci-early
 
 bench:
