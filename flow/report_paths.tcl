@@ -25,7 +25,9 @@ report_checks -corner slow -path_delay max -from $arb -to $bank -format full_clo
 puts "== arbiter loop closing on itself"
 report_checks -corner slow -path_delay max -from $arb -to $arb -digits 1
 puts "== gate enable"
-report_checks -corner slow -path_delay max -from [get_ports iss_valid] -to [get_pins u_clk.u_gate.u_icg/ENA] -format full_clock_expanded -digits 1
+report_checks -corner slow -path_delay max -to [get_pins u_clk.u_gate.u_icg/ENA] -format full_clock_expanded -digits 1
+puts "== iss_valid to its worst endpoint"
+report_checks -corner slow -path_delay max -from [get_ports iss_valid] -digits 1
 puts "== worst paths"
 report_checks -corner slow -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
 report_checks -corner slow -path_delay max -digits 1

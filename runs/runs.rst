@@ -56,3 +56,13 @@ Every run is at 850 MHz (1.176 ns), slow corner (SS), ``func`` mode, with the fl
      - not routed
      - 5,858
      - ``place-03.rst``
+   * - place-04
+     - bfd6f2f
+     - detailed placement
+     - +32.5
+     - 0
+     - -11.3
+     - not routed
+     - not routed
+     - 5,844
+     - ``place-04.rst``

@@ -16,15 +16,15 @@ The design is **not signed off**. It has been taken through synthesis, floorplan
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| core clock 850 MHz (1.176 ns), SS corner, 5% OCV, 3% setup uncertainty | worst setup +28.9 ps at placement, ideal clocks; no routed figure yet | place-03, 00b5e9e |
-| arbiter loop single cycle | +611.5 ps to the bank registers, +515.5 ps back to its own registers, at placement | place-03, 00b5e9e |
-| `iss_valid` to the datapath clock gate, one OR level | +357.0 ps at placement, ideal clocks | place-03, 00b5e9e |
-| sustained throughput at least 85% | 91.9% (`FIGURE throughput_pct`, STAGE_DEPTH 3) | bench `workload`, a78c412 |
-| matrix row latency at most 7 cycles from the issue handshake | 6 cycles worst (`FIGURE row_latency_cycles`) | bench `latency`, a78c412 |
+| core clock 850 MHz (1.176 ns), SS corner, 5% OCV, 3% setup uncertainty | worst setup +32.5 ps at placement, ideal clocks; no routed figure yet | place-04, bfd6f2f |
+| arbiter loop single cycle | +523.3 ps to the bank registers, +466.2 ps back to its own registers, at placement | place-04, bfd6f2f |
+| datapath clock gate enable | from the wake register `hold_q` alone since review finding D2: +924.7 ps into the gate, +89.5 ps from `iss_valid` to `hold_q`, at placement with ideal clocks | place-04, bfd6f2f |
+| sustained throughput at least 85% | 93.1% (`FIGURE throughput_pct`, STAGE_DEPTH 3) | bench `workload`, bfd6f2f |
+| matrix row latency at most 7 cycles from the issue handshake | 6 cycles worst (`FIGURE row_latency_cycles`) | bench `latency`, bfd6f2f |
 | about 48,000 cells | 38,902 synthesized cells at STAGE_DEPTH 3, the depth nearest the plan | synth-depth, a78c412 |
-| outline 1.5:1 at 46% starting utilization | die 239.76 x 159.84 um, core 233.28 x 155.52 um, 46.1% at the start of placement | place-03, 00b5e9e |
+| outline 1.5:1 at 46% starting utilization | die 239.76 x 159.84 um, core 233.28 x 155.52 um, 46.1% at the start of placement, 47% after | place-04, bfd6f2f |
 | SLVT at most 35% of cells | 4.0% at placement | place-02, a78c412 |
-| 12 scan chains, none crossing a clock domain | 11 chains of 618 to 619 `clk` registers and one of 52 `ring_clk` registers | place-03, 00b5e9e |
+| 12 scan chains, none crossing a clock domain | 11 chains of 618 to 619 `clk` registers and one of 52 `ring_clk` registers | place-04, bfd6f2f |
 | routing on M1 to M7, power on M8 and M9 | set in the flow and held by the floorplan check; not routed yet | |
 | static IR drop within 3% per rail | not measured (not routed) | |
 | idle standard-cell power at most 15% of full load | not measured (needs the routed netlist) | |
