@@ -157,5 +157,8 @@ picture: place
 	  openroad -exit -no_init -no_splash scripts/layout_boxes.tcl > build/picture/boxes.log
 	python3 scripts/layout_picture.py build/picture/boxes.txt doc/images/apricot_place.png
 
+# the project's own checks: SLVT share, idle power, scan shift, four-state reset
+include scripts/own/checks.mk
+
 clean:
 	rm -rf $(WORK_HOME)

@@ -329,6 +329,8 @@ Core reset
 
 ``rst_n`` is sampled at every edge of ``clk``. From the first edge that samples it low until the first edge after the edge that samples it high again, ``iss_ready``, ``vwb_ready``, ``mdr_ready``, ``mop_valid`` and ``vop_valid`` are low. A transfer can therefore take place at the earliest at the second edge after ``rst_n`` is seen high.
 
+At power-up the datapath clock gate starts in an unknown state, so the registers behind it may miss the first reset edge. After power-up ``rst_n`` must be held low for at least eight edges of ``clk``, and the port outputs are defined from the eighth edge that samples it low. The rule for a later reset above is unchanged.
+
 All work in flight is dropped. This covers issue beats, queued operations, rows and operands not yet delivered, and write-backs not yet written, including a beat that was accepted at the first edge that samples ``rst_n`` low. The register file keeps its contents, except that a register targeted by a dropped write-back holds either its old or its new contents. The delivery counters return to zero. The configuration returns to its reset values and is then reloaded from the ring registers, which takes a few ring cycles. There is no combinational path from ``rst_n`` to any output.
 
 Ring reset

@@ -232,12 +232,6 @@ package apricot_model_pkg;
     note_status(now);
   endfunction
 
-  // after scan every register is undefined
-  function automatic void forget_contents();
-    for (int r = 0; r < REGISTERS; r++)
-      known[r] = 1'b0;
-  endfunction
-
   // ring node
 
   function automatic logic [7:0] ring_register(logic [1:0] addr);

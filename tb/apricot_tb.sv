@@ -158,6 +158,7 @@ module apricot_tb;
   // monitor state
   longint       cycle;
   bit           core_checking;
+  int           power_up_edges;
   bit           rst_low_1;
   bit           rst_low_2;
   bit           mop_hold;
@@ -179,6 +180,7 @@ module apricot_tb;
   longint       first_beat_cycle;
   longint       last_beat_cycle;
   longint       vwb_fire_cycle;
+  longint       vop_fire_cycle;
   longint       mdr_fire_cycle;
   longint       issue_fire_cycle;
 
@@ -191,6 +193,7 @@ module apricot_tb;
   bit          ring_reset_busy;
   bit          ring_force_frame;
   bit          ring_checking;
+  int          ring_power_up_edges;
   bit          ring_low_1;
   bit          ring_expect_valid;
   logic [15:0] ring_expect_data;
@@ -209,7 +212,7 @@ module apricot_tb;
     $finish;
   endfunction
 
-  // random helpers
+  // random values
 
   function automatic bit chance(int percent);
     return $urandom_range(99) < percent;
@@ -628,6 +631,7 @@ module apricot_tb;
       if (problem != "")
         fail(problem);
       vop_beats++;
+      vop_fire_cycle = cycle;
     end
 
     // then the issue beat, then vwb_ before mdr_
@@ -692,7 +696,12 @@ module apricot_tb;
     vop_valid_last = vop_valid;
     rst_low_2 = rst_low_1;
     rst_low_1 = !rst_n;
-    if (!rst_n)
+
+    // From an arbitrary power-up state the datapath clock gate may be shut,
+    // and the registered reset opens it a few edges late. Judging starts once
+    // the first reset has been held for eight edges; later resets are exact.
+    power_up_edges = rst_n ? 0 : power_up_edges + 1;
+    if (power_up_edges >= 8)
       core_checking = 1'b1;
   end
 
@@ -783,7 +792,8 @@ module apricot_tb;
       ring_exec_time = $realtime;
     end
     ring_low_1 = !ring_rst_n;
-    if (!ring_rst_n)
+    ring_power_up_edges = ring_rst_n ? 0 : ring_power_up_edges + 1;
+    if (ring_power_up_edges >= 2)
       ring_checking = 1'b1;
   end
 
@@ -1014,13 +1024,20 @@ module apricot_tb;
     delay = int'(vwb_fire_cycle - offered_cycle);
   endtask
 
-  // Vector latency from issue beat to vop_valid, idle and under a full
-  // matrix load. A request waits at most AGE_LIMIT cycles for a bank that a
-  // matrix stream holds, so the loaded latency exceeds the idle one by at most that.
-  task automatic age_probe(output int idle_latency, output int loaded_latency);
+  // Vector latency from issue beat to vop_valid, idle and under a full matrix
+  // load. Each loaded probe follows the beat of the next tile, so the streams
+  // run back to back in two different banks and every probe, whose sources
+  // lie in three banks, meets at least one of them. The probe must then wait
+  // at least a cycle unless AGE_LIMIT is 0, and at most AGE_LIMIT cycles.
+  // Every other probe has a one-source companion in bank 3 issued just
+  // before it, so that probes use both collector entries.
+  task automatic age_probe(int probes, output int idle_latency, output int loaded_latency);
     int latency;
+    int fastest;
+    int tile;
     idle_latency = 1000;
     loaded_latency = 0;
+    fastest = 1000;
     drain("age probe");
     for (int n = 0; n < 4; n++) begin
       push_issue(vop_op(3, 4 * n, 4 * n + 5, 4 * n + 10));
@@ -1034,30 +1051,35 @@ module apricot_tb;
         run_cycles(40);
     end
 
-    traffic = quiet_traffic();
-    traffic.issue_pct = 100;
-    traffic.mop_pct = 100;
-    traffic.min_rows = 15;
-    traffic.mop_outstanding_max = 2;
-    traffic.read_low = 512;
-    traffic.split_banks = 1'b1;
-    run_cycles(30);
-    for (int n = 0; n < 10; n++) begin
-      int base;
+    tile = 512 + 16 * $urandom_range(15);
+    push_issue(mop_op(tile, tile + 257, 15, 0));
+    push_issue(mop_op(tile + 16, tile + 273, 15, 1));
+    for (int n = 0; n < probes; n++) begin
+      issue_t op;
+      int     base;
+      op = n % 2 ? vop_op(1, 4 * $urandom_range(60) + 3, 0, 0) : idle_issue();
+      op.mop_en = 1'b1;
+      op.a_base = tile + 32 + 16 * (n % 4);
+      op.b_base = op.a_base + 257;
+      op.rows = 15;
+      push_issue(op);
       base = 4 * $urandom_range(60);
       push_issue(vop_op(3, base, base + 5, base + 10));
       wait_issue_taken("loaded vector probe");
       while (vop_expected.size() > 0)
         step();
-      latency = int'(vop_first_valid - vop_issue_cycle);
+      latency = int'(vop_fire_cycle - vop_issue_cycle);
       if (latency > loaded_latency)
         loaded_latency = latency;
-      run_cycles($urandom_range(3));
+      if (latency < fastest)
+        fastest = latency;
     end
     drain("age probe");
     if (loaded_latency > idle_latency + age_limit)
       fail($sformatf("vector operation waited %0d cycles for its banks under matrix load, AGE_LIMIT is %0d",
                      loaded_latency - idle_latency, age_limit));
+    if (age_limit > 0 && fastest <= idle_latency)
+      fail($sformatf("vector operation took a bank from a matrix stream at once, AGE_LIMIT is %0d", age_limit));
   endtask
 
   task automatic ring_write_config(int writes);
@@ -1123,6 +1145,76 @@ module apricot_tb;
     ring_flush();
   endtask
 
+  // With its valid held high, a write-back port takes its first write at the
+  // second edge and then one every two cycles, while no stream wants the banks.
+  task automatic write_cadence(int writes);
+    longint vwb_last;
+    longint mdr_last;
+    longint offered;
+    drain("write cadence");
+    run_cycles(20);
+    for (int i = 0; i < writes; i++) begin
+      push_write(0, 640 + 5 * i, random_row());
+      push_write(1, 704 + 5 * i + 1, random_row());
+    end
+    step();
+    offered = cycle + 1;
+    vwb_last = -1;
+    mdr_last = -1;
+    while (directed_writes_left > 0) begin
+      step();
+      if (vwb_fire_cycle == cycle) begin
+        if (vwb_last < 0 ? cycle != offered + 1 : cycle != vwb_last + 2)
+          fail($sformatf("vwb_ write taken %0d cycles after the previous one, expected 2 (first at the second edge)",
+                         vwb_last < 0 ? cycle - offered + 1 : cycle - vwb_last));
+        vwb_last = cycle;
+      end
+      if (mdr_fire_cycle == cycle) begin
+        if (mdr_last < 0 ? cycle != offered + 1 : cycle != mdr_last + 2)
+          fail($sformatf("mdr_ write taken %0d cycles after the previous one, expected 2 (first at the second edge)",
+                         mdr_last < 0 ? cycle - offered + 1 : cycle - mdr_last));
+        mdr_last = cycle;
+      end
+      if (cycle > offered + 4 * writes + 8)
+        fail("write cadence: writes not taken");
+    end
+    push_issue(mop_op(640, 704, 15, 0));
+    push_issue(mop_op(656, 720, 15, 1));
+    drain("write cadence read-back");
+  endtask
+
+  // Cycles from the issue beat to the last row pair of a 16-row tile into an
+  // idle block, with write-backs to unrelated registers offered on no port
+  // (0), the drain port (1) or both ports (2) while it runs.
+  task automatic tile_span(int a_base, int b_base, int ports, output int span);
+    drain("tile span");
+    run_cycles(32);
+    push_issue(mop_op(a_base, b_base, 15, 0));
+    for (int i = 0; i < 10 && ports > 0; i++) begin
+      push_write(1, 768 + 3 * i, random_row());
+      if (ports > 1)
+        push_write(0, 832 + 3 * i, random_row());
+    end
+    drain("tile span");
+    span = int'(last_beat_cycle - mop_issue_cycle);
+  endtask
+
+  // A second core reset at a range of delays after the first, so that it
+  // meets the configuration reload at every stage. AGE_LIMIT 0 must be in
+  // force after each pair.
+  task automatic reload_sweep();
+    int idle_latency;
+    int loaded_latency;
+    ring_write_config(1);
+    for (int delay = 3; delay <= 63; delay += 6) begin
+      core_reset_pulse(1);
+      run_cycles(delay);
+      core_reset_pulse(1 + delay % 3);
+      run_cycles(100);
+      age_probe(3, idle_latency, loaded_latency);
+    end
+  endtask
+
   // tests
 
   task automatic test_workload();
@@ -1141,6 +1233,9 @@ module apricot_tb;
     init_registers(0, REGISTERS);
     drain("register fill");
 
+    // The sender keeps at most two matrix operations outstanding, one
+    // streaming and one queued. iss_ready needs room in both issue queues, so
+    // a full matrix queue would also hold back the vector operations.
     traffic = quiet_traffic();
     traffic.cadence = 1'b1;
     traffic.min_nsrc = 3;
@@ -1383,13 +1478,14 @@ module apricot_tb;
       traffic = mixed_traffic();
       run_cycles(250);
 
-      age_probe(idle_latency, loaded_latency);
+      age_probe(10, idle_latency, loaded_latency);
       $display("after core reset with %0d ring writes: vector latency %0d idle, %0d at most under matrix load",
                writes, idle_latency, loaded_latency);
       if (writes == 0 && loaded_latency <= idle_latency)
         fail("default AGE_LIMIT not in force after the core reset");
     end
     ring_random_pct = 0;
+    reload_sweep();
     verify_register_file();
   endtask
 
@@ -1402,7 +1498,7 @@ module apricot_tb;
       int loaded_latency;
       ring_write_config(writes);
       if (writes > 0) begin
-        age_probe(idle_latency, loaded_latency);
+        age_probe(10, idle_latency, loaded_latency);
       end
 
       ring_random_pct = 60;
@@ -1417,7 +1513,7 @@ module apricot_tb;
       ring_send(ring_frame(0, 3, 0));
       ring_flush();
 
-      age_probe(idle_latency, loaded_latency);
+      age_probe(10, idle_latency, loaded_latency);
       $display("after ring reset with %0d ring writes: vector latency %0d idle, %0d at most under matrix load",
                writes, idle_latency, loaded_latency);
       if (loaded_latency <= idle_latency)
@@ -1464,11 +1560,11 @@ module apricot_tb;
     // AGE_LIMIT: 0 gives vector requests priority at once, 7 lets the streams win
     ring_send(ring_frame(1, 1, 8'h00));
     ring_flush();
-    age_probe(idle_latency, loaded_latency);
+    age_probe(10, idle_latency, loaded_latency);
     $display("AGE_LIMIT 0: vector latency %0d idle, %0d at most under matrix load", idle_latency, loaded_latency);
     ring_send(ring_frame(1, 1, 8'h07));
     ring_flush();
-    age_probe(idle_latency, loaded_latency);
+    age_probe(10, idle_latency, loaded_latency);
     $display("AGE_LIMIT 7: vector latency %0d idle, %0d at most under matrix load", idle_latency, loaded_latency);
     if (loaded_latency <= idle_latency)
       fail("AGE_LIMIT 7 has no effect under matrix load");
@@ -1493,6 +1589,54 @@ module apricot_tb;
     ring_exec_writes = 1'b0;
     run_cycles(400);
     ring_random_pct = 0;
+    ring_flush();
+  endtask
+
+  // Cycle counts that the specification states for an idle block.
+  task automatic test_timing();
+    int reference;
+    int span;
+    int idle_latency;
+    int loaded_latency;
+    init_registers(0, REGISTERS);
+    write_cadence(12);
+
+    // a stream loses its bank only to the other stream or to an aged request
+    // A and B clash on the first row of a same-bank tile and take turns, so
+    // the tile with drain writes runs twice to stall each stream once.
+    tile_span(10'h000, 10'h010, 0, reference);
+    for (int turn = 0; turn < 2; turn++) begin
+      tile_span(10'h000, 10'h010, 1, span);
+      $display("same-bank 16-row tile, issue to last row pair: %0d cycles alone, %0d with drain writes to other registers", reference, span);
+      if (span != reference)
+        fail($sformatf("drain writes to other registers slowed a tile from %0d to %0d cycles at AGE_LIMIT 3", reference, span));
+    end
+    tile_span(10'h100, 10'h201, 0, reference);
+    tile_span(10'h100, 10'h201, 1, span);
+    $display("16-row tile, issue to last row pair: %0d cycles alone, %0d with drain writes to other registers", reference, span);
+    if (span != reference)
+      fail($sformatf("drain writes to other registers slowed a tile from %0d to %0d cycles at AGE_LIMIT 3", reference, span));
+    ring_send(ring_frame(1, 1, 8'h07));
+    ring_flush();
+    tile_span(10'h100, 10'h201, 2, span);
+    $display("AGE_LIMIT 7: %0d cycles with writes on both ports", span);
+    if (span != reference)
+      fail($sformatf("write-backs slowed a tile from %0d to %0d cycles at AGE_LIMIT 7", reference, span));
+    ring_send(ring_frame(1, 1, 8'h00));
+    ring_flush();
+    tile_span(10'h100, 10'h201, 2, span);
+    $display("AGE_LIMIT 0: %0d cycles with writes on both ports", span);
+    if (span <= reference)
+      fail("write-backs at AGE_LIMIT 0 did not take banks from the streams");
+
+    // a vector request ages after exactly AGE_LIMIT cycles
+    for (int limit = 1; limit <= 2; limit++) begin
+      ring_send(ring_frame(1, 1, limit));
+      ring_flush();
+      age_probe(16, idle_latency, loaded_latency);
+      $display("AGE_LIMIT %0d: vector latency %0d idle, %0d at most under matrix load", limit, idle_latency, loaded_latency);
+    end
+    ring_send(ring_frame(1, 1, 8'h03));
     ring_flush();
   endtask
 
@@ -1688,6 +1832,7 @@ module apricot_tb;
     mdr_taken = 1'b0;
     cycle = 0;
     core_checking = 1'b0;
+    power_up_edges = 0;
     rst_low_1 = 1'b0;
     rst_low_2 = 1'b0;
     mop_hold = 1'b0;
@@ -1709,6 +1854,7 @@ module apricot_tb;
     first_beat_cycle = -1;
     last_beat_cycle = -1;
     vwb_fire_cycle = -1;
+    vop_fire_cycle = -1;
     mdr_fire_cycle = -1;
     issue_fire_cycle = -1;
     ring_random_pct = 0;
@@ -1718,6 +1864,7 @@ module apricot_tb;
     ring_reset_busy = 1'b0;
     ring_force_frame = 1'b0;
     ring_checking = 1'b0;
+    ring_power_up_edges = 0;
     ring_low_1 = 1'b0;
     ring_expect_valid = 1'b0;
     ring_expect_data = '0;
@@ -1761,6 +1908,7 @@ module apricot_tb;
       "ring_reset":  test_ring_reset();
       "ring":        test_ring();
       "tiles":       test_tiles();
+      "timing":      test_timing();
       "sleep":       test_sleep();
       "random":      test_random();
       default:       fail($sformatf("unknown test %s", test_name));

@@ -10,7 +10,7 @@ The picture shows the placed design of the trial netlist: the eight macros as fo
 
 ## Status
 
-The design is **not signed off**. It has been taken through synthesis, floorplan, power grid, scan insertion and placement. Clock tree, routing, GDS and the full sign-off run are the next milestone. Open items stand in `signoff/pending` and `tb/pending`.
+The design is **not signed off**. It has been taken through synthesis, floorplan, power grid, scan insertion and placement. Clock tree, routing, GDS and the full sign-off run come next. Open items stand in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -23,15 +23,23 @@ The design is **not signed off**. It has been taken through synthesis, floorplan
 | matrix row latency at most 7 cycles from the issue handshake | 6 cycles worst (`FIGURE row_latency_cycles`) | bench `latency`, bfd6f2f |
 | about 48,000 cells | 38,902 synthesized cells at STAGE_DEPTH 3, the depth nearest the plan | synth-depth, a78c412 |
 | outline 1.5:1 at 46% starting utilization | die 239.76 x 159.84 um, core 233.28 x 155.52 um, 46.1% at the start of placement, 47% after | place-04, bfd6f2f |
-| SLVT at most 35% of cells | 4.0% at placement | place-02, a78c412 |
+| SLVT at most 35% of cells | 2.8% of 39,740 cells (`make check-slvt`) | place-04, bfd6f2f |
 | 12 scan chains, none crossing a clock domain | 11 chains of 618 to 619 `clk` registers and one of 52 `ring_clk` registers | place-04, bfd6f2f |
 | routing on M1 to M7, power on M8 and M9 | set in the flow and held by the floorplan check; not routed yet | |
 | static IR drop within 3% per rail | not measured (not routed) | |
-| idle standard-cell power at most 15% of full load | not measured (needs the routed netlist) | |
+| idle standard-cell power at most 15% of full load | 7.8% estimated on the placed database (placement parasitics, no clock tree); the routed figure is open | `make check-idle-power`, place-04 database |
 | hold at FF | not measured (not repaired before the clock tree) | |
+| scan shift through every chain | all 12 chains return the pattern after exactly their length (`make check-shift`) | place-04 database |
+| no control output unknown after reset (four-state) | fails: `mop_first` and `mop_last` stay unknown (`make check-xprop`); listed in `signoff/pending` | place-04 database |
 | sign-off (`signoff run signoff/apricot.toml`) | not run; `make early` gives SIGNOFF PARTIAL with lock, placement taps, sdc, constrained and exceptions passing | place-02, a78c412 |
 
 Figures that involve the SRAM rest on its typical-only Liberty view, derated by 10%, and are estimates.
+
+## Verification
+
+The testbench (`tb/apricot_tb.sv`, top `apricot_tb`) is written from the specification and checks every `mop_` and `vop_` beat against the reference model (`model/apricot_model_pkg.sv`). Its twelve runs are selected by `+test=NAME`: `workload`, `latency`, `backpressure`, `hazard`, `samebank`, `core_reset`, `ring_reset`, `ring`, `tiles`, `timing`, `sleep` and `random`. On the RTL of this commit, `signoff run --only design,bench,mutants,coverage` passes: 100% of 305 lines and 132 branches are covered, and the mutation check caught 29 of 30 mutants and 16 of 20 control mutants. The four control survivors (a wait-counter bit, the reload request stuck high, the clock-hold term stuck high, and a lost reset of the drain entry) change only timing, power or an outcome that the interface leaves free, and still need better tests.
+
+The design is one flat level, so the flat timing script that a hierarchy needs does not apply.
 
 ## Layout of the repository
 
@@ -66,5 +74,7 @@ Other targets:
 | `make early` | early sign-off of the placed database |
 | `make check-floorplan` | floorplan and scan check of the placed database |
 | `make bench` | `signoff run --only design,bench` |
+| `make own-checks` | the project's own checks: SLVT share, idle-power ratio, scan shift, four-state reset (`test-own-checks` runs each on its bad input) |
+| `make report-place`, `make picture` | path reports and the layout picture of the placed design |
 
 A stage is rebuilt when the content of its inputs changes. `build/` may be a link to a cache folder.
