@@ -6,7 +6,7 @@ The block is built flat in ASAP7 for 850 MHz as the level `apricot`.
 
 ![placed layout](doc/images/apricot_place.png)
 
-The picture shows the placed design of the trial netlist: the eight macros as four bank tiles along the south edge, with the bank registers in the channel of each tile.
+The picture shows the placed design (place-04): the eight macros (grey) as four bank tiles along the south edge with the bank registers (blue) in the channel of each tile, the A and B staging buffers (red and pink) beside the east `mop_` pins, the vector collectors (green), the write-back entries (purple), the issue queues (brown) and ring (cyan) on the west side, and other logic in light grey.
 
 ## Status
 
