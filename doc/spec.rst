@@ -316,7 +316,7 @@ Reload request. A core reset sets ``reload_req``, and the next capture clears it
 
 Status to the ring. The core counts each ``mop_`` and ``vop_`` handshake a cycle after it. It loads a snapshot of both counters into ``status_data`` only when ``status_req`` and its synchronized acknowledge are both low, so each value is held for a full round trip. The ring copies the snapshot into ``MROWS`` and ``VOPS`` when it sees the request. A new snapshot reaches the ring about every 67 ns, and the ring captures it up to three ring cycles after it is loaded, so a read returns a value that the counter held up to about 97 ns earlier. A status counter may change every core cycle, and the ring still captures only held values.
 
-A core reset drops ``status_req`` without waiting for the ring, which may still capture the old snapshot for up to two ring cycles after the request falls. The snapshot register is therefore not reset, and a new snapshot is loaded no earlier than 31 core cycles after the reset ends, at least 37.6 ns after the request fell. This holds for a ring period of up to about 15 ns, which is a condition of use. The ring clock of the Interface, 10 ns, meets it.
+A core reset drops ``status_req`` without waiting for the ring, which may still be capturing the old snapshot. The request reaches the ring's synchronizer within one core period, and the capture follows within three ring cycles, 31.2 ns in all at the 10 ns ring clock. The snapshot register is therefore not reset, and a new snapshot is loaded no earlier than 36 core cycles (42.3 ns) after the last reset edge, which is longer than the 40 ns round trip of the crossing. This holds for a ring period of up to 13.7 ns, which is a condition of use.
 
 Floorplan
 ---------

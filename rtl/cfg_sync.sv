@@ -23,7 +23,7 @@ module cfg_sync (
   logic        vop_fire_q;
   logic [7:0]  mrows_q;
   logic [7:0]  vops_q;
-  logic [4:0]  settle_q;
+  logic [5:0]  settle_q;
   logic        snap;
 
   // configuration from the ring
@@ -78,17 +78,18 @@ module cfg_sync (
     .q  (ack_sync)
   );
 
-  // a core reset drops the request without waiting for the ring, which can still capture for
-  // two ring cycles, so the snapshot is not reset and stays put for 31 cycles after the reset
+  // A core reset drops the request without waiting for the ring, which can still capture up to
+  // three ring cycles later. The snapshot is therefore not reset, and is not reloaded for 36
+  // cycles (42.3 ns) after the reset, more than the 40 ns round trip.
   always_ff @(posedge clk) begin
     if (rst) begin
-      settle_q <= 5'd31;
+      settle_q <= 6'd35;
     end else begin
-      settle_q <= settle_q - {4'd0, settle_q != 5'd0};
+      settle_q <= settle_q - {5'd0, settle_q != 6'd0};
     end
   end
 
-  assign snap = ~status_req & ~ack_sync & (settle_q == 5'd0);
+  assign snap = ~status_req & ~ack_sync & (settle_q == 6'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin

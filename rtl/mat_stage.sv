@@ -15,12 +15,14 @@ module mat_stage #(
   output logic                 busy
 );
 
-  localparam int ROW_BITS = 256 + INFO_BITS;
-
   // rows alternate between the halves, so a half that has just delivered its head is not read
   // in the next cycle. it shifts towards slot 0 a cycle after the pop, from a flop, which keeps
   // mop_ready off the rows
-  logic [1:0][STAGE_DEPTH-1:0][ROW_BITS-1:0] row_q;
+  logic [1:0][STAGE_DEPTH-1:0][255:0]       row_q;
+
+  // the row info is reset, so mop_first and mop_last are never unknown after a reset
+  logic [1:0][STAGE_DEPTH-1:0][INFO_BITS-1:0] info_q;
+
   logic [1:0][1:0]                           count_q;
   logic [1:0][1:0]                           count_next;
   logic [1:0]                                write;
@@ -30,7 +32,6 @@ module mat_stage #(
   logic                                      rd_half_q;
   logic                                      rd_half_next;
   logic                                      head_valid_q;
-  logic [ROW_BITS-1:0]                       head_row;
 
   for (genvar h = 0; h < 2; h++) begin : g_half
     assign write[h] = in_valid & (wr_half_q == 1'(h));
@@ -45,15 +46,33 @@ module mat_stage #(
       if (j < STAGE_DEPTH - 1) begin : g_shift
         always_ff @(posedge clk) begin
           if (take) begin
-            row_q[h][j] <= {in_info, in_data};
+            row_q[h][j] <= in_data;
           end else if (shift_q[h]) begin
             row_q[h][j] <= row_q[h][j + 1];
+          end
+        end
+
+        always_ff @(posedge clk) begin
+          if (rst) begin
+            info_q[h][j] <= '0;
+          end else if (take) begin
+            info_q[h][j] <= in_info;
+          end else if (shift_q[h]) begin
+            info_q[h][j] <= info_q[h][j + 1];
           end
         end
       end else begin : g_tail
         always_ff @(posedge clk) begin
           if (take) begin
-            row_q[h][j] <= {in_info, in_data};
+            row_q[h][j] <= in_data;
+          end
+        end
+
+        always_ff @(posedge clk) begin
+          if (rst) begin
+            info_q[h][j] <= '0;
+          end else if (take) begin
+            info_q[h][j] <= in_info;
           end
         end
       end
@@ -85,10 +104,9 @@ module mat_stage #(
     end
   end
 
-  assign head_row = rd_half_q ? row_q[1][0] : row_q[0][0];
   assign head_valid = head_valid_q;
-  assign head_data = head_row[255:0];
-  assign head_info = head_row[ROW_BITS-1:256];
+  assign head_data = rd_half_q ? row_q[1][0] : row_q[0][0];
+  assign head_info = rd_half_q ? info_q[1][0] : info_q[0][0];
   assign busy = (count_q[0] != 2'd0) | (count_q[1] != 2'd0);
 
 endmodule
