@@ -17,13 +17,13 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # stage inputs
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SETTINGS := flow/config.mk flow/setup.tcl
+SETTINGS := flow/setup.tcl
 SYNTH_INPUTS := $(RTL) $(SETTINGS) flow/registers.tcl $(STAMPS)/clock_period
 FLOORPLAN_INPUTS := $(STAMPS)/synth $(SETTINGS) \
   flow/io.tcl flow/scan_swap.tcl flow/macros.tcl flow/floorplan.tcl flow/pdn.tcl
 GLOBAL_PLACE_INPUTS := $(STAMPS)/floorplan $(SETTINGS) flow/scan_stitch.tcl constraints/func.sdc
 PLACE_INPUTS := $(STAMPS)/global_place $(SETTINGS) flow/supplies.tcl
-CTS_INPUTS := $(STAMPS)/place $(SETTINGS) flow/cts.tcl constraints/func.sdc
+CTS_INPUTS := $(STAMPS)/place $(SETTINGS) flow/cts_prepare.tcl flow/cts.tcl constraints/func.sdc
 ROUTE_INPUTS := $(STAMPS)/cts $(SETTINGS)
 FINAL_INPUTS := $(STAMPS)/route $(SETTINGS)
 
@@ -32,9 +32,20 @@ FINAL_INPUTS := $(STAMPS)/route $(SETTINGS)
 # dates mean nothing here. The tool versions and the command-line
 # settings count as inputs too.
 TOOLS := $(shell (openroad -version; yosys -V) 2>/dev/null | tr '\n' ' ')
+# A stage's settings are the sections of flow/config.mk up to its own, so
+# that a later stage's setting does not redo the earlier ones.
+settings_before = awk '/^\# $(1)$$/ {exit} {print}' flow/config.mk
+SECTION_AFTER_synth := floorplan
+SECTION_AFTER_floorplan := placement
+SECTION_AFTER_global_place := clock tree
+SECTION_AFTER_place := clock tree
+SECTION_AFTER_cts := routing
+SECTION_AFTER_route := end
+SECTION_AFTER_final := end
+
 define run_stage
 	@mkdir -p $(STAMPS) $(LOGS)
-	@hash=$$( (echo '$(TOOLS) $(DONT_USE_CELLS) $(STAGE_DEPTH)'; cat $(2)) | sha256sum | cut -c1-32); \
+	@hash=$$( (echo '$(TOOLS) $(DONT_USE_CELLS) $(STAGE_DEPTH)'; $(call settings_before,$(SECTION_AFTER_$(1))); cat $(2)) | sha256sum | cut -c1-32); \
 	if [ -f $(3) ] && [ "$$hash" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
 	  echo "$(1): inputs unchanged, $(3) kept"; \
 	else \
@@ -44,7 +55,7 @@ define run_stage
 	@test -f $(STAMPS)/$(1)
 endef
 
-.PHONY: ci ci-function ci-bad-inputs ci-early bench picture report-place all synth floorplan global_place place cts route final gds ci-flow early \
+.PHONY: signoff signoff-own check-floorplan-final ci ci-function ci-bad-inputs ci-early bench picture report-place all synth floorplan global_place place cts route final gds ci-flow early \
   check-floorplan test-check-floorplan test-check-setup clean
 
 all: place
@@ -74,7 +85,7 @@ route: cts
 	$(call run_stage,route,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,do-route)
 
 final: route
-	$(call run_stage,final,$(FINAL_INPUTS),$(RESULTS)/6_final.odb,do-finish)
+	$(call run_stage,final,$(FINAL_INPUTS),$(RESULTS)/6_final.gds,do-finish do-gds)
 
 gds: final
 
@@ -125,6 +136,38 @@ early: place
 report-place: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_paths.tcl RUN_LOG_NAME_STEM=paths_place \
 	  REPORT_ODB=$(RESULTS)/3_place.odb REPORT_SDC=$(CURDIR)/constraints/func.sdc
+
+# The whole sign-off: every stage to GDS, rebuilt where its inputs changed,
+# then every check of the sign-off command in both modes and at both
+# corners, and the project's own checks of the routed database.
+SIGNOFF_OUT := build/signoff-full
+FINAL_ODB := $(RESULTS)/6_final.odb
+FINAL_SPEF := $(RESULTS)/6_final.spef
+FINAL_NETLIST := $(RESULTS)/6_final.v
+
+signoff: gds
+	@mkdir -p build
+	@passed=0; failed=0; \
+	if signoff run signoff/apricot.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT); then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "sign-off run failed"; fi; \
+	if $(MAKE) --no-print-directory signoff-own; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "own checks failed"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-own:
+	@passed=0; failed=0; \
+	for step in check-floorplan-final check-slvt check-idle-power check-shift check-xprop; do \
+	  if $(MAKE) --no-print-directory $$step ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) NETLIST=$(FINAL_NETLIST); then \
+	    passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "$$step failed"; fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# the floorplan and scan check on the routed database; signal wires above
+# M7 are the sign-off command's routing check (top_layer)
+check-floorplan-final:
+	$(call CHECK,$(FINAL_ODB),$(WORK_HOME)/scan_chains.txt,flow/config.mk)
 
 # the test command of CI: function checks, then the flow through global
 # placement with its own checks and the early sign-off of that database

@@ -131,4 +131,10 @@ if {!$signoff} {
   # scan_en is timed against clk but also reaches the ring registers.
   # Sign-off holds it constant, and no chain crosses the clocks.
   set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+
+  # scan_en changes only in shift, whose period is 10 ns, and sign-off holds
+  # it at 0 in func. Its setup is judged here over eight core periods
+  # (9.4 ns), and its hold at the same edge as before.
+  set_multicycle_path -setup 8 -from [get_ports scan_en]
+  set_multicycle_path -hold 7 -from [get_ports scan_en]
 }

@@ -258,7 +258,7 @@ The block presents ``vop_valid`` and ``mop_valid`` from registers. Once either i
 
 The ready outputs ``iss_ready``, ``vwb_ready`` and ``mdr_ready`` are driven from registers and do not depend on the valid inputs of the same cycle. The block samples an input payload only at the edge of a transfer, so a sender may change or withdraw an offer that has not been accepted.
 
-``vwb_ready`` and ``mdr_ready`` are low while the datapath clock is stopped. A write-back offered while the block sleeps is therefore accepted at the second edge after ``vwb_valid`` or ``mdr_valid`` rises, at the earliest. ``iss_ready`` stays high in sleep whenever the issue queues have room, and an accepted issue beat wakes the datapath.
+``vwb_ready`` and ``mdr_ready`` are low while the datapath clock is stopped. A write-back offered while the block sleeps is therefore accepted at the second edge after ``vwb_valid`` or ``mdr_valid`` rises, at the earliest. ``iss_ready`` stays high in sleep whenever the issue queues have room, and an accepted issue beat wakes the datapath. The vector ALU and the matrix core do not withdraw a result once offered, so an operation that reads the offered register is held back at the issue port until the write is accepted (section Ordering).
 
 Each interface has at most one transfer in flight in each direction per cycle. The issue port accepts at most one operation pair per cycle, and each write-back port at most one write per cycle.
 
@@ -297,14 +297,16 @@ Order is defined by acceptance at the ports. Where requests meet on one register
 
    * - case
      - outcome
-   * - a write accepted before (at an earlier edge than) the issue beat of an operation that reads the same register
-     - the operation sees the written data
+   * - a write accepted before or at the same edge as the issue beat of an operation that reads the same register
+     - the operation sees the written data (on the same edge, the write counts as first)
    * - two writes to one register accepted at different edges, on either port or on the same port
      - the later accepted write is the final contents
    * - a ``vwb_`` write and an ``mdr_`` write to one register accepted at the same edge
      - the ``vwb_`` data is written first, so the ``mdr_`` data is the final contents
-   * - a write accepted at or after the issue beat of an operation that still has to read the same register
+   * - a write accepted after the issue beat of an operation that still has to read the same register
      - not allowed; the SIMD sequencer's scoreboard never presents it, and the data delivered is undefined
+   * - the issue beat of an operation that reads a register while a write to that register is offered on ``vwb_`` or ``mdr_`` and not yet accepted
+     - not allowed, because the write would then be accepted after the issue beat; the SIMD sequencer issues the operation only once the write is accepted (at the same edge at the earliest)
    * - two operations that read the same register
      - both see the same contents, unless an allowed write comes between their issue beats
    * - a read of a register that was never written since power-up or since scan

@@ -206,7 +206,7 @@ The sustained run of the testbench (``+test=workload``) offers the peak load: on
 Ordering
 --------
 
-Order is defined by acceptance at the ports (Interface, section Ordering). A write accepted before an operation's issue beat is seen by every read of that operation, because a read that matches a buffered write waits until the write is granted (Bank arbiter). The bank then performs the write before the read. Writes to one register complete in the order of acceptance, and on a tie the ``vwb_`` data is written first. A write to a register that an accepted operation has yet to read is never presented, because the SIMD sequencer's scoreboard prevents it. Vector operations leave ``vop_`` in issue order, and matrix rows leave ``mop_`` in issue order and row order. Which requester a bank serves first is not visible at the ports except through timing.
+Order is defined by acceptance at the ports (Interface, section Ordering). A write accepted before an operation's issue beat, or at the same edge, is seen by every read of that operation, because a read that matches a buffered write waits until the write is granted (Bank arbiter). Both accepted beats are registered, and a read requests its bank at the earliest in the cycle after its issue beat, when the write is already buffered. The bank then performs the write before the read. Writes to one register complete in the order of acceptance, and on a tie the ``vwb_`` data is written first. A write to a register that an accepted operation has yet to read is never presented, because the SIMD sequencer's scoreboard prevents it. Vector operations leave ``vop_`` in issue order, and matrix rows leave ``mop_`` in issue order and row order. Which requester a bank serves first is not visible at the ports except through timing.
 
 Datapath clock gate
 -------------------

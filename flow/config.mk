@@ -73,8 +73,12 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 
 # clock tree
+# Clock wires go on M5 to M7, whose resistance is the one the tree was
+# estimated with (setup.tcl).
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export MIN_CLK_ROUTING_LAYER = M5
 
 # routing
 export MIN_ROUTING_LAYER = M2

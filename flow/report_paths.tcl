@@ -33,3 +33,12 @@ report_checks -corner slow -path_delay max -group_path_count 5 -endpoint_path_co
 report_checks -corner slow -path_delay max -digits 1
 puts "== violating endpoints"
 report_checks -corner slow -path_delay max -group_path_count 100000 -endpoint_path_count 1 -format end -slack_max 0 -digits 1
+if {[info exists ::env(REPORT_TREE)]} {
+  puts "== clock latency"
+  report_clock_latency -digits 1
+  puts "== clock at the datapath gate and the SRAMs"
+  report_checks -corner slow -path_delay max -to [get_pins u_clk.u_gate.u_icg/ENA] -format full_clock_expanded -digits 1 -fields {fanout}
+  foreach sram [get_cells -filter "ref_name == fakeram_256x128"] {
+    report_checks -corner slow -path_delay max -to [get_pins [get_full_name $sram]/addr_in*] -format full_clock_expanded -digits 1
+  }
+}

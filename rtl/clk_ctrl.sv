@@ -44,14 +44,16 @@ module clk_ctrl #(
   // clock, so an accepted beat first needs the datapath one edge after its own, and hold_q has
   // enabled that edge. iss_valid therefore never drives the gate, whose clock is the earliest in the
   // block.
-  // iss_valid arrives last, 470 ps into the cycle, so the other terms are kept as one net and
-  // iss_valid joins them in the final gate
+  //
+  // The valid inputs arrive 470 to 590 ps into the cycle, the write-back valids from the far
+  // edges. The registered terms are therefore kept as one net, and the valids join it in the
+  // last gates.
   (* keep *) logic hold_terms;
 
-  assign hold_terms = ((vwb_valid | mdr_valid) & ~port_clear) | queue_busy | (|unit_busy) | port_clear | clk_on;
+  assign hold_terms = queue_busy | (|unit_busy) | port_clear | clk_on;
 
   always_ff @(posedge clk) begin
-    hold_q <= iss_valid | hold_terms;
+    hold_q <= iss_valid | ((vwb_valid | mdr_valid) & ~port_clear) | hold_terms;
   end
 
   assign gate_enable = hold_q;
