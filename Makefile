@@ -55,7 +55,7 @@ define run_stage
 	@test -f $(STAMPS)/$(1)
 endef
 
-.PHONY: signoff signoff-own check-floorplan-final ci ci-function ci-bad-inputs ci-early bench picture report-place all synth floorplan global_place place cts route final gds ci-flow early \
+.PHONY: views signoff signoff-own check-floorplan-final ci ci-function ci-bad-inputs ci-early bench picture report-place all synth floorplan global_place place cts route final gds ci-flow early \
   check-floorplan test-check-floorplan test-check-setup clean
 
 all: place
@@ -140,7 +140,9 @@ report-place: place
 # The whole sign-off: every stage to GDS, rebuilt where its inputs changed,
 # then every check of the sign-off command in both modes and at both
 # corners, and the project's own checks of the routed database.
+# SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
 SIGNOFF_OUT := build/signoff-full
+SIGNOFF_FLAGS ?=
 FINAL_ODB := $(RESULTS)/6_final.odb
 FINAL_SPEF := $(RESULTS)/6_final.spef
 FINAL_NETLIST := $(RESULTS)/6_final.v
@@ -148,7 +150,7 @@ FINAL_NETLIST := $(RESULTS)/6_final.v
 signoff: gds
 	@mkdir -p build
 	@passed=0; failed=0; \
-	if signoff run signoff/apricot.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT); then passed=$$((passed + 1)); \
+	if signoff run signoff/apricot.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); echo "sign-off run failed"; fi; \
 	if $(MAKE) --no-print-directory signoff-own; then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); echo "own checks failed"; fi; \
@@ -168,6 +170,20 @@ signoff-own:
 # M7 are the sign-off command's routing check (top_layer)
 check-floorplan-final:
 	$(call CHECK,$(FINAL_ODB),$(WORK_HOME)/scan_chains.txt,flow/config.mk)
+
+# hand-off views: GDS, abstract LEF, Liberty at each corner, netlist,
+# parasitics and constraints. Each Liberty view is written in a session of
+# its own, since with both corners loaded the fast view takes the slow
+# clock-to-output times.
+VIEWS := build/views
+
+views: gds
+	$(ORFS) do-generate_abstract CORNERS=slow
+	$(ORFS) do-generate_abstract CORNERS=fast
+	@mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(RESULTS)/apricot.lef $(RESULTS)/apricot_slow.lib $(RESULTS)/apricot_fast.lib \
+	  $(RESULTS)/6_final.v $(RESULTS)/6_final.spef constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+	@ls -l $(VIEWS)
 
 # the test command of CI: function checks, then the flow through global
 # placement with its own checks and the early sign-off of that database

@@ -114,3 +114,33 @@ The specification as built was reviewed against the requirements and the reviewe
      - After a core reset, the reload capture clears ``reload_req`` and raises ``cfg_ack``. A second core reset seven cycles later raises ``reload_req`` again before the ring has seen it fall, because the two crossings differ in delay by up to a cycle. The ring side, which sent on the rising edge of ``reload_req``, saw no edge, and the core left reset with ``CLK_ON`` 0 and ``AGE_LIMIT`` 3 while the ring held ``CLK_ON`` 1.
      - The ring side sends for as long as it sees the reload request high, which costs at most one extra send.
      - ``core_reset`` run. A second reset 1 to 12 cycles after each reload capture, with the core's copy checked against the ring registers, is not written yet.
+
+Second review of the plan
+-------------------------
+
+The plan was read a second time against the requirements by a reviewer who had no part in it. Nothing was run for the review. Each case was then turned into a test and run on the design as it stood (RTL of commit 327281f).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 28 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - E1
+     - serious
+     - A write-back to R15 is offered while ``vwb_ready`` is low (the datapath clock is starting), and a tile with A base R0 is issued in the same cycle. The write is accepted an edge later and reaches row 15 before it is read, although acceptance order puts the tile first. The ALU cannot withdraw the offer, and acceptance of both at one edge was not defined.
+     - The Interface now forbids issuing an operation while a write to one of its sources is offered and not yet accepted, and a write accepted at the issue beat's edge counts as first. The RTL already behaved so, because a read requests its bank at the earliest in the cycle after its issue beat, when the write is already buffered. The reference model applies the write first, and the bench asserts the sender rule in every run.
+     - ``wbissue`` (in the run ``sleep,wbissue``): from sleep, a write offered while ready is low, and a tile and a vector operation that read it issued at the write's acceptance edge and 1 to 3 edges later, on ``vwb_``, on ``mdr_`` and on both.
+   * - E2
+     - serious
+     - Two slices are chained and a write is sent for the first. If a slice executed every frame whose incoming hop count is zero, the second slice would take the write again and a read would return the last slice's data. If it decremented before testing, the addressed slice would be off by one.
+     - No change. The frame has a ``done`` bit that the executing slice sets, done frames are forwarded unchanged, and the hop count is tested before it is decremented (Interface, section Configuration ring).
+     - ``ringchain`` (in the run ``ring,ringchain``): a ring node before and one after the block, frames with hop counts 0 to 3 and done frames, every node's registers read back.
+   * - E3
+     - serious
+     - The core raises its status request, and a one-cycle core reset clears its handshake about 24 ns later while the ring is still synchronizing the request. The core then reloads the snapshot at once, and the ring can capture a changing status word.
+     - The snapshot register was already left out of the core reset. Its reload after a core reset now waits 36 core cycles (42.3 ns), longer than the 40 ns round trip, where it waited 31 (37.6 ns). A read shortly after a core reset can then return a value from before it, and the Interface now states that bound.
+     - ``statusreset``: 101 pairs of one-cycle core resets, the second 0 to 100 cycles after the first, under traffic, with the status registers read back to back.

@@ -198,7 +198,7 @@ The slices of a ring are chained from ``ring_out_*`` of one to ``ring_in_*`` of 
      - 0x00
      - vector operations delivered since the core reset, modulo 256, read only
 
-A write reaches the core within ten ring cycles of its execution. A status read returns a value that the counter held up to about 97 ns before. ``CLK_ON`` 1 keeps the datapath clock running and gives up the idle saving.
+A write reaches the core within ten ring cycles of its execution. A status read returns a value that the counter held up to about 97 ns before, or from before a core reset that ended less than 80 ns earlier. ``CLK_ON`` 1 keeps the datapath clock running and gives up the idle saving.
 
 Sleep
 -----
@@ -213,7 +213,8 @@ What the compute unit must guarantee
 ------------------------------------
 
 - No write is presented on ``vwb_`` or ``mdr_`` to a register that an operation already accepted on the issue port has yet to read. The SIMD sequencer's scoreboard provides this, and the block does not check it.
-- The ``ring_clk`` period is at most about 15 ns. The status snapshot after a core reset relies on it (Specification, section Configuration ring).
+- No operation is issued while a write to one of its source registers is offered on ``vwb_`` or ``mdr_`` and not yet accepted. The write-back ports can hold ready low for two cycles or more (for example while the datapath clock starts), and the vector ALU and the matrix core cannot withdraw a result, so the sequencer holds the operation back until the write is accepted. An operation issued at the same edge as the write's acceptance sees the written data.
+- The ``ring_clk`` period is at most 13.7 ns. The status snapshot after a core reset relies on it (Specification, section Configuration ring).
 - ``rst_n`` and ``ring_rst_n`` are synchronous to their clocks and meet the port budgets above, and both clocks run while a reset is asserted.
 - ``scan_en`` is low in functional operation, and both resets follow every scan shift.
 - Inputs and outputs meet the external delays, drivers and loads above.

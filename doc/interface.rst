@@ -413,6 +413,6 @@ A write to a read-only register changes nothing, and its frame returns the regis
 
 ``AGE_LIMIT`` is the number of cycles that a vector or write-back request may wait for its bank before it takes priority over the matrix streams. Every cycle in which the request is not granted counts. With 0 it takes priority at once.
 
-``MROWS`` and ``VOPS`` are snapshots. Each read returns a value that the core's counter held at some earlier cycle, at most two round trips of the status crossing (about 100 ns) before the read. Successive reads never move backwards in the counter's sequence except across a core reset. After a ring reset they read zero until the next snapshot arrives.
+``MROWS`` and ``VOPS`` are snapshots. Each read returns a value that the core's counter held at some earlier cycle. Counting back from the read to that cycle, at most 120 ns pass outside core resets, where a core reset lasts from the first ``clk`` edge that samples ``rst_n`` low until 80 ns after the last one. Away from core resets this is two round trips of the status crossing. A core reset stops the snapshots for 42.3 ns after it ends (Specification, section Configuration ring), so a read shortly after a reset can return a value from before it. Successive reads never move backwards in the counter's sequence except across a core reset. After a ring reset they read zero until the next snapshot arrives.
 
 The core uses ``CLK_ON`` and ``AGE_LIMIT`` from a shadow copy. A write takes effect in the core within a few ring cycles of the frame's execution. The exact delay is free, and nothing at the core ports depends on it except timing.

@@ -285,7 +285,7 @@ Arbiter loop. The loop from the stream address registers through bank decode and
 
 SRAM read stage. The macro clock-to-output is 218 ps typical and 240 ps derated. The read stage then has 1,176 - 35 - 240 = 901 ps for the route out of the channel, the crossbar and the setup of the staging or collector register. The longest route, from bank 0 to the matrix staging buffers at the east edge, is about 200 um. The macro clock pins must arrive with the staging registers, since any lateness of the macro clock is taken from this figure.
 
-Clock-gate enable. The enable pin is driven by ``hold_q`` alone. Its path runs from the free-branch clock of ``hold_q`` (a register at the mean arrival) to the gate, whose own clock arrives earlier than that mean by the insertion delay below the gate. A trial clock tree on the place-02 database brought the gate's clock about 436 ps ahead of the mean register arrival (58 ps against 494 ps). With ``hold_q`` beside the gate the path is a clock-to-output and a short wire, so about 1,176 - 436 - 35 - 56 (ICGx1 setup) - 120 = 529 ps remain. The ``iss_valid`` input ends at the D pin of ``hold_q`` with the ordinary input budget of 1,176 - 470 - 35 = 671 ps less the register's setup. In place-03, before this change, the direct path from ``iss_valid`` had +357.0 ps with ideal clocks, and the tree's early gate clock would have taken all of it (finding D2).
+Clock-gate enable. The enable pin is driven by ``hold_q`` alone. Its path runs from the free-branch clock of ``hold_q`` (a register at the mean arrival) to the gate, whose own clock arrives earlier than that mean by the insertion delay below the gate. In cts-01 the gate's clock pin is at 58 ps and ``hold_q``'s at 454 ps at the slow corner, and the path into the gate has +554.3 ps. The ``iss_valid``, ``vwb_valid`` and ``mdr_valid`` inputs end at the D pin of ``hold_q`` with the ordinary input budgets (1,176 - 470 - 35 = 671 ps for ``iss_valid`` and 551 ps for the write-back valids, less the register's setup). The registered terms of ``hold_q`` are kept as one net, so that the three valid inputs enter only its last gates. Before that, ``mdr_valid``, which comes from the east edge, passed five gates and reached ``hold_q`` at -5.6 ps after the tree. In place-03, before finding D2, the direct path from ``iss_valid`` to the gate had +357.0 ps with ideal clocks, and the tree's early gate clock would have taken all of it.
 
 Configuration ring
 ------------------
@@ -391,7 +391,7 @@ The power grid consists of M1 and M2 rails along the rows, M5 and M6 straps at a
 Clocks
 ------
 
-``clk`` enters on the west edge beside ``iss_valid``. One tree carries it. The root gate sits next to the pin, and below it the gated branch reaches the datapath units and the macros. The free branch reaches ``iss_ctrl``, ``bank_arb``, ``cfg_sync`` and ``clk_ctrl``, with ``hold_q``, the wake registers and ``rst_q``. Both branches are to be balanced to one mean arrival at the registers. ``ring_clk`` has its own small tree for ``cfg_ring`` and the ring side of the synchronizers on the west edge. The clock tree has not been built in a recorded run yet.
+``clk`` enters on the west edge beside ``iss_valid``. One tree carries it. The root gate stands next to the pin, two root buffers below it, and below the gate the gated branch reaches the datapath units. The free branch reaches ``iss_ctrl``, ``bank_arb``, ``cfg_sync`` and ``clk_ctrl``, with ``hold_q``, the wake registers and ``rst_q``, and the tree builder balances it to the gated branch with a chain of delay buffers ahead of its own tree. The SRAM clock pins are taken off the tree before it is built and joined to it afterwards, each through a buffer of its own driven from the tree net two levels above the bank register nearest the pin. The macro clock then leads its bank registers by about two buffer delays, which covers the 50 ps hold of the macro inputs and gives the read path the same time. ``ring_clk`` has its own small tree for ``cfg_ring`` and the ring side of the synchronizers on the west edge. The tree is estimated with M5's wire resistance and routed on M5 to M7. The run record cts-01 gives the arrivals.
 
 In ``shift`` both clocks run at 10 ns. The test enable of ``cg_cell`` is ``scan_en``, so the datapath clock runs during shift, and ``rf_sram`` forces the macro chip enable low while ``scan_en`` is high.
 
@@ -418,36 +418,48 @@ On leaving ``shift`` the bank enable registers hold chain data, so the first fun
 Verification
 ------------
 
-The reference model reproduces the order and content of everything that leaves the block, and the self-checking testbench compares every beat of ``mop_`` and ``vop_`` against it. A run is selected by ``+test=NAME``.
+The reference model reproduces the order and content of everything that leaves the block, and the self-checking testbench compares every beat of ``mop_`` and ``vop_`` against it. A test is selected by ``+test=NAME``, and a run can take several tests as a comma-separated list (``+test=ring,ringchain``), because the sign-off command allows twelve runs. In every run the bench asserts that its own sender never issues an operation that reads a register while a write to it is offered and not accepted.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 82
 
-   * - run
+   * - test
      - traffic
    * - ``workload``
      - the sustained peak load, then an idle window, ``FIGURE throughput_pct`` and the activity for power
    * - ``latency``
      - single tiles into an idle block, ``FIGURE row_latency_cycles``
-   * - ``backpressure``
-     - ``mop_ready`` and ``vop_ready`` withheld at random and for long stalls, offers on the input ports withdrawn and changed
-   * - ``hazard``
-     - reads after writes, and writes from both ports to one register at acceptance offsets of -3 to 3 cycles while tiles stream through every bank
    * - ``samebank``
      - A and B tiles that start in one bank, ``FIGURE samebank_cycles``
+   * - ``backpressure``
+     - ``mop_ready`` and ``vop_ready`` withheld at random and for long stalls, offers on the input ports withdrawn and changed
+   * - ``fullqueue``
+     - a tile on every issue beat, so that the matrix queue fills and holds off vector operations, with every beat checked in order
+   * - ``hazard``
+     - reads after writes, and writes from both ports to one register at acceptance offsets of -3 to 3 cycles while tiles stream through every bank
    * - ``core_reset``
      - a core reset alone in mid-traffic after 0, 1 and 2 ring writes, with beats offered at the first edge of reset and the first edges after it
+   * - ``statusreset``
+     - 101 pairs of one-cycle core resets, the second 0 to 100 cycles after the first, under traffic, with the status registers read back to back
    * - ``ring_reset``
      - a ring reset alone in mid-traffic after 0, 1 and 2 ring writes
    * - ``ring``
      - every register at every hop count, the effect of ``CLK_ON`` and ``AGE_LIMIT``, and status reads back to back while the counters change every core cycle
+   * - ``ringchain``
+     - a ring node before and one after the block, frames with hop counts 0 to 3 and done frames, every node's registers read back
    * - ``tiles``
      - BF16 and FP8 E4M3 tiles of 1 to 16 rows, including tiles that wrap past register 1023
+   * - ``timing``
+     - the cycle counts that the Specification states for an idle block: tiles alone and beside drain and vector write-backs to other registers at ``AGE_LIMIT`` 3, and the effect of other ``AGE_LIMIT`` values
    * - ``sleep``
      - issue beats and write-backs offered at every offset from 4 cycles before to 12 after the last row pair of a burst
+   * - ``wbissue``
+     - from sleep, a write offered while ready is low, and a tile and a vector operation that read it issued at the write's acceptance edge and 1 to 3 edges later, on each write-back port and on both
    * - ``random``
      - random traffic on every port under the scoreboard rule, with resets of both domains, seeded by ``+seed``
+
+The twelve runs are ``workload``, ``latency,samebank``, ``backpressure,fullqueue``, ``hazard``, ``core_reset``, ``statusreset``, ``ring_reset``, ``ring,ringchain``, ``tiles``, ``timing``, ``sleep,wbissue`` and ``random`` with ``+seed=1``.
 
 Targets
 -------

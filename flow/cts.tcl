@@ -1,8 +1,12 @@
 # SRAM clock pins onto the register tree
-# Each macro gets a buffer of its own, of the same type as the leaf buffer
-# that clocks the nearest register of its bank, driven from that leaf
-# buffer's input net. Hung on that net directly, the macro's 25 fF pin made
-# its whole subtree up to 70 ps late and cost hold buffers everywhere.
+# Each macro gets a buffer of its own, driven from the net two levels above
+# the register nearest its clock pin, of the same type as the buffer that
+# drives that register's leaf buffer. The macro clock then arrives one
+# buffer delay ahead of its bank registers, which covers the 50 ps hold of
+# the macro inputs and adds that time to the read path. Hung on a tree net
+# directly, the macro's 25 fF pin made the subtree below up to 70 ps late,
+# and a buffer one level above the register made every macro input miss
+# hold by up to 83 ps.
 set block [ord::get_db_block]
 
 proc net_driver {net} {
@@ -46,13 +50,17 @@ foreach entry $::sram_clock_pins {
     error "cts: no register of $bank to clock $name from"
   }
 
-  set leaf [net_driver [[$best findITerm CLK] getNet]]
-  if {$leaf eq "NULL" || [$leaf findITerm A] eq "NULL"} {
-    error "cts: the register [$best getName] has no leaf buffer"
+  set net [[$best findITerm CLK] getNet]
+  for {set level 0} {$level < 2} {incr level} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"} {
+      error "cts: the clock of [$best getName] has no buffer $level levels up"
+    }
+    set net [[$driver findITerm A] getNet]
   }
-  set parent [[$leaf findITerm A] getNet]
+  set parent $net
 
-  set buffer [odb::dbInst_create $block [$leaf getMaster] "clkbuf_sram_${bank}_${half}"]
+  set buffer [odb::dbInst_create $block [$driver getMaster] "clkbuf_sram_${bank}_${half}"]
   set net [odb::dbNet_create $block "clknet_sram_${bank}_${half}"]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
@@ -65,8 +73,12 @@ foreach entry $::sram_clock_pins {
 global_connect
 
 # Port budgets count from the mean clock arrival at the registers, which
-# is known only now, so the constraints are read again before repair.
+# is known only now, so the constraints are read again before repair. The
+# register nearest the mean is chosen as the budgets' reference when the
+# constraints are read, so the wires are estimated first. Without them it
+# chose a register 50 ps after the mean.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc $::env(APRICOT_SDC)
 estimate_parasitics -placement
 

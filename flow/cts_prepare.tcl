@@ -18,31 +18,3 @@ if {[llength $::sram_clock_pins] != 8} {
 }
 puts "cts_prepare: [llength $::sram_clock_pins] SRAM clock pins taken off the tree"
 
-# repair buffers on the gated clock
-# Placement takes the gate's output for a long signal net and buffers it.
-# Those buffers would stand above the tree, so they are removed and the
-# tree is built from the gate itself.
-set gate [lindex [get_cells -filter "ref_name =~ ICG*"] 0]
-set net [[[$block findInst [get_full_name $gate]] findITerm GCLK] getNet]
-set chain {}
-while {1} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  if {[llength $loads] != 1} {
-    break
-  }
-  set inst [[lindex $loads 0] getInst]
-  if {![string match BUF* [[$inst getMaster] getName]]} {
-    break
-  }
-  lappend chain [$inst getName]
-  set net [[$inst findITerm Y] getNet]
-}
-if {[llength $chain]} {
-  remove_buffers {*}$chain
-}
-puts "cts_prepare: removed [llength $chain] buffers below the clock gate ($chain)"

@@ -5,8 +5,9 @@ read_db $::env(REPORT_ODB)
 if {[info exists ::env(REPORT_TREE)]} {
   set ::clock_tree_built 1
 }
-read_sdc $::env(REPORT_SDC)
 source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+read_sdc $::env(REPORT_SDC)
 estimate_parasitics -placement
 puts "== setup (worst corner): WNS [sta::format_time [sta::worst_slack_cmd max] 1] TNS [sta::format_time [sta::total_negative_slack_cmd max] 1]"
 puts "== hold (worst corner): WNS [sta::format_time [sta::worst_slack_cmd min] 1] TNS [sta::format_time [sta::total_negative_slack_cmd min] 1]"

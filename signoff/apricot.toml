@@ -2,10 +2,14 @@ include = "signoff/apricot.limits.toml"
 design = "design.json"
 patience = 4
 
+# the flow's work folder, build/apricot unless given (-D work=NAME)
+[vars]
+work = "apricot"
+
 [files]
-synth = "build/apricot/results/asap7/apricot/base/1_2_yosys.v"
-odb = "build/apricot/results/asap7/apricot/base/6_final.odb"
-gds = "build/apricot/results/asap7/apricot/base/6_final.gds"
+synth = "build/$work/results/asap7/apricot/base/1_2_yosys.v"
+odb = "build/$work/results/asap7/apricot/base/6_final.odb"
+gds = "build/$work/results/asap7/apricot/base/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
