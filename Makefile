@@ -55,7 +55,7 @@ define run_stage
 	@test -f $(STAMPS)/$(1)
 endef
 
-.PHONY: views signoff signoff-own check-floorplan-final ci ci-function ci-bad-inputs ci-early bench picture report-place all synth floorplan global_place place cts route final gds ci-flow early \
+.PHONY: picture-routed views signoff signoff-own check-floorplan-final ci ci-function ci-bad-inputs ci-early bench picture report-place all synth floorplan global_place place cts route final gds ci-flow early \
   check-floorplan test-check-floorplan test-check-setup clean
 
 all: place
@@ -187,7 +187,7 @@ views: gds
 
 # the test command of CI: function checks, then the flow through global
 # placement with its own checks and the early sign-off of that database
-SIGNOFF_CI := lock,design,bench,mutants
+SIGNOFF_CI := lock,design,bench,mutants,coverage
 
 ci:
 	@passed=0; failed=0; \
@@ -208,6 +208,11 @@ ci-early: global_place
 
 bench:
 	signoff run signoff/apricot.toml -j $(NUM_CORES) --only design,bench --out build/signoff-bench
+
+# picture of the routed layout's signal layers, committed as doc/images/apricot_routed.png
+picture-routed: gds
+	python3 scripts/gds_picture.py $(RESULTS)/6_final.gds $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  doc/images/apricot_routed.png
 
 # layout picture of the placed design, committed as doc/images/apricot_place.png
 picture: place

@@ -54,16 +54,16 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=backpressure",
+      "+test=latency,samebank",
+      "+test=backpressure,fullqueue",
       "+test=hazard",
-      "+test=samebank",
       "+test=core_reset",
+      "+test=statusreset",
       "+test=ring_reset",
-      "+test=ring",
+      "+test=ring,ringchain",
       "+test=tiles",
       "+test=timing",
-      "+test=sleep",
+      "+test=sleep,wbissue",
       "+test=random +seed=1"
     ]
   },

@@ -8,6 +8,10 @@ package apricot_model_pkg;
 
   // snapshot age for MROWS and VOPS, about two round trips of the status crossing
   localparam realtime STATUS_WINDOW_NS = 120.0;
+
+  // Time from the first clk edge that samples rst_n low until this long after
+  // the last one is a core reset, and does not count towards a snapshot's age.
+  localparam realtime CORE_RESET_TAIL_NS = 80.0;
   localparam realtime STATUS_ZERO_NS = 200.0;
 
   typedef logic [255:0] row_t;
@@ -44,6 +48,11 @@ package apricot_model_pkg;
     int unsigned count [2];
   } status_note_t;
 
+  typedef struct {
+    realtime start;
+    realtime finish;
+  } reset_span_t;
+
   // register file and the sequencer's scoreboard
   row_t        contents [REGISTERS];
   bit          known [REGISTERS];
@@ -59,6 +68,7 @@ package apricot_model_pkg;
   int unsigned  vops_delivered;
   int           status_epoch;
   status_note_t status_history [$];
+  reset_span_t  reset_spans [$];
   bit           status_seen [2];
   int           status_seen_epoch [2];
   int unsigned  status_seen_count [2];
@@ -68,9 +78,53 @@ package apricot_model_pkg;
   logic       clk_on;
   logic [2:0] age_limit;
 
+  // writable registers of a ring node whose core side reports no status
+  typedef struct {
+    logic       clk_on;
+    logic [2:0] age_limit;
+  } ring_node_t;
+
   function automatic void ring_reset();
     clk_on = 1'b0;
     age_limit = 3'd3;
+  endfunction
+
+  function automatic ring_node_t ring_node_reset();
+    ring_node_t node;
+    node.clk_on = 1'b0;
+    node.age_limit = 3'd3;
+    return node;
+  endfunction
+
+  // Walks back from a read, skipping core reset spans, until the snapshot age
+  // has passed. The result never decreases as the read time grows.
+  function automatic realtime status_cutoff(realtime read_time);
+    realtime point;
+    realtime left;
+    point = read_time;
+    left = STATUS_WINDOW_NS;
+    for (int i = reset_spans.size() - 1; i >= 0; i--) begin
+      realtime finish;
+      if (reset_spans[i].start >= point)
+        continue;
+      finish = reset_spans[i].finish < point ? reset_spans[i].finish : point;
+      if (point - finish >= left)
+        return point - left;
+      left -= point - finish;
+      point = reset_spans[i].start;
+    end
+    return point - left;
+  endfunction
+
+  // History is kept back to the cutoff of a read one window ago, which leaves
+  // room for reads that are judged a ring cycle after they execute.
+  function automatic void prune_status(realtime now);
+    realtime oldest;
+    oldest = status_cutoff(now - STATUS_WINDOW_NS);
+    while (status_history.size() > 2 && status_history[1].start < oldest)
+      void'(status_history.pop_front());
+    while (reset_spans.size() > 1 && reset_spans[0].finish < oldest)
+      void'(reset_spans.pop_front());
   endfunction
 
   function automatic void note_status(realtime now);
@@ -80,8 +134,20 @@ package apricot_model_pkg;
     note.count[0] = mop_rows_delivered;
     note.count[1] = vops_delivered;
     status_history.push_back(note);
-    while (status_history.size() > 2 && status_history[1].start < now - 4 * STATUS_WINDOW_NS)
-      void'(status_history.pop_front());
+    prune_status(now);
+  endfunction
+
+  // Called at every clk edge that samples rst_n low, from power-up on.
+  // Spans that overlap are merged.
+  function automatic void note_reset_edge(realtime now);
+    reset_span_t span;
+    if (reset_spans.size() > 0 && now <= reset_spans[$].finish) begin
+      reset_spans[$].finish = now + CORE_RESET_TAIL_NS;
+      return;
+    end
+    span.start = now;
+    span.finish = now + CORE_RESET_TAIL_NS;
+    reset_spans.push_back(span);
   endfunction
 
   function automatic void init(realtime now);
@@ -97,6 +163,7 @@ package apricot_model_pkg;
     vops_delivered = 0;
     status_epoch = 0;
     status_history.delete();
+    reset_spans.delete();
     for (int k = 0; k < 2; k++) begin
       status_seen[k] = 1'b0;
       status_seen_epoch[k] = 0;
@@ -234,17 +301,21 @@ package apricot_model_pkg;
 
   // ring node
 
-  function automatic logic [7:0] ring_register(logic [1:0] addr);
+  function automatic logic [7:0] node_register(ring_node_t node, logic [1:0] addr, logic [7:0] mrows,
+                                               logic [7:0] vops);
     case (addr)
-      2'd0: return {7'd0, clk_on};
-      2'd1: return {5'd0, age_limit};
-      default: return 8'h00;
+      2'd0: return {7'd0, node.clk_on};
+      2'd1: return {5'd0, node.age_limit};
+      2'd2: return mrows;
+      default: return vops;
     endcase
   endfunction
 
-  // Passes one frame through the node. An executed access to MROWS or VOPS
-  // sets status_read, and its data field must then be judged by check_status.
-  function automatic logic [15:0] ring_forward(logic [15:0] frame, output bit status_read);
+  // Passes one frame through a node. An executed access sets executed, and
+  // the data field then carries the register after the access.
+  function automatic logic [15:0] node_forward(ref ring_node_t node, input logic [15:0] frame,
+                                               input logic [7:0] mrows, input logic [7:0] vops,
+                                               output bit executed);
     logic       done;
     logic [3:0] hop;
     logic       write;
@@ -255,31 +326,50 @@ package apricot_model_pkg;
     write = frame[10];
     addr = frame[9:8];
     data = frame[7:0];
-    status_read = 1'b0;
+    executed = 1'b0;
     if (done)
       return frame;
     if (hop != 4'd0)
       return {1'b0, hop - 4'd1, write, addr, data};
     if (write && addr == 2'd0)
-      clk_on = data[0];
+      node.clk_on = data[0];
     if (write && addr == 2'd1)
-      age_limit = data[2:0];
-    status_read = addr[1];
-    return {1'b1, hop, write, addr, ring_register(addr)};
+      node.age_limit = data[2:0];
+    executed = 1'b1;
+    return {1'b1, hop, write, addr, node_register(node, addr, mrows, vops)};
+  endfunction
+
+  // The block's own node. An executed access to MROWS or VOPS sets
+  // status_read, and its data field must then be judged by check_status.
+  function automatic logic [15:0] ring_forward(logic [15:0] frame, output bit status_read);
+    ring_node_t  node;
+    logic [15:0] result;
+    bit          executed;
+    node.clk_on = clk_on;
+    node.age_limit = age_limit;
+    result = node_forward(node, frame, 8'h00, 8'h00, executed);
+    clk_on = node.clk_on;
+    age_limit = node.age_limit;
+    status_read = executed && frame[9];
+    return result;
   endfunction
 
   function automatic void ring_released(realtime now);
     ring_release_time = now;
   endfunction
 
-  // A snapshot must equal a value that the counter held within the window
-  // before the read, and must not move backwards within one core reset epoch.
+  // A snapshot must equal a value that the counter held no earlier than the
+  // cutoff of the read, and must not move backwards within one core reset epoch.
+  // A value that the counter held more than once is matched to its earliest
+  // place after the previous read, which leaves later reads the most room.
   function automatic string check_status(logic [1:0] addr, logic [7:0] value, realtime now);
     int  k;
     bit  found;
     int  best_epoch;
     int unsigned best_count;
+    realtime cutoff;
     k = addr - 2;
+    cutoff = status_cutoff(now);
     found = 1'b0;
     best_epoch = 0;
     best_count = 0;
@@ -287,14 +377,14 @@ package apricot_model_pkg;
       realtime finish;
       bit      later;
       finish = (i + 1 < status_history.size()) ? status_history[i + 1].start : now;
-      if (finish < now - STATUS_WINDOW_NS || status_history[i].start > now)
+      if (finish < cutoff || status_history[i].start > now)
         continue;
       if (status_history[i].count[k][7:0] != value)
         continue;
       later = !status_seen[k] || status_history[i].epoch > status_seen_epoch[k] ||
               (status_history[i].epoch == status_seen_epoch[k] &&
                status_history[i].count[k] >= status_seen_count[k]);
-      if (later) begin
+      if (later && !found) begin
         found = 1'b1;
         best_epoch = status_history[i].epoch;
         best_count = status_history[i].count[k];
@@ -308,8 +398,8 @@ package apricot_model_pkg;
     end
     if (value == 8'h00 && now - ring_release_time < STATUS_ZERO_NS)
       return "";
-    return $sformatf("%s read %0d, which the counter did not hold in the last %0.0f ns or is older than the previous read (%0d)",
-                     addr == 2'd2 ? "MROWS" : "VOPS", value, STATUS_WINDOW_NS, status_seen_count[k] % 256);
+    return $sformatf("%s read %0d, which the counter did not hold since %0.2f ns or is older than the previous read (%0d)",
+                     addr == 2'd2 ? "MROWS" : "VOPS", value, cutoff, status_seen_count[k] % 256);
   endfunction
 
 endpackage

@@ -60,7 +60,61 @@ module apricot_tb;
   wire         ring_out_valid;
   wire  [15:0] ring_out_data;
 
-  apricot dut (.*);
+  // ring nodes before and after the block, joined only in chained runs
+  logic        ring_chained;
+  wire         dut_ring_in_valid;
+  wire  [15:0] dut_ring_in_data;
+  wire         before_out_valid;
+  wire  [15:0] before_out_data;
+  wire         before_cfg_req;
+  wire  [3:0]  before_cfg_data;
+  wire         before_status_ack;
+  wire         after_out_valid;
+  wire  [15:0] after_out_data;
+  wire         after_cfg_req;
+  wire  [3:0]  after_cfg_data;
+  wire         after_status_ack;
+
+  assign dut_ring_in_valid = ring_chained ? before_out_valid : ring_in_valid;
+  assign dut_ring_in_data = ring_chained ? before_out_data : ring_in_data;
+
+  apricot dut (
+    .*,
+    .ring_in_valid(dut_ring_in_valid),
+    .ring_in_data (dut_ring_in_data)
+  );
+
+  cfg_ring node_before (
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .ring_in_valid (ring_in_valid),
+    .ring_in_data  (ring_in_data),
+    .ring_out_valid(before_out_valid),
+    .ring_out_data (before_out_data),
+    .cfg_req       (before_cfg_req),
+    .cfg_data      (before_cfg_data),
+    .cfg_ack       (before_cfg_req),
+    .reload_req    (1'b0),
+    .status_req    (1'b0),
+    .status_data   (16'h0000),
+    .status_ack    (before_status_ack)
+  );
+
+  cfg_ring node_after (
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .ring_in_valid (ring_out_valid),
+    .ring_in_data  (ring_out_data),
+    .ring_out_valid(after_out_valid),
+    .ring_out_data (after_out_data),
+    .cfg_req       (after_cfg_req),
+    .cfg_data      (after_cfg_data),
+    .cfg_ack       (after_cfg_req),
+    .reload_req    (1'b0),
+    .status_req    (1'b0),
+    .status_data   (16'h0000),
+    .status_ack    (after_status_ack)
+  );
 
   // stimulus types
 
@@ -77,9 +131,14 @@ module apricot_tb;
     logic [7:0]  mop_ctl;
   } issue_t;
 
+  // An item with after_vwb or after_mdr waits until the directed write on
+  // that port is certain to be taken at the coming edge, and its gap counts
+  // edges from there.
   typedef struct {
     int     gap;
     bit     after_writes;
+    bit     after_vwb;
+    bit     after_mdr;
     issue_t op;
   } issue_item_t;
 
@@ -183,6 +242,8 @@ module apricot_tb;
   longint       vop_fire_cycle;
   longint       mdr_fire_cycle;
   longint       issue_fire_cycle;
+  longint       issue_held_cycles;
+  longint       test_start_cycle;
 
   // ring stimulus and monitor
   ring_item_t  ring_queue [$];
@@ -203,6 +264,17 @@ module apricot_tb;
   logic [16:0] ring_negedge_out;
   int          ring_frames_checked;
   int          ring_status_checked;
+  bit          ring_poll_status;
+  logic [1:0]  ring_poll_addr;
+
+  // models of the nodes beside the block
+  ring_node_t  before_node;
+  ring_node_t  after_node;
+  bit          before_expect_valid;
+  logic [15:0] before_expect_data;
+  bit          after_expect_valid;
+  logic [15:0] after_expect_data;
+  logic [15:0] chain_frames [$];
 
   // failure
 
@@ -239,6 +311,23 @@ module apricot_tb;
 
   function automatic logic [1311:0] core_outputs();
     return {iss_ready, vwb_ready, mdr_ready, mop_valid, vop_valid, mop_payload(), vop_payload()};
+  endfunction
+
+  function automatic issue_t port_issue();
+    issue_t op;
+    op.vop_en = iss_vop_en;
+    op.nsrc = iss_vop_nsrc;
+    op.src[0] = iss_vop_src0;
+    op.src[1] = iss_vop_src1;
+    op.src[2] = iss_vop_src2;
+    op.vop_ctl = iss_vop_ctl;
+    op.mop_en = iss_mop_en;
+    op.a_base = iss_mop_a_base;
+    op.b_base = iss_mop_b_base;
+    op.rows = iss_mop_rows;
+    op.fmt = iss_mop_fmt;
+    op.mop_ctl = iss_mop_ctl;
+    return op;
   endfunction
 
   // scoreboard of the SIMD sequencer
@@ -350,15 +439,23 @@ module apricot_tb;
     return op;
   endfunction
 
+  // a write offer that the block takes at the coming edge
+  function automatic bit write_due(bit drain_port);
+    if (drain_port)
+      return mdr_offered && !mdr_paused && mdr_ready === 1'b1;
+    return vwb_offered && !vwb_paused && vwb_ready === 1'b1;
+  endfunction
+
   // A random write offer is withdrawn when a directed operation about to be
-  // offered reads its register, so the two are never accepted at one edge.
+  // offered reads its register, unless the write is taken at the coming edge
+  // and so counts as first. The issue beat is never taken before the write.
   function automatic void yield_writes(issue_t op);
-    if (vwb_offered && issue_reads(op, vwb_offer.index)) begin
+    if (vwb_offered && issue_reads(op, vwb_offer.index) && !write_due(1'b0)) begin
       if (vwb_directed)
         fail($sformatf("directed stimulus reads register %0d while a directed vwb_ write to it is offered", vwb_offer.index));
       vwb_offered = 1'b0;
     end
-    if (mdr_offered && issue_reads(op, mdr_offer.index)) begin
+    if (mdr_offered && issue_reads(op, mdr_offer.index) && !write_due(1'b1)) begin
       if (mdr_directed)
         fail($sformatf("directed stimulus reads register %0d while a directed mdr_ write to it is offered", mdr_offer.index));
       mdr_offered = 1'b0;
@@ -373,9 +470,19 @@ module apricot_tb;
 
   function automatic void drive_issue();
     bit directed_ready;
-    directed_ready = issue_queue.size() > 0 && issue_queue[0].gap == 0 &&
+    bit waiting;
+    if (issue_queue.size() > 0) begin
+      if (issue_queue[0].after_vwb && vwb_directed && write_due(1'b0) &&
+          issue_reads(issue_queue[0].op, vwb_offer.index))
+        issue_queue[0].after_vwb = 1'b0;
+      if (issue_queue[0].after_mdr && mdr_directed && write_due(1'b1) &&
+          issue_reads(issue_queue[0].op, mdr_offer.index))
+        issue_queue[0].after_mdr = 1'b0;
+    end
+    waiting = issue_queue.size() > 0 && (issue_queue[0].after_vwb || issue_queue[0].after_mdr);
+    directed_ready = issue_queue.size() > 0 && issue_queue[0].gap == 0 && !waiting &&
                      (!issue_queue[0].after_writes || writes_idle());
-    if (issue_queue.size() > 0 && issue_queue[0].gap > 0 && !(issue_offered && issue_directed))
+    if (issue_queue.size() > 0 && issue_queue[0].gap > 0 && !waiting && !(issue_offered && issue_directed))
       issue_queue[0].gap--;
 
     // a directed operation replaces a random offer that was not taken
@@ -634,7 +741,33 @@ module apricot_tb;
       vop_fire_cycle = cycle;
     end
 
-    // then the issue beat, then vwb_ before mdr_
+    // The sender never issues a read of a register whose write is offered
+    // and not yet taken, since that write would land after the issue beat.
+    if (core_checking && iss_fire) begin
+      issue_t op;
+      op = port_issue();
+      if (vwb_offered && !vwb_fire && issue_reads(op, vwb_offer.index))
+        fail($sformatf("stimulus: issue beat reads register %0d while a vwb_ write to it is offered and not taken",
+                       vwb_offer.index));
+      if (mdr_offered && !mdr_fire && issue_reads(op, mdr_offer.index))
+        fail($sformatf("stimulus: issue beat reads register %0d while an mdr_ write to it is offered and not taken",
+                       mdr_offer.index));
+    end
+
+    // then the writes, vwb_ before mdr_, and a write taken at the edge of an
+    // issue beat counts as first
+    if (core_checking && vwb_fire) begin
+      problem = write(vwb_reg, vwb_data, cycle);
+      if (problem != "" && rst_n)
+        fail({"stimulus: ", problem});
+      vwb_fire_cycle = cycle;
+    end
+    if (core_checking && mdr_fire) begin
+      problem = write(mdr_reg, mdr_data, cycle);
+      if (problem != "" && rst_n)
+        fail({"stimulus: ", problem});
+      mdr_fire_cycle = cycle;
+    end
     if (core_checking && rst_n && iss_fire) begin
       issue_fire_cycle = cycle;
       if (iss_vop_en) begin
@@ -649,18 +782,8 @@ module apricot_tb;
         mop_first_valid = -1;
       end
     end
-    if (core_checking && vwb_fire) begin
-      problem = write(vwb_reg, vwb_data, cycle);
-      if (problem != "" && rst_n)
-        fail({"stimulus: ", problem});
-      vwb_fire_cycle = cycle;
-    end
-    if (core_checking && mdr_fire) begin
-      problem = write(mdr_reg, mdr_data, cycle);
-      if (problem != "" && rst_n)
-        fail({"stimulus: ", problem});
-      mdr_fire_cycle = cycle;
-    end
+    if (!rst_n)
+      note_reset_edge($realtime);
     if (core_checking && !rst_n) begin
       core_reset(cycle, $realtime);
       mop_outstanding = 0;
@@ -685,7 +808,9 @@ module apricot_tb;
     if (core_checking && cycle - last_progress > 600)
       fail($sformatf("no transfer for 600 cycles (valid iss %b vwb %b mdr %b, ready iss %b vwb %b mdr %b, %0d rows and %0d vector operations outstanding)",
                      iss_valid, vwb_valid, mdr_valid, iss_ready, vwb_ready, mdr_ready, mop_expected.size(), vop_expected.size()));
-    if (cycle > watchdog_cycles)
+    if (core_checking && rst_n && iss_valid && !iss_ready)
+      issue_held_cycles++;
+    if (cycle - test_start_cycle > watchdog_cycles)
       fail("watchdog");
 
     mop_hold = mop_valid && !mop_ready && rst_n;
@@ -742,6 +867,10 @@ module apricot_tb;
       if (ring_force_frame || chance(ring_random_pct)) begin
         item.valid = 1'b1;
         item.data = random_frame();
+      end else if (ring_poll_status) begin
+        item.valid = 1'b1;
+        item.data = ring_frame(0, ring_poll_addr, $urandom);
+        ring_poll_addr = ring_poll_addr == 2 ? 3 : 2;
       end
     end else begin
       item = ring_queue.pop_front();
@@ -752,12 +881,28 @@ module apricot_tb;
 
   // ring monitor
 
+  function automatic void check_node(string name, logic out_valid, logic [15:0] out_data,
+                                     bit expect_valid, logic [15:0] expect_data);
+    if (out_valid !== expect_valid || (expect_valid && out_data !== expect_data))
+      fail($sformatf("ring node %s sent valid %b frame %h, expected valid %b frame %h",
+                     name, out_valid, out_data, expect_valid, expect_data));
+  endfunction
+
   always @(posedge ring_clk) begin
     bit status_read;
+    bit executed;
 
     if (ring_checking && ring_negedge_sampled && {ring_out_valid, ring_out_data} !== ring_negedge_out)
       fail("ring_out changed between ring_clk edges");
     ring_negedge_sampled = 1'b0;
+
+    // the nodes beside the block
+    if (ring_checking) begin
+      check_node("before the block", before_out_valid, before_out_data, before_expect_valid, before_expect_data);
+      check_node("after the block", after_out_valid, after_out_data, after_expect_valid, after_expect_data);
+      if (ring_chained && after_out_valid)
+        chain_frames.push_back(after_out_data);
+    end
 
     if (ring_checking) begin
       if (ring_out_valid !== ring_expect_valid)
@@ -781,15 +926,29 @@ module apricot_tb;
     // frames in the reset window are dropped
     ring_expect_valid = 1'b0;
     ring_expect_status = 1'b0;
+    before_expect_valid = 1'b0;
+    after_expect_valid = 1'b0;
     if (!ring_rst_n) begin
       ring_reset();
+      before_node = ring_node_reset();
+      after_node = ring_node_reset();
     end else if (ring_low_1) begin
       ring_released($realtime);
-    end else if (ring_in_valid) begin
-      ring_expect_data = ring_forward(ring_in_data, status_read);
-      ring_expect_status = status_read;
-      ring_expect_valid = 1'b1;
-      ring_exec_time = $realtime;
+    end else begin
+      if (dut_ring_in_valid) begin
+        ring_expect_data = ring_forward(dut_ring_in_data, status_read);
+        ring_expect_status = status_read;
+        ring_expect_valid = 1'b1;
+        ring_exec_time = $realtime;
+      end
+      if (ring_in_valid) begin
+        before_expect_data = node_forward(before_node, ring_in_data, 8'h00, 8'h00, executed);
+        before_expect_valid = 1'b1;
+      end
+      if (ring_out_valid) begin
+        after_expect_data = node_forward(after_node, ring_out_data, 8'h00, 8'h00, executed);
+        after_expect_valid = 1'b1;
+      end
     end
     ring_low_1 = !ring_rst_n;
     ring_power_up_edges = ring_rst_n ? 0 : ring_power_up_edges + 1;
@@ -881,11 +1040,14 @@ module apricot_tb;
     end
   endtask
 
-  function automatic void push_issue(issue_t op, int gap = 0, bit after_writes = 1'b0);
+  function automatic void push_issue(issue_t op, int gap = 0, bit after_writes = 1'b0,
+                                      bit after_vwb = 1'b0, bit after_mdr = 1'b0);
     issue_item_t item;
     item.op = op;
     item.gap = gap;
     item.after_writes = after_writes;
+    item.after_vwb = after_vwb;
+    item.after_mdr = after_mdr;
     issue_queue.push_back(item);
     directed_issues_left++;
   endfunction
@@ -985,8 +1147,8 @@ module apricot_tb;
       if (waited > 5000)
         fail("ring frames not sent");
     end
-    // the last frame leaves the node one ring cycle later
-    run_cycles(int'(25.0 / period_ns) + 1);
+    // the last frame leaves the node one ring cycle later, two more when chained
+    run_cycles(int'((ring_chained ? 45.0 : 25.0) / period_ns) + 1);
   endtask
 
   function automatic logic [15:0] ring_frame(bit write, int addr, int data, int hop = 0, bit done = 1'b0);
@@ -1000,6 +1162,19 @@ module apricot_tb;
     run_cycles(40);
     rst_drive = 1'b1;
     run_cycles(30);
+  endtask
+
+  // quiet ports and the reset configuration before the next test of a run
+  task automatic between_tests();
+    drain("between tests");
+    ring_random_pct = 0;
+    ring_exec_writes = 1'b0;
+    ring_poll_status = 1'b0;
+    ring_flush();
+    ring_send(ring_frame(1, 0, 8'h00));
+    ring_send(ring_frame(1, 1, 8'h03));
+    ring_flush();
+    run_cycles(40);
   endtask
 
   task automatic finish_run();
@@ -1184,16 +1359,17 @@ module apricot_tb;
   endtask
 
   // Cycles from the issue beat to the last row pair of a 16-row tile into an
-  // idle block, with write-backs to unrelated registers offered on no port
-  // (0), the drain port (1) or both ports (2) while it runs.
+  // idle block, with write-backs to unrelated registers offered while it runs
+  // on the ports of a mask (1 for mdr_, 2 for vwb_).
   task automatic tile_span(int a_base, int b_base, int ports, output int span);
     drain("tile span");
     run_cycles(32);
     push_issue(mop_op(a_base, b_base, 15, 0));
-    for (int i = 0; i < 10 && ports > 0; i++) begin
-      push_write(1, 768 + 3 * i, random_row());
-      if (ports > 1)
-        push_write(0, 832 + 3 * i, random_row());
+    for (int i = 0; i < 10; i++) begin
+      if (ports % 2 == 1)
+        push_write(1, 768 + i, random_row());
+      if (ports / 2 == 1)
+        push_write(0, 832 + i, random_row());
     end
     drain("tile span");
     span = int'(last_beat_cycle - mop_issue_cycle);
@@ -1616,15 +1792,22 @@ module apricot_tb;
     $display("16-row tile, issue to last row pair: %0d cycles alone, %0d with drain writes to other registers", reference, span);
     if (span != reference)
       fail($sformatf("drain writes to other registers slowed a tile from %0d to %0d cycles at AGE_LIMIT 3", reference, span));
+
+    // Streams in two banks hold any bank for two cycles at most, so a
+    // write-back waits less than AGE_LIMIT 3 and never ages.
+    tile_span(10'h100, 10'h201, 2, span);
+    $display("16-row tile, issue to last row pair: %0d cycles with vector write-backs to other registers", span);
+    if (span != reference)
+      fail($sformatf("vector write-backs to other registers slowed a tile from %0d to %0d cycles at AGE_LIMIT 3", reference, span));
     ring_send(ring_frame(1, 1, 8'h07));
     ring_flush();
-    tile_span(10'h100, 10'h201, 2, span);
+    tile_span(10'h100, 10'h201, 3, span);
     $display("AGE_LIMIT 7: %0d cycles with writes on both ports", span);
     if (span != reference)
       fail($sformatf("write-backs slowed a tile from %0d to %0d cycles at AGE_LIMIT 7", reference, span));
     ring_send(ring_frame(1, 1, 8'h00));
     ring_flush();
-    tile_span(10'h100, 10'h201, 2, span);
+    tile_span(10'h100, 10'h201, 3, span);
     $display("AGE_LIMIT 0: %0d cycles with writes on both ports", span);
     if (span <= reference)
       fail("write-backs at AGE_LIMIT 0 did not take banks from the streams");
@@ -1791,6 +1974,392 @@ module apricot_tb;
     verify_register_file();
   endtask
 
+  // A write-back offered to a sleeping block is taken at the second edge. An
+  // issue beat whose vector operation and tile both read the written register
+  // is taken at that edge or 1 to 3 edges later, on vwb_, on mdr_, on both
+  // ports at once (mdr_ data is final), and behind a write that holds the
+  // port's entry.
+  task automatic test_wbissue();
+    init_registers(0, 256);
+    drain("write-issue setup");
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int offset = 0; offset <= 3; offset++) begin
+        for (int trial = 0; trial < 3; trial++) begin
+          int     target;
+          int     row;
+          int     slot;
+          bit     on_vwb;
+          bit     on_mdr;
+          longint first_edge;
+          longint taken;
+          issue_t op;
+          on_vwb = kind != 1;
+          on_mdr = kind == 1 || kind == 2;
+          run_cycles(24);
+          if (vwb_ready || mdr_ready)
+            fail("write-back port ready in an idle block with the datapath asleep");
+
+          target = 16 + $urandom_range(220);
+          row = $urandom_range(3);
+          slot = $urandom_range(2);
+          op = vop_op(1 + slot + $urandom_range(2 - slot), $urandom_range(255), $urandom_range(255),
+                      $urandom_range(255));
+          op.src[slot] = target;
+          op.mop_en = 1'b1;
+          op.rows = row + $urandom_range(3);
+          op.fmt = $urandom;
+          op.mop_ctl = $urandom;
+          if (trial % 2 == 0) begin
+            op.a_base = target - row;
+            op.b_base = 4 * $urandom_range(60) + 1;
+          end else begin
+            op.a_base = $urandom_range(240);
+            op.b_base = target - row;
+          end
+
+          // kind 3 queues a write to an unread register ahead on vwb_
+          if (kind == 3)
+            push_write(0, 300 + $urandom_range(200), random_row());
+          if (on_vwb)
+            push_write(0, target, random_row());
+          if (on_mdr)
+            push_write(1, target, random_row());
+          push_issue(op, offset, 1'b0, on_vwb, on_mdr);
+          step();
+          first_edge = cycle + 1;
+          wait_issue_taken("issue beside a write");
+          wait_writes_taken("write beside an issue");
+          taken = on_vwb ? vwb_fire_cycle : mdr_fire_cycle;
+          if (kind != 3 && taken != first_edge + 1)
+            fail($sformatf("write-back to a sleeping block taken %0d edges after valid rose, expected the second edge",
+                           taken - first_edge + 1));
+          if (on_vwb && on_mdr && mdr_fire_cycle != vwb_fire_cycle)
+            fail("writes offered together on both ports to a sleeping block were taken at different edges");
+          if (issue_fire_cycle != taken + offset)
+            fail($sformatf("issue beat taken %0d edges after the write, planned %0d with iss_ready high",
+                           issue_fire_cycle - taken, offset));
+          drain("read beside a write");
+        end
+      end
+    end
+
+    same_edge_latency();
+    same_edge_overtake(96);
+  endtask
+
+  // A vector operation whose source slot holds a register written at its
+  // own issue edge, the other sources in other banks. Returns the cycles
+  // from the issue beat to vop_valid, or -1 when the beat was not taken at
+  // the write's edge. Random traffic around it must carry no vector
+  // operations, since the beat is found by its vector operation.
+  task automatic same_edge_read(bit drain_port, int target, int nsrc, int slot, output int latency);
+    issue_t op;
+    int     bank;
+    op = vop_op(nsrc, 0, 0, 0);
+    bank = target % 4;
+    for (int k = 0; k < 3; k++)
+      op.src[k] = 4 * $urandom_range(15, 1) + (bank + 1 + k) % 4;
+    op.src[slot] = target;
+    while (!writable(target))
+      step();
+    push_write(drain_port, target, random_row());
+    push_issue(op, 0, 1'b0, !drain_port, drain_port);
+    wait_issue_taken("read at the edge of its write");
+    while (vop_expected.size() > 0)
+      step();
+    latency = -1;
+    if (vop_issue_cycle == (drain_port ? mdr_fire_cycle : vwb_fire_cycle))
+      latency = int'(vop_first_valid - vop_issue_cycle);
+  endtask
+
+  // At AGE_LIMIT 0 a write-back and every vector source take their banks at
+  // once, so tiles streaming through all banks must not delay an operation
+  // that reads a register written at its issue edge.
+  task automatic same_edge_latency();
+    int     reference [2][3];
+    int     latency;
+    int     measured;
+    longint rows;
+    init_registers(512, 512);
+    drain("same-edge latency");
+    ring_send(ring_frame(1, 1, 8'h00));
+    ring_flush();
+    for (int port = 0; port < 2; port++) begin
+      for (int slot = 0; slot < 3; slot++) begin
+        same_edge_read(port, 64 + 4 * $urandom_range(40) + slot, slot + 1, slot, reference[port][slot]);
+        if (reference[port][slot] < 0)
+          fail("idle block did not take an issue beat at the edge of its write");
+        drain("same-edge reference");
+      end
+    end
+
+    traffic = quiet_traffic();
+    traffic.issue_pct = 100;
+    traffic.mop_pct = 100;
+    traffic.min_rows = 15;
+    traffic.mop_outstanding_max = 2;
+    traffic.read_low = 512;
+    traffic.read_high = 1000;
+    run_cycles(40);
+    measured = 0;
+    rows = mop_beats;
+    for (int n = 0; n < 48; n++) begin
+      int port;
+      int slot;
+      port = n % 2;
+      slot = (n / 2) % 3;
+      same_edge_read(port, 64 + 4 * $urandom_range(40) + $urandom_range(3), slot + 1, slot, latency);
+      if (latency >= 0) begin
+        measured++;
+        if (latency != reference[port][slot])
+          fail($sformatf("read of a register written on %s at its issue edge took %0d cycles under matrix load at AGE_LIMIT 0, %0d in an idle block",
+                         port ? "mdr_" : "vwb_", latency, reference[port][slot]));
+      end
+      run_cycles($urandom_range(5));
+    end
+    drain("same-edge latency");
+    $display("reads at the edge of their write under matrix load: %0d of 48 at the idle latency, %0d row pairs",
+             measured, mop_beats - rows);
+    if (measured < 24)
+      fail("too few issue beats taken at the edge of their write under matrix load");
+    if (mop_beats - rows < 400)
+      fail("too little matrix load beside the reads at the edge of their write");
+    ring_send(ring_frame(1, 1, 8'h03));
+    ring_flush();
+  endtask
+
+  // At AGE_LIMIT 7 the streams delay a write-back, and a read of its register
+  // issued at the same edge must still wait for it. Single-source operations
+  // are mixed in so that probes use every collector entry and slot.
+  task automatic same_edge_overtake(int probes);
+    int same_edge;
+    drain("same-edge order");
+    ring_send(ring_frame(1, 1, 8'h07));
+    ring_flush();
+    traffic = quiet_traffic();
+    traffic.issue_pct = 100;
+    traffic.mop_pct = 100;
+    traffic.min_rows = 7;
+    traffic.mop_outstanding_max = 2;
+    traffic.read_low = 512;
+    traffic.read_high = 1000;
+    run_cycles(40);
+    same_edge = 0;
+    for (int n = 0; n < probes; n++) begin
+      int latency;
+      if ($urandom_range(1))
+        push_issue(vop_op(1, 256 + $urandom_range(200), 0, 0));
+      same_edge_read($urandom_range(1), $urandom_range(255), 3, $urandom_range(2), latency);
+      if (latency >= 0)
+        same_edge++;
+    end
+    drain("same-edge order");
+    $display("reads at the edge of their write at AGE_LIMIT 7: %0d of %0d", same_edge, probes);
+    ring_send(ring_frame(1, 1, 8'h03));
+    ring_flush();
+  endtask
+
+  task automatic chain_pass(logic [15:0] frame, output logic [15:0] left);
+    ring_send(frame);
+    ring_flush();
+    if (chain_frames.size() != 1)
+      fail($sformatf("frame %h: %0d frames left the last node, expected one", frame, chain_frames.size()));
+    left = chain_frames.pop_front();
+  endtask
+
+  task automatic chain_expect(logic [15:0] frame, logic [15:0] expected, string what);
+    logic [15:0] left;
+    chain_pass(frame, left);
+    if (left !== expected)
+      fail($sformatf("%s: frame %h left the chain as %h, expected %h", what, frame, left, expected));
+  endtask
+
+  // reads of all four registers of one node, against the values given
+  task automatic chain_read_node(int hop, logic clk_on_value, logic [2:0] age_value, string what);
+    for (int addr = 0; addr < 4; addr++) begin
+      logic [15:0] left;
+      logic [7:0]  value;
+      value = addr == 0 ? {7'd0, clk_on_value} : addr == 1 ? {5'd0, age_value} : 8'h00;
+      if (hop == 1 && addr >= 2) begin
+        chain_pass(ring_frame(0, addr, $urandom, hop), left);
+        if (left[15:8] !== {1'b1, 4'd0, 1'b0, 2'(addr)})
+          fail($sformatf("%s: status read left the chain as %h", what, left));
+      end else begin
+        chain_expect(ring_frame(0, addr, $urandom, hop), {1'b1, 4'd0, 1'b0, 2'(addr), value}, what);
+      end
+    end
+  endtask
+
+  // The block sits between two further nodes, so a frame passes three nodes.
+  // The node that meets the frame with done low and hop 0 executes it, and
+  // the others only count its hop down or pass it on.
+  task automatic test_ringchain();
+    int          idle_latency;
+    int          loaded_latency;
+    logic [15:0] left;
+    init_registers(0, REGISTERS);
+    ring_random_pct = 0;
+    ring_flush();
+    ring_chained = 1'b1;
+    ring_reset_pulse(2);
+    run_cycles(40);
+    chain_frames.delete();
+    for (int hop = 0; hop < 3; hop++)
+      chain_read_node(hop, 1'b0, 3'd3, $sformatf("hop %0d after ring reset", hop));
+
+    // hop 0 reaches only the node before the block
+    chain_expect(ring_frame(1, 0, 8'hFF, 0), ring_frame(1, 0, 8'h01, 0, 1), "CTRL write at hop 0");
+    chain_expect(ring_frame(1, 1, 8'hF8, 0), ring_frame(1, 1, 8'h00, 0, 1), "AGE write at hop 0");
+    chain_read_node(0, 1'b1, 3'd0, "node before the block after its writes");
+    chain_read_node(1, 1'b0, 3'd3, "block after writes at hop 0");
+    chain_read_node(2, 1'b0, 3'd3, "node after the block after writes at hop 0");
+
+    // hop 2 reaches only the node after the block
+    chain_expect(ring_frame(1, 0, 8'h01, 2), ring_frame(1, 0, 8'h01, 0, 1), "CTRL write at hop 2");
+    chain_expect(ring_frame(1, 1, 8'h00, 2), ring_frame(1, 1, 8'h00, 0, 1), "AGE write at hop 2");
+    chain_expect(ring_frame(1, 2, 8'h77, 2), ring_frame(1, 2, 8'h00, 0, 1), "MROWS write at hop 2");
+    chain_read_node(0, 1'b1, 3'd0, "node before the block after writes at hop 2");
+    chain_read_node(1, 1'b0, 3'd3, "block after writes at hop 2");
+    chain_read_node(2, 1'b1, 3'd0, "node after the block after its writes");
+
+    // the core keeps the reset AGE_LIMIT
+    run_cycles(40);
+    age_probe(8, idle_latency, loaded_latency);
+    if (loaded_latency <= idle_latency)
+      fail("AGE_LIMIT 0 written to other nodes took effect in the block");
+
+    // hop 1 reaches only the block
+    chain_expect(ring_frame(1, 1, 8'h00, 1), ring_frame(1, 1, 8'h00, 0, 1), "AGE write at hop 1");
+    chain_expect(ring_frame(1, 0, 8'h01, 1), ring_frame(1, 0, 8'h01, 0, 1), "CTRL write at hop 1");
+    chain_pass(ring_frame(1, 3, 8'h55, 1), left);
+    if (left[15:8] !== {1'b1, 4'd0, 1'b1, 2'd3})
+      fail($sformatf("VOPS write at hop 1 left the chain as %h", left));
+    chain_read_node(0, 1'b1, 3'd0, "node before the block after writes at hop 1");
+    chain_read_node(1, 1'b1, 3'd0, "block after its writes");
+    chain_read_node(2, 1'b1, 3'd0, "node after the block after writes at hop 1");
+    run_cycles(40);
+    age_probe(8, idle_latency, loaded_latency);
+    chain_expect(ring_frame(1, 0, 8'h00, 1), ring_frame(1, 0, 8'h00, 0, 1), "CTRL write at hop 1");
+    chain_expect(ring_frame(1, 1, 8'h03, 1), ring_frame(1, 1, 8'h03, 0, 1), "AGE write at hop 1");
+
+    // hop 3 and above pass every node, done low and hop three lower
+    for (int hop = 3; hop < 16; hop++) begin
+      logic [15:0] frame;
+      frame = ring_frame($urandom, $urandom, $urandom, hop);
+      chain_expect(frame, {1'b0, 4'(hop - 3), frame[10:0]}, $sformatf("frame at hop %0d", hop));
+    end
+    chain_read_node(0, 1'b1, 3'd0, "node before the block after frames beyond the chain");
+    chain_read_node(1, 1'b0, 3'd3, "block after frames beyond the chain");
+    chain_read_node(2, 1'b1, 3'd0, "node after the block after frames beyond the chain");
+
+    // frames already done pass unchanged
+    for (int n = 0; n < 8; n++) begin
+      logic [15:0] frame;
+      frame = ring_frame($urandom, $urandom, $urandom, $urandom, 1);
+      chain_expect(frame, frame, "frame already done");
+    end
+
+    // back to back, each node judged against its model
+    for (int n = 0; n < 48; n++)
+      ring_send(ring_frame($urandom, $urandom, $urandom, $urandom_range(3), n % 5 == 0));
+    ring_flush();
+    if (chain_frames.size() != 48)
+      fail($sformatf("%0d of 48 back-to-back frames left the chain", chain_frames.size()));
+    chain_frames.delete();
+
+    ring_reset_pulse(2);
+    run_cycles(40);
+    ring_chained = 1'b0;
+    run_cycles(40);
+  endtask
+
+  // One-cycle core resets land at every delay from 0 to 100 cycles after an
+  // earlier reset, which spans a status round trip and puts the second reset
+  // at each phase of the status handshake. Traffic keeps the counters moving
+  // and MROWS and VOPS are read back to back throughout.
+  task automatic test_statusreset();
+    init_registers(0, 256);
+    drain("status setup");
+    traffic = quiet_traffic();
+    traffic.issue_pct = 100;
+    traffic.vop_pct = 100;
+    traffic.mop_pct = 50;
+    traffic.max_nsrc = 2;
+    traffic.max_rows = 3;
+    traffic.read_high = 255;
+    traffic.mop_outstanding_max = 2;
+    traffic.vop_ready_pct = 90;
+    traffic.mop_ready_pct = 90;
+    ring_poll_status = 1'b1;
+    for (int delay = 0; delay <= 100; delay++) begin
+      run_cycles(100 + $urandom_range(20));
+      rst_drive = 1'b0;
+      step();
+      rst_drive = 1'b1;
+      run_cycles(1 + delay);
+      rst_drive = 1'b0;
+      step();
+      rst_drive = 1'b1;
+      run_cycles(100);
+    end
+
+    // at rest the snapshots must catch up with the counters
+    drain("status traffic");
+    run_cycles(200);
+    ring_poll_status = 1'b0;
+    ring_flush();
+    for (int n = 0; n < 4; n++)
+      ring_send(ring_frame(0, 2 + n % 2, $urandom));
+    ring_flush();
+  endtask
+
+  // Every beat carries a tile, so the matrix queue fills and vector
+  // operations on later beats wait behind it.
+  task automatic test_fullqueue();
+    longint held;
+    init_registers(0, REGISTERS);
+    drain("full queue setup");
+    held = issue_held_cycles;
+    traffic = quiet_traffic();
+    traffic.issue_pct = 100;
+    traffic.mop_pct = 100;
+    traffic.vop_pct = 70;
+    traffic.read_high = 511;
+    traffic.write_low = 512;
+    traffic.vwb_pct = 25;
+    traffic.mdr_pct = 10;
+    run_cycles(500);
+
+    // stalls on the matrix core, then on both delivery ports
+    traffic.mop_ready_pct = 0;
+    run_cycles(60);
+    traffic.mop_ready_pct = 100;
+    run_cycles(100);
+    traffic.mop_ready_pct = 50;
+    traffic.vop_ready_pct = 50;
+    traffic.withdraw_pct = 10;
+    run_cycles(300);
+    drain("full queue");
+
+    // 16-row tiles on consecutive beats, each with a three-source operation
+    for (int n = 0; n < 12; n++) begin
+      issue_t op;
+      int     base;
+      base = 4 * $urandom_range(120);
+      op = vop_op(3, base, base + 5, base + 10);
+      op.mop_en = 1'b1;
+      op.a_base = 16 * $urandom_range(31);
+      op.b_base = 16 * $urandom_range(31) + 1;
+      op.rows = 15;
+      op.fmt = n % 2;
+      push_issue(op);
+    end
+    drain("tiles on every beat");
+    $display("issue beats held by a full queue for %0d cycles", issue_held_cycles - held);
+    if (issue_held_cycles - held < 100)
+      fail("tiles on every beat did not fill the matrix queue");
+  endtask
+
   // main
 
   initial begin
@@ -1857,6 +2426,8 @@ module apricot_tb;
     vop_fire_cycle = -1;
     mdr_fire_cycle = -1;
     issue_fire_cycle = -1;
+    issue_held_cycles = 0;
+    test_start_cycle = 0;
     ring_random_pct = 0;
     ring_exec_writes = 1'b0;
     ring_reset_request = 0;
@@ -1874,6 +2445,15 @@ module apricot_tb;
     ring_negedge_out = '0;
     ring_frames_checked = 0;
     ring_status_checked = 0;
+    ring_poll_status = 1'b0;
+    ring_poll_addr = 2'd2;
+    ring_chained = 1'b0;
+    before_node = ring_node_reset();
+    after_node = ring_node_reset();
+    before_expect_valid = 1'b0;
+    before_expect_data = '0;
+    after_expect_valid = 1'b0;
+    after_expect_data = '0;
     ring_in_valid = 1'b0;
     ring_in_data = '0;
     init(0.0);
@@ -1897,22 +2477,46 @@ module apricot_tb;
       end
     join_none
 
+    // +test takes one name or several separated by commas, run in turn
     start_run();
-    case (test_name)
-      "workload":    test_workload();
-      "latency":     test_latency();
-      "backpressure": test_backpressure();
-      "hazard":      test_hazard();
-      "samebank":    test_samebank();
-      "core_reset":  test_core_reset();
-      "ring_reset":  test_ring_reset();
-      "ring":        test_ring();
-      "tiles":       test_tiles();
-      "timing":      test_timing();
-      "sleep":       test_sleep();
-      "random":      test_random();
-      default:       fail($sformatf("unknown test %s", test_name));
-    endcase
+    begin
+      string rest;
+      bit    first;
+      rest = test_name;
+      first = 1'b1;
+      while (rest.len() > 0) begin
+        string name;
+        int    comma;
+        comma = 0;
+        while (comma < rest.len() && rest[comma] != ",")
+          comma++;
+        name = rest.substr(0, comma - 1);
+        rest = comma < rest.len() ? rest.substr(comma + 1, rest.len() - 1) : "";
+        if (!first)
+          between_tests();
+        first = 1'b0;
+        test_start_cycle = cycle;
+        case (name)
+          "workload":    test_workload();
+          "latency":     test_latency();
+          "backpressure": test_backpressure();
+          "hazard":      test_hazard();
+          "samebank":    test_samebank();
+          "core_reset":  test_core_reset();
+          "ring_reset":  test_ring_reset();
+          "ring":        test_ring();
+          "tiles":       test_tiles();
+          "timing":      test_timing();
+          "sleep":       test_sleep();
+          "random":      test_random();
+          "wbissue":     test_wbissue();
+          "ringchain":   test_ringchain();
+          "statusreset": test_statusreset();
+          "fullqueue":   test_fullqueue();
+          default:       fail($sformatf("unknown test %s", name));
+        endcase
+      end
+    end
     finish_run();
   end
 
