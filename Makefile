@@ -25,7 +25,7 @@ GLOBAL_PLACE_INPUTS := $(STAMPS)/floorplan $(SETTINGS) flow/scan_stitch.tcl cons
 PLACE_INPUTS := $(STAMPS)/global_place $(SETTINGS) flow/supplies.tcl
 CTS_INPUTS := $(STAMPS)/place $(SETTINGS) flow/cts_prepare.tcl flow/cts.tcl constraints/func.sdc
 ROUTE_INPUTS := $(STAMPS)/cts $(SETTINGS)
-FINAL_INPUTS := $(STAMPS)/route $(SETTINGS)
+FINAL_INPUTS := $(STAMPS)/route $(SETTINGS) flow/net_names.tcl
 
 # A stage is redone when the content of its inputs differs from that of
 # its last good run: the checkout is laid anew each session, so file
@@ -55,7 +55,7 @@ define run_stage
 	@test -f $(STAMPS)/$(1)
 endef
 
-.PHONY: picture-routed views signoff signoff-own check-floorplan-final ci ci-function ci-bad-inputs ci-early bench picture report-place all synth floorplan global_place place cts route final gds ci-flow early \
+.PHONY: eco report-final picture-routed views signoff signoff-own check-floorplan-final ci ci-function ci-bad-inputs ci-early bench picture report-place all synth floorplan global_place place cts route final gds ci-flow early \
   check-floorplan test-check-floorplan test-check-setup clean
 
 all: place
@@ -84,8 +84,9 @@ cts: place
 route: cts
 	$(call run_stage,route,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,do-route)
 
+# The netlist's names are made unique just before it is written.
 final: route
-	$(call run_stage,final,$(FINAL_INPUTS),$(RESULTS)/6_final.gds,do-finish do-gds)
+	$(call run_stage,final,$(FINAL_INPUTS),$(RESULTS)/6_final.gds,do-finish do-gds PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/net_names.tcl)
 
 gds: final
 
@@ -137,6 +138,32 @@ report-place: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_paths.tcl RUN_LOG_NAME_STEM=paths_place \
 	  REPORT_ODB=$(RESULTS)/3_place.odb REPORT_SDC=$(CURDIR)/constraints/func.sdc
 
+# Hold repair on the routed database (flow/eco.tcl), with the parasitics
+# that sign-off extracts from it, in the flow variant eco. The final report
+# and the GDS are then made again from the repaired database.
+ECO_RESULTS := $(WORK_HOME)/results/asap7/apricot/eco
+ECO_EXTRACT := build/signoff-base
+ECO_HOLD_MARGIN := 15
+
+eco: gds
+	@mkdir -p $(ECO_RESULTS) $(STAMPS)
+	@hash=$$( (echo '$(TOOLS) $(ECO_HOLD_MARGIN)'; cat $(STAMPS)/final flow/eco.tcl flow/net_names.tcl) | sha256sum | cut -c1-32); \
+	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$hash" = "$$(cat $(STAMPS)/eco 2>/dev/null)" ]; then \
+	  echo "eco: inputs unchanged, $(ECO_RESULTS)/6_final.gds kept"; \
+	else \
+	  rm -f $(STAMPS)/eco; \
+	  signoff run signoff/apricot.toml -D variant=base -j $(NUM_CORES) --only parasitics --out $(ECO_EXTRACT) && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
+	    ECO_ODB=$(RESULTS)/6_final.odb ECO_SDC=$(RESULTS)/6_final.sdc ECO_OUT=$(ECO_RESULTS) \
+	    ECO_SPEF_SLOW=$(CURDIR)/$(ECO_EXTRACT)/parasitics/SS.spef ECO_SPEF_FAST=$(CURDIR)/$(ECO_EXTRACT)/parasitics/FF.spef \
+	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) && \
+	  cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
+	  cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc && \
+	  $(ORFS) FLOW_VARIANT=eco do-6_report do-gds PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/net_names.tcl && \
+	  echo $$hash > $(STAMPS)/eco; \
+	fi
+	@test -f $(STAMPS)/eco
+
 # The whole sign-off: every stage to GDS, rebuilt where its inputs changed,
 # then every check of the sign-off command in both modes and at both
 # corners, and the project's own checks of the routed database.
@@ -147,7 +174,7 @@ FINAL_ODB := $(RESULTS)/6_final.odb
 FINAL_SPEF := $(RESULTS)/6_final.spef
 FINAL_NETLIST := $(RESULTS)/6_final.v
 
-signoff: gds
+signoff: eco
 	@mkdir -p build
 	@passed=0; failed=0; \
 	if signoff run signoff/apricot.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); then passed=$$((passed + 1)); \
@@ -213,6 +240,11 @@ bench:
 picture-routed: gds
 	python3 scripts/gds_picture.py $(RESULTS)/6_final.gds $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 	  doc/images/apricot_routed.png
+
+# path reports of the routed design with the flow's extracted parasitics
+report-final: gds
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_paths.tcl RUN_LOG_NAME_STEM=paths_final \
+	  REPORT_ODB=$(RESULTS)/6_final.odb REPORT_SDC=$(RESULTS)/6_final.sdc REPORT_SPEF=$(RESULTS)/6_final.spef REPORT_TREE=1
 
 # layout picture of the placed design, committed as doc/images/apricot_place.png
 picture: place

@@ -46,6 +46,7 @@
     "top": "apricot_tb",
     "files": [
       "model/apricot_model_pkg.sv",
+      "tb/ring_node.sv",
       "tb/apricot_tb.sv"
     ],
     "inc": [],

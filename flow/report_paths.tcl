@@ -6,9 +6,16 @@ if {[info exists ::env(REPORT_TREE)]} {
   set ::clock_tree_built 1
 }
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
-read_sdc $::env(REPORT_SDC)
-estimate_parasitics -placement
+if {[info exists ::env(REPORT_SPEF)]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(REPORT_SPEF)
+  }
+  read_sdc $::env(REPORT_SDC)
+} else {
+  estimate_parasitics -placement
+  read_sdc $::env(REPORT_SDC)
+  estimate_parasitics -placement
+}
 puts "== setup (worst corner): WNS [sta::format_time [sta::worst_slack_cmd max] 1] TNS [sta::format_time [sta::total_negative_slack_cmd max] 1]"
 puts "== hold (worst corner): WNS [sta::format_time [sta::worst_slack_cmd min] 1] TNS [sta::format_time [sta::total_negative_slack_cmd min] 1]"
 report_checks -corner slow -path_delay max -format end -group_path_count 3 -digits 1

@@ -66,3 +66,33 @@ Every run is at 850 MHz (1.176 ns), slow corner (SS), ``func`` mode, with the fl
      - not routed
      - 5,844
      - ``place-04.rst``
+   * - cts-01a
+     - f2a6920
+     - clock tree and repair
+     - -6.0
+     - -11.5
+     - -0.7 after 5,094 hold buffers
+     - not routed
+     - not routed
+     - not kept
+     - ``cts-01.rst``
+   * - cts-01c
+     - 76afe0a
+     - clock tree and repair
+     - +17.9
+     - 0
+     - +2.6 after 3,177 hold buffers
+     - not routed
+     - not routed
+     - see route-02
+     - ``cts-01.rst``
+   * - route-01
+     - f2a6920
+     - detailed routing, stopped in its first iteration
+     - not measured
+     - not measured
+     - repaired at global route (1,666 more hold buffers)
+     - 0 after 15 extra iterations
+     - 14,526 at 80% of the first iteration
+     - not kept
+     - ``route-01.rst``

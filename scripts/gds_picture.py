@@ -13,14 +13,20 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 
-# the cells hide the wiring, so only the signal routing layers and the
-# cell outlines are drawn
-shown = ("M2", "M3", "M4", "M5", "M6", "M7", "BOUNDARY")
+# The cells and the lower layers hide the wiring, so only M4 to M7 are
+# drawn, each in one solid colour.
+colours = {"M4": 0x1f77b4, "M5": 0x2ca02c, "M6": 0xff7f0e, "M7": 0xd62728}
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
     words = properties.name.split()
-    properties.visible = len(words) == 5 and words[3] in shown and words[4] == "drawing"
+    name = words[3] if len(words) == 5 and words[4] == "drawing" else ""
+    properties.visible = name in colours
+    if name in colours:
+        properties.fill_color = colours[name]
+        properties.frame_color = colours[name]
+        properties.dither_pattern = 0
+        properties.transparent = True
     view.set_layer_properties(layer, properties)
     layer.next()
 

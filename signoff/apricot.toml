@@ -2,14 +2,16 @@ include = "signoff/apricot.limits.toml"
 design = "design.json"
 patience = 4
 
-# the flow's work folder, build/apricot unless given (-D work=NAME)
+# The flow's work folder and variant: the layout after the hold repair on
+# the routed database (eco) unless given (-D variant=base).
 [vars]
 work = "apricot"
+variant = "eco"
 
 [files]
 synth = "build/$work/results/asap7/apricot/base/1_2_yosys.v"
-odb = "build/$work/results/asap7/apricot/base/6_final.odb"
-gds = "build/$work/results/asap7/apricot/base/6_final.gds"
+odb = "build/$work/results/asap7/apricot/$variant/6_final.odb"
+gds = "build/$work/results/asap7/apricot/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

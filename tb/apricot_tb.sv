@@ -66,14 +66,8 @@ module apricot_tb;
   wire  [15:0] dut_ring_in_data;
   wire         before_out_valid;
   wire  [15:0] before_out_data;
-  wire         before_cfg_req;
-  wire  [3:0]  before_cfg_data;
-  wire         before_status_ack;
   wire         after_out_valid;
   wire  [15:0] after_out_data;
-  wire         after_cfg_req;
-  wire  [3:0]  after_cfg_data;
-  wire         after_status_ack;
 
   assign dut_ring_in_valid = ring_chained ? before_out_valid : ring_in_valid;
   assign dut_ring_in_data = ring_chained ? before_out_data : ring_in_data;
@@ -84,36 +78,22 @@ module apricot_tb;
     .ring_in_data (dut_ring_in_data)
   );
 
-  cfg_ring node_before (
+  ring_node node_before (
     .ring_clk      (ring_clk),
     .ring_rst_n    (ring_rst_n),
     .ring_in_valid (ring_in_valid),
     .ring_in_data  (ring_in_data),
     .ring_out_valid(before_out_valid),
-    .ring_out_data (before_out_data),
-    .cfg_req       (before_cfg_req),
-    .cfg_data      (before_cfg_data),
-    .cfg_ack       (before_cfg_req),
-    .reload_req    (1'b0),
-    .status_req    (1'b0),
-    .status_data   (16'h0000),
-    .status_ack    (before_status_ack)
+    .ring_out_data (before_out_data)
   );
 
-  cfg_ring node_after (
+  ring_node node_after (
     .ring_clk      (ring_clk),
     .ring_rst_n    (ring_rst_n),
     .ring_in_valid (ring_out_valid),
     .ring_in_data  (ring_out_data),
     .ring_out_valid(after_out_valid),
-    .ring_out_data (after_out_data),
-    .cfg_req       (after_cfg_req),
-    .cfg_data      (after_cfg_data),
-    .cfg_ack       (after_cfg_req),
-    .reload_req    (1'b0),
-    .status_req    (1'b0),
-    .status_data   (16'h0000),
-    .status_ack    (after_status_ack)
+    .ring_out_data (after_out_data)
   );
 
   // stimulus types

@@ -37,7 +37,9 @@ Figures that involve the SRAM rest on its typical-only Liberty view, derated by 
 
 ## Verification
 
-The testbench (`tb/apricot_tb.sv`, top `apricot_tb`) is written from the specification and checks every `mop_` and `vop_` beat against the reference model (`model/apricot_model_pkg.sv`). Its twelve runs are selected by `+test=NAME`: `workload`, `latency`, `backpressure`, `hazard`, `samebank`, `core_reset`, `ring_reset`, `ring`, `tiles`, `timing`, `sleep` and `random`. On the RTL of this commit, `signoff run --only design,bench,mutants,coverage` passes: 100% of 305 lines and 132 branches are covered, and the mutation check caught 29 of 30 mutants and 16 of 20 control mutants. The four control survivors (a wait-counter bit, the reload request stuck high, the clock-hold term stuck high, and a lost reset of the drain entry) change only timing, power or an outcome that the interface leaves free, and still need better tests.
+The testbench (`tb/apricot_tb.sv`, top `apricot_tb`) is written from the specification and checks every `mop_` and `vop_` beat against the reference model (`model/apricot_model_pkg.sv`). Its tests are selected by `+test=NAME`, and one run can take a list of tests, so the twelve runs that the sign-off command allows hold sixteen tests (Specification, section Verification). On the RTL of commit 327281f, `signoff run --only lock,design,bench,mutants,coverage` passes: 100% of 318 lines and 141 branches are covered, and the mutation check caught 29 of 30 mutants and 17 of 20 control mutants. The four survivors (a wait-counter bit, the reload request stuck high, the clock-hold term stuck high, and a lost reset of the drain entry) change only timing, power or an outcome that the interface leaves free, and still need better tests.
+
+The RTL is frozen at commit 327281f. Every later change to `rtl/` names, in its commit message, the report, review finding or failing test that calls for it.
 
 The design is one flat level, so the flat timing script that a hierarchy needs does not apply.
 
