@@ -144,10 +144,11 @@ report-place: place
 ECO_RESULTS := $(WORK_HOME)/results/asap7/apricot/eco
 ECO_EXTRACT := build/signoff-base
 ECO_HOLD_MARGIN := 15
+ECO_SETUP_MARGIN := 5
 
 eco: gds
 	@mkdir -p $(ECO_RESULTS) $(STAMPS)
-	@hash=$$( (echo '$(TOOLS) $(ECO_HOLD_MARGIN)'; cat $(STAMPS)/final flow/eco.tcl flow/net_names.tcl) | sha256sum | cut -c1-32); \
+	@hash=$$( (echo '$(TOOLS) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN)'; cat $(STAMPS)/final flow/eco.tcl flow/net_names.tcl) | sha256sum | cut -c1-32); \
 	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$hash" = "$$(cat $(STAMPS)/eco 2>/dev/null)" ]; then \
 	  echo "eco: inputs unchanged, $(ECO_RESULTS)/6_final.gds kept"; \
 	else \
@@ -156,7 +157,7 @@ eco: gds
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
 	    ECO_ODB=$(RESULTS)/6_final.odb ECO_SDC=$(RESULTS)/6_final.sdc ECO_OUT=$(ECO_RESULTS) \
 	    ECO_SPEF_SLOW=$(CURDIR)/$(ECO_EXTRACT)/parasitics/SS.spef ECO_SPEF_FAST=$(CURDIR)/$(ECO_EXTRACT)/parasitics/FF.spef \
-	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) && \
+	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) && \
 	  cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
 	  cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc && \
 	  $(ORFS) FLOW_VARIANT=eco do-6_report do-gds PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/net_names.tcl && \
@@ -170,9 +171,9 @@ eco: gds
 # SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
 SIGNOFF_OUT := build/signoff-full
 SIGNOFF_FLAGS ?=
-FINAL_ODB := $(RESULTS)/6_final.odb
-FINAL_SPEF := $(RESULTS)/6_final.spef
-FINAL_NETLIST := $(RESULTS)/6_final.v
+FINAL_ODB := $(ECO_RESULTS)/6_final.odb
+FINAL_SPEF := $(ECO_RESULTS)/6_final.spef
+FINAL_NETLIST := $(ECO_RESULTS)/6_final.v
 
 signoff: eco
 	@mkdir -p build
@@ -204,12 +205,12 @@ check-floorplan-final:
 # clock-to-output times.
 VIEWS := build/views
 
-views: gds
-	$(ORFS) do-generate_abstract CORNERS=slow
-	$(ORFS) do-generate_abstract CORNERS=fast
+views: eco
+	$(ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=slow
+	$(ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=fast
 	@mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(RESULTS)/apricot.lef $(RESULTS)/apricot_slow.lib $(RESULTS)/apricot_fast.lib \
-	  $(RESULTS)/6_final.v $(RESULTS)/6_final.spef constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/apricot.lef $(ECO_RESULTS)/apricot_slow.lib $(ECO_RESULTS)/apricot_fast.lib \
+	  $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef constraints/func.sdc constraints/shift.sdc $(VIEWS)/
 	@ls -l $(VIEWS)
 
 # the test command of CI: function checks, then the flow through global
@@ -237,14 +238,15 @@ bench:
 	signoff run signoff/apricot.toml -j $(NUM_CORES) --only design,bench --out build/signoff-bench
 
 # picture of the routed layout's signal layers, committed as doc/images/apricot_routed.png
-picture-routed: gds
-	python3 scripts/gds_picture.py $(RESULTS)/6_final.gds $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+picture-routed: eco
+	python3 scripts/gds_picture.py $(ECO_RESULTS)/6_final.gds $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 	  doc/images/apricot_routed.png
 
 # path reports of the routed design with the flow's extracted parasitics
-report-final: gds
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_paths.tcl RUN_LOG_NAME_STEM=paths_final \
-	  REPORT_ODB=$(RESULTS)/6_final.odb REPORT_SDC=$(RESULTS)/6_final.sdc REPORT_SPEF=$(RESULTS)/6_final.spef REPORT_TREE=1
+report-final: eco
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/report_paths.tcl RUN_LOG_NAME_STEM=paths_final \
+	  REPORT_ODB=$(ECO_RESULTS)/6_final.odb REPORT_SDC=$(ECO_RESULTS)/6_final.sdc \
+	  REPORT_SPEF=$(ECO_RESULTS)/6_final.spef REPORT_TREE=1
 
 # layout picture of the placed design, committed as doc/images/apricot_place.png
 picture: place

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Apricot-OSU is placed once in every 8-lane slice of a SIMD as the hard block ``apricot``, a rectangle of 239.76 x 159.84 um that holds the eight register-file macros. Its ports work on ``clk`` at 850 MHz, except the configuration ring, which works on ``ring_clk``. The ports and their behavior are specified in the Interface document and the design in the Specification. The block is not signed off yet, and its layout has reached detailed placement (place-03).
+Apricot-OSU is placed once in every 8-lane slice of a SIMD as the hard block ``apricot``, a rectangle of 239.76 x 159.84 um that holds the eight register-file macros. Its ports work on ``clk`` at 850 MHz, except the configuration ring, which works on ``ring_clk``. The ports and their behavior are specified in the Interface document and the design in the Specification. The block is not signed off yet. Its layout has been routed and streamed to GDS (route-02), and the misses of its sign-off run are listed in the pending list of the repository.
 
 Deliverables
 ------------
@@ -14,24 +14,24 @@ Deliverables
      - status
    * - GDS
      - full layout with the macros
-     - not yet built
+     - built (route-02); not signed off
    * - abstract (LEF)
      - outline, signal pins on M4 and M5, supply pins on M9, routing blockages
-     - not yet built
+     - ``make views``, not yet run
    * - Liberty
-     - timing model of the ports in ``func`` and ``shift``
-     - not yet built
+     - timing model of the ports at the slow and fast corners, each written in a session of its own
+     - ``make views``, not yet run
    * - netlist
      - gate-level Verilog with the scan chains stitched
-     - not yet built
+     - built (route-02); not signed off
    * - SPEF
      - parasitics of the routed block
-     - not yet built
+     - built (route-02); not signed off
    * - SDC
      - constraints by mode, ``func`` and ``shift``
      - The block constraints exist and drive the flow. The hand-off copy comes with the final database.
 
-Every view but the constraints comes from the routed database, which has not been built.
+Every view but the constraints comes from the routed database. The views of route-02 are not signed off, and the Liberty views will take the clock port's driving cell into every arc, because the constraints set it.
 
 Clocks
 ------
@@ -144,7 +144,7 @@ Power
 
 ``VDD`` and ``VSS`` are the block's M9 straps, in pairs 1.6 um wide at a 20 um pitch, running north to south. The block routes its signals on M1 to M7 and uses M8 and M9 only for its grid, so it offers the compute unit no routing across it.
 
-Static IR drop within the block must stay within 3% of 0.63 V (18.9 mV) on each rail, from its M9 pins, with each macro drawing 3 mW. The drops of the levels add, so the compute unit's grid must hold its own drop to these pins within its share of the chip's limit. The block's IR drop has not been analyzed yet.
+Static IR drop within the block must stay within 3% of 0.63 V (18.9 mV) on each rail, from its M9 pins, with each macro drawing 3 mW. The drops of the levels add, so the compute unit's grid must hold its own drop to these pins within its share of the chip's limit. In route-02 the block's own drop was 5.29% on VDD and 3.29% on VSS, over the limit.
 
 Resets
 ------
@@ -229,14 +229,14 @@ Figures at hand-off
    * - figure
      - status
    * - arbiter loop, final slack
-     - Not measured. At placement, with ideal clocks, +611.5 ps to the bank registers (place-03).
+     - +517.1 ps to the bank registers and +417.5 ps back to its own registers, on the routed database with the flow's extraction (route-02). Not signed off.
    * - idle standard-cell power, as a share of full load
-     - Not measured. It needs the routed netlist and the workload run's activity.
-   * - clock-gate enable from ``iss_valid``, final slack
-     - Not measured. At placement, with ideal clocks, +357.0 ps (place-03), most of which the clock tree will take.
+     - 7.5% on the routed netlist with extracted parasitics (route-02), against at most 15%.
+   * - clock-gate enable, final slack
+     - +600.9 ps from ``hold_q`` into the gate (route-02). ``iss_valid`` ends at ``hold_q`` and the issue queues, and reaches its worst endpoint with +154.0 ps.
    * - sustained throughput
-     - 91.9% against at least 85% (workload run, RTL of commit a78c412).
+     - 93.1% against at least 85% (workload run, RTL of commit 327281f).
    * - matrix row latency from an idle block
-     - 6 cycles against at most 7 (latency run, RTL of commit a78c412).
+     - 6 cycles against at most 7 (latency run, RTL of commit 327281f).
    * - static IR drop
-     - Not analyzed.
+     - VDD 5.29% and VSS 3.29% against 3% (route-02). The power grid over the macros is to be redrawn.

@@ -1,7 +1,7 @@
-# Hold repair on the routed database, with the parasitics that sign-off
-# extracted from it. The flow repairs hold with a 10 ps margin on global
-# route parasitics, and a few paths lose more than that to detailed
-# routing. Only new and moved cells are rerouted.
+# Slew, setup and hold repair on the routed database, with the parasitics
+# that sign-off extracted from it. The flow repairs on global route
+# parasitics, and detailed routing takes more than the margins on a few
+# hundred pins and paths. Only new and moved cells are rerouted.
 source $::env(FLOW_HOME)/scripts/load.tcl
 source $::env(FLOW_HOME)/scripts/read_liberty.tcl
 read_db $::env(ECO_ODB)
@@ -23,6 +23,8 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+repair_design -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 detailed_placement
 

@@ -96,3 +96,23 @@ Every run is at 850 MHz (1.176 ns), slow corner (SS), ``func`` mode, with the fl
      - 14,526 at 80% of the first iteration
      - not kept
      - ``route-01.rst``
+   * - route-02
+     - 327281f (flow 139ceaa)
+     - GDS and the whole sign-off run
+     - +0.4 (sign-off, SS)
+     - 0
+     - -11.3 (sign-off, FF, 22 endpoints)
+     - 0 after 18 extra iterations
+     - 0 router markers; deck: 87 M6.W.2 and 35 V7.M7.EN.1 on 77 of 384 windows
+     - 6,362.9
+     - ``route-02.rst``
+   * - eco-01
+     - 139ceaa
+     - repair and reroute of route-02, sign-off not run
+     - not signed off
+     - not signed off
+     - not signed off
+     - not measured
+     - not measured
+     - not measured
+     - ``eco-01.rst``

@@ -4,34 +4,33 @@ Apricot-OSU is the operand staging unit and banked vector register file of one 8
 
 The block is built flat in ASAP7 for 850 MHz as the level `apricot`.
 
-![placed layout](doc/images/apricot_place.png)
+![routed layout](doc/images/apricot_routed.png)
 
-The picture shows the placed design (place-04): the eight macros (grey) as four bank tiles along the south edge with the bank registers (blue) in the channel of each tile, the A and B staging buffers (red and pink) beside the east `mop_` pins, the vector collectors (green), the write-back entries (purple), the issue queues (brown) and ring (cyan) on the west side, and other logic in light grey.
+The picture shows the signal wiring of the routed design (route-02) on M4 (blue), M5 (green), M6 (orange) and M7 (red). The eight macros stand as four bank tiles along the south edge, crossed by the M6 power straps and by bank data leaving north on M5 and M7. The densest wiring is north of the bank channels, where the crossbar and the staging buffers sit. The placed design is drawn by unit in `doc/images/apricot_place.png`.
 
 ## Status
 
-The design is **not signed off**. It has been taken through synthesis, floorplan, power grid, scan insertion and placement. Clock tree, routing, GDS and the full sign-off run come next. Open items stand in `signoff/pending`.
+The design is **not signed off**. It has been taken through synthesis, scan, placement, clock tree, routing and GDS, and the whole sign-off command has been run on the routed database (route-02). The RTL is frozen. What still fails stands in `signoff/pending`: hold by up to 11.3 ps and slew on 297 pins, which a repair on the routed database (`make eco`, eco-01) addresses; static IR drop of 5.3% against 3% and two DRC rules, which need a new power grid over the macros; and port skew of 67.5 ps against 58.8 ps on 49 port registers. The repaired database of eco-01 has not been through sign-off.
 
 ## Targets and measured results
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| core clock 850 MHz (1.176 ns), SS corner, 5% OCV, 3% setup uncertainty | worst setup +32.5 ps at placement, ideal clocks; no routed figure yet | place-04, bfd6f2f |
-| arbiter loop single cycle | +523.3 ps to the bank registers, +466.2 ps back to its own registers, at placement | place-04, bfd6f2f |
-| datapath clock gate enable | from the wake register `hold_q` alone since review finding D2: +924.7 ps into the gate, +89.5 ps from `iss_valid` to `hold_q`, at placement with ideal clocks | place-04, bfd6f2f |
-| sustained throughput at least 85% | 93.1% (`FIGURE throughput_pct`, STAGE_DEPTH 3) | bench `workload`, bfd6f2f |
-| matrix row latency at most 7 cycles from the issue handshake | 6 cycles worst (`FIGURE row_latency_cycles`) | bench `latency`, bfd6f2f |
-| about 48,000 cells | 38,902 synthesized cells at STAGE_DEPTH 3, the depth nearest the plan | synth-depth, a78c412 |
-| outline 1.5:1 at 46% starting utilization | die 239.76 x 159.84 um, core 233.28 x 155.52 um, 46.1% at the start of placement, 47% after | place-04, bfd6f2f |
-| SLVT at most 35% of cells | 2.8% of 39,740 cells (`make check-slvt`) | place-04, bfd6f2f |
-| 12 scan chains, none crossing a clock domain | 11 chains of 618 to 619 `clk` registers and one of 52 `ring_clk` registers | place-04, bfd6f2f |
-| routing on M1 to M7, power on M8 and M9 | set in the flow and held by the floorplan check; not routed yet | |
-| static IR drop within 3% per rail | not measured (not routed) | |
-| idle standard-cell power at most 15% of full load | 7.8% estimated on the placed database (placement parasitics, no clock tree); the routed figure is open | `make check-idle-power`, place-04 database |
-| hold at FF | not measured (not repaired before the clock tree) | |
-| scan shift through every chain | all 12 chains return the pattern after exactly their length (`make check-shift`) | place-04 database |
-| no control output unknown after reset (four-state) | fails: `mop_first` and `mop_last` stay unknown (`make check-xprop`); listed in `signoff/pending` | place-04 database |
-| sign-off (`signoff run signoff/apricot.toml`) | not run; `make early` gives SIGNOFF PARTIAL with lock, placement taps, sdc, constrained and exceptions passing | place-02, a78c412 |
+| core clock 850 MHz (1.176 ns), setup at SS with 5% OCV and 3% uncertainty | met in sign-off at every corner and in both modes, worst +0.4 ps (`u_stage_a.rd_half_q` to `mop_a[33]`) | route-02, 139ceaa |
+| hold at SS, TT and FF | fails: -11.3 ps at FF on 22 endpoints, -1.5 ps at TT on one; repaired in eco-01, not yet signed off | route-02, 139ceaa |
+| arbiter loop single cycle | +517.1 ps to the bank registers, +417.5 ps back to its own registers (flow's extraction, `runs/route-02-paths.txt`) | route-02, 139ceaa |
+| datapath clock gate enable | +600.9 ps from `hold_q` into the gate, whose clock arrives at 57 ps against `hold_q`'s 449 ps; `iss_valid` reaches its worst endpoint with +154.0 ps | route-02, 139ceaa |
+| sustained throughput at least 85% | 93.1% (`FIGURE throughput_pct`, STAGE_DEPTH 3) | bench `workload`, 327281f |
+| matrix row latency at most 7 cycles from the issue handshake | 6 cycles worst (`FIGURE row_latency_cycles`) | bench `latency`, 327281f |
+| about 48,000 cells | 37,866 synthesized cells at STAGE_DEPTH 3, the depth nearest the plan; 45,061 after scan, clock tree and repair | route-02, 327281f |
+| outline 1.5:1 at 46% starting utilization | die 239.76 x 159.84 um, core 233.28 x 155.52 um, 45.9% at the start of placement (`make check-floorplan`) | route-02, 327281f |
+| SLVT at most 35% of cells | 4.9% of 45,061 cells (`make check-slvt`) | route-02 |
+| 12 scan chains, none crossing a clock domain | 11 chains of 618 to 619 `clk` registers and one of 51 `ring_clk` registers; every chain returns a pattern after exactly its length on the routed netlist (`make check-shift`) | route-02 |
+| routing on M1 to M7, power on M8 and M9 | sign-off routing check passes (no signal above M7, no router marker, no open or short) | route-02 |
+| static IR drop within 3% per rail | fails: VDD 5.29% (37.1 mV at `u_bank0.u_sram_lo.u_macro`), VSS 3.29% | route-02 |
+| idle standard-cell power at most 15% of full load | 7.5% (1.890 mW idle against 25.071 mW sustained, routed netlist with extracted parasitics, `make check-idle-power`) | route-02 |
+| no control output unknown after reset (four-state) | passes on the routed netlist (`make check-xprop`) | route-02 |
+| sign-off (`signoff run signoff/apricot.toml`) | not passed: slack, electrical, ir, drc and clocks fail, every other check passes; see `runs/route-02.rst` | route-02, 139ceaa |
 
 Figures that involve the SRAM rest on its typical-only Liberty view, derated by 10%, and are estimates.
 
@@ -66,17 +65,20 @@ The test command, which CI runs (`.ci/run`), is
 
     make ci
 
-It runs `signoff run signoff/apricot.toml --only lock,design,bench,mutants`, the flow through global placement with the project's floorplan and scan check (and that check once on a bad input, where it must fail), and `signoff run signoff/apricot.toml --early` on the placed database.
+It runs `signoff run signoff/apricot.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with the project's floorplan and scan check (and that check once on a bad input, where it must fail), and `signoff run signoff/apricot.toml --early` on the placed database.
 
 Other targets:
 
 | target | result |
 |---|---|
-| `make synth`, `floorplan`, `place` | the flow up to that stage in `build/apricot` |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | the flow up to that stage in `build/apricot` (`gds` includes the final report and the stream-out) |
+| `make eco` | slew, setup and hold repair on the routed database with the sign-off command's extracted parasitics, in the flow variant `eco`, which sign-off reads |
+| `make signoff` | everything to the repaired GDS, then `signoff run signoff/apricot.toml` (every check, both modes, every corner) and the project's own checks of the routed database; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make views` | hand-off views in `build/views`: GDS, abstract LEF, Liberty for the slow and fast corners, netlist, parasitics and constraints |
 | `make early` | early sign-off of the placed database |
-| `make check-floorplan` | floorplan and scan check of the placed database |
+| `make check-floorplan`, `check-floorplan-final` | floorplan and scan check of the placed or the routed database |
 | `make bench` | `signoff run --only design,bench` |
 | `make own-checks` | the project's own checks: SLVT share, idle-power ratio, scan shift, four-state reset (`test-own-checks` runs each on its bad input) |
-| `make report-place`, `make picture` | path reports and the layout picture of the placed design |
+| `make report-place`, `report-final`, `picture`, `picture-routed` | path reports and layout pictures of the placed and the routed design |
 
 A stage is rebuilt when the content of its inputs changes. `build/` may be a link to a cache folder.
