@@ -6,7 +6,7 @@ The block is built flat in ASAP7 for 850 MHz as the level `apricot`.
 
 ![routed layout](doc/images/apricot_routed.png)
 
-The picture shows the signal wiring of the routed design (route-02) on M4 (blue), M5 (green), M6 (orange) and M7 (red). The eight macros stand as four bank tiles along the south edge, crossed by the M6 power straps and by bank data leaving north on M5 and M7. The densest wiring is north of the bank channels, where the crossbar and the staging buffers sit. The placed design is drawn by unit in `doc/images/apricot_place.png`.
+The picture shows the signal wiring of the routed design (route-02) on M4 (blue), M5 (green), M6 (orange) and M7 (red). The eight macros stand as four bank tiles along the south edge, crossed by the M6 power straps and by bank data leaving north on M5 and M7. The densest wiring is north of the bank channels, where the crossbar and the staging buffers sit. The picture is made by `make picture-routed` from the GDS, and the placed design, drawn by unit, by `make picture` in `doc/images/apricot_place.png`. `runs/signoff.csv` holds the figures that `signoff run --record` wrote for route-02.
 
 ## Status
 
