@@ -10,7 +10,7 @@ The picture shows the signal wiring of the routed design (route-02) on M4 (blue)
 
 ## Status
 
-The design is **not signed off**. It has been taken through synthesis, scan, placement, clock tree, routing and GDS, and the whole sign-off command has been run on the routed database (route-02). The RTL is frozen. What still fails stands in `signoff/pending`: hold by up to 11.3 ps and slew on 297 pins, which a repair on the routed database (`make eco`, eco-01) addresses; static IR drop of 5.3% against 3% and two DRC rules, which need a new power grid over the macros; and port skew of 67.5 ps against 58.8 ps on 49 port registers. The repaired database of eco-01 has not been through sign-off.
+The design is **not signed off**. It has been taken through synthesis, scan, placement, clock tree, routing and GDS, and the whole sign-off command has been run on the routed database (route-02). The RTL is frozen. What still fails stands in `signoff/pending`: hold by up to 11.3 ps and slew on 297 pins, which a repair on the routed database (`make eco`, eco-01) addresses; static IR drop of 5.3% against 3% and two DRC rules, which need a new power grid over the macros; and port skew of 67.5 ps against 58.8 ps on 49 port registers. The repaired database of eco-01 has not been through sign-off. `make signoff` has not yet been run from a clean checkout: the stages of route-02 were built in a working checkout from the committed scripts, and its final stage and sign-off run were repeated on a copy of the work folder once the net renaming was added.
 
 ## Targets and measured results
 
