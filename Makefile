@@ -138,9 +138,10 @@ report-place: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_paths.tcl RUN_LOG_NAME_STEM=paths_place \
 	  REPORT_ODB=$(RESULTS)/3_place.odb REPORT_SDC=$(CURDIR)/constraints/func.sdc
 
-# Hold repair on the routed database (flow/eco.tcl), with the parasitics
-# that sign-off extracts from it, in the flow variant eco. The final report
-# and the GDS are then made again from the repaired database.
+# Slew, setup and hold repair on the routed database (flow/eco.tcl), with
+# the parasitics that sign-off extracts from it, in the flow variant eco.
+# The final report and the GDS are then made again from the repaired
+# database. Its first run stopped in detailed routing (runs/eco-01.rst).
 ECO_RESULTS := $(WORK_HOME)/results/asap7/apricot/eco
 ECO_EXTRACT := build/signoff-base
 ECO_HOLD_MARGIN := 15
@@ -171,11 +172,11 @@ eco: gds
 # SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
 SIGNOFF_OUT := build/signoff-full
 SIGNOFF_FLAGS ?=
-FINAL_ODB := $(ECO_RESULTS)/6_final.odb
-FINAL_SPEF := $(ECO_RESULTS)/6_final.spef
-FINAL_NETLIST := $(ECO_RESULTS)/6_final.v
+FINAL_ODB := $(RESULTS)/6_final.odb
+FINAL_SPEF := $(RESULTS)/6_final.spef
+FINAL_NETLIST := $(RESULTS)/6_final.v
 
-signoff: eco
+signoff: gds
 	@mkdir -p build
 	@passed=0; failed=0; \
 	if signoff run signoff/apricot.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); then passed=$$((passed + 1)); \
@@ -205,12 +206,12 @@ check-floorplan-final:
 # clock-to-output times.
 VIEWS := build/views
 
-views: eco
-	$(ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=slow
-	$(ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=fast
+views: gds
+	$(ORFS) do-generate_abstract CORNERS=slow
+	$(ORFS) do-generate_abstract CORNERS=fast
 	@mkdir -p $(VIEWS)
-	cp $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/apricot.lef $(ECO_RESULTS)/apricot_slow.lib $(ECO_RESULTS)/apricot_fast.lib \
-	  $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+	cp $(RESULTS)/6_final.gds $(RESULTS)/apricot.lef $(RESULTS)/apricot_slow.lib $(RESULTS)/apricot_fast.lib \
+	  $(RESULTS)/6_final.v $(RESULTS)/6_final.spef constraints/func.sdc constraints/shift.sdc $(VIEWS)/
 	@ls -l $(VIEWS)
 
 # the test command of CI: function checks, then the flow through global
@@ -238,15 +239,15 @@ bench:
 	signoff run signoff/apricot.toml -j $(NUM_CORES) --only design,bench --out build/signoff-bench
 
 # picture of the routed layout's signal layers, committed as doc/images/apricot_routed.png
-picture-routed: eco
-	python3 scripts/gds_picture.py $(ECO_RESULTS)/6_final.gds $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+picture-routed: gds
+	python3 scripts/gds_picture.py $(RESULTS)/6_final.gds $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 	  doc/images/apricot_routed.png
 
 # path reports of the routed design with the flow's extracted parasitics
-report-final: eco
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/report_paths.tcl RUN_LOG_NAME_STEM=paths_final \
-	  REPORT_ODB=$(ECO_RESULTS)/6_final.odb REPORT_SDC=$(ECO_RESULTS)/6_final.sdc \
-	  REPORT_SPEF=$(ECO_RESULTS)/6_final.spef REPORT_TREE=1
+report-final: gds
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_paths.tcl RUN_LOG_NAME_STEM=paths_final \
+	  REPORT_ODB=$(RESULTS)/6_final.odb REPORT_SDC=$(RESULTS)/6_final.sdc \
+	  REPORT_SPEF=$(RESULTS)/6_final.spef REPORT_TREE=1
 
 # layout picture of the placed design, committed as doc/images/apricot_place.png
 picture: place

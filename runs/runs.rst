@@ -108,11 +108,11 @@ Every run is at 850 MHz (1.176 ns), slow corner (SS), ``func`` mode, with the fl
      - ``route-02.rst``
    * - eco-01
      - 139ceaa
-     - repair and reroute of route-02, sign-off not run
-     - not signed off
-     - not signed off
-     - not signed off
+     - repair of route-02, stopped in detailed routing (DRT-1231)
      - not measured
      - not measured
      - not measured
+     - not measured
+     - 518 in the third iteration
+     - not kept
      - ``eco-01.rst``

@@ -2,11 +2,11 @@ include = "signoff/apricot.limits.toml"
 design = "design.json"
 patience = 4
 
-# The flow's work folder and variant: the layout after the hold repair on
-# the routed database (eco) unless given (-D variant=base).
+# The flow's work folder and variant: the routed layout (base), or the one
+# repaired on the routed database (-D variant=eco).
 [vars]
 work = "apricot"
-variant = "eco"
+variant = "base"
 
 [files]
 synth = "build/$work/results/asap7/apricot/base/1_2_yosys.v"

@@ -10,14 +10,14 @@ The picture shows the signal wiring of the routed design (route-02) on M4 (blue)
 
 ## Status
 
-The design is **not signed off**. It has been taken through synthesis, scan, placement, clock tree, routing and GDS, and the whole sign-off command has been run on the routed database (route-02). The RTL is frozen. What still fails stands in `signoff/pending`: hold by up to 11.3 ps and slew on 297 pins, which a repair on the routed database (`make eco`, eco-01) addresses; static IR drop of 5.3% against 3% and two DRC rules, which need a new power grid over the macros; and port skew of 67.5 ps against 58.8 ps on 49 port registers. The repaired database of eco-01 has not been through sign-off. `make signoff` has not yet been run from a clean checkout: the stages of route-02 were built in a working checkout from the committed scripts, and its final stage and sign-off run were repeated on a copy of the work folder once the net renaming was added.
+The design is **not signed off**. It has been taken through synthesis, scan, placement, clock tree, routing and GDS, and the whole sign-off command has been run on the routed database (route-02). The RTL is frozen. What still fails stands in `signoff/pending`: hold by up to 11.3 ps and slew on 297 pins, for which a repair on the routed database (`make eco`, eco-01) was written but stopped in detailed routing; static IR drop of 5.3% against 3% and two DRC rules, which need a new power grid over the macros; and port skew of 67.5 ps against 58.8 ps on 49 port registers. `make signoff` has not yet been run from a clean checkout: the stages of route-02 were built in a working checkout from the committed scripts, and its final stage and sign-off run were repeated on a copy of the work folder once the net renaming was added.
 
 ## Targets and measured results
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
 | core clock 850 MHz (1.176 ns), setup at SS with 5% OCV and 3% uncertainty | met in sign-off at every corner and in both modes, worst +0.4 ps (`u_stage_a.rd_half_q` to `mop_a[33]`) | route-02, 139ceaa |
-| hold at SS, TT and FF | fails: -11.3 ps at FF on 22 endpoints, -1.5 ps at TT on one; repaired in eco-01, not yet signed off | route-02, 139ceaa |
+| hold at SS, TT and FF | fails: -11.3 ps at FF on 22 endpoints, -1.5 ps at TT on one; the repair of eco-01 stopped in detailed routing | route-02, 139ceaa |
 | arbiter loop single cycle | +517.1 ps to the bank registers, +417.5 ps back to its own registers (flow's extraction, `runs/route-02-paths.txt`) | route-02, 139ceaa |
 | datapath clock gate enable | +600.9 ps from `hold_q` into the gate, whose clock arrives at 57 ps against `hold_q`'s 449 ps; `iss_valid` reaches its worst endpoint with +154.0 ps | route-02, 139ceaa |
 | sustained throughput at least 85% | 93.1% (`FIGURE throughput_pct`, STAGE_DEPTH 3) | bench `workload`, 327281f |
@@ -72,8 +72,8 @@ Other targets:
 | target | result |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | the flow up to that stage in `build/apricot` (`gds` includes the final report and the stream-out) |
-| `make eco` | slew, setup and hold repair on the routed database with the sign-off command's extracted parasitics, in the flow variant `eco`, which sign-off reads |
-| `make signoff` | everything to the repaired GDS, then `signoff run signoff/apricot.toml` (every check, both modes, every corner) and the project's own checks of the routed database; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make eco` | slew, setup and hold repair on the routed database with the sign-off command's extracted parasitics, in the flow variant `eco` (`signoff run ... -D variant=eco`); its first run stopped in detailed routing (`runs/eco-01.rst`) |
+| `make signoff` | everything to the GDS, then `signoff run signoff/apricot.toml` (every check, both modes, every corner) and the project's own checks of the routed database; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make views` | hand-off views in `build/views`: GDS, abstract LEF, Liberty for the slow and fast corners, netlist, parasitics and constraints |
 | `make early` | early sign-off of the placed database |
 | `make check-floorplan`, `check-floorplan-final` | floorplan and scan check of the placed or the routed database |
