@@ -21,12 +21,12 @@ The sign-off run of route-02, after the net renaming, left three kinds of misses
 
 ``flow/eco.tcl`` (``make eco``) reads the routed database with the parasitics that the sign-off command extracted from it, and runs ``repair_design``, ``repair_timing -setup`` with a 5 ps margin and ``repair_timing -hold`` with a 15 ps margin. In the flow's own view of the same database (its constraints keep the budget reference register chosen at the clock tree) the worst hold was -12.5 ps and the worst setup -4.6 ps. The repair buffered 100 nets for slew (82 buffers), resized 10 cells for setup and inserted 2,377 hold buffers, most of them on shift paths that sat under the 15 ps margin. The wires of the 6,691 nets of new and moved cells were removed, and global and detailed routing ran again on them.
 
-Detailed routing of the 6,691 nets went from 8,022 violations after its first iteration to 518 in its third, and then stopped 35 minutes in::
+Detailed routing of the 6,691 nets went from 8,022 violations after its first iteration to 518 in its third, and then stopped about 45 minutes in::
 
     [ERROR DRT-1231] Pin u_stage_a.row_q\[707\]/SI does not have access point
 
 The pin's net had not been touched by the repair. The run was not repeated in this session, and no database or figure of it is kept.
 
-Two changes follow for the next run. A 15 ps hold margin on the routed database put 2,377 buffers on paths that sign-off passes (it saw 22 endpoints under zero), so the reroute was as large as a quarter of the first detailed route. The margin should cover only what sign-off misses. And the wires of nets whose pins lose their access points must be removed as well before detailed routing is run again.
+Two changes follow for the next run. A 15 ps hold margin on the routed database put 2,377 buffers on paths that sign-off passes (it saw 22 endpoints under zero), so about a seventh of the design's 46,569 nets had to be routed again. The margin should cover only what sign-off misses. And the wires of nets whose pins lose their access points must be removed as well before detailed routing is run again.
 
 The IR drop is not repaired here, since it needs a new power grid (see the pending list).
