@@ -27,6 +27,6 @@ Detailed routing of the 6,691 nets went from 8,022 violations after its first it
 
 The pin's net had not been touched by the repair. The run was not repeated in this session, and no database or figure of it is kept.
 
-Two changes follow for the next run. A 15 ps hold margin on the routed database put 2,377 buffers on paths that sign-off passes (it saw 22 endpoints under zero), so about a seventh of the design's 46,569 nets had to be routed again. The margin should cover only what sign-off misses. And the wires of nets whose pins lose their access points must be removed as well before detailed routing is run again.
+Two changes follow for the next run. A 15 ps hold margin on the routed database put 2,377 buffers on paths that sign-off passes (it saw 22 endpoints under zero), so about a seventh of the 44,480 nets that global routing saw in route-02 had to be routed again. The margin should cover only what sign-off misses. And the wires of nets whose pins lose their access points must be removed as well before detailed routing is run again.
 
 The IR drop is not repaired here, since it needs a new power grid (see the pending list).
