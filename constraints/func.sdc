@@ -45,32 +45,40 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
 
+# The flow holds input hold paths to 20 ps more than sign-off does. In
+# route-02 the flow repaired hold with a 10 ps margin on global-route
+# parasitics, and sign-off then found input paths up to 11.3 ps short at
+# the fast corner (vwb_data to u_wb.vwb_pend_data, the worst of 22
+# endpoints) and 1.5 ps short at the typical corner (vop_ready to
+# u_sync.vop_fire_q, the only one). Sign-off uses 0.
+set in_min [expr {$signoff ? 0 : -20}]
+
 # clk: issue port
-set_input_delay {*}$outside -min 0 [get_ports {iss_valid iss_vop_* iss_mop_*}]
+set_input_delay {*}$outside -min $in_min [get_ports {iss_valid iss_vop_* iss_mop_*}]
 set_input_delay {*}$outside -max 470 [get_ports {iss_valid iss_vop_* iss_mop_*}]
 set_output_delay {*}$outside -min 0 [get_ports iss_ready]
 set_output_delay {*}$outside -max 470 [get_ports iss_ready]
 
 # clk: vector ALU port
-set_input_delay {*}$outside -min 0 [get_ports vop_ready]
+set_input_delay {*}$outside -min $in_min [get_ports vop_ready]
 set_input_delay {*}$outside -max 530 [get_ports vop_ready]
 set_output_delay {*}$outside -min 0 [get_ports {vop_valid vop_src0* vop_src1* vop_src2* vop_ctl*}]
 set_output_delay {*}$outside -max 530 [get_ports {vop_valid vop_src0* vop_src1* vop_src2* vop_ctl*}]
 
 # clk: vector write-back
-set_input_delay {*}$outside -min 0 [get_ports {vwb_valid vwb_reg* vwb_data*}]
+set_input_delay {*}$outside -min $in_min [get_ports {vwb_valid vwb_reg* vwb_data*}]
 set_input_delay {*}$outside -max 590 [get_ports {vwb_valid vwb_reg* vwb_data*}]
 set_output_delay {*}$outside -min 0 [get_ports vwb_ready]
 set_output_delay {*}$outside -max 590 [get_ports vwb_ready]
 
 # clk: matrix core port
-set_input_delay {*}$outside -min 0 [get_ports mop_ready]
+set_input_delay {*}$outside -min $in_min [get_ports mop_ready]
 set_input_delay {*}$outside -max 640 [get_ports mop_ready]
 set_output_delay {*}$outside -min 0 [get_ports {mop_valid mop_a* mop_b* mop_fmt mop_first mop_last mop_ctl*}]
 set_output_delay {*}$outside -max 640 [get_ports {mop_valid mop_a* mop_b* mop_fmt mop_first mop_last mop_ctl*}]
 
 # clk: matrix drain
-set_input_delay {*}$outside -min 0 [get_ports {mdr_valid mdr_reg* mdr_data*}]
+set_input_delay {*}$outside -min $in_min [get_ports {mdr_valid mdr_reg* mdr_data*}]
 set_input_delay {*}$outside -max 590 [get_ports {mdr_valid mdr_reg* mdr_data*}]
 set_output_delay {*}$outside -min 0 [get_ports mdr_ready]
 set_output_delay {*}$outside -max 590 [get_ports mdr_ready]
@@ -81,7 +89,7 @@ set clk_inputs [get_ports {rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_i
   scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
 set clk_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
   scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
-set_input_delay {*}$outside -min 0 $clk_inputs
+set_input_delay {*}$outside -min $in_min $clk_inputs
 set_input_delay {*}$outside -max $clk_budget $clk_inputs
 set_output_delay {*}$outside -min 0 $clk_outputs
 set_output_delay {*}$outside -max $clk_budget $clk_outputs
@@ -90,7 +98,7 @@ set_output_delay {*}$outside -max $clk_budget $clk_outputs
 set ring_budget [expr {0.4 * $ring_period}]
 set ring_inputs [get_ports {ring_in_* ring_rst_n scan_in[11]}]
 set ring_outputs [get_ports {ring_out_* scan_out[11]}]
-set_input_delay {*}$ring_outside -min 0 $ring_inputs
+set_input_delay {*}$ring_outside -min $in_min $ring_inputs
 set_input_delay {*}$ring_outside -max $ring_budget $ring_inputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 set_output_delay {*}$ring_outside -max $ring_budget $ring_outputs

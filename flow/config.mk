@@ -71,6 +71,11 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
+# Repair aims 20% under the slew limit: in route-02, detailed routing
+# lengthened nets that repair had judged on global-route parasitics, and
+# 297 pins ended over the limit at the slow corner (worst 494 ps against
+# 320 ps).
+export SLEW_MARGIN = 20
 
 # clock tree
 # Clock wires go on M5 to M7, whose resistance is the one the tree was
