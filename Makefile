@@ -141,15 +141,20 @@ report-place: place
 # Slew, setup and hold repair on the routed database (flow/eco.tcl), with
 # the parasitics that sign-off extracts from it, in the flow variant eco.
 # The final report and the GDS are then made again from the repaired
-# database. Its first run stopped in detailed routing (runs/eco-01.rst).
+# database. Its first run stopped in detailed routing (runs/eco-01.rst),
+# where a 15 ps hold margin had buffered 2,377 paths that sign-off passed,
+# so the margins now cover only what sign-off misses.
 ECO_RESULTS := $(WORK_HOME)/results/asap7/apricot/eco
 ECO_EXTRACT := build/signoff-base
-ECO_HOLD_MARGIN := 15
-ECO_SETUP_MARGIN := 5
+ECO_HOLD_MARGIN := 3
+ECO_SETUP_MARGIN := 3
+# port registers later than this after the mean (ps) get their leaf buffer
+# moved up the tree; the limit is 5% of the period, 58.8 ps
+ECO_SKEW_LIMIT := 50
 
 eco: gds
 	@mkdir -p $(ECO_RESULTS) $(STAMPS)
-	@hash=$$( (echo '$(TOOLS) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN)'; cat $(STAMPS)/final flow/eco.tcl flow/net_names.tcl) | sha256sum | cut -c1-32); \
+	@hash=$$( (echo '$(TOOLS) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_SKEW_LIMIT)'; cat $(STAMPS)/final flow/eco.tcl flow/net_names.tcl) | sha256sum | cut -c1-32); \
 	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$hash" = "$$(cat $(STAMPS)/eco 2>/dev/null)" ]; then \
 	  echo "eco: inputs unchanged, $(ECO_RESULTS)/6_final.gds kept"; \
 	else \
@@ -158,7 +163,7 @@ eco: gds
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
 	    ECO_ODB=$(RESULTS)/6_final.odb ECO_SDC=$(RESULTS)/6_final.sdc ECO_OUT=$(ECO_RESULTS) \
 	    ECO_SPEF_SLOW=$(CURDIR)/$(ECO_EXTRACT)/parasitics/SS.spef ECO_SPEF_FAST=$(CURDIR)/$(ECO_EXTRACT)/parasitics/FF.spef \
-	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) && \
+	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SKEW_LIMIT=$(ECO_SKEW_LIMIT) && \
 	  cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
 	  cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc && \
 	  $(ORFS) FLOW_VARIANT=eco do-6_report do-gds PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/net_names.tcl && \

@@ -386,7 +386,9 @@ Pins are spread evenly over each span, with a site on every second track of 48 n
 
 Signals route on M1 to M7 (the router uses M2 to M7), and M8 and M9 carry only power. Bank data leaves each channel northward on M5 and M7, also over the macros, which block only M1 to M4, and crosses the die on M4 and M6. The channel mouths are the densest spot, with about 530 wires (256 read, 256 write, address and controls) through 18 um, where M5 and M7 offer about 375 + 281 = 656 tracks before straps. The channel width is judged at global route, which has not run yet.
 
-The power grid consists of M1 and M2 rails along the rows, M5 and M6 straps at a 5.4 um pitch, and M8 and M9 straps 1.6 um wide at a 20 um pitch. The M9 shapes are the block's supply pins. Over each macro a macro grid carries its own M5 straps, which connect to the macro's M4 supply pins. Static IR drop must be within 3% on VDD and on VSS separately, 18.9 mV at 0.63 V, with each macro drawing 3 mW (24 mW, or 38 mA, for all eight). The block is one flat level, so the whole 3% applies to its own grid. IR drop has not been analyzed yet.
+The power grid consists of M1 and M2 rails along the rows, M5 and M6 straps at a 5.4 um pitch, M7 straps 0.544 um wide at a 10 um pitch, and M8 and M9 straps 1.6 um wide at a 20 um pitch. Each layer joins only the next one, and the M9 shapes are the block's supply pins. Over each macro a macro grid carries M5, M6 and M7 straps on the same pitches, which join the macro's M4 supply pins to the M8 straps above it. Static IR drop must be within 3% on VDD and on VSS separately, 18.9 mV at 0.63 V, with each macro drawing 3 mW (24 mW, or 38 mA, for all eight). The block is one flat level, so the whole 3% applies to its own grid.
+
+The plan's grid had no M7 straps, so M8 reached M5 through stacked vias, and the macro row was fed only along the macro grid's M5 straps, 84 um long, from the channels. In route-02 that grid dropped 5.29% on VDD, at the middle of a macro's height, and its stacked vias broke M6.W.2 (an M6 pad over 640 nm wide) and V7.M7.EN.1. The M7 straps take about 11% of the M7 tracks. Their 10 um pitch puts a pair of them into every bank channel, whose M6 straps would reach nothing above them at a 20 um pitch.
 
 Clocks
 ------
@@ -452,6 +454,8 @@ The reference model reproduces the order and content of everything that leaves t
      - BF16 and FP8 E4M3 tiles of 1 to 16 rows, including tiles that wrap past register 1023
    * - ``timing``
      - the cycle counts that the Specification states for an idle block: tiles alone and beside drain and vector write-backs to other registers at ``AGE_LIMIT`` 3, and the effect of other ``AGE_LIMIT`` values
+   * - ``aging``
+     - a 16-row tile whose streams run in adjacent banks, issued alone and on one beat with a vector operation whose three sources lie in one bank, at each of the four bank offsets and at ``AGE_LIMIT`` 7 and 4, twice each so that both collector entries are used
    * - ``sleep``
      - issue beats and write-backs offered at every offset from 4 cycles before to 12 after the last row pair of a burst
    * - ``wbissue``
@@ -459,7 +463,7 @@ The reference model reproduces the order and content of everything that leaves t
    * - ``random``
      - random traffic on every port under the scoreboard rule, with resets of both domains, seeded by ``+seed``
 
-The twelve runs are ``workload``, ``latency,samebank``, ``backpressure,fullqueue``, ``hazard``, ``core_reset``, ``statusreset``, ``ring_reset``, ``ring,ringchain``, ``tiles``, ``timing``, ``sleep,wbissue`` and ``random`` with ``+seed=1``.
+The twelve runs are ``workload``, ``latency,samebank``, ``backpressure,fullqueue``, ``hazard``, ``core_reset``, ``statusreset``, ``ring_reset``, ``ring,ringchain``, ``tiles``, ``timing,aging``, ``sleep,wbissue`` and ``random`` with ``+seed=1``.
 
 Targets
 -------

@@ -1,7 +1,8 @@
-# Slew, setup and hold repair on the routed database, with the parasitics
-# that sign-off extracted from it. The flow repairs on global route
-# parasitics, and detailed routing takes more than the margins on a few
-# hundred pins and paths. Only new and moved cells are rerouted.
+# Port skew, slew, setup and hold repair on the routed database, with the
+# parasitics that sign-off extracted from it. The flow repairs on
+# global-route parasitics, and detailed routing takes more than the
+# margins on a few pins and paths. Only the nets of changed cells and of
+# their neighbours are routed again.
 source $::env(FLOW_HOME)/scripts/load.tcl
 source $::env(FLOW_HOME)/scripts/read_liberty.tcl
 read_db $::env(ECO_ODB)
@@ -18,8 +19,130 @@ report_checks -path_delay min -group_path_count 5 -format end -digits 1
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getLocation]
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# port registers
+# The registers that ports reach through logic alone, found by walking
+# the netlist from the ports. Clock nets are not walked, nor scan_en,
+# which is held at 0 in functional operation.
+proc port_registers {block} {
+  set registers [dict create]
+  set seen [dict create]
+  set queue {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$bterm getIoType] eq "INPUT" &&
+        [$bterm getName] ne "scan_en"} {
+      lappend queue $net
+    }
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential]} {
+        dict set registers [$inst getName] $inst
+      } elseif {![dict exists $seen [$inst getName]]} {
+        dict set seen [$inst getName] 1
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend queue [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  set seen [dict create]
+  set queue {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$bterm getIoType] eq "OUTPUT"} {
+      lappend queue $net
+    }
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential]} {
+        dict set registers [$inst getName] $inst
+      } elseif {![dict exists $seen [$inst getName]]} {
+        dict set seen [$inst getName] 1
+        foreach in [$inst getITerms] {
+          set in_net [$in getNet]
+          if {[$in isInputSignal] && $in_net ne "NULL" && [$in_net getSigType] eq "SIGNAL"} {
+            lappend queue $in_net
+          }
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+# late port registers
+# Detailed routing made some leaves of the staging buffers' clock later
+# than the tree builder had estimated (route-02: u_stage_b.row_q at 67.5 ps
+# after the mean of the port registers, against 58.8 ps). Each leaf buffer
+# that drives such a register is moved one level up the tree, which takes
+# one buffer delay out of its path.
+set port_registers [port_registers $block]
+set sum 0.0
+set arrivals [dict create]
+dict for {name inst} $port_registers {
+  set pin [get_pins -quiet $name/CLK]
+  if {$pin eq "" || [get_name [get_property $pin clocks]] ne "clk"} {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  dict set arrivals $name $arrival
+  set sum [expr {$sum + $arrival}]
+}
+set mean [expr {$sum / [dict size $arrivals]}]
+puts "eco: [dict size $arrivals] port registers on clk, mean clock arrival [format %.1f $mean] ps"
+
+set promoted [dict create]
+set clock_nets [dict create]
+dict for {name arrival} $arrivals {
+  if {$arrival - $mean <= $::env(ECO_SKEW_LIMIT)} {
+    continue
+  }
+  set leaf_net [[[$block findInst $name] findITerm CLK] getNet]
+  set leaf [net_driver $leaf_net]
+  if {$leaf eq "NULL" || [dict exists $promoted [$leaf getName]]} {
+    continue
+  }
+  set input [$leaf findITerm A]
+  set parent_net [$input getNet]
+  set parent [net_driver $parent_net]
+  if {$parent eq "NULL" || [$parent findITerm A] eq "NULL"} {
+    continue
+  }
+  set grandparent_net [[$parent findITerm A] getNet]
+  $input disconnect
+  $input connect $grandparent_net
+  dict set promoted [$leaf getName] 1
+  dict set clock_nets [$parent_net getName] $parent_net
+  dict set clock_nets [$grandparent_net getName] $grandparent_net
+  puts "eco: [$leaf getName] ([format %.1f [expr {$arrival - $mean}]] ps late at $name) from [$parent_net getName] to [$grandparent_net getName]"
+}
+puts "eco: [dict size $promoted] leaf buffers moved up"
 
 remove_fillers
 global_route -start_incremental
@@ -28,30 +151,89 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 detailed_placement
 
-# new and moved cells lose the wires of their nets
-set touched [dict create]
+# new, moved and resized cells lose the wires of their nets, and so do
+# the cells beside them: in eco-01 a pin next to a moved cell lost its
+# access points (DRT-1231) on a net that kept its old wires
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} {
+  if {[dict exists $before $name] &&
+      [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
     continue
   }
+  lappend changed $inst
+}
+
+set bin 2000
+set bins [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+    dict lappend bins $x,[expr {[$box yMin] / $bin}] $inst
+  }
+}
+
+set touched [dict create]
+proc touch_nets {inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set touched [$net getName] $net
+      dict set ::touched [$net getName] $net
     }
   }
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+set reach 500
+foreach inst $changed {
+  touch_nets $inst
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
+    for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} {
+      if {![dict exists $bins $x,$y]} {
+        continue
+      }
+      foreach other [dict get $bins $x,$y] {
+        set obox [$other getBBox]
+        if {[$obox xMax] >= $x0 && [$obox xMin] <= $x1 && [$obox yMax] >= $y0 && [$obox yMin] <= $y1} {
+          touch_nets $other
+        }
+      }
+    }
   }
 }
-puts "eco: [dict size $touched] nets to route again"
+
+proc destroy_wires {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+destroy_wires [concat [dict values $touched] [dict values $clock_nets]]
+puts "eco: [llength $changed] cells changed, [dict size $touched] nets to route again"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(ECO_OUT)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# A pin that still has no access point stops the router (DRT-1231). Its
+# net loses its wires too, and the router runs again.
+for {set round 1} {1} {incr round} {
+  if {![catch {detailed_route -output_drc $::env(ECO_OUT)/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    break
+  }
+  if {$round >= 4 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+    error "eco: detailed routing stopped in round $round: $message"
+  }
+  set iterm [$block findITerm [string map {\\ {}} $pin]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco: $pin has no net to route again"
+  }
+  puts "eco: round $round, $pin without access point, its net routed again"
+  destroy_wires [list [$iterm getNet]]
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
