@@ -221,13 +221,14 @@ global_route -end_incremental
 # A pin that still has no access point stops the router (DRT-1231). Its
 # net loses its wires too, and the router runs again.
 for {set round 1} {1} {incr round} {
-  if {![catch {detailed_route -output_drc $::env(ECO_OUT)/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+  set route_log ""
+  if {![catch {tee -variable route_log {detailed_route -output_drc $::env(ECO_OUT)/eco_drc.rpt -droute_end_iter 64 -verbose 1}} message]} {
     break
   }
-  if {$round >= 4 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+  if {$round >= 4 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin]} {
     error "eco: detailed routing stopped in round $round: $message"
   }
-  set iterm [$block findITerm [string map {\\ {}} $pin]]
+  set iterm [$block findITerm $pin]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     error "eco: $pin has no net to route again"
   }
