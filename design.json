@@ -63,7 +63,7 @@
       "+test=ring_reset",
       "+test=ring,ringchain",
       "+test=tiles",
-      "+test=timing",
+      "+test=timing,aging",
       "+test=sleep,wbissue",
       "+test=random +seed=1"
     ]

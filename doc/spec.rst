@@ -455,7 +455,7 @@ The reference model reproduces the order and content of everything that leaves t
    * - ``timing``
      - the cycle counts that the Specification states for an idle block: tiles alone and beside drain and vector write-backs to other registers at ``AGE_LIMIT`` 3, and the effect of other ``AGE_LIMIT`` values
    * - ``aging``
-     - a 16-row tile whose streams run in adjacent banks, issued alone and on one beat with a vector operation whose three sources lie in one bank, at each of the four bank offsets and at ``AGE_LIMIT`` 7 and 4, twice each so that both collector entries are used
+     - a 16-row tile whose streams run in adjacent banks, issued alone and on one beat with a vector operation whose three sources lie in one bank, at each of the four bank offsets and at ``AGE_LIMIT`` 7 and 4, twice in a row to reach both collector entries
    * - ``sleep``
      - issue beats and write-backs offered at every offset from 4 cycles before to 12 after the last row pair of a burst
    * - ``wbissue``

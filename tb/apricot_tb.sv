@@ -1803,6 +1803,71 @@ module apricot_tb;
     ring_flush();
   endtask
 
+  // A 16-row tile alone, then the same tile on one beat with a vector
+  // operation whose three sources lie in one bank. Both start from a sleeping
+  // block, so the sources and the first rows request in the same cycle.
+  task automatic tile_beside_vop(int a_base, int b_base, int bank, output int reference,
+                                 output int span);
+    issue_t op;
+    tile_span(a_base, b_base, 0, reference);
+    op = vop_op(3, 384 + 4 * $urandom_range(31) + bank, 384 + 4 * $urandom_range(31) + bank,
+                384 + 4 * $urandom_range(31) + bank);
+    op.vop_ctl = $urandom;
+    op.mop_en = 1'b1;
+    op.a_base = a_base;
+    op.b_base = b_base;
+    op.rows = 15;
+    op.fmt = $urandom;
+    op.mop_ctl = $urandom;
+    drain("tile beside a vector operation");
+    run_cycles(32);
+    push_issue(op);
+    drain("tile beside a vector operation");
+    span = int'(last_beat_cycle - mop_issue_cycle);
+  endtask
+
+  // The B tile starts one bank after the A tile, so the streams hold every
+  // bank for two cycles out of four. The third source waits 5 cycles in the
+  // bank of the first A row (offset 0), 6 at offset 1 and 4 at offsets 2 and
+  // 3. It is aged before its grant only when AGE_LIMIT is below that, and it
+  // then takes its bank from a stream if its first aged cycle falls on a
+  // stream's row. That happens at AGE_LIMIT 4 for offsets 0 and 1, and never
+  // at 7. Each case runs twice in a row to reach both collector entries.
+  task automatic test_aging();
+    int limits [2] = '{7, 4};
+    init_registers(0, 512);
+    foreach (limits[l]) begin
+      ring_send(ring_frame(1, 1, limits[l]));
+      ring_flush();
+
+      // a write reaches the core within ten ring cycles
+      run_cycles(int'(100.0 / period_ns) + 1);
+
+      for (int offset = 0; offset < 4; offset++) begin
+        for (int trial = 0; trial < 2; trial++) begin
+          int a_base;
+          int reference;
+          int span;
+          bit slower;
+          a_base = $urandom_range(240);
+          tile_beside_vop(a_base, a_base + 1 + 4 * $urandom_range(8, 4), (a_base + offset) % 4,
+                          reference, span);
+          slower = limits[l] == 4 && offset < 2;
+          $display("AGE_LIMIT %0d, sources %0d banks after the first A row: tile %0d cycles alone, %0d beside the operation",
+                   limits[l], offset, reference, span);
+          if (slower && span <= reference)
+            fail($sformatf("an operand that waited AGE_LIMIT %0d cycles did not take its bank from a stream (offset %0d)",
+                           limits[l], offset));
+          if (!slower && span != reference)
+            fail($sformatf("a vector operation slowed a tile from %0d to %0d cycles at AGE_LIMIT %0d, although no operand waited that long (offset %0d)",
+                           reference, span, limits[l], offset));
+        end
+      end
+    end
+    ring_send(ring_frame(1, 1, 8'h03));
+    ring_flush();
+  endtask
+
   task automatic test_tiles();
     bit fmt;
     init_registers(0, REGISTERS);
@@ -2487,6 +2552,7 @@ module apricot_tb;
           "ring":        test_ring();
           "tiles":       test_tiles();
           "timing":      test_timing();
+          "aging":       test_aging();
           "sleep":       test_sleep();
           "random":      test_random();
           "wbissue":     test_wbissue();

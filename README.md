@@ -36,7 +36,7 @@ Figures that involve the SRAM rest on its typical-only Liberty view, derated by 
 
 ## Verification
 
-The testbench (`tb/apricot_tb.sv`, top `apricot_tb`) is written from the specification and checks every `mop_` and `vop_` beat against the reference model (`model/apricot_model_pkg.sv`). Its tests are selected by `+test=NAME`, and one run can take a list of tests, so the twelve runs that the sign-off command allows hold sixteen tests (Specification, section Verification). On the RTL of commit 327281f, `signoff run --only lock,design,bench,mutants,coverage` passes: 100% of 318 lines and 141 branches are covered, and the mutation check caught 29 of 30 mutants and 17 of 20 control mutants. The four survivors (a wait-counter bit, the reload request stuck high, the clock-hold term stuck high, and a lost reset of the drain entry) change only timing, power or an outcome that the interface leaves free, and still need better tests.
+The testbench (`tb/apricot_tb.sv`, top `apricot_tb`) is written from the specification and checks every `mop_` and `vop_` beat against the reference model (`model/apricot_model_pkg.sv`). Its tests are selected by `+test=NAME`, and one run can take a list of tests, so the twelve runs that the sign-off command allows hold seventeen tests (Specification, section Verification). On the RTL of commit 327281f, `signoff run --only lock,design,bench,mutants,coverage` passes: 100% of 318 lines and 141 branches are covered, and the mutation check caught 29 of 30 mutants and 17 of 20 control mutants. With the `aging` test added, the mutation check catches 30 of 30 mutants and 17 of 20 control mutants, and coverage stays at 100%. That test catches the wait-counter bit, because an operand that ages early takes its bank from a matrix stream and slows the tile. The three control survivors change nothing that the specification defines at the ports. The clock-hold term stuck high keeps the datapath clock running, as `CLK_ON` 1 does, and costs only idle power. The reload request stuck high makes the ring resend the unchanged configuration, which can delay a ring write by one handshake but stays within the ten ring cycles allowed. A lost reset of the drain entry lets a drain write that is still buffered at a one-cycle core reset reach its register after the release, and the interface leaves such a register with either its old or its new contents.
 
 The RTL is frozen at commit 327281f. Every later change to `rtl/` names, in its commit message, the report, review finding or failing test that calls for it.
 
