@@ -171,20 +171,25 @@ eco: gds
 	fi
 	@test -f $(STAMPS)/eco
 
-# The whole sign-off: every stage to GDS, rebuilt where its inputs changed,
-# then every check of the sign-off command in both modes and at both
-# corners, and the project's own checks of the routed database.
-# SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
+# The whole sign-off: every stage to GDS and the repair on the routed
+# database, rebuilt where their inputs changed, then every check of the
+# sign-off command in both modes and at both corners, and the project's
+# own checks of the routed database. SIGNOFF_VARIANT=base signs off the
+# database before the repair. SIGNOFF_FLAGS=--record writes the figures to
+# runs/signoff.csv.
 SIGNOFF_OUT := build/signoff-full
 SIGNOFF_FLAGS ?=
-FINAL_ODB := $(RESULTS)/6_final.odb
-FINAL_SPEF := $(RESULTS)/6_final.spef
-FINAL_NETLIST := $(RESULTS)/6_final.v
+SIGNOFF_VARIANT ?= eco
+SIGNED := $(WORK_HOME)/results/asap7/apricot/$(SIGNOFF_VARIANT)
+SIGNED_STAGE := $(if $(filter eco,$(SIGNOFF_VARIANT)),eco,gds)
+FINAL_ODB := $(SIGNED)/6_final.odb
+FINAL_SPEF := $(SIGNED)/6_final.spef
+FINAL_NETLIST := $(SIGNED)/6_final.v
 
-signoff: gds
+signoff: $(SIGNED_STAGE)
 	@mkdir -p build
 	@passed=0; failed=0; \
-	if signoff run signoff/apricot.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); then passed=$$((passed + 1)); \
+	if signoff run signoff/apricot.toml -D variant=$(SIGNOFF_VARIANT) -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); echo "sign-off run failed"; fi; \
 	if $(MAKE) --no-print-directory signoff-own; then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); echo "own checks failed"; fi; \
@@ -208,15 +213,20 @@ check-floorplan-final:
 # hand-off views: GDS, abstract LEF, Liberty at each corner, netlist,
 # parasitics and constraints. Each Liberty view is written in a session of
 # its own, since with both corners loaded the fast view takes the slow
-# clock-to-output times.
+# clock-to-output times. The views are written from the constraints
+# without set_driving_cell, which write_timing_model would otherwise count
+# into every arc.
 VIEWS := build/views
 
-views: gds
-	$(ORFS) do-generate_abstract CORNERS=slow
-	$(ORFS) do-generate_abstract CORNERS=fast
+views: $(SIGNED_STAGE)
+	cp $(SIGNED)/6_final.odb $(SIGNED)/6_views.odb
+	cp $(SIGNED)/6_final.spef $(SIGNED)/6_views.spef
+	grep -v '^set_driving_cell' $(SIGNED)/6_final.sdc > $(SIGNED)/6_views.sdc
+	$(ORFS) FLOW_VARIANT=$(SIGNOFF_VARIANT) ABSTRACT_SOURCE=6_views do-generate_abstract CORNERS=slow
+	$(ORFS) FLOW_VARIANT=$(SIGNOFF_VARIANT) ABSTRACT_SOURCE=6_views do-generate_abstract CORNERS=fast
 	@mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(RESULTS)/apricot.lef $(RESULTS)/apricot_slow.lib $(RESULTS)/apricot_fast.lib \
-	  $(RESULTS)/6_final.v $(RESULTS)/6_final.spef constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+	cp $(SIGNED)/6_final.gds $(SIGNED)/apricot.lef $(SIGNED)/apricot_slow.lib $(SIGNED)/apricot_fast.lib \
+	  $(SIGNED)/6_final.v $(SIGNED)/6_final.spef constraints/func.sdc constraints/shift.sdc $(VIEWS)/
 	@ls -l $(VIEWS)
 
 # the test command of CI: function checks, then the flow through global
@@ -244,15 +254,15 @@ bench:
 	signoff run signoff/apricot.toml -j $(NUM_CORES) --only design,bench --out build/signoff-bench
 
 # picture of the routed layout's signal layers, committed as doc/images/apricot_routed.png
-picture-routed: gds
-	python3 scripts/gds_picture.py $(RESULTS)/6_final.gds $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+picture-routed: $(SIGNED_STAGE)
+	python3 scripts/gds_picture.py $(SIGNED)/6_final.gds $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 	  doc/images/apricot_routed.png
 
 # path reports of the routed design with the flow's extracted parasitics
-report-final: gds
+report-final: $(SIGNED_STAGE)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_paths.tcl RUN_LOG_NAME_STEM=paths_final \
-	  REPORT_ODB=$(RESULTS)/6_final.odb REPORT_SDC=$(RESULTS)/6_final.sdc \
-	  REPORT_SPEF=$(RESULTS)/6_final.spef REPORT_TREE=1
+	  REPORT_ODB=$(SIGNED)/6_final.odb REPORT_SDC=$(SIGNED)/6_final.sdc \
+	  REPORT_SPEF=$(SIGNED)/6_final.spef REPORT_TREE=1
 
 # layout picture of the placed design, committed as doc/images/apricot_place.png
 picture: place

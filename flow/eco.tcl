@@ -146,7 +146,7 @@ puts "eco: [dict size $promoted] leaf buffers moved up"
 
 remove_fillers
 global_route -start_incremental
-repair_design -verbose
+repair_design -slew_margin 10 -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 detailed_placement
