@@ -72,9 +72,9 @@ Other targets:
 | target | result |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | the flow up to that stage in `build/apricot` (`gds` includes the final report and the stream-out) |
-| `make eco` | slew, setup and hold repair on the routed database with the sign-off command's extracted parasitics, in the flow variant `eco` (`signoff run ... -D variant=eco`); its first run stopped in detailed routing (`runs/eco-01.rst`) |
-| `make signoff` | everything to the GDS, then `signoff run signoff/apricot.toml` (every check, both modes, every corner) and the project's own checks of the routed database; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make views` | hand-off views in `build/views`: GDS, abstract LEF, Liberty for the slow and fast corners, netlist, parasitics and constraints |
+| `make eco` | port skew, slew, setup and hold repair on the routed database with the sign-off command's extracted parasitics, in the flow variant `eco` (`signoff run ... -D variant=eco`) |
+| `make signoff` | everything to the GDS and `make eco`, then `signoff run signoff/apricot.toml -D variant=eco` (every check, both modes, every corner) and the project's own checks of that database; `SIGNOFF_VARIANT=base` signs off the database before the repair, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make views` | hand-off views of the signed-off database in `build/views`: GDS, abstract LEF, Liberty for the slow and fast corners (each written alone, from the constraints without the driving cell), netlist, parasitics and constraints |
 | `make early` | early sign-off of the placed database |
 | `make check-floorplan`, `check-floorplan-final` | floorplan and scan check of the placed or the routed database |
 | `make bench` | `signoff run --only design,bench` |
