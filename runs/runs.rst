@@ -116,3 +116,13 @@ Every run is at 850 MHz (1.176 ns), slow corner (SS), ``func`` mode, with the fl
      - 518 in the third iteration
      - not kept
      - ``eco-01.rst``
+   * - route-03
+     - 5290706 (RTL 327281f), clean checkout
+     - GDS and the whole sign-off run
+     - -38.9 (sign-off, SS, 2 endpoints; outputs -22.7)
+     - -47.6 (outputs -237.1)
+     - -3.0 (sign-off, FF, 1 endpoint)
+     - 0 after 15 extra iterations
+     - 0 router markers; deck: none on 77 of 384 windows
+     - 6,556.9
+     - ``route-03.rst``
