@@ -14,24 +14,24 @@ Deliverables
      - status
    * - GDS
      - full layout with the macros
-     - built (route-02); not signed off
+     - built (route-03); not signed off
    * - abstract (LEF)
      - outline, signal pins on M4 and M5, supply pins on M9, routing blockages
-     - ``make views``, not yet run
+     - written by ``make views`` from route-03's database (``SIGNOFF_VARIANT=base``); not signed off
    * - Liberty
      - timing model of the ports at the slow and fast corners, each written in a session of its own
-     - ``make views``, not yet run
+     - written by ``make views`` from route-03's database (``SIGNOFF_VARIANT=base``); not signed off
    * - netlist
      - gate-level Verilog with the scan chains stitched
-     - built (route-02); not signed off
+     - built (route-03); not signed off
    * - SPEF
      - parasitics of the routed block
-     - built (route-02); not signed off
+     - built (route-03); not signed off
    * - SDC
      - constraints by mode, ``func`` and ``shift``
      - The block constraints exist and drive the flow. The hand-off copy comes with the final database.
 
-Every view but the constraints comes from the routed database. The views of route-02 are not signed off, and the Liberty views will take the clock port's driving cell into every arc, because the constraints set it.
+Every view but the constraints comes from the routed database. The views of route-03 are not signed off. Each Liberty view was written in a session of its own, from the final constraints without ``set_driving_cell``, so its arcs start at the ports. The clock-to-output time of ``mop_valid`` at the smallest load reads 585.9 ps in the slow view and 370.0 ps in the fast one, clock latency included.
 
 Clocks
 ------
@@ -144,7 +144,7 @@ Power
 
 ``VDD`` and ``VSS`` are the block's M9 straps, in pairs 1.6 um wide at a 20 um pitch, running north to south. The block routes its signals on M1 to M7 and uses M8 and M9 only for its grid, so it offers the compute unit no routing across it.
 
-Static IR drop within the block must stay within 3% of 0.63 V (18.9 mV) on each rail, from its M9 pins, with each macro drawing 3 mW. The drops of the levels add, so the compute unit's grid must hold its own drop to these pins within its share of the chip's limit. In route-02 the block's own drop was 5.29% on VDD and 3.29% on VSS, over the limit.
+Static IR drop within the block must stay within 3% of 0.63 V (18.9 mV) on each rail, from its M9 pins, with each macro drawing 3 mW. The drops of the levels add, so the compute unit's grid must hold its own drop to these pins within its share of the chip's limit. In route-03 the block's own drop was 0.73% (5.1 mV).
 
 Resets
 ------
@@ -229,14 +229,14 @@ Figures at hand-off
    * - figure
      - status
    * - arbiter loop, final slack
-     - +517.1 ps to the bank registers and +417.5 ps back to its own registers, on the routed database with the flow's extraction (route-02). Not signed off.
+     - +527.6 ps to the bank registers and +420.1 ps back to its own registers, on the routed database with the flow's extraction (route-03). Not signed off.
    * - idle standard-cell power, as a share of full load
-     - 7.5% on the routed netlist with extracted parasitics (route-02), against at most 15%.
+     - 9.1% on the routed netlist with extracted parasitics (route-03), against at most 15%.
    * - clock-gate enable, final slack
-     - +600.9 ps from ``hold_q`` into the gate (route-02). ``iss_valid`` ends at ``hold_q`` and the issue queues, and reaches its worst endpoint with +154.0 ps.
+     - +577.4 ps from ``hold_q`` into the gate (route-03). ``iss_valid`` ends at ``hold_q`` and the issue queues, and reaches its worst endpoint with +98.2 ps.
    * - sustained throughput
      - 93.1% against at least 85% (workload run, RTL of commit 327281f).
    * - matrix row latency from an idle block
      - 6 cycles against at most 7 (latency run, RTL of commit 327281f).
    * - static IR drop
-     - VDD 5.29% and VSS 3.29% against 3% (route-02). The power grid over the macros is to be redrawn.
+     - 0.73% (5.1 mV) against 3% (route-03), with M7 straps in the grid and over the macros. It was 5.29% in route-02, before the grid was redrawn.

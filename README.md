@@ -6,31 +6,31 @@ The block is built flat in ASAP7 for 850 MHz as the level `apricot`.
 
 ![routed layout](doc/images/apricot_routed.png)
 
-The picture shows the signal wiring of the routed design (route-02) on M4 (blue), M5 (green), M6 (orange) and M7 (red). The eight macros stand as four bank tiles along the south edge, crossed by the M6 power straps and by bank data leaving north on M5 and M7. The densest wiring is north of the bank channels, where the crossbar and the staging buffers sit. The picture is made by `make picture-routed` from the GDS, and the placed design, drawn by unit, by `make picture` in `doc/images/apricot_place.png`. `runs/signoff.csv` holds the figures that `signoff run --record` wrote for route-02.
+The picture shows the wiring of the routed design of route-03 on M4 (blue), M5 (green), M6 (orange) and M7 (red), power straps included. The eight macros stand as four bank tiles along the south edge, covered by the macro grid's M6 and M7 straps, and bank data leaves the channels northward on M5 and M7. The densest wiring is north of the bank channels, where the crossbar and the staging buffers sit. The picture is made by `make picture-routed` from the GDS, and the placed design, drawn by unit, by `make picture` in `doc/images/apricot_place.png`. `runs/signoff.csv` holds the figures that `signoff run --record` wrote for the run named in the status below.
 
 ## Status
 
-The design is **not signed off**. It has been taken through synthesis, scan, placement, clock tree, routing and GDS, and the whole sign-off command has been run on the routed database (route-02). The RTL is frozen. What still fails stands in `signoff/pending`: hold by up to 11.3 ps and slew on 297 pins, for which a repair on the routed database (`make eco`, eco-01) was written but stopped in detailed routing; static IR drop of 5.3% against 3% and two DRC rules, which need a new power grid over the macros; and port skew of 67.5 ps against 58.8 ps on 49 port registers. `make signoff` has not yet been run from a clean checkout: the stages of route-02 were built in a working checkout from the committed scripts, and its final stage and sign-off run were repeated on a copy of the work folder once the net renaming was added.
+The design is **not signed off**. `make signoff` has been run from a clean checkout (route-03, commit 5290706): it built every stage to GDS and ran the whole sign-off command and the project's own checks. The RTL is frozen. The new power grid cleared the static IR drop (0.73% against 3%) and the DRC rules, and the own checks all pass. What still fails stands in `signoff/pending`: port skew of 87.4 ps against 58.8 ps, setup by up to 38.9 ps on two drain inputs and 22.7 ps on 24 outputs, hold by 3.0 ps on one path, and slew on 110 pins. They come from nets, one clock net among them, that the router took around the macro grid's M6 straps between bank channels (`runs/route-03.rst`). The repair on the routed database (`make eco`, record eco-02) is the last step of `make signoff`.
 
 ## Targets and measured results
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| core clock 850 MHz (1.176 ns), setup at SS with 5% OCV and 3% uncertainty | met in sign-off at every corner and in both modes, worst +0.4 ps (`u_stage_a.rd_half_q` to `mop_a[33]`) | route-02, 139ceaa |
-| hold at SS, TT and FF | fails: -11.3 ps at FF on 22 endpoints, -1.5 ps at TT on one; the repair of eco-01 stopped in detailed routing | route-02, 139ceaa |
-| arbiter loop single cycle | +517.1 ps to the bank registers, +417.5 ps back to its own registers (flow's extraction, `runs/route-02-paths.txt`) | route-02, 139ceaa |
-| datapath clock gate enable | +600.9 ps from `hold_q` into the gate, whose clock arrives at 57 ps against `hold_q`'s 449 ps; `iss_valid` reaches its worst endpoint with +154.0 ps | route-02, 139ceaa |
+| core clock 850 MHz (1.176 ns), setup at SS with 5% OCV and 3% uncertainty | fails: -38.9 ps on two drain inputs (`mdr_data[235]` to `u_wb.mdr_pend_data[235]`), -22.7 ps on 24 outputs (`u_vec.head_sel_q[0]` to `vop_src0[128]`) | route-03, 5290706 |
+| hold at SS, TT and FF | fails: -3.0 ps at FF on one path (`u_wb.vwb_pend_data[175]` to `u_bank2.wdata_q[175]`); +13.5 ps at TT | route-03, 5290706 |
+| arbiter loop single cycle | +527.6 ps to the bank registers, +420.1 ps back to its own registers (flow's extraction, `runs/route-03-paths.txt`) | route-03, 5290706 |
+| datapath clock gate enable | +577.4 ps from `hold_q` into the gate, whose clock arrives at 57 ps against `hold_q`'s 447 ps; `iss_valid` reaches its worst endpoint with +98.2 ps | route-03, 5290706 |
 | sustained throughput at least 85% | 93.1% (`FIGURE throughput_pct`, STAGE_DEPTH 3) | bench `workload`, 327281f |
 | matrix row latency at most 7 cycles from the issue handshake | 6 cycles worst (`FIGURE row_latency_cycles`) | bench `latency`, 327281f |
-| about 48,000 cells | 37,866 synthesized cells at STAGE_DEPTH 3, the depth nearest the plan; 45,061 after scan, clock tree and repair | route-02, 327281f |
+| about 48,000 cells | 37,866 synthesized cells at STAGE_DEPTH 3, the depth nearest the plan; 47,197 after scan, clock tree and repair | route-03, 5290706 |
 | outline 1.5:1 at 46% starting utilization | die 239.76 x 159.84 um, core 233.28 x 155.52 um, 45.9% at the start of placement (`make check-floorplan`) | route-02, 327281f |
-| SLVT at most 35% of cells | 4.9% of 45,061 cells (`make check-slvt`) | route-02 |
-| 12 scan chains, none crossing a clock domain | 11 chains of 618 to 619 `clk` registers and one of 51 `ring_clk` registers; every chain returns a pattern after exactly its length on the routed netlist (`make check-shift`) | route-02 |
-| routing on M1 to M7, power on M8 and M9 | sign-off routing check passes (no signal above M7, no router marker, no open or short) | route-02 |
-| static IR drop within 3% per rail | fails: VDD 5.29% (37.1 mV at `u_bank0.u_sram_lo.u_macro`), VSS 3.29% | route-02 |
-| idle standard-cell power at most 15% of full load | 7.5% (1.890 mW idle against 25.071 mW sustained, routed netlist with extracted parasitics, `make check-idle-power`) | route-02 |
-| no control output unknown after reset (four-state) | passes on the routed netlist (`make check-xprop`) | route-02 |
-| sign-off (`signoff run signoff/apricot.toml`) | not passed: slack, electrical, ir, drc and clocks fail, every other check passes; see `runs/route-02.rst` | route-02, 139ceaa |
+| SLVT at most 35% of cells | 4.7% of 47,197 cells (`make check-slvt`) | route-03 |
+| 12 scan chains, none crossing a clock domain | 11 chains of 618 to 619 `clk` registers and one of 51 `ring_clk` registers; every chain returns a pattern after exactly its length on the routed netlist (`make check-shift`) | route-03 |
+| routing on M1 to M7, power on M8 and M9 | sign-off routing check passes (no signal above M7, no router marker, no open or short) | route-03 |
+| static IR drop within 3% per rail | 0.73% (5.1 mV) | route-03, 5290706 |
+| idle standard-cell power at most 15% of full load | 9.1% (2.339 mW idle against 25.619 mW sustained, routed netlist with extracted parasitics, `make check-idle-power`) | route-03 |
+| no control output unknown after reset (four-state) | passes on the routed netlist (`make check-xprop`) | route-03 |
+| sign-off (`signoff run signoff/apricot.toml`) | not passed: slack, electrical and clocks fail, every other check passes; see `runs/route-03.rst` | route-03, 5290706 |
 
 Figures that involve the SRAM rest on its typical-only Liberty view, derated by 10%, and are estimates.
 
