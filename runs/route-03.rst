@@ -71,4 +71,4 @@ The new grid cleared the IR drop and the DRC rules, and the input guard cleared 
 
 The project's own checks on the same database passed: the floorplan and scan check, SLVT 4.7% of 47,197 cells, idle power 9.1% of full load (2.339 mW against 25.619 mW), all 12 chains shift, and no control output is unknown after reset.
 
-The deck ran on 77 of the die's 384 windows, so the DRC result is a sample.
+What went unchecked: the deck ran on 77 of the die's 384 windows, so the DRC result is a sample. The kit has no antenna rules, and LVS traced the metal to the cells' pins without extracting devices. The lock check found no locked limits beside the clone's folder and compared nothing (it passes in the working checkout). The frozen, rebuilt, levels and faults checks had nothing to judge. The bench ran the tests of commit 5290706, before test ``aging`` was added.
