@@ -171,15 +171,16 @@ eco: gds
 	fi
 	@test -f $(STAMPS)/eco
 
-# The whole sign-off: every stage to GDS and the repair on the routed
-# database, rebuilt where their inputs changed, then every check of the
-# sign-off command in both modes and at both corners, and the project's
-# own checks of the routed database. SIGNOFF_VARIANT=base signs off the
-# database before the repair. SIGNOFF_FLAGS=--record writes the figures to
-# runs/signoff.csv.
+# The whole sign-off: every stage to GDS (and with SIGNOFF_VARIANT=eco the
+# repair on the routed database), rebuilt where their inputs changed, then
+# every check of the sign-off command in both modes and at both corners,
+# and the project's own checks of the signed-off database. The routed
+# database itself is signed off until the repair routes clean (eco-02
+# left 3,763 router markers). SIGNOFF_FLAGS=--record writes the figures
+# to runs/signoff.csv.
 SIGNOFF_OUT := build/signoff-full
 SIGNOFF_FLAGS ?=
-SIGNOFF_VARIANT ?= eco
+SIGNOFF_VARIANT ?= base
 SIGNED := $(WORK_HOME)/results/asap7/apricot/$(SIGNOFF_VARIANT)
 SIGNED_STAGE := $(if $(filter eco,$(SIGNOFF_VARIANT)),eco,gds)
 FINAL_ODB := $(SIGNED)/6_final.odb

@@ -222,7 +222,8 @@ global_route -end_incremental
 # net loses its wires too, and the router runs again.
 for {set round 1} {1} {incr round} {
   set route_log ""
-  if {![catch {tee -variable route_log {detailed_route -output_drc $::env(ECO_OUT)/eco_drc.rpt -droute_end_iter 64 -verbose 1}} message]} {
+  set route [list detailed_route -output_drc $::env(ECO_OUT)/eco_drc.rpt -droute_end_iter 64 -verbose 1]
+  if {![catch {tee -variable route_log $route} message]} {
     break
   }
   if {$round >= 4 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin]} {

@@ -126,3 +126,13 @@ Every run is at 850 MHz (1.176 ns), slow corner (SS), ``func`` mode, with the fl
      - 0 router markers; deck: none on 77 of 384 windows
      - 6,556.9
      - ``route-03.rst``
+   * - eco-02
+     - 4a5cedf
+     - repair of route-03, stopped after detailed routing with 3,763 violations left
+     - +3.4 (flow's view, before rerouting)
+     - 0 (flow's view, before rerouting)
+     - +3.1 (flow's view, before rerouting, 390 hold buffers)
+     - not measured
+     - 3,763 after 64 iterations of the second round
+     - not kept
+     - ``eco-02.rst``
