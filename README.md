@@ -10,7 +10,7 @@ The picture shows the wiring of the routed design of route-03 on M4 (blue), M5 (
 
 ## Status
 
-The design is **not signed off**. `make signoff` has been run from a clean checkout (route-03, commit 5290706): it built every stage to GDS and ran the whole sign-off command and the project's own checks. The RTL is frozen. The new power grid cleared the static IR drop (0.73% against 3%) and the DRC rules, and the own checks all pass. What still fails stands in `signoff/pending`: port skew of 87.4 ps against 58.8 ps, setup by up to 38.9 ps on two drain inputs and 22.7 ps on 24 outputs, hold by 3.0 ps on one path, and slew on 110 pins. They come from nets, one clock net among them, that the router took around the macro grid's M6 straps between bank channels (`runs/route-03.rst`). The repair on the routed database (`make eco`, record eco-02) is the last step of `make signoff`.
+The design is **not signed off**. `make signoff` has been run from a clean checkout (route-03, commit 5290706): it built every stage to GDS and ran the whole sign-off command and the project's own checks. The RTL is frozen. The new power grid cleared the static IR drop (0.73% against 3%) and the DRC rules, and the own checks all pass. What still fails stands in `signoff/pending`: port skew of 87.4 ps against 58.8 ps, setup by up to 38.9 ps on two drain inputs and 22.7 ps on 24 outputs, hold by 3.0 ps on one path, and slew on 110 pins. They come from nets, one clock net among them, that the router took around the macro grid's M6 straps between bank channels (`runs/route-03.rst`). A repair on the routed database (`make eco`, record eco-02) fixed them in the flow's view but left 3,763 router markers between changed cells and kept wires, so `make signoff` signs off the routed database itself until a repair routes clean.
 
 ## Targets and measured results
 
@@ -72,8 +72,8 @@ Other targets:
 | target | result |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | the flow up to that stage in `build/apricot` (`gds` includes the final report and the stream-out) |
-| `make eco` | port skew, slew, setup and hold repair on the routed database with the sign-off command's extracted parasitics, in the flow variant `eco` (`signoff run ... -D variant=eco`) |
-| `make signoff` | everything to the GDS and `make eco`, then `signoff run signoff/apricot.toml -D variant=eco` (every check, both modes, every corner) and the project's own checks of that database; `SIGNOFF_VARIANT=base` signs off the database before the repair, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make eco` | port skew, slew, setup and hold repair on the routed database with the sign-off command's extracted parasitics, in the flow variant `eco` (`signoff run ... -D variant=eco`); its last run left router markers (`runs/eco-02.rst`) |
+| `make signoff` | everything to the GDS, then `signoff run signoff/apricot.toml` (every check, both modes, every corner) and the project's own checks of the routed database; `SIGNOFF_VARIANT=eco` puts `make eco` in between and signs off its result, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make views` | hand-off views of the signed-off database in `build/views`: GDS, abstract LEF, Liberty for the slow and fast corners (each written alone, from the constraints without the driving cell), netlist, parasitics and constraints |
 | `make early` | early sign-off of the placed database |
 | `make check-floorplan`, `check-floorplan-final` | floorplan and scan check of the placed or the routed database |
