@@ -21,7 +21,7 @@ SETTINGS := flow/setup.tcl
 SYNTH_INPUTS := $(RTL) $(SETTINGS) flow/registers.tcl $(STAMPS)/clock_period
 FLOORPLAN_INPUTS := $(STAMPS)/synth $(SETTINGS) \
   flow/io.tcl flow/scan_swap.tcl flow/macros.tcl flow/floorplan.tcl flow/pdn.tcl
-GLOBAL_PLACE_INPUTS := $(STAMPS)/floorplan $(SETTINGS) flow/scan_stitch.tcl constraints/func.sdc
+GLOBAL_PLACE_INPUTS := $(STAMPS)/floorplan $(SETTINGS) flow/select_place.tcl flow/scan_stitch.tcl constraints/func.sdc
 PLACE_INPUTS := $(STAMPS)/global_place $(SETTINGS) flow/supplies.tcl
 CTS_INPUTS := $(STAMPS)/place $(SETTINGS) flow/cts_prepare.tcl flow/cts.tcl constraints/func.sdc
 ROUTE_INPUTS := $(STAMPS)/cts $(SETTINGS)

@@ -1,3 +1,5 @@
+source $::env(FLOW_DIR)/select_place.tcl
+
 set block [ord::get_db_block]
 set clk_chains 11
 

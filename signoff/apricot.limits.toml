@@ -96,3 +96,9 @@ min = 85
 [[goal]]
 figure = "bench_row_latency_cycles"
 max = 7
+
+# outline fixed at RTL freeze: 239.76 x 159.84 um (1.5:1), sized from the
+# frozen synthesis at 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 38324
