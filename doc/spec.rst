@@ -3,7 +3,7 @@ Specification
 
 Apricot-OSU is the operand staging unit and banked vector register file of one 8-lane SIMD slice. It accepts a decoded vector operation and a decoded matrix operation together on one issue port, reads their operands from a register file of four banks, and delivers matrix rows to the matrix core and three-operand groups to the vector ALU. Two 256-bit write-back streams, the vector result (``vwb_``) and the matrix accumulator drain (``mdr_``), write into the same register file. A configuration ring on its own clock carries two control registers and two status counters.
 
-The block is built in ASAP7 for 850 MHz (1.176 ns) with eight fakeram_256x128 macros. It was planned at about 48,000 cells, and the synthesized netlist at the chosen staging depth holds 38,902 (synth-depth). It is closed as one flat level, ``apricot``. It is not partitioned because the bank arbiter loop reaches every bank, and a partition edge would cut the one path that has to close in a single cycle.
+The block is built in ASAP7 for 850 MHz (1.176 ns) with eight fakeram_256x128 macros. It was planned at about 48,000 cells. At ``STAGE_DEPTH`` 3 the synthesized netlist holds 37,866 cells and the routed block 47,197, after scan, clock tree and repair (route-03, commit 5290706). The function is neither padded nor cut to meet the estimate, and the locked ceiling of 96,000 cells allows for the spread that synthesis settings alone give. It is closed as one flat level, ``apricot``. It is not partitioned because the bank arbiter loop reaches every bank, and a partition edge would cut the one path that has to close in a single cycle.
 
 The ports, the handshake rules, the ordering of requests that meet on one register, the frame format and the ring registers are specified in the Interface document, and their tables are not repeated here.
 
@@ -199,7 +199,7 @@ When the A and B tiles start in one bank (for example ``a_base`` 0x000 and ``b_b
 
 The cell and flop counts come from synthesis with the flow's settings (synth-depth, RTL of commit a78c412) and include the eight macros and the clock gate. The throughput and same-bank figures come from the ``workload`` and ``samebank`` runs of the testbench on the same RTL, at depth 2 through a copy of the top (synth-depth). Each step of depth adds 1,046 staging flops (two halves of one 265-bit A row and one 258-bit B row).
 
-``STAGE_DEPTH`` is 3. It is the depth nearest the planned 48,000 cells and the only one at which the same-bank tile streams without a gap. The sustained throughput at this depth is 91.9%, against the target of 85%.
+``STAGE_DEPTH`` is 3, the largest depth in the table. It comes nearest the planned 48,000 cells (47,197 after implementation) and is the only one at which the same-bank tile streams without a gap. The sustained throughput at this depth is 91.9%, against the target of 85%.
 
 The sustained run of the testbench (``+test=workload``) offers the peak load: one A and one B row a cycle with the matrix core always ready, a three-source vector operation every four cycles with the vector ALU always ready, a vector result write-back every four cycles and one drain row every sixteen cycles, all to random registers. Write-back registers are drawn from those that no accepted operation still has to read, as the SIMD sequencer's scoreboard guarantees. ``FIGURE throughput_pct`` is 100 times the lesser of the matrix beats per cycle and four times the vector operations per cycle, taken over at least 2,000 cycles after warm-up, and must be at least 85. Only the latency run prints ``FIGURE row_latency_cycles``, the worst row latency over its tiles.
 
