@@ -187,7 +187,7 @@ FINAL_ODB := $(SIGNED)/6_final.odb
 FINAL_SPEF := $(SIGNED)/6_final.spef
 FINAL_NETLIST := $(SIGNED)/6_final.v
 
-signoff: $(SIGNED_STAGE)
+signoff: $(SIGNED_STAGE) views
 	@mkdir -p build
 	@passed=0; failed=0; \
 	if signoff run signoff/apricot.toml -D variant=$(SIGNOFF_VARIANT) -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); then passed=$$((passed + 1)); \
@@ -211,24 +211,60 @@ signoff-own:
 check-floorplan-final:
 	$(call CHECK,$(FINAL_ODB),$(WORK_HOME)/scan_chains.txt,flow/config.mk)
 
-# hand-off views: GDS, abstract LEF, Liberty at each corner, netlist,
-# parasitics and constraints. Each Liberty view is written in a session of
-# its own, since with both corners loaded the fast view takes the slow
-# clock-to-output times. The views are written from the constraints
-# without set_driving_cell, which write_timing_model would otherwise count
-# into every arc.
+# hand-off views: GDS, abstract LEF, Liberty at SS, TT and FF, netlist,
+# parasitics and constraints, from the signed-off database into build/views.
+# Each Liberty view is written in an OpenROAD session of its own, since with
+# several corners loaded the fast view takes the slow clock-to-output times.
+# The views are written from the sign-off form of the func constraints
+# (SIGNOFF_MODE: no flow-only hold guard or scan_en exceptions, scan_en held
+# at 0) without set_driving_cell, which write_timing_model would otherwise
+# count into every arc.
 VIEWS := build/views
+VIEWS_VARIANT := $(SIGNOFF_VARIANT)_views
+VIEWS_RESULTS := $(WORK_HOME)/results/asap7/apricot/$(VIEWS_VARIANT)
+VIEWS_LOGS := $(WORK_HOME)/logs/asap7/apricot/$(VIEWS_VARIANT)
+# library lists by corner, left for ORFS to expand where the platform defines them
+VIEWS_LIBS := SS_LIB_FILES='$$(SLOW_LIB_FILES)' FF_LIB_FILES='$$(FAST_LIB_FILES)' \
+  TT_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+
+# one corner's Liberty and the abstract, read with that corner's parasitics
+view_corner = ln -sf $(abspath $(VIEWS))/apricot_$(1).spef $(VIEWS_RESULTS)/6_views.spef && \
+  SIGNOFF_MODE=1 $(ORFS) FLOW_VARIANT=$(VIEWS_VARIANT) ABSTRACT_SOURCE=6_views CORNERS=$(1) $(VIEWS_LIBS) do-generate_abstract && \
+  cp $(VIEWS_LOGS)/generate_abstract.log $(VIEWS_LOGS)/generate_abstract_$(1).log
 
 views: $(SIGNED_STAGE)
-	cp $(SIGNED)/6_final.odb $(SIGNED)/6_views.odb
-	cp $(SIGNED)/6_final.spef $(SIGNED)/6_views.spef
-	grep -v '^set_driving_cell' $(SIGNED)/6_final.sdc > $(SIGNED)/6_views.sdc
-	$(ORFS) FLOW_VARIANT=$(SIGNOFF_VARIANT) ABSTRACT_SOURCE=6_views do-generate_abstract CORNERS=slow
-	$(ORFS) FLOW_VARIANT=$(SIGNOFF_VARIANT) ABSTRACT_SOURCE=6_views do-generate_abstract CORNERS=fast
-	@mkdir -p $(VIEWS)
-	cp $(SIGNED)/6_final.gds $(SIGNED)/apricot.lef $(SIGNED)/apricot_slow.lib $(SIGNED)/apricot_fast.lib \
-	  $(SIGNED)/6_final.v $(SIGNED)/6_final.spef constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+	@mkdir -p $(VIEWS) $(VIEWS_RESULTS)
+	rm -f $(VIEWS_RESULTS)/apricot*.lib $(VIEWS_RESULTS)/apricot.lef
+	ln -sf $(SIGNED)/6_final.odb $(VIEWS_RESULTS)/6_views.odb
+	echo 'set ::clock_tree_built 1' > $(VIEWS_RESULTS)/6_views.sdc
+	grep -v '^set_driving_cell' constraints/func.sdc >> $(VIEWS_RESULTS)/6_views.sdc
+
+# The kit ships one set of extraction rules, so the flow's extraction is
+# the parasitics of every corner.
+	cp $(SIGNED)/6_final.spef $(VIEWS)/apricot_ss.spef
+	cp $(SIGNED)/6_final.spef $(VIEWS)/apricot_tt.spef
+	cp $(SIGNED)/6_final.spef $(VIEWS)/apricot_ff.spef
+
+	$(call view_corner,ss)
+	$(call view_corner,tt)
+	$(call view_corner,ff)
+
+	cp $(SIGNED)/6_final.gds $(VIEWS)/apricot.gds
+	cp $(SIGNED)/6_final.v $(VIEWS)/apricot.v
+	cp $(VIEWS_RESULTS)/apricot.lef $(VIEWS_RESULTS)/apricot_ss.lib $(VIEWS_RESULTS)/apricot_tt.lib \
+	  $(VIEWS_RESULTS)/apricot_ff.lib $(VIEWS)/
+	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
 	@ls -l $(VIEWS)
+
+# The committed views are renewed only by this target, never by make views,
+# so that sign-off (check rebuilt) compares them with a fresh build and
+# shows when they have gone stale.
+VIEWS_COMMITTED := apricot.lef apricot_ss.lib apricot_tt.lib apricot_ff.lib func.sdc shift.sdc
+
+.PHONY: views-commit
+views-commit: views
+	@mkdir -p views
+	cp $(addprefix $(VIEWS)/,$(VIEWS_COMMITTED)) views/
 
 # the test command of CI: function checks, then the flow through global
 # placement with its own checks and the early sign-off of that database

@@ -46,3 +46,28 @@ reason = "request and acknowledge of the configuration and status handshakes, ea
 scheme = "qualified"
 from = ["u_ring.cfg_data", "u_sync.status_data"]
 reason = "configuration word and status snapshot, held until the synchronized request captures them"
+
+# hand-off views, as make views-commit copied them from build/views
+[[rebuilt]]
+committed = "views/apricot.lef"
+built = "build/views/apricot.lef"
+
+[[rebuilt]]
+committed = "views/apricot_ss.lib"
+built = "build/views/apricot_ss.lib"
+
+[[rebuilt]]
+committed = "views/apricot_tt.lib"
+built = "build/views/apricot_tt.lib"
+
+[[rebuilt]]
+committed = "views/apricot_ff.lib"
+built = "build/views/apricot_ff.lib"
+
+[[rebuilt]]
+committed = "views/func.sdc"
+built = "build/views/func.sdc"
+
+[[rebuilt]]
+committed = "views/shift.sdc"
+built = "build/views/shift.sdc"
