@@ -310,6 +310,7 @@ picture: place
 
 # the project's own checks: SLVT share, idle power, scan shift, four-state reset
 include scripts/own/checks.mk
+include scripts/handoff/handoff.mk
 
 clean:
 	rm -rf $(WORK_HOME)
