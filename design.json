@@ -55,10 +55,10 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency,samebank",
+      "+test=latency,samebank,workload_unpaced",
       "+test=backpressure,fullqueue",
       "+test=hazard",
-      "+test=core_reset",
+      "+test=core_reset,reload",
       "+test=statusreset",
       "+test=ring_reset",
       "+test=ring,ringchain",

@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work began, by reviewers who had no part in the plan and were given only the requirements and the plan. They worked concrete cases through it, recomputed its area, pin and timing budgets, and reported only faults that they could show with a failing case. The plan was then fixed, and the Specification describes the fixed design. No target was relaxed.
 
-The last column names the test or run that covers each row. Testbench runs are selected by ``+test=NAME``. Every testbench run named here passed on the RTL of commit a78c412 except the ``ring`` run, which has not passed yet. The flow runs are the placement runs place-01 to place-03, the path report of the placed design and the project's floorplan check, which holds the placed design to the outline, utilization, macro, pin, scan and layer targets. A check described as planned does not exist yet.
+The last column names the test or run that covers each row and gives its result. Testbench tests are selected by ``+test=NAME`` and grouped into the twelve runs of the Specification. Every testbench run named in this document passes on the RTL of commit 327281f (``signoff run --only design,bench``), and a testbench figure comes from that run unless another run is named. The flow runs are recorded in ``runs/``. A check that has not been run is named as such.
 
 .. list-table::
    :header-rows: 1
@@ -18,42 +18,42 @@ The last column names the test or run that covers each row. Testbench runs are s
      - serious
      - With rotating priority among the three requester classes, a vector or write-back request on the bank that a matrix stream needs wins about half the time. A stream never makes up a lost cycle, so in the sustained run the matrix port receives only about 63 to 73% of peak.
      - A matrix stream always wins the bank it asks for. Vector and write-back requests use the banks the streams leave free, and a request that has waited ``AGE_LIMIT`` cycles (3 after reset) takes priority over the streams.
-     - ``workload`` run, ``FIGURE throughput_pct`` 91.9 at ``STAGE_DEPTH`` 3 and 88.5 at 2, against at least 85 (synth-depth). A count of matrix requests refused while another bank was idle is planned.
+     - ``workload`` run, ``FIGURE throughput_pct`` 93.1 at ``STAGE_DEPTH`` 3 against at least 85, and 88.5 at depth 2 on the RTL of commit a78c412 (synth-depth). The count of matrix requests refused while another bank was idle is not measured. Requests, grants and idle banks do not reach the ports, and the sign-off rules forbid the testbench to reach inside ``dut``. The testbench is also compiled with the same defines for the RTL and for the gate-level netlists, so a reference guarded by a define would reach the gate-level runs as well.
    * - R2
      - serious
      - A row slot is held four cycles from grant to pop. With two rows per half (four slots per stream), A and B tiles at ``a_base`` 0x000 and ``b_base`` 0x010 start in bank 0, one stream runs a cycle ahead and holds its slots five cycles, and the port delivers four row pairs every five cycles, 80%.
      - A row is freed at the edge at which it leaves the port, and a stream's credit is its free rows less its rows in flight. ``STAGE_DEPTH`` is set from the first synthesis, three rows per half remove the loss, and ``throughput_pct`` is stated at the chosen depth.
-     - ``samebank`` run with ``a_base`` 0x000, ``b_base`` 0x010 and 16 rows: 16 row pairs in 16 cycles at ``STAGE_DEPTH`` 3 and in 19 cycles at 2 (synth-depth). ``workload`` run at depth 3.
+     - ``samebank`` run with ``a_base`` 0x000, ``b_base`` 0x010 and 16 rows: ``FIGURE samebank_cycles`` 16 at ``STAGE_DEPTH`` 3, and 19 cycles at depth 2 on the RTL of commit a78c412 (synth-depth). ``workload`` run at depth 3, 93.1.
    * - R3
      - serious
      - The matrix streams hold bank 0. ``mdr_`` accepts D for register 8 and ``vwb_`` accepts V for register 8 a cycle later. With the two write-back ports taking turns, ``vwb_`` can be granted first, and register 8 ends with D although V was accepted later. A tie in one cycle fails the same way when the turn lies with ``mdr_``.
      - Within the write-back class the older buffered write is granted first, and ``vwb_`` first on a tie, so writes to one register complete in acceptance order.
-     - ``hazard`` run, both ports writing one register at acceptance offsets of -3 to 3 cycles while tiles stream through every bank, then a read by a vector operation or a tile checked against the reference model.
+     - ``hazard`` run passes. Both ports write one register at acceptance offsets of -3 to 3 cycles while tiles stream through every bank, and a vector operation or a tile then reads it against the reference model.
    * - R4
      - serious
      - To refuse a transfer in the cycle in which ``rst_n`` arrives, the ready and valid outputs would need a path from the ``rst_n`` pin to the output pin, with 1,176 - 470 - 640 - 35 = 30 ps for ``mop_valid`` and about 200 ps for ``iss_ready``. With registered outputs alone, a beat completes at the edge at which the logic behind the port resets.
      - ``rst_n`` is registered beside its pin as ``rst_q``, which resets the logic one edge later. The port handshake registers are cleared while ``rst_n`` or ``rst_q`` is asserted, and no combinational path runs from ``rst_n`` to an output.
-     - ``core_reset`` and ``random`` runs, with a beat offered on every port at the first edge of reset and in the first cycles after release, and the handshake rules checked at every edge. A timing check that no path runs from ``rst_n`` to an output is planned with the sign-off timing.
+     - ``core_reset`` and ``random`` runs pass, with a beat offered on every port at the first edge of reset and in the first cycles after release, and the handshake rules checked at every edge. A timing report of paths from ``rst_n`` to the outputs of the built netlist has not been recorded.
    * - R5
      - serious
      - Configuration crossed to the core on a toggle. After an even number of ring writes the toggle is back at 0, so a reset of either domain alone makes no edge and the core keeps stale values. After writes to ``CTRL`` (``CLK_ON`` 1) and ``AGE``, a ring reset returns ``CLK_ON`` to 0 without an edge, the core keeps the override, and the datapath never sleeps.
      - Four-phase request and acknowledge. The ring side sends after every write, after its own reset and when the core requests a reload, and holds the data until acknowledged. The core requests a reload after its own reset.
-     - ``ring_reset`` and ``core_reset`` runs after 0, 1 and 2 ring writes, each reset alone. The last write sets ``AGE_LIMIT`` to 0, and the run checks through the vector latency under matrix load that the core follows the ring's value after the reset.
+     - ``ring_reset`` and ``core_reset`` runs pass after 0, 1 and 2 ring writes, each reset alone. The last write sets ``AGE_LIMIT`` to 0, and the run checks through the vector latency under matrix load that the core follows the ring's value after the reset.
    * - R6
      - serious
      - Status crossed to the ring on a toggle. A counter that changes at core cycles 0 and 4, 4.7 ns apart, toggles twice within one 10 ns ring period, so the ring either misses the change or captures the bus while it changes.
      - The core loads a new status snapshot only after the previous one has been acknowledged, so each value is held for a full round trip, about 35 ns.
-     - ``ring`` run, status read back to back while the counters change every core cycle, every read equal to a value that the core's counter held. This run has not passed yet.
+     - ``ring`` run passes. Status is read back to back while the counters change every core cycle, and every read equals a value that the core's counter held.
    * - R7
      - serious
      - (a) The issue queues were not in the clock-gate enable, so an issue beat accepted in cycle N opened the gate for one edge and the operation waited with the datapath stopped. (b) A write-back offered in the cycle in which occupancy drops is acknowledged while its input register gets no edge, and the data is lost. A ready that followed the enable would need a path from ``iss_valid`` to ``vwb_ready`` with 1,176 - 470 - 590 - 35 = 81 ps.
      - Issue queue occupancy is an enable term, registered with the others in one hold register. ``vwb_ready`` and ``mdr_ready`` are built only from registers, a free input entry and the port's own wake register, whose term the hold register also holds. ``iss_valid`` and the reset only add edges, and ``iss_valid`` stays one OR level from the gate.
-     - ``sleep`` run, an issue beat, a write-back or both offered at every offset from 4 cycles before to 12 after the last row pair of a burst. Assertions in ``clk_ctrl``, active in every run, that a write-back handshake or a non-empty issue queue implies the enable. A timing check that no path runs from ``iss_valid`` or ``rst_n`` to either ready is planned with the sign-off timing.
+     - ``sleep`` run passes, with an issue beat, a write-back or both offered at every offset from 4 cycles before to 12 after the last row pair of a burst. The assertions in ``clk_ctrl`` that a write-back handshake or a non-empty issue queue implies the enable are active in every run and hold. A timing report of paths from ``iss_valid`` or ``rst_n`` to either ready on the built netlist has not been recorded.
    * - M1
      - minor
      - The sustained run's random write-back registers hit registers that accepted operations still have to read. The Interface leaves the result undefined, so the run would report false mismatches.
      - The testbench models the SIMD sequencer's scoreboard and draws write registers outside the pending reads.
-     - ``workload`` and ``random`` runs, in which the testbench draws every write register outside the pending reads.
+     - ``workload`` and ``random`` runs pass. The testbench draws every write register outside the pending reads and fails any write that breaks the rule.
    * - M2
      - minor
      - Latency counted from the arbiter request leaves out the issue and sequencer load cycles. From an issue beat with the datapath asleep, the first row pair appears in cycle 5, or 6 when the A and B tiles start in one bank.
@@ -63,27 +63,27 @@ The last column names the test or run that covers each row. Testbench runs are s
      - minor
      - A tile at base 1020 with 16 rows covers registers 1020 to 1023 and then 0 to 11.
      - Tile addresses wrap modulo 1024, and the read-after-write match compares modulo 1024.
-     - ``tiles`` run with wrapping BF16 and FP8 E4M3 tiles. The read-after-write match compares all ten bits, so it needs no test of its own for wrapping.
+     - ``tiles`` run passes with wrapping BF16 and FP8 E4M3 tiles. The read-after-write match compares all ten bits, so it needs no test of its own for wrapping.
    * - M4
      - minor
      - When shift ends, the bank enable registers hold chain data, so the first functional edge can write a random row.
      - Leaving ``shift`` requires a core and a ring reset, and the register file contents are undefined after scan.
-     - Scan shift simulation through every chain, ended by both resets, and the four-state simulation with no unknown control output after reset. Neither has a recorded result yet.
+     - ``make check-shift`` on route-03 passes, and every chain returns a pattern after exactly its length on the routed netlist. ``make check-xprop`` on route-03 passes, with every flop and SRAM word unknown at the start, both resets applied and no control output unknown after reset. The shift simulation does not end with the resets, so the four-state run stands in for the state that shift leaves.
    * - M5
      - minor
      - About 6,200 scan flops of 0.36 um2 take about 2,250 um2, so the first estimate of 5,000 um2 of cells was low. Between 5,200 and 6,000 um2 is expected.
      - The outline is sized from the first synthesis, with scan flops, at 46% utilization (about 233 x 155 um).
-     - Floorplan check of utilization and outline. The outline was sized from the depth 3 netlist, about 5,500 um2 of cells at the start of placement, and place-03 starts at 46.1%.
+     - Floorplan check of utilization and outline. The outline was sized from the depth 3 netlist, about 5,500 um2 of cells at the start of placement. Placement starts at 46.1% in place-03 and at 45.9% in route-02 (``make check-floorplan``).
    * - M6
      - minor
      - With the write-data select inside the channel, about 790 wires cross an 18 um channel mouth that offers about 650 M5 and M7 tracks before straps.
      - The write-data select stands just north of the mouth, so one write bus enters and about 530 wires cross. Wires may leave over the macros on M5 to M7, and the channel width is judged at global route.
-     - Congestion at the four channel mouths at global route, planned with the routing stage. place-01 to place-03 stop at detailed placement.
+     - Global routing in route-01 overflowed only in the channel of bank 2 and at its mouth, by one track on 15 edges, and cleared after 15 extra iterations. route-02 overflowed only in that channel and cleared after 18. route-03 cleared after 15 and ends detailed routing with no marker. The congestion at each mouth of the current layout has not been recorded.
    * - M7
      - minor
      - The gate's early clock was taken as 250 ps. A stock clock tree can insert up to 480 ps below the gate, which leaves 671 - 480 - 55 = 136 ps for the enable path from ``iss_valid``.
      - The early clock is read from the clock tree report. Superseded by D2, which takes ``iss_valid`` off the gate.
-     - Path report of the enable path into the ``cg_cell`` after clock tree synthesis, with non-negative slack required, planned with the clock tree stage.
+     - Path report of the enable path into the ``cg_cell``. It has +554.3 ps after clock tree synthesis (cts-01) and +577.4 ps on the routed design (route-03).
 
 Review of the design as built
 -----------------------------
@@ -103,17 +103,17 @@ The specification as built was reviewed against the requirements and the reviewe
      - serious
      - ``iss_ready`` needs room in both issue queues. A sender that offers a three-source vector operation and a 16-row tile on every beat keeps the matrix queue full, so the port takes one beat per tile. Over 2,048 cycles that gave 1,996 row pairs and 125 vector operations, a ``throughput_pct`` of 24.4, against 93.7 with at most two matrix operations outstanding.
      - No change to the RTL, since a registered ready cannot depend on the beat. The Interface now states that a full matrix queue holds off vector operations, and that the sustained throughput holds for a sender with at most two matrix operations issued and not completed.
-     - ``workload`` run, whose sender keeps that rule. A run without the rule, printing its own figure, is not written yet.
+     - ``workload`` run, whose sender keeps that rule, 93.1. ``workload_unpaced`` (in the run ``latency,samebank,workload_unpaced``) offers a tile on every beat it can, without the rule. ``FIGURE unpaced_throughput_pct`` is 24.4, from 2,001 row pairs and 125 vector operations in 2,048 cycles, and no more than four matrix operations are outstanding, as the queue and the staging buffers allow.
    * - D2
      - serious
      - The direct ``iss_valid`` term of the clock-gate enable drove no register, since the issue queues run on the free clock and ``hold_q`` already enables the first edge that uses an accepted beat. It still set the enable's critical path. From place-03's +357.0 ps less the trial tree's 436 ps lead of the gate clock, the path would miss by about 79 ps after the clock tree.
      - The gate enable is ``hold_q`` alone, and ``iss_valid`` ends at its D pin. Every bench run passes with the change.
-     - ``sleep`` and ``latency`` runs with the assertions in ``clk_ctrl``, and the path into the gate after clock tree synthesis (planned).
+     - ``sleep`` and ``latency`` runs pass with the assertions in ``clk_ctrl``. The path from ``hold_q`` into the gate has +554.3 ps after clock tree synthesis (cts-01) and +577.4 ps on the routed design (route-03).
    * - D3
      - serious
      - After a core reset, the reload capture clears ``reload_req`` and raises ``cfg_ack``. A second core reset seven cycles later raises ``reload_req`` again before the ring has seen it fall, because the two crossings differ in delay by up to a cycle. The ring side, which sent on the rising edge of ``reload_req``, saw no edge, and the core left reset with ``CLK_ON`` 0 and ``AGE_LIMIT`` 3 while the ring held ``CLK_ON`` 1.
      - The ring side sends for as long as it sees the reload request high, which costs at most one extra send.
-     - ``core_reset`` run. A second reset 1 to 12 cycles after each reload capture, with the core's copy checked against the ring registers, is not written yet.
+     - ``core_reset`` run passes. ``reload`` (in the run ``core_reset,reload``) applies pairs of core resets with the ring at ``CLK_ON`` 1 and ``AGE_LIMIT`` 0. The second reset lasts 1 or 40 cycles and starts 1 to 50 cycles after the first. The capture is not visible at the ports, and a probe of it on a scratch copy of the testbench found the second reset at every offset from 1 to 12 cycles after the first reset's reload capture, at both lengths. After each pair the ring registers are read back, and the vector latency under matrix load must show ``AGE_LIMIT`` 0 in the core. The test passes. It fails on a scratch copy of the RTL whose core requests no reload after a reset. In simulation both synchronizers sample the request and the acknowledge at the same ring edges, so the ring side of the plan, which sent only on a rising edge of the request, passes as well. With the request delayed by 8 ns into the ring's synchronizer, as when it resolves a ring cycle late, the plan's ring side fails at a 40-cycle second reset 43 cycles after the first, and the level-sensitive ring side passes.
 
 Second review of the plan
 -------------------------
@@ -133,14 +133,14 @@ The plan was read a second time against the requirements by a reviewer who had n
      - serious
      - A write-back to R15 is offered while ``vwb_ready`` is low (the datapath clock is starting), and a tile with A base R0 is issued in the same cycle. The write is accepted an edge later and reaches row 15 before it is read, although acceptance order puts the tile first. The ALU cannot withdraw the offer, and acceptance of both at one edge was not defined.
      - The Interface now forbids issuing an operation while a write to one of its sources is offered and not yet accepted, and a write accepted at the issue beat's edge counts as first. The RTL already behaved so, because a read requests its bank at the earliest in the cycle after its issue beat, when the write is already buffered. The reference model applies the write first, and the bench asserts the sender rule in every run.
-     - ``wbissue`` (in the run ``sleep,wbissue``): from sleep, a write offered while ready is low, and a tile and a vector operation that read it issued at the write's acceptance edge and 1 to 3 edges later, on ``vwb_``, on ``mdr_`` and on both.
+     - ``wbissue`` (in the run ``sleep,wbissue``) passes. From sleep, a write is offered while ready is low, and a tile and a vector operation that read it are issued at the write's acceptance edge and 1 to 3 edges later, on ``vwb_``, on ``mdr_`` and on both.
    * - E2
      - serious
      - Two slices are chained and a write is sent for the first. If a slice executed every frame whose incoming hop count is zero, the second slice would take the write again and a read would return the last slice's data. If it decremented before testing, the addressed slice would be off by one.
      - No change. The frame has a ``done`` bit that the executing slice sets, done frames are forwarded unchanged, and the hop count is tested before it is decremented (Interface, section Configuration ring).
-     - ``ringchain`` (in the run ``ring,ringchain``): a ring node before and one after the block, frames with hop counts 0 to 3 and done frames, every node's registers read back.
+     - ``ringchain`` (in the run ``ring,ringchain``) passes, with a ring node before and one after the block, frames with hop counts 0 to 3 and done frames, every node's registers read back.
    * - E3
      - serious
      - The core raises its status request, and a one-cycle core reset clears its handshake about 24 ns later while the ring is still synchronizing the request. The core then reloads the snapshot at once, and the ring can capture a changing status word.
      - The snapshot register was already left out of the core reset. Its reload after a core reset now waits 36 core cycles (42.3 ns), longer than the 40 ns round trip, where it waited 31 (37.6 ns). A read shortly after a core reset can then return a value from before it, and the Interface now states that bound.
-     - ``statusreset``: 101 pairs of one-cycle core resets, the second 0 to 100 cycles after the first, under traffic, with the status registers read back to back.
+     - ``statusreset`` passes, with 101 pairs of one-cycle core resets, the second 0 to 100 cycles after the first, under traffic, with the status registers read back to back.

@@ -1,37 +1,127 @@
 Integration notes
 =================
 
-Apricot-OSU is placed once in every 8-lane slice of a SIMD as the hard block ``apricot``, a rectangle of 239.76 x 159.84 um that holds the eight register-file macros. Its ports work on ``clk`` at 850 MHz, except the configuration ring, which works on ``ring_clk``. The ports and their behavior are specified in the Interface document and the design in the Specification. The block is not signed off yet. Its layout has been routed and streamed to GDS (route-02), and the misses of its sign-off run are listed in the pending list of the repository.
+Apricot-OSU is the hard block ``apricot``, which the compute unit places once in every 8-lane slice, 1,280 copies in all. The block is a rectangle of 239.76 x 159.84 um that holds the eight register-file macros, and it is closed as one flat level in ASAP7. Its ports work on ``clk`` at 850 MHz, except the configuration ring, which works on ``ring_clk``. The ports and their behavior are defined in the Interface document and the design in the Specification. The sign-off status of the block is given in the Status section of the README.
 
-Deliverables
-------------
+The closing layout run has not finished. Each figure below that depends on a layout run is given in a table with the run named beside it, at present route-03, and will be replaced by the figure of the closing run.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - item
+     - value
+   * - outline
+     - 239.76 x 159.84 um, origin at the south-west corner, LEF class ``BLOCK``
+   * - layers used inside
+     - signals on M1 to M7, power grid on M1, M2 and M5 to M9
+   * - obstructions
+     - M1 to M9 over the whole outline, so the compute unit routes nothing across the block
+   * - signal pins
+     - 1,995 on the west, north and east edges, none on the south edge
+   * - pin shape
+     - 0.24 um deep and 0.024 um wide, on M4 (west and east) or M5 (north)
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - contents
-     - status
-   * - GDS
-     - full layout with the macros
-     - built (route-03); not signed off
-   * - abstract (LEF)
-     - outline, signal pins on M4 and M5, supply pins on M9, routing blockages
-     - written by ``make views`` from route-03's database (``SIGNOFF_VARIANT=base``); not signed off
-   * - Liberty
-     - timing model of the ports at the slow and fast corners, each written in a session of its own
-     - written by ``make views`` from route-03's database (``SIGNOFF_VARIANT=base``); not signed off
-   * - netlist
-     - gate-level Verilog with the scan chains stitched
-     - built (route-03); not signed off
-   * - SPEF
-     - parasitics of the routed block
-     - built (route-03); not signed off
-   * - SDC
-     - constraints by mode, ``func`` and ``shift``
-     - The block constraints exist and drive the flow. The hand-off copy comes with the final database.
+   * - edge
+     - layer
+     - ports, from south or west
+     - pins
+     - pin centres
+   * - west
+     - M4
+     - ``scan_out[0]`` to ``scan_out[11]``
+     - 12
+     - 90.40 to 95.44 um above the south edge
+   * - west
+     - M4
+     - ``scan_in[0]`` to ``scan_in[11]``, then ``scan_en``
+     - 13
+     - 95.87 to 101.34 um
+   * - west
+     - M4
+     - ``iss_*``, ending with ``iss_ready`` and ``iss_valid``
+     - 85
+     - 101.82 to 140.22 um
+   * - west
+     - M4
+     - ``clk``, ``rst_n``, ``ring_rst_n``, ``ring_clk``
+     - 4
+     - 140.70, 141.13, 141.61 and 142.04 um
+   * - west
+     - M4
+     - ``ring_in_*``, then ``ring_out_*``
+     - 34
+     - 142.52 to 157.60 um
+   * - north
+     - M5
+     - ``vwb_*``
+     - 268
+     - 2.12 to 61.84 um from the west edge
+   * - north
+     - M5
+     - ``vop_*``, the three sources interleaved by bit
+     - 786
+     - 62.08 to 237.66 um
+   * - east
+     - M4
+     - ``mdr_*``
+     - 268
+     - 2.08 to 54.59 um above the south edge
+   * - east
+     - M4
+     - ``mop_*``, A and B interleaved by bit
+     - 525
+     - 54.78 to 157.74 um
 
-Every view but the constraints comes from the routed database. The views of route-03 are not signed off. Each Liberty view was written in a session of its own, from the final constraints without ``set_driving_cell``, so its arcs start at the ports. The clock-to-output time of ``mop_valid`` at the smallest load reads 585.9 ps in the slow view and 370.0 ps in the fast one, clock latency included.
+The pins are placed by the flow on routing tracks, spread evenly over each span, and do not move between layout runs. The west pins start 4 um above the macro row, because the macros block M1 to M4 along the lower west edge. The position of each bit is given by the abstract.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - layer
+     - straps
+     - left edges of the straps
+     - width
+     - extent
+   * - ``VDD``
+     - M9
+     - 12
+     - 9.64 um from the west edge, then every 20 um
+     - 1.6 um
+     - 2.15 to 157.69 um above the south edge
+   * - ``VSS``
+     - M9
+     - 12
+     - 6.44 um from the west edge, then every 20 um
+     - 1.6 um
+     - 2.15 to 157.69 um above the south edge
+
+The straps run north to south and stop 2.15 um inside the north and south edges, so the grid of the compute unit connects to them from above. Inside the block, each layer of the grid joins only the next one down to the M1 and M2 rails, and a grid of M5 to M7 straps over each macro feeds the macro's M4 supply pins.
+
+The static IR drop may reach 3% on each rail, counted from the chip supply to a cell, and the drops of the levels add. The share of the block is the drop of its grid from the M9 pins to its cells, which the sign-off IR check of ``make signoff`` measures with 3 mW drawn by each macro. The rest of the 3% is left to the compute unit and the levels above it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - drop of the block's grid from its M9 pins
+     - 0.73% (5.1 mV)
+     - route-03
+   * - left to the compute unit and the levels above, on each rail
+     - 2.27%
+     - route-03
 
 Clocks
 ------
@@ -46,12 +136,12 @@ Clocks
      - hold uncertainty
    * - ``clk``
      - ``func``
-     - 1.176 ns (850 MHz)
+     - 1,176 ps (850 MHz)
      - 35.3 ps
      - 8 ps
    * - ``ring_clk``
      - ``func``
-     - 10 ns, asynchronous to ``clk``
+     - 10 ns, asynchronous to ``clk``, at most 13.7 ns
      - 300 ps
      - 8 ps
    * - both
@@ -60,183 +150,412 @@ Clocks
      - 300 ps
      - 8 ps
 
-The block needs no phase relation between the two clocks. Every crossing is inside the block and passes a two-flop synchronizer. ``clk`` enters on the west edge beside ``iss_valid``, where the root gate of the datapath clock stands.
+The two clocks need no phase relation, because all crossings lie inside the block and pass two-flop synchronizers. ``clk`` drives the root gate of the datapath clock, which stands beside the pin, and a free-running branch balanced to the gated one.
 
-Port budgets
-------------
-
-The external delay of an interface is the part of the cycle that belongs to the compute unit. An input may reach its pin that long after the clock edge, and an output leaves its pin no later than that long before the next edge. Both count from the mean arrival of the clock at the block's registers, so the block's insertion delay belongs to neither side. The Liberty model will give that arrival once the clock tree is built. One interface has the same figure for its inputs and its outputs.
-
-.. list-table::
-   :header-rows: 1
-
-   * - interface
-     - pins
-     - clock
-     - external delay in ``func``
-   * - issue
-     - ``iss_*``
-     - ``clk``
-     - 470 ps
-   * - vector ALU
-     - ``vop_*``
-     - ``clk``
-     - 530 ps
-   * - vector write-back
-     - ``vwb_*``
-     - ``clk``
-     - 590 ps
-   * - matrix core
-     - ``mop_*``
-     - ``clk``
-     - 640 ps
-   * - matrix drain
-     - ``mdr_*``
-     - ``clk``
-     - 590 ps
-   * - core reset and scan
-     - ``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out`` 0 to 10
-     - ``clk``
-     - 40% of the period, 470 ps
-   * - ring, ring reset and scan
-     - ``ring_*``, ``ring_rst_n``, ``scan_in`` and ``scan_out`` 11
-     - ``ring_clk``
-     - 40% of the period, 4,000 ps
-
-In ``shift`` every port has 4,000 ps against 10 ns. Every input is assumed to be driven by a BUFx4_ASAP7_75t_R, and every output to drive 5 fF. A weaker driver or a larger load must be timed again. Every output depends on registers only, through at most one AND gate or one 2 to 1 select, and no input reaches an output in the same cycle.
-
-Pins
-----
-
-.. list-table::
-   :header-rows: 1
-
-   * - edge
-     - interfaces, from south or west
-     - pins
-     - layer
-     - span
-   * - west
-     - scan, ``iss_``, ``clk`` beside ``iss_valid``, ``rst_n``, ``ring_rst_n``, ``ring_clk``, ``ring_``
-     - 148
-     - M4
-     - 90.2 to 157.8 um above the south edge
-   * - north
-     - ``vwb_``, then ``vop_`` with the three sources interleaved by bit
-     - 1,054
-     - M5
-     - 2.0 to 237.8 um from the west edge
-   * - east
-     - ``mdr_``, then ``mop_`` with A and B interleaved by bit
-     - 793
-     - M4
-     - 2.0 to 157.8 um above the south edge
-   * - south
-     - none
-     - 0
-     -
-     -
-
-The pins are fixed and spread evenly over each span. The west pins start above the macro row, which blocks M1 to M4 along the lower west edge.
-
-Power
------
-
-``VDD`` and ``VSS`` are the block's M9 straps, in pairs 1.6 um wide at a 20 um pitch, running north to south. The block routes its signals on M1 to M7 and uses M8 and M9 only for its grid, so it offers the compute unit no routing across it.
-
-Static IR drop within the block must stay within 3% of 0.63 V (18.9 mV) on each rail, from its M9 pins, with each macro drawing 3 mW. The drops of the levels add, so the compute unit's grid must hold its own drop to these pins within its share of the chip's limit. In route-03 the block's own drop was 0.73% (5.1 mV).
-
-Resets
-------
-
-Both resets are active low and synchronous to their own clocks, and a reset of one domain leaves the other running. One edge that samples a reset low is enough, and the clock must run while it is asserted.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 86
-
-   * - reset
-     - effect seen at the ports
-   * - ``rst_n``
-     - ``iss_ready``, ``vwb_ready``, ``mdr_ready``, ``mop_valid`` and ``vop_valid`` are low from the first edge that samples it low until the first edge after the edge that samples it high, so the first transfer can take place at the second edge after release. Work in flight is dropped and the register file is kept. The delivery counters restart at zero, and the configuration returns to its defaults and is reloaded from the ring.
-   * - ``ring_rst_n``
-     - ``ring_out_valid`` is low and arriving frames are dropped over the same span of ``ring_clk`` edges. The ring registers return to their defaults and are sent to the core. Traffic on the core ports continues.
-
-Scan
-----
-
-Full scan uses 12 chains, from ``scan_in[k]`` to ``scan_out[k]``, with one ``scan_en`` for all of them. Chains 0 to 10 hold the ``clk`` registers, 618 or 619 each, and chain 11 holds the 52 ``ring_clk`` registers (place-03). Every stage of a chain inverts, because the scan flop has only an inverted output, and the flow records the order of every chain with the placed design. Shift runs with both clocks at 10 ns. ``scan_en`` opens the datapath clock gate and disables the macros.
-
-``scan_en`` must be low in functional operation. On leaving shift, a core and a ring reset are both required before functional use, and the register file contents are undefined.
-
-Configuration ring
-------------------
-
-The slices of a ring are chained from ``ring_out_*`` of one to ``ring_in_*`` of the next. Each slice registers a frame and passes it on one ``ring_clk`` cycle later, so a frame takes one ring cycle per slice, and the ring has no back-pressure. A frame that enters a slice with hop count ``h`` is executed ``h`` slices further on, or by that slice itself when ``h`` is 0, and then travels on, marked done. The 4-bit hop count therefore reaches 16 slices, which is the number of slices in a compute unit. The frame format is given in the Interface document, section Configuration ring.
-
-.. list-table::
-   :header-rows: 1
-
-   * - addr
-     - register
-     - default
-     - meaning
-   * - 0
-     - ``CTRL``
-     - 0x00
-     - ``CLK_ON`` 0, the datapath clock stops when the block is idle
-   * - 1
-     - ``AGE``
-     - 0x03
-     - ``AGE_LIMIT`` 3, cycles a vector or write-back request waits before it takes priority over the matrix streams
-   * - 2
-     - ``MROWS``
-     - 0x00
-     - row pairs delivered since the core reset, modulo 256, read only
-   * - 3
-     - ``VOPS``
-     - 0x00
-     - vector operations delivered since the core reset, modulo 256, read only
-
-A write reaches the core within ten ring cycles of its execution. A status read returns a value that the counter held up to about 97 ns before, or from before a core reset that ended less than 80 ns earlier. ``CLK_ON`` 1 keeps the datapath clock running and gives up the idle saving.
-
-Sleep
------
-
-The datapath clock stops one cycle after the block's last work is done. It is started again by an issue beat or by a write-back offer, and the ports show it as follows:
-
-- ``iss_ready`` stays high while the issue queues have room. A matrix operation issued to a sleeping block presents its first row pair five cycles after the issue beat, six when its A and B tiles start in one bank (the latency run measured 6 on the RTL of commit a78c412).
-- ``vwb_ready`` and ``mdr_ready`` are low while the block sleeps. A write-back is accepted at the second edge after its valid rises at the earliest. The same holds while the block is awake whenever valid was low in the cycle before, and each write-back port accepts at most one write every two cycles.
-- ``mop_valid`` and ``vop_valid`` are never high while the clock is stopped.
-
-What the compute unit must guarantee
-------------------------------------
-
-- No write is presented on ``vwb_`` or ``mdr_`` to a register that an operation already accepted on the issue port has yet to read. The SIMD sequencer's scoreboard provides this, and the block does not check it.
-- No operation is issued while a write to one of its source registers is offered on ``vwb_`` or ``mdr_`` and not yet accepted. The write-back ports can hold ready low for two cycles or more (for example while the datapath clock starts), and the vector ALU and the matrix core cannot withdraw a result, so the sequencer holds the operation back until the write is accepted. An operation issued at the same edge as the write's acceptance sees the written data.
-- The ``ring_clk`` period is at most 13.7 ns. The status snapshot after a core reset relies on it (Specification, section Configuration ring).
-- ``rst_n`` and ``ring_rst_n`` are synchronous to their clocks and meet the port budgets above, and both clocks run while a reset is asserted.
-- ``scan_en`` is low in functional operation, and both resets follow every scan shift.
-- Inputs and outputs meet the external delays, drivers and loads above.
-- The supply at the M9 pins leaves the block its 3% of IR drop.
-
-Figures at hand-off
--------------------
+The port budgets count from the mean clock arrival at the block's registers. The compute unit should therefore give the ``clk`` pin the mean insertion delay below as its sink delay, so that the registers of the block are clocked with those of the compute unit. The Liberty views give the earliest and latest clock path instead of the mean.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - status
-   * - arbiter loop, final slack
-     - +527.6 ps to the bank registers and +420.1 ps back to its own registers, on the routed database with the flow's extraction (route-03). Not signed off.
-   * - idle standard-cell power, as a share of full load
-     - 9.1% on the routed netlist with extracted parasitics (route-03), against at most 15%.
-   * - clock-gate enable, final slack
-     - +577.4 ps from ``hold_q`` into the gate (route-03). ``iss_valid`` ends at ``hold_q`` and the issue queues, and reaches its worst endpoint with +98.2 ps.
-   * - sustained throughput
-     - 93.1% against at least 85% (workload run, RTL of commit 327281f).
-   * - matrix row latency from an idle block
-     - 6 cycles against at most 7 (latency run, RTL of commit 327281f).
-   * - static IR drop
-     - 0.73% (5.1 mV) against 3% (route-03), with M7 straps in the grid and over the macros. It was 5.29% in route-02, before the grid was redrawn.
+     - SS
+     - TT
+     - FF
+     - run
+     - measured by
+   * - mean ``clk`` arrival at the 6,807 registers, the budget reference
+     - 420.2 ps
+     - 320.3 ps
+     - 263.9 ps
+     - route-03
+     - clock-tree analysis of the routed database (the same SS mean as the port skew check of ``make signoff``)
+   * - ``clk`` clock tree path, rising, min to max
+     - 347.7 to 502.1 ps
+     - 265.5 to 404.0 ps
+     - 218.8 to 349.1 ps
+     - route-03
+     - ``make views``
+   * - ``clk`` pin capacitance
+     - 5.21 fF
+     - 5.57 fF
+     - 6.13 fF
+     - route-03
+     - ``make views``
+   * - ``ring_clk`` clock tree path, rising, min to max
+     - 50.6 to 55.9 ps
+     - 39.1 to 43.8 ps
+     - 32.8 to 37.3 ps
+     - route-03
+     - ``make views``
+   * - ``ring_clk`` pin capacitance
+     - 3.80 fF
+     - 3.98 fF
+     - 4.26 fF
+     - route-03
+     - ``make views``
+
+The mean arrival of ``ring_clk`` at its registers was not recorded for route-03. It lies within the clock tree path of the same corner.
+
+Port budgets
+------------
+
+The external delay of an interface is the part of the cycle that belongs to the compute unit, and it is the same for the inputs and the outputs of the interface. An input must reach its pin no later than the external delay after the mean register edge of the block. An output reaches its pin early enough to leave the compute unit the external delay before the next edge. The rest of the cycle, less the setup uncertainty, belongs to the block. The minimum delays are 0 in sign-off, so an input must not change before the mean register edge, and an output does not change before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - external delay in ``func``
+     - left to the block
+   * - issue
+     - ``iss_*``
+     - ``clk``
+     - 470 ps
+     - 671 ps
+   * - vector ALU
+     - ``vop_*``
+     - ``clk``
+     - 530 ps
+     - 611 ps
+   * - vector write-back
+     - ``vwb_*``
+     - ``clk``
+     - 590 ps
+     - 551 ps
+   * - matrix core
+     - ``mop_*``
+     - ``clk``
+     - 640 ps
+     - 501 ps
+   * - matrix drain
+     - ``mdr_*``
+     - ``clk``
+     - 590 ps
+     - 551 ps
+   * - core reset and scan
+     - ``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out`` 0 to 10
+     - ``clk``
+     - 40% of the period, 470.4 ps
+     - 670 ps
+   * - ring, ring reset and scan
+     - ``ring_*``, ``ring_rst_n``, ``scan_in[11]`` and ``scan_out[11]``
+     - ``ring_clk``
+     - 40% of the period, 4,000 ps
+     - 5,700 ps
+
+In ``shift`` all ports have 4,000 ps against the 10 ns period. The block was closed with each input driven by a BUFx4_ASAP7_75t_R and each output loaded with 5 fF. The Liberty views tabulate the output arcs by load from 1.44 to 92.16 fF, and the compute unit times its actual drivers and loads with them. All outputs are driven from registers through at most one AND gate or one 2 to 1 select.
+
+Resets
+------
+
+Both resets are active low and synchronous to their clocks, and each resets only its domain. Both clocks must run while a reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - reset
+     - length
+     - effect at the ports
+   * - ``rst_n`` alone
+     - one ``clk`` edge that samples it low, at least eight after power-up
+     - ``iss_ready``, ``vwb_ready``, ``mdr_ready``, ``mop_valid`` and ``vop_valid`` are low from the first edge that samples ``rst_n`` low until the first edge after the edge that samples it high, so the first transfer can take place at the second edge after release. Work in flight is dropped, including a beat accepted at the first edge of the reset, and the register file is kept (a register targeted by a dropped write-back holds its old or its new data). The delivery counters restart at zero, and the configuration returns to its defaults and is reloaded from the ring. The ring keeps running.
+   * - ``ring_rst_n`` alone
+     - one ``ring_clk`` edge that samples it low
+     - ``ring_out_valid`` is low and arriving frames are dropped over the same span of ``ring_clk`` edges. The ring registers return to their defaults and are sent to the core, ``MROWS`` and ``VOPS`` read zero until the next snapshot, and traffic on the core ports continues.
+
+After power-up the datapath clock gate is in an unknown state, which is why ``rst_n`` must then be held low for eight edges. The outputs are defined from the eighth edge that samples it low.
+
+All outputs of the block carry chain data while ``scan_en`` is high, so the compute unit must not act on ``mop_valid``, ``vop_valid``, the ready outputs or ``ring_out_valid`` during shift. The block returns to functional operation in this order:
+
+1. Drive ``rst_n`` and ``ring_rst_n`` low while ``scan_en`` is still high, with both clocks running.
+2. Drive ``scan_en`` low. The core outputs fall at the first ``clk`` edge after it.
+3. Hold ``rst_n`` low for at least eight ``clk`` edges after ``scan_en`` falls, as after power-up, because the enable of the datapath clock gate holds chain data. Hold ``ring_rst_n`` low for at least one ``ring_clk`` edge after ``scan_en`` falls.
+4. Release both resets. The first transfer can take place at the second ``clk`` edge after ``rst_n`` is seen high, and the ring sends its default configuration to the core within ten ring cycles. The ring controller must send no frame until all slices of its ring are out of reset.
+5. Write each register before it is read, because the contents of the register file are undefined after scan.
+
+Scan
+----
+
+Full scan uses 12 chains, from ``scan_in[k]`` to ``scan_out[k]``, with one ``scan_en`` for all of them. Chains 0 to 10 hold the ``clk`` registers and chain 11 the ``ring_clk`` registers, so no chain crosses a clock domain. Shift runs with both clocks at 10 ns. With ``scan_en`` high the datapath clock gate is open and the macro chip enables are held low. The scan flop has only an inverted output, so each stage inverts and a chain of odd length returns its input inverted. The flow records the order of each chain with the placed design, and ``make check-shift`` passes a pattern through each chain of the routed netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - registers
+     - ``scan_out`` against ``scan_in``
+     - run
+   * - 0
+     - ``clk``
+     - 618
+     - not inverted
+     - route-03
+   * - 1 to 4
+     - ``clk``
+     - 619 each
+     - inverted
+     - route-03
+   * - 5
+     - ``clk``
+     - 618
+     - not inverted
+     - route-03
+   * - 6 to 10
+     - ``clk``
+     - 619 each
+     - inverted
+     - route-03
+   * - 11
+     - ``ring_clk``
+     - 51
+     - inverted
+     - route-03
+
+``scan_en`` is held constant in the sign-off timing of both modes. The flow times a change of it over eight core periods (9.4 ns), so it should change only while both clocks run at the shift period or are stopped.
+
+Configuration ring
+------------------
+
+The slices of one ring are chained from ``ring_out_valid`` and ``ring_out_data`` of one slice to ``ring_in_valid`` and ``ring_in_data`` of the next, all on the west edge. The ring controller feeds the first slice and takes the frames back from the last. Each slice registers a frame and passes it on one ``ring_clk`` cycle later, so a frame spends one ring cycle in each slice. The ring has no back-pressure.
+
+A slice acts on the ``done`` bit (bit 15) and the 4-bit ``hop`` count (bits 14:11) of each frame as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame arriving
+     - action of the slice
+   * - ``done`` 1
+     - forwarded unchanged
+   * - ``done`` 0, ``hop`` above 0
+     - forwarded with ``hop`` one lower
+   * - ``done`` 0, ``hop`` 0
+     - executed, then forwarded with ``done`` 1 and ``data`` replaced by the register's contents
+
+A frame that enters the first slice with hop count ``h`` is executed by slice ``h``, counting the first slice as 0, so a frame can address 16 slices from its entry point. A frame that returns to the controller with ``done`` 0 found no slice to execute it. The frame format and the registers are given in the Interface document, section Configuration ring.
+
+A write reaches the core within ten ring cycles of its execution. The ``ring_clk`` period must be at most 13.7 ns, because the status snapshot after a core reset relies on it (Specification, section Configuration ring).
+
+Issue port senders
+------------------
+
+The SIMD sequencer, which drives the issue port, and the senders of the two write-back ports must keep these rules. The block does not check them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - rule
+     - reason
+   * - No operation is issued while a write to one of its source registers is offered on ``vwb_`` or ``mdr_`` and not yet accepted. An operation issued at the edge that accepts the write sees the written data.
+     - A write-back port can hold its ready low for two cycles or more, for example while the datapath clock starts, and the vector ALU and the matrix core cannot withdraw a result. A write accepted after the issue beat would be ordered after the read.
+   * - No write is presented on ``vwb_`` or ``mdr_`` to a register that an operation already accepted on the issue port has yet to read.
+     - The read would deliver undefined data. The SIMD sequencer's scoreboard prevents the case.
+   * - For the stated throughput, at most two matrix operations are issued and not yet completed, an operation being complete when its last row pair is taken on ``mop_``.
+     - ``iss_ready`` is high only while both issue queues have room, so a full matrix queue also holds off vector operations.
+
+``iss_ready`` stays high while the datapath clock is stopped, as long as the queues have room. ``vwb_ready`` and ``mdr_ready`` are low while the clock is stopped and in any cycle after one in which their valid was low. A write is therefore accepted at the second edge after its valid rises at the earliest, and each write-back port accepts at most one write every two cycles.
+
+These figures come from the testbench on the RTL and do not depend on a layout run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - target
+     - test, RTL
+   * - sustained throughput, at most two matrix operations outstanding
+     - 93.1%
+     - at least 85%
+     - ``workload``, 327281f
+   * - sustained throughput, a tile offered on every beat
+     - 24.4%
+     - none
+     - ``workload_unpaced``, 327281f
+   * - first row pair after the issue beat, idle block
+     - 6 cycles
+     - at most 7
+     - ``latency``, 327281f
+
+Internal timing and idle power
+------------------------------
+
+``make handoff-figures`` times the routed database with the sign-off parasitics, 5% OCV and the ``func`` constraints in their sign-off form, one corner in each session. It gives setup at SS and hold at FF. TT, hold at SS and the ``shift`` mode are not part of it. The request-to-grant loop of the bank arbiter must close in one cycle, and its slack is given by the group of registers at which its paths end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint group
+     - registers
+     - setup slack at SS
+     - hold slack at FF
+     - run
+   * - arbiter turn bits, wait counters and aged flags
+     - 37
+     - +381.7 ps
+     - +20.0 ps
+     - route-03
+   * - next-row address of the A and B streams
+     - 20
+     - +408.0 ps
+     - +17.9 ps
+     - route-03
+   * - bank address, chip enable and write enable
+     - 40
+     - +411.0 ps
+     - +24.0 ps
+     - route-03
+   * - first stage of the crossbar select pipeline
+     - 32
+     - +506.1 ps
+     - +29.3 ps
+     - route-03
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+     - measured by
+   * - enable of the root clock gate, setup slack at SS
+     - +577.4 ps
+     - route-03
+     - ``make handoff-figures``
+   * - enable of the root clock gate, hold slack at FF
+     - +260.9 ps
+     - route-03
+     - ``make handoff-figures``
+   * - paths from ``rst_n`` to any output
+     - none
+     - route-03
+     - ``make handoff-figures``
+   * - paths from ``iss_valid`` or ``rst_n`` to ``vwb_ready`` or ``mdr_ready``
+     - none
+     - route-03
+     - ``make handoff-figures``
+   * - idle standard-cell power against full load (limit 15%)
+     - 9.1% (2.339 mW against 25.619 mW)
+     - route-03
+     - ``make check-idle-power``
+
+The idle ratio is measured at the typical corner on the routed netlist with extracted parasitics, with the activity of the sustained and the idle windows of the ``workload`` test.
+
+Hand-off views
+--------------
+
+``make views`` writes the views from the routed database of the signed-off variant (``SIGNOFF_VARIANT``, ``base`` by default) into ``build/views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - contents
+     - kept
+   * - GDS
+     - ``apricot.gds``
+     - full layout with the macros
+     - built, not committed
+   * - abstract
+     - ``apricot.lef``
+     - outline, signal pins on M4 and M5, ``VDD`` and ``VSS`` on M9, obstructions on M1 to M9
+     - committed under ``views/``
+   * - Liberty
+     - ``apricot_ss.lib``, ``apricot_tt.lib``, ``apricot_ff.lib``
+     - timing model of the ports at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+     - committed under ``views/``
+   * - netlist
+     - ``apricot.v``
+     - gate-level Verilog with the scan chains stitched
+     - built, not committed
+   * - SPEF
+     - ``apricot_ss.spef``, ``apricot_tt.spef``, ``apricot_ff.spef``
+     - parasitics of the routed block, one file for each corner
+     - built, not committed
+   * - SDC
+     - ``func.sdc``, ``shift.sdc``
+     - constraints of both modes, copied from the block constraints
+     - committed under ``views/``
+
+Each Liberty view is written in an OpenROAD session of its own that loads only its corner, because with several corners loaded the fast view would take the slow clock-to-output times. The session reads the ``func`` constraints in their sign-off form (``scan_en`` held at 0, the flow's input hold guard and ``scan_en`` exceptions left out) without ``set_driving_cell``, so that the arcs start at the ports. The clock-to-output arcs include the clock tree of the block. The kit has one set of extraction rules, so the three SPEF files hold the same extraction, and the macro's typical Liberty view stands in at all three corners. The SDC files time the block alone and read the sign-off command's helper for the mean clock arrival.
+
+``make views-commit`` copies the LEF, the Liberty views and the SDC files into ``views/``. The ``rebuilt`` check of sign-off compares them with a fresh build (LEF and SDC word for word, Liberty values within 1% or 0.5 ps), so ``make views`` must run on the signed-off database before sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - database of the committed views
+     - routed database of commit 5290706, not signed off
+     - route-03
+   * - ``mop_valid`` clock-to-output, rising, at 1.44 fF
+     - 585.9 ps at SS, 447.6 ps at TT, 370.0 ps at FF
+     - route-03
+
+What stays open
+---------------
+
+The committed views and all figures marked route-03 are renewed from the closing layout run. The sign-off misses that route-03 left are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - limit
+     - run
+   * - setup at SS, inputs
+     - -38.9 ps on 2 endpoints (``mdr_data[235]`` to ``u_wb.mdr_pend_data[235]``)
+     - 0
+     - route-03
+   * - setup at SS, outputs
+     - -22.7 ps on 24 endpoints (``u_vec.head_sel_q[0]`` to ``vop_src0[128]``)
+     - 0
+     - route-03
+   * - hold at FF
+     - -3.0 ps on 1 path (``u_wb.vwb_pend_data[175]`` to ``u_bank2.wdata_q[175]``)
+     - 0
+     - route-03
+   * - skew of the port registers at SS
+     - 87.4 ps on 19 of 3,357 registers
+     - 58.8 ps
+     - route-03
+   * - slew at SS
+     - 110 pins over, worst 818 ps
+     - 320 ps
+     - route-03
+   * - capacitance at SS
+     - 1 pin, 48.4 fF
+     - 46.08 fF
+     - route-03
+   * - DRC of the GDS
+     - Clean on a sample of 77 of 384 windows. The kit has no antenna rules, and LVS traced the metal to the cell pins without extracting devices.
+     -
+     - route-03
+
+Timing through the macros rests on their typical-only Liberty view, derated by 10% at all corners, so any figure that involves a macro is an estimate. These points also remain open for the integration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 55 15
+
+   * - point
+     - state
+     - run
+   * - reference voltage of the IR drop
+     - The drop is recorded as 0.73% and as 5.1 mV, which implies a reference of 0.70 V, while the Specification states the 3% as 18.9 mV at 0.63 V. Until this is settled, the compute unit should budget its share in percent of the supply.
+     - route-03
+   * - minimum input delay
+     - Sign-off assumes 0. The block holds 3,133 hold buffers on paths from its input ports, and a minimum above 0 that the compute unit can guarantee would let the flow remove many of them.
+     - route-03
+   * - figures not measured
+     - The mean arrival of ``ring_clk`` at its registers, timing at TT, hold at SS and the ``shift`` mode are not among the hand-off timing figures.
+     - route-03

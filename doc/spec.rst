@@ -434,6 +434,8 @@ The reference model reproduces the order and content of everything that leaves t
      - single tiles into an idle block, ``FIGURE row_latency_cycles``
    * - ``samebank``
      - A and B tiles that start in one bank, ``FIGURE samebank_cycles``
+   * - ``workload_unpaced``
+     - the sustained load from a sender that offers a tile on every beat it can, without the limit of two matrix operations outstanding, ``FIGURE unpaced_throughput_pct``
    * - ``backpressure``
      - ``mop_ready`` and ``vop_ready`` withheld at random and for long stalls, offers on the input ports withdrawn and changed
    * - ``fullqueue``
@@ -442,6 +444,8 @@ The reference model reproduces the order and content of everything that leaves t
      - reads after writes, and writes from both ports to one register at acceptance offsets of -3 to 3 cycles while tiles stream through every bank
    * - ``core_reset``
      - a core reset alone in mid-traffic after 0, 1 and 2 ring writes, with beats offered at the first edge of reset and the first edges after it
+   * - ``reload``
+     - pairs of core resets, the second lasting 1 or 40 cycles and starting 1 to 50 cycles after the first, with the ring registers read back and ``AGE_LIMIT`` 0 checked in the core after each pair
    * - ``statusreset``
      - 101 pairs of one-cycle core resets, the second 0 to 100 cycles after the first, under traffic, with the status registers read back to back
    * - ``ring_reset``
@@ -463,7 +467,7 @@ The reference model reproduces the order and content of everything that leaves t
    * - ``random``
      - random traffic on every port under the scoreboard rule, with resets of both domains, seeded by ``+seed``
 
-The twelve runs are ``workload``, ``latency,samebank``, ``backpressure,fullqueue``, ``hazard``, ``core_reset``, ``statusreset``, ``ring_reset``, ``ring,ringchain``, ``tiles``, ``timing,aging``, ``sleep,wbissue`` and ``random`` with ``+seed=1``.
+The twelve runs are ``workload``, ``latency,samebank,workload_unpaced``, ``backpressure,fullqueue``, ``hazard``, ``core_reset,reload``, ``statusreset``, ``ring_reset``, ``ring,ringchain``, ``tiles``, ``timing,aging``, ``sleep,wbissue`` and ``random`` with ``+seed=1``.
 
 Targets
 -------

@@ -1373,14 +1373,49 @@ module apricot_tb;
 
   // tests
 
-  task automatic test_workload();
+  // The cadence sender at the peak load, warmed up for 200 cycles and then
+  // measured over a window. Returns the window's start, the throughput figure
+  // and the most matrix operations outstanding at once in the window.
+  task automatic sustained_load(int outstanding_max, int window, output realtime start,
+                                output real throughput, output int outstanding_peak);
     longint start_cycle;
     longint start_mop;
     longint start_vop;
     real    matrix_rate;
     real    vector_rate;
-    real    throughput;
-    int     window;
+
+    traffic = quiet_traffic();
+    traffic.cadence = 1'b1;
+    traffic.min_nsrc = 3;
+    traffic.max_nsrc = 3;
+    traffic.min_rows = 15;
+    traffic.mop_outstanding_max = outstanding_max;
+    vop_credit = 4;
+    vwb_credit = 0;
+    mdr_credit = 0;
+    run_cycles(200);
+
+    start = $realtime;
+    start_cycle = cycle;
+    start_mop = mop_beats;
+    start_vop = vop_beats;
+    outstanding_peak = mop_outstanding;
+    repeat (window) begin
+      step();
+      if (mop_outstanding > outstanding_peak)
+        outstanding_peak = mop_outstanding;
+    end
+    matrix_rate = real'(mop_beats - start_mop) / real'(cycle - start_cycle);
+    vector_rate = real'(vop_beats - start_vop) / real'(cycle - start_cycle);
+    throughput = 100.0 * ((matrix_rate < 4.0 * vector_rate) ? matrix_rate : 4.0 * vector_rate);
+    $display("sustained load: %0d row pairs and %0d vector operations in %0d cycles, at most %0d matrix operations outstanding",
+             mop_beats - start_mop, vop_beats - start_vop, cycle - start_cycle, outstanding_peak);
+  endtask
+
+  task automatic test_workload();
+    real     throughput;
+    int      window;
+    int      outstanding_peak;
     realtime sustained_start;
     realtime sustained_end;
     realtime idle_start;
@@ -1392,29 +1427,9 @@ module apricot_tb;
     // The sender keeps at most two matrix operations outstanding, one
     // streaming and one queued. iss_ready needs room in both issue queues, so
     // a full matrix queue would also hold back the vector operations.
-    traffic = quiet_traffic();
-    traffic.cadence = 1'b1;
-    traffic.min_nsrc = 3;
-    traffic.max_nsrc = 3;
-    traffic.min_rows = 15;
-    traffic.mop_outstanding_max = 2;
-    vop_credit = 4;
-    vwb_credit = 0;
-    mdr_credit = 0;
-    run_cycles(200);
-
     window = 2048;
-    start_cycle = cycle;
-    start_mop = mop_beats;
-    start_vop = vop_beats;
-    sustained_start = $realtime;
-    run_cycles(window);
+    sustained_load(2, window, sustained_start, throughput, outstanding_peak);
     sustained_end = $realtime;
-    matrix_rate = real'(mop_beats - start_mop) / real'(cycle - start_cycle);
-    vector_rate = real'(vop_beats - start_vop) / real'(cycle - start_cycle);
-    throughput = 100.0 * ((matrix_rate < 4.0 * vector_rate) ? matrix_rate : 4.0 * vector_rate);
-    $display("sustained load: %0d row pairs and %0d vector operations in %0d cycles",
-             mop_beats - start_mop, vop_beats - start_vop, cycle - start_cycle);
 
     drain("end of sustained load");
     run_cycles(64);
@@ -1428,6 +1443,26 @@ module apricot_tb;
     $display("FIGURE sustained_end_ns %0.3f", sustained_end);
     $display("FIGURE idle_start_ns %0.3f", idle_start);
     $display("FIGURE idle_end_ns %0.3f", idle_end);
+  endtask
+
+  // The same load from a sender that offers a tile on every beat it can,
+  // with no limit on matrix operations outstanding. The matrix queue stays
+  // full, and iss_ready then holds off the vector operations as well. The
+  // queue's two entries, the tile that both sequencers hold and the tile
+  // before it, whose last rows can still wait in staging (six rows a
+  // stream), make at most four 16-row tiles outstanding.
+  task automatic test_workload_unpaced();
+    realtime start;
+    real     throughput;
+    int      outstanding_peak;
+    init_registers(0, REGISTERS);
+    drain("register fill");
+    sustained_load(0, 2048, start, throughput, outstanding_peak);
+    drain("end of unpaced load");
+    $display("FIGURE unpaced_throughput_pct %0.1f", throughput);
+    if (outstanding_peak > 4)
+      fail($sformatf("%0d matrix operations outstanding, but the block holds at most four 16-row tiles",
+                     outstanding_peak));
   endtask
 
   task automatic test_latency();
@@ -1643,6 +1678,56 @@ module apricot_tb;
     ring_random_pct = 0;
     reload_sweep();
     verify_register_file();
+  endtask
+
+  // Pairs of core resets, the second 1 to 50 cycles after the first one's
+  // release. The reload capture after the first reset is not visible at the
+  // ports. It follows the reset by about four ring cycles and three core
+  // cycles, at most 38 cycles, so the sweep starts the second reset 1 to 12
+  // cycles after it. A 40-cycle second reset outlasts the ring's view of the
+  // acknowledge, so the core cannot capture the old request again after the
+  // release. Each length is swept twice, the second time half a ring cycle
+  // later. The ring holds CLK_ON 1 and AGE_LIMIT 0, and after each pair its
+  // registers are read back and the age probe must find AGE_LIMIT 0 in the
+  // core (its reset copy holds 3).
+  task automatic test_reload();
+    // 149 pairs of about 320 cycles each
+    watchdog_cycles = 80000;
+    init_registers(0, REGISTERS);
+    drain("reload setup");
+    ring_send(ring_frame(1, 0, 8'h01));
+    ring_send(ring_frame(1, 1, 8'h00));
+    ring_flush();
+    run_cycles(int'(100.0 / period_ns) + 1);
+
+    for (int pass = 0; pass < 4; pass++) begin
+      int length;
+      length = pass < 2 ? 1 : 40;
+      for (int delay = pass == 0 ? 1 : 18; delay <= 50; delay++) begin
+        int idle_latency;
+        int loaded_latency;
+        run_cycles(4 * (pass % 2));
+        rst_drive = 1'b0;
+        step();
+        rst_drive = 1'b1;
+        run_cycles(delay);
+        rst_drive = 1'b0;
+        run_cycles(length);
+        rst_drive = 1'b1;
+
+        // the reload reaches the core within ten ring cycles
+        run_cycles(int'(100.0 / period_ns) + 1);
+        ring_send(ring_frame(0, 0, $urandom));
+        ring_send(ring_frame(0, 1, $urandom));
+        ring_flush();
+        age_probe(2, idle_latency, loaded_latency);
+        $display("second core reset of %0d cycles, %0d cycles after the first: vector latency %0d idle, %0d under matrix load",
+                 length, delay, idle_latency, loaded_latency);
+      end
+    end
+    ring_send(ring_frame(1, 0, 8'h00));
+    ring_send(ring_frame(1, 1, 8'h03));
+    ring_flush();
   endtask
 
   // Ring reset alone, after 0, 1 and 2 ring writes, with core traffic running.
@@ -2541,13 +2626,16 @@ module apricot_tb;
           between_tests();
         first = 1'b0;
         test_start_cycle = cycle;
+        watchdog_cycles = 40000;
         case (name)
           "workload":    test_workload();
+          "workload_unpaced": test_workload_unpaced();
           "latency":     test_latency();
           "backpressure": test_backpressure();
           "hazard":      test_hazard();
           "samebank":    test_samebank();
           "core_reset":  test_core_reset();
+          "reload":      test_reload();
           "ring_reset":  test_ring_reset();
           "ring":        test_ring();
           "tiles":       test_tiles();

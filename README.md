@@ -36,7 +36,17 @@ Figures that involve the SRAM rest on its typical-only Liberty view, derated by 
 
 ## Verification
 
-The testbench (`tb/apricot_tb.sv`, top `apricot_tb`) is written from the specification and checks every `mop_` and `vop_` beat against the reference model (`model/apricot_model_pkg.sv`). Its tests are selected by `+test=NAME`, and one run can take a list of tests, so the twelve runs that the sign-off command allows hold seventeen tests (Specification, section Verification). On the RTL of commit 327281f, `signoff run --only lock,design,bench,mutants,coverage` passes: 100% of 318 lines and 141 branches are covered, and the mutation check caught 29 of 30 mutants and 17 of 20 control mutants. With the `aging` test added, the mutation check catches 30 of 30 mutants and 17 of 20 control mutants, and coverage stays at 100%. That test catches the wait-counter bit, because an operand that ages early takes its bank from a matrix stream and slows the tile. The three control survivors change nothing that the specification defines at the ports. The clock-hold term stuck high keeps the datapath clock running, as `CLK_ON` 1 does, and costs only idle power. The reload request stuck high makes the ring resend the unchanged configuration, which can delay a ring write by one handshake but stays within the ten ring cycles allowed. A lost reset of the drain entry lets a drain write that is still buffered at a one-cycle core reset reach its register after the release, and the interface leaves such a register with either its old or its new contents.
+The testbench (`tb/apricot_tb.sv`, top `apricot_tb`) is written from the specification and checks every `mop_` and `vop_` beat against the reference model (`model/apricot_model_pkg.sv`). Its tests are selected by `+test=NAME`, and one run can take a list of tests, so the twelve runs that the sign-off command allows hold nineteen tests (Specification, section Verification). On the RTL of commit 327281f, the design, bench, mutants and coverage checks of `signoff run` pass with them. Coverage is 100% of 318 lines and 141 branches, and the mutation check catches 30 of 30 mutants and 17 of 20 control mutants.
+
+The `workload_unpaced` test offers the sustained load from a sender without the limit of two matrix operations outstanding. It prints `FIGURE unpaced_throughput_pct` 24.4, because a full matrix queue holds off the vector operations (finding D1 of the design review). The `reload` test sweeps a second core reset over the cycles that follow the reload capture of the first, and checks the core's configuration against the ring registers after each pair (finding D3). The count of matrix requests refused while another bank was idle (finding R1) is not measured, because neither the ports nor anything the testbench may reach show it.
+
+The three control mutants that survive change nothing that the specification defines at the ports.
+
+| mutant | effect at the ports | rule that leaves the outcome free |
+|---|---|---|
+| `rtl/clk_ctrl.sv:56`, the valid term of `hold_q` stuck at 1 | The datapath clock never stops, so idle power rises. | `CLK_ON` 1 keeps the clock running in the same way (Interface, section Registers), and a write-back to a sleeping block is accepted at the second edge at the earliest (Interface, section Handshake rules). The gate serves idle power alone, which is held to 15% of full load on the routed netlist (`make check-idle-power`). |
+| `rtl/cfg_sync.sv:47`, `reload_req` stuck at 1 | The ring side resends the configuration after every handshake, so a ring write can wait for the handshake under way. | The delay from a ring write to the core's copy is free (Interface, section Registers), within the ten ring cycles of the Specification (section Configuration ring). A handshake completes within about 67 ns, so a write still reaches the core within about 80 ns. |
+| `rtl/wb_ctrl.sv:48`, the reset of the drain entry's pending flag lost | A drain write that is still buffered at a core reset reaches its register after the release. | A register targeted by a write-back that a core reset drops holds either its old or its new contents (Interface, section Core reset). |
 
 The RTL is frozen at commit 327281f. Every later change to `rtl/` names, in its commit message, the report, review finding or failing test that calls for it.
 
