@@ -6,6 +6,7 @@ RESULTS := $(WORK_HOME)/results/asap7/apricot/base
 LOGS := $(WORK_HOME)/logs/asap7/apricot/base
 STAMPS := $(WORK_HOME)/stamps
 NUM_CORES := 8
+PYTHON_EXE ?= python3
 
 # The platform sets DONT_USE_CELLS itself, so the list is given here.
 # DFFHQx4 has no scan twin.
@@ -55,7 +56,7 @@ define run_stage
 	@test -f $(STAMPS)/$(1)
 endef
 
-.PHONY: eco report-final picture-routed views signoff signoff-own check-floorplan-final ci ci-function ci-bad-inputs ci-early bench picture report-place all synth floorplan global_place place cts route final gds ci-flow early \
+.PHONY: eco report-final picture-routed picture-congestion views signoff signoff-own check-floorplan-final ci ci-function ci-bad-inputs ci-early bench picture report-place all synth floorplan global_place place cts route final gds ci-flow early \
   check-floorplan test-check-floorplan test-check-setup clean
 
 all: place
@@ -294,6 +295,17 @@ bench:
 picture-routed: $(SIGNED_STAGE)
 	python3 scripts/gds_picture.py $(SIGNED)/6_final.gds $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 	  doc/images/apricot_routed.png
+
+# M6 use at global route (the only horizontal signal layer over the macro
+# row), committed as doc/images/apricot_congestion_m6.png, with the usage
+# at the channel mouths on every layer in build/congestion/summary_m6.txt
+picture-congestion: route
+	@mkdir -p build/congestion
+	CONGESTION_ODB=$(RESULTS)/5_1_grt.odb CONGESTION_OUT=build/congestion \
+	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/congestion_map.tcl > build/congestion/map.log
+	$(PYTHON_EXE) scripts/congestion_picture.py build/congestion/grid.txt $(RESULTS)/route.guide M6 \
+	  doc/images/apricot_congestion_m6.png > build/congestion/summary_m6.txt
+	@cat build/congestion/summary_m6.txt
 
 # path reports of the routed design with the flow's extracted parasitics
 report-final: $(SIGNED_STAGE)

@@ -82,9 +82,12 @@ Other targets:
 | target | result |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | the flow up to that stage in `build/apricot` (`gds` includes the final report and the stream-out) |
-| `make eco` | port skew, slew, setup and hold repair on the routed database with the sign-off command's extracted parasitics, in the flow variant `eco` (`signoff run ... -D variant=eco`); its last run left router markers (`runs/eco-02.rst`) |
-| `make signoff` | everything to the GDS, then `signoff run signoff/apricot.toml` (every check, both modes, every corner) and the project's own checks of the routed database; `SIGNOFF_VARIANT=eco` puts `make eco` in between and signs off its result, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make views` | hand-off views of the signed-off database in `build/views`: GDS, abstract LEF, Liberty for the slow and fast corners (each written alone, from the constraints without the driving cell), netlist, parasitics and constraints |
+| `make eco` | port skew, slew, setup and hold repair on the routed database with the sign-off command's extracted parasitics, in the flow variant `eco` (`signoff run ... -D variant=eco`); its last run left router markers (`runs/eco-02.rst`), so it runs only when asked |
+| `make signoff` | everything to the GDS, the hand-off views, then `signoff run signoff/apricot.toml` (every check, both modes, every corner) and the project's own checks of the routed database; `SIGNOFF_VARIANT=eco` puts `make eco` in between and signs off its result, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make views` | hand-off views of the signed-off database in `build/views`: GDS, abstract LEF, Liberty at SS, TT and FF (each written in a session of its own, from the sign-off form of the `func` constraints without the driving cell), netlist, SPEF of each corner and the SDC of both modes |
+| `make views-commit` | copies the LEF, the Liberty files and the SDC from `build/views` into `views/`, which sign-off's `rebuilt` check holds to a fresh build |
+| `make handoff-figures` | arbiter loop slack by endpoint group (SS setup, FF hold), the root clock gate's enable slack and the forbidden port paths, on the signed-off database with sign-off's parasitics, in `build/handoff/figures.txt` (`test-handoff-bad-inputs` runs each on its bad input) |
+| `make picture-congestion` | M6 use at global route, drawn to `doc/images/apricot_congestion_m6.png`, with the channel mouths' usage on M2 to M7 |
 | `make early` | early sign-off of the placed database |
 | `make check-floorplan`, `check-floorplan-final` | floorplan and scan check of the placed or the routed database |
 | `make bench` | `signoff run --only design,bench` |
