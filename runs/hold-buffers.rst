@@ -577,3 +577,485 @@ What went unchecked
 -------------------
 
 Classes were assigned at FF only, with the flow's constraints. A buffer that serves loads of two kinds (181 share a ``QN`` net between an ``SI`` pin and logic) counts once, in the class of its worst path. The split between skew and derate for the shift pairs was not worked out pair by pair, so the part that common-path pessimism removal recovers is not given. How many buffers each proposed fix would save was not tried, since that needs a rerun of the clock-tree stage. Why the global-route repair reported 1,500 buffers and left 1,920 was not traced in the repair code. Ring-clock registers and the ``ring_clk`` tree were not examined. The placement of ``u_bank0.wdata_q`` registers in the channel of bank 1 was seen but not followed up.
+
+route-04 at the tree and at global route
+----------------------------------------
+
+Route-04 is the layout run of commit b626778, which gives each bank channel its own clock mouth (``flow/cts_prepare.tcl``), thins the M6 straps over the macros and places the head select at its loads. The figures below were read from its clock-tree database (``4_cts.odb`` with ``4_cts.sdc``) and its global-route database (``5_1_grt.odb`` with ``5_1_grt.sdc``) while detailed routing was still running. There is no extraction yet, so ``corner.tcl`` estimated the wires, from the placement for the tree and from the global route for ``5_1_grt.odb``, whose guides were loaded from the database. Route-03 (commit 5290706) was read at the same two stages in the same way, so each pair of columns compares like with like. Route-03 read this way at global route gives the same 19 port registers over the limit as its sign-off with extracted wires, and its hold buffers fall into the same classes within 21 per class.
+
+The probes ran as for route-03, with the stage database and its constraints selected through ``DB`` and ``SDC``. The budgets' reference for the ``clk`` inputs in route-04's constraints is ``u_stage_a.row_q[1200]/CLK``.
+
+Port registers and insertion
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Port registers are found as before. Route-04 has 3,356 of them and route-03 3,357, and nine registers differ between the two sets. Arrivals are in ps, and the limit is 58.8 ps either side of the port-register mean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run and stage
+     - corner
+     - mean
+     - earliest
+     - latest
+     - worst from the mean
+     - over
+   * - route-03, tree
+     - SS
+     - 455.7
+     - 424.0
+     - 504.7
+     - +49.0 (``u_stage_b.row_q[840]``)
+     - 0
+   * - route-03, tree
+     - TT
+     - 354.9
+     - 320.3
+     - 402.9
+     - +48.0 (``u_stage_b.row_q[842]``)
+     - 0
+   * - route-03, tree
+     - FF
+     - 298.9
+     - 262.9
+     - 347.9
+     - +49.0 (``u_stage_b.row_q[842]``)
+     - 0
+   * - route-04, tree
+     - SS
+     - 472.6
+     - 440.1
+     - 539.0
+     - +66.3 (``u_wb.vwb_pend_reg[3]``)
+     - 23
+   * - route-04, tree
+     - TT
+     - 367.2
+     - 335.9
+     - 430.9
+     - +63.7 (same register)
+     - 22
+   * - route-04, tree
+     - FF
+     - 308.7
+     - 275.0
+     - 370.7
+     - +62.0 (same register)
+     - 14
+   * - route-03, global route
+     - SS
+     - 457.4
+     - 432.3
+     - 543.6
+     - +86.2 (``u_wb.mdr_pend_data[252]``)
+     - 19
+   * - route-03, global route
+     - TT
+     - 347.1
+     - 325.8
+     - 431.3
+     - +84.1 (same register)
+     - 19
+   * - route-03, global route
+     - FF
+     - 285.4
+     - 265.6
+     - 369.4
+     - +84.0 (same register)
+     - 19
+   * - route-04, global route
+     - SS
+     - 447.6
+     - 431.3
+     - 477.5
+     - +29.8 (``u_stage_b.row_q[93]``)
+     - 0
+   * - route-04, global route
+     - TT
+     - 336.3
+     - 321.7
+     - 362.8
+     - +26.5 (same register)
+     - 0
+   * - route-04, global route
+     - FF
+     - 273.9
+     - 260.3
+     - 298.3
+     - +24.3 (same register)
+     - 0
+
+At global route, route-04's port registers span 46.2 ps at SS where route-03's spanned 111.3 ps, and none is over the limit at any corner. The earliest register hangs from the mouth of channel 0 and the latest from the mouth of channel 3. At the tree the placement estimate makes six leaf buffers of the register tree late (``clknet_leaf_0_gclk_regs`` to ``clknet_leaf_3_gclk_regs``, ``clknet_leaf_37_gclk_regs`` and ``clknet_leaf_38_gclk_regs``, above the macros at x 21 to 56 um). They are driven from ``clkbuf_5_1__f_gclk_regs`` and ``clkbuf_5_3__f_gclk_regs`` near x 83 um, and their 102 registers come 63 ps after the register mean at SS under the placement estimate but only 18 ps after it under the global-route estimate. All the tree-stage registers over the limit are among them.
+
+Mean clock arrival (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run and stage
+     - 6,807 registers on ``clk``, SS
+     - TT
+     - FF
+     - 8 SRAM clock pins, SS
+     - TT
+     - FF
+   * - route-03, tree
+     - 457.3
+     - 356.6
+     - 300.6
+     - 415.0
+     - 322.9
+     - 271.6
+   * - route-04, tree
+     - 471.6
+     - 365.8
+     - 307.0
+     - 441.5
+     - 340.7
+     - 285.1
+   * - route-03, global route
+     - 457.9
+     - 347.7
+     - 286.0
+     - 423.8
+     - 322.3
+     - 265.2
+   * - route-04, global route
+     - 449.7
+     - 337.7
+     - 275.1
+     - 432.2
+     - 325.2
+     - 265.1
+
+At global route in route-04 (SS), the 4,945 registers of the register tree average 445.8 ps, the 265 free-running registers 460.2 ps, and the mouths 434.4 (channel 0, 338 registers), 460.9 (channel 1, 408), 464.6 (channel 2, 292) and 472.3 ps (channel 3, 559).
+
+Clock nets across the channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The definition is the one used for route-03. In route-04, no clock net has sinks in two channels, at the tree or at global route, and no net in a channel reaches east of the macros. Four leaf nets of the mouths have sinks in a channel and one above it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - driver at (um)
+     - sinks
+     - global-route length (um)
+   * - ``clknet_leaf_5_gclk_mouth_3``
+     - (178.5, 81.7)
+     - channel 3 25, above 1 (``u_stage_b.row_q[600]``)
+     - 41.0
+   * - ``clknet_leaf_6_gclk_mouth_3``
+     - (180.7, 77.9)
+     - channel 3 27, above 1 (``u_stage_b.row_q[93]``)
+     - 51.9
+   * - ``clknet_leaf_7_gclk_mouth_3``
+     - (183.1, 80.1)
+     - channel 3 27, above 1 (``u_stage_b.row_q[353]``)
+     - 46.2
+   * - ``clknet_leaf_8_gclk_mouth_1``
+     - (84.6, 83.0)
+     - channel 1 23, above 1 (``u_vec.data_q[267]``)
+     - 47.9
+
+Each of the four registers sits in the row that starts at y 86.13 um, across the macro tops at 86.16 um. ``cts_prepare.tcl`` selects channel registers by their origin, so they were hung on the mouth, while their centres fall 0.1 um above the macros. None of these nets crosses a macro. Route-03 had 19 such nets at each of the two stages, ``clknet_5_5_0_gclk`` among them (209.8 um at global route).
+
+Tree levels
+~~~~~~~~~~~
+
+The builder now sees three clock nets below the gate. ``gclk_regs`` carries the 4,945 registers outside the channels, and ``gclk`` itself carries the four mouth buffers, which it treats as macro sinks (``Clock net "gclk" for macros has 4 sinks``). The SRAM buffers of ``cts.tcl`` hang from ``clknet_0_gclk_mouth_*``, one level below the mouths, except ``clkbuf_sram_u_bank0_u_sram_hi``, which hangs from ``clknet_4_1_0_gclk_regs`` because the nearest bank-0 register to that macro's clock pin is ``u_bank0.we_q`` above the macros. The log reports ``[INFO CTS-0036]  inserted 16 delay buffers``. Thirteen of them (``delaybuf_3_clk`` to ``delaybuf_15_clk``) form the chain on the free branch, one more than in route-03, and three (``delaybuf_2_clk`` on the way to the mouths, ``delaybuf_0_clk`` and ``delaybuf_1_clk`` before the mouths of channels 1 and 2) balance the mouths. Each chain buffer adds about 24.5 ps at SS, 317 ps for the chain at the tree and 322 ps at global route.
+
+Mean arrival at each level's output, route-04 at SS (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - tree
+     - global route
+   * - 1
+     - ``clkbuf_0_clk``
+     - 38.9
+     - 39.3
+   * - 2
+     - ``clkbuf_1_0__f_clk``
+     - 63.0
+     - 63.7
+   * - 3
+     - ``u_clk.u_gate.u_icg`` (output ``gclk``)
+     - 104.4
+     - 112.1
+   * - 4 to 6
+     - ``wire11211``, ``wire11210``, ``wire11209``
+     - 208.7
+     - 206.3
+   * - 7
+     - ``clkbuf_regs_1_clk`` (output ``gclk_regs``)
+     - 243.1
+     - 236.5
+   * - 8
+     - ``clkbuf_0_gclk_regs``
+     - 268.1
+     - 263.0
+   * - 9
+     - ``clkbuf_1_*_0_gclk_regs`` (2)
+     - 308.7
+     - 296.7
+   * - 10
+     - ``clkbuf_2_*_0_gclk_regs`` (4)
+     - 353.6
+     - 333.3
+   * - 11
+     - ``clkbuf_4_*_0_gclk_regs`` (16)
+     - 398.6
+     - 370.2
+   * - 12
+     - ``clkbuf_5_*__f_gclk_regs`` (32)
+     - 436.3
+     - 404.7
+   * - 13
+     - ``clkbuf_leaf_*_gclk_regs`` (252)
+     - 476.8
+     - 444.0
+   * - 7
+     - ``delaybuf_2_clk``
+     - 238.9
+     - 235.8
+   * - 8
+     - ``clkbuf_0_gclk``
+     - 266.0
+     - 264.2
+   * - 9
+     - ``clkbuf_1_*_0_gclk`` (2)
+     - 303.5
+     - 303.1
+   * - 10
+     - ``clkbuf_mouth_gclk_0`` and ``_3``
+     - 343.7
+     - 342.1
+   * - 10 to 11
+     - ``delaybuf_0_clk`` and ``delaybuf_1_clk``, then ``clkbuf_mouth_gclk_1`` and ``_2``
+     - 355.2
+     - 358.3
+   * - 11 to 12
+     - ``clkbuf_0_gclk_mouth_*`` (4)
+     - 383.2
+     - 381.6
+   * - 12 to 13
+     - ``clkbuf_1_*__f_gclk_mouth_*`` (8)
+     - 418.7
+     - 417.1
+   * - 13 to 14
+     - ``clkbuf_leaf_*_gclk_mouth_*`` (70)
+     - 456.9
+     - 456.9
+   * - 12 to 13
+     - ``clkbuf_sram_*`` on the mouths (7)
+     - 424.6
+     - 420.3
+   * - 12
+     - ``clkbuf_sram_u_bank0_u_sram_hi``
+     - 486.9
+     - 425.4
+   * - 1 to 13
+     - ``delaybuf_3_clk`` to ``delaybuf_15_clk``
+     - 327.3
+     - 332.7
+   * - 14 to 15
+     - ``clkbuf_regs_0_clk``, ``clkbuf_0_clk_regs``
+     - 376.7
+     - 382.7
+   * - 16
+     - ``clkbuf_1_*__f_clk_regs`` (2)
+     - 409.2
+     - 415.3
+   * - 17
+     - ``clkbuf_leaf_*_clk_regs`` (17)
+     - 454.9
+     - 458.0
+
+The mouth subtrees are three buffers deep against six on the register tree, but they start three or four levels further down, so at global route the mouth leaves end 13 ps after the register-tree leaves (456.9 against 444.0 ps). Every tree cell is ``BUFx24_ASAP7_75t_L`` apart from the gate and the long-wire buffers.
+
+Hold buffers
+~~~~~~~~~~~~
+
+The repair at the tree reported ``[INFO RSZ-0046] Found 2510 endpoints with hold violations.`` and ``[INFO RSZ-0032] Inserted 4348 hold buffers.``, and the one at global route ``[INFO RSZ-0046] Found 519 endpoints with hold violations.`` and ``[INFO RSZ-0032] Inserted 641 hold buffers.``. The instance lists agree. ``4_cts.odb`` has 4,348 ``hold*`` cells more than ``3_place.odb``, and ``5_1_grt.odb`` has 641 more than ``4_cts.odb``, so the gap route-03 showed at global route is gone. The other new cells at the tree are 433 tree buffers (the four mouths and eight SRAM buffers among them), 16 delay buffers, 3 long-wire buffers and 293 dummy loads, and at global route 910 ``wire*`` and ``load_slew*`` buffers of slew repair.
+
+The classes come from ``hold_buffers.tcl`` on ``5_1_grt.odb``. Route-03's columns are those of its sign-off classification above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - route-03, tree
+     - route-03, global route
+     - route-03, all
+     - route-04, tree
+     - route-04, global route
+     - route-04, all
+   * - (a) shift path, QN to SI
+     - 928
+     - 724
+     - 1,652
+     - 873
+     - 205
+     - 1,078
+   * - (b) from input ports
+     - 2,361
+     - 772
+     - 3,133
+     - 2,189
+     - 433
+     - 2,622
+   * - (c) SRAM inputs
+     - 750
+     - 287
+     - 1,037
+     - 1,226
+     - 2
+     - 1,228
+   * - (d) register to register
+     - 6
+     - 137
+     - 143
+     - 60
+     - 1
+     - 61
+   * - (e) other
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - all
+     - 4,045
+     - 1,920
+     - 5,965
+     - 4,348
+     - 641
+     - 4,989
+   * - area (um2)
+     -
+     -
+     - 434.9
+     -
+     -
+     - 363.7
+
+Route-04 carries 976 fewer hold buffers than route-03 at the same stage, with fewer shift, input and register buffers and more SRAM buffers. Of the 1,228 SRAM buffers, 479 serve ``u_bank0.u_sram_hi``, and each of the other macros takes 75 to 127. That macro's clock comes from the register tree at 270.1 ps at FF. The 128 ``u_bank0.wdata_q`` registers that write it hang from the mouth of channel 0 (58 registers, 263.6 ps on average) and from the mouth of channel 1 (70 registers, 278.0 ps), so the macro is not clocked ahead of them as ``cts.tcl`` intends. Altogether 97 of the ``u_bank0.wdata_q`` registers sit in channel 1. Among the inputs, ``vwb_data`` takes 542 buffers (1,097 in route-03) and ``mdr_data`` 1,349 (1,421). The issue registers now come 13 to 19 ps after the reference instead of 3 to 7 ps before it, and the issue ports take 571 buffers (465).
+
+The 1,078 shift buffers serve 930 launching and capturing pairs, against 1,160 in route-03. Between midpoints their clocks are 1.7 ps apart on average (-33.2 to 33.7 ps), and 10 pairs are more than 20 ps apart, where route-03 had 115. The late capture clock still comes 39.8 ps after the early launch clock on average, so the derate on the unshared part of the tree remains the main cause. No pair shares a leaf buffer, as in route-03, since the chains are stitched as before.
+
+Congestion at global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/congestion_map.tcl`` and ``scripts/congestion_picture.py`` were run on route-04's ``5_1_grt.odb`` and ``route.guide``. The picture is ``build/congestion/route-04/apricot_congestion_m6.png``. M6 use in percent of the free tracks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M6
+     - route-03 mean
+     - route-04 mean
+     - route-03 max
+     - route-04 max
+     - route-03 over 100%
+     - route-04 over 100%
+     - route-03 used with no free track
+     - route-04 used with no free track
+   * - macro row (y below 88 um)
+     - 25.4
+     - 26.3
+     - 300.0
+     - 400.0
+     - 136 of 63,364 gcells
+     - 106 of 64,219 gcells
+     - 124
+     - 112
+   * - above
+     - 13.8
+     - 13.7
+     - 133.3
+     - 166.7
+     - 19 of 50,078
+     - 23 of 50,078
+     - 196
+     - 183
+
+With the sparser straps, 855 more gcells of the macro row have free M6 tracks. Channel mouths (y 80 to 100 um), demand over free tracks, the worst gcell, and gcells with demand but no free track, route-03 then route-04:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - channel 0
+     - channel 1
+     - channel 2
+     - channel 3
+   * - M2
+     - 41.7% 146% 0, 37.9% 169% 0
+     - 62.4% 162% 0, 69.7% 150% 0
+     - 69.1% 154% 0, 67.0% 150% 0
+     - 61.0% 131% 0, 56.2% 131% 0
+   * - M3
+     - 54.5% 112% 0, 51.0% 106% 0
+     - 72.4% 125% 0, 74.6% 125% 0
+     - 80.8% 119% 0, 77.9% 120% 0
+     - 66.0% 112% 0, 60.7% 112% 0
+   * - M4
+     - 23.5% 83% 0, 18.3% 83% 0
+     - 48.7% 108% 0, 53.6% 108% 0
+     - 57.6% 125% 0, 52.2% 108% 0
+     - 45.0% 92% 0, 42.4% 92% 0
+   * - M5
+     - 38.4% 120% 0, 30.9% 140% 0
+     - 62.3% 114% 0, 61.9% 114% 0
+     - 74.5% 120% 0, 70.1% 120% 0
+     - 55.4% 125% 0, 52.0% 114% 0
+   * - M6
+     - 11.3% 200% 11, 13.1% 100% 0
+     - 41.5% 300% 10, 42.1% 200% 21
+     - 50.0% 300% 27, 43.8% 300% 18
+     - 31.9% 133% 5, 32.8% 100% 4
+   * - M7
+     - 18.0% 100% 0, 17.2% 83% 0
+     - 37.9% 100% 0, 38.8% 88% 0
+     - 52.9% 112% 0, 52.4% 100% 0
+     - 28.1% 100% 0, 19.6% 100% 1
+
+Commands
+~~~~~~~~
+
+``RESULTS`` is route-04's results folder and ``SCRATCH`` a working folder with one subfolder a stage::
+
+    for stage in 3_place 4_cts 5_1_grt; do
+      DB=$RESULTS/$stage.odb OUT=$SCRATCH/cells_$stage.txt \
+        openroad -threads 1 -exit -no_init -no_splash scripts/analysis/cells.tcl
+    done
+    for stage in 4_cts 5_1_grt; do
+      DB=$RESULTS/$stage.odb OUT=$SCRATCH/$stage/tree_nets.txt \
+        openroad -threads 1 -exit -no_init -no_splash scripts/analysis/clock_tree.tcl
+      for corner in SS TT FF; do
+        CORNER=$corner DB=$RESULTS/$stage.odb SDC=$RESULTS/$stage.sdc OUT=$SCRATCH/$stage/arrivals_$corner.txt \
+          openroad -threads 4 -exit -no_init -no_splash scripts/analysis/clock_arrivals.tcl
+      done
+    done
+    DB=$RESULTS/5_1_grt.odb SDC=$RESULTS/5_1_grt.sdc OUT=$SCRATCH/5_1_grt/hold_classes.txt \
+      openroad -threads 4 -exit -no_init -no_splash scripts/analysis/hold_buffers.tcl
+    CLASSES=$SCRATCH/5_1_grt/hold_classes.txt DB=$RESULTS/5_1_grt.odb SDC=$RESULTS/5_1_grt.sdc \
+      OUT=$SCRATCH/5_1_grt/scan_pairs.txt openroad -threads 4 -exit -no_init -no_splash scripts/analysis/scan_pairs.tcl
+    REFERENCE='u_stage_a.row_q[1200]' tclsh scripts/analysis/summary.tcl $SCRATCH/5_1_grt
+    CONGESTION_ODB=$RESULTS/5_1_grt.odb CONGESTION_OUT=build/congestion/route-04 \
+      openroad -exit -no_init -no_splash -threads 4 scripts/congestion_map.tcl
+    $PYTHON_EXE scripts/congestion_picture.py build/congestion/route-04/grid.txt $RESULTS/route.guide M6 \
+      build/congestion/route-04/apricot_congestion_m6.png
+
+Route-03's two stages were read with the same commands from its own results folder. ``summary.tcl`` now also prints the worst port register, the SRAM pins' mean and the tree cells by level, which gave the level table, and it leaves out shift pairs with a ring register (one in route-04). ``clock_tree.tcl`` takes the length of a net from its detailed route, else from its global route, else from the box of its pins. Without ``PARASITICS``, ``corner.tcl`` logs which estimate it used (``wires estimated from the global_routing`` on both ``5_1_grt.odb`` databases).
+
+What went unchecked
+~~~~~~~~~~~~~~~~~~~
+
+All route-04 figures rest on estimated wires, and none has been checked against extraction, which waits for the routed database. Route-03's tree-stage figures show how far a placement estimate can be from the routed result, since at the tree they put no port register over the limit and sign-off found 19. Route-04's hold buffers were classed at global route, route-03's at sign-off, with FF and the flow's constraints in both. Detailed routing may add or remove buffers. The M6 picture was made but the M7 one was not. The two register sets behind the 3,356 and 3,357 port registers were not traced. Whether hanging ``clkbuf_sram_u_bank0_u_sram_hi`` from the mouth of channel 0 would remove most of its 479 buffers was not tried.

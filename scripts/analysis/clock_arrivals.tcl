@@ -1,4 +1,4 @@
-# usage: CORNER=SS|TT|FF RESULTS=... PARASITICS=... OUT=... openroad -threads 4 -exit -no_init -no_splash scripts/analysis/clock_arrivals.tcl
+# usage: CORNER=SS|TT|FF RESULTS=... [DB=... SDC=...] [PARASITICS=...] OUT=... openroad -threads 4 -exit -no_init -no_splash scripts/analysis/clock_arrivals.tcl
 source [file join [file dirname [info script]] corner.tcl]
 read_corner $::env(CORNER)
 report_worst_slack -min

@@ -35,6 +35,29 @@ proc driver_of {net} {
   return NULL
 }
 
+# routed length, else global route, else half the pins' box
+set global_routed [grt::have_routes]
+proc wire_length {net} {
+  if {[$net getWire] ne "NULL" || $::global_routed} {
+    set option [expr {[$net getWire] ne "NULL" ? "-detailed_route" : "-global_route"}]
+    with_output_to_variable text [list report_wire_length -net [$net getName] $option]
+    set length 0.0
+    regexp {length: ([0-9.]+)um} $text -> length
+    return $length
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [center $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
 # walk down from the clock port, one level per cell
 set nets [list [list [$block findNet clk] 0]]
 set out [open $::env(OUT) w]
@@ -72,9 +95,7 @@ while {[llength $nets]} {
         }
       }
     }
-    with_output_to_variable text [list report_wire_length -net [$net getName] -detailed_route]
-    set length 0.0
-    regexp {length: ([0-9.]+)um} $text -> length
+    set length [wire_length $net]
     puts $out [format "%d %s %s %s %.2f %.2f %d %.1f %s" $level [$net getName] $driver_name $master \
       $dx $dy $sinks $length [join [lmap {key value} $regions {string cat $key:$value}] ,]]
   }

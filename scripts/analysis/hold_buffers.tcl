@@ -1,4 +1,4 @@
-# usage: RESULTS=... PARASITICS=... OUT=... openroad -threads 4 -exit -no_init -no_splash scripts/analysis/hold_buffers.tcl
+# usage: RESULTS=... [DB=... SDC=...] [PARASITICS=...] OUT=... openroad -threads 4 -exit -no_init -no_splash scripts/analysis/hold_buffers.tcl
 source [file join [file dirname [info script]] corner.tcl]
 read_corner FF
 report_worst_slack -min

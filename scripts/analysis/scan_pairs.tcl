@@ -1,4 +1,4 @@
-# usage: CLASSES=... RESULTS=... PARASITICS=... OUT=... openroad -threads 4 -exit -no_init -no_splash scripts/analysis/scan_pairs.tcl
+# usage: CLASSES=... RESULTS=... [DB=... SDC=...] [PARASITICS=...] OUT=... openroad -threads 4 -exit -no_init -no_splash scripts/analysis/scan_pairs.tcl
 source [file join [file dirname [info script]] corner.tcl]
 read_corner FF
 report_worst_slack -min

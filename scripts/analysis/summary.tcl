@@ -1,5 +1,6 @@
-# usage: tclsh scripts/analysis/summary.tcl SCRATCH, after the probes have written their tables there
+# usage: [REFERENCE=register] tclsh scripts/analysis/summary.tcl SCRATCH, after the probes have written their tables there
 set scratch [lindex $argv 0]
+set reference_register [expr {[info exists env(REFERENCE)] ? $env(REFERENCE) : {u_wb.vwb_pend_reg[6]}}]
 
 proc lines {file} {
   set handle [open $file]
@@ -19,7 +20,8 @@ proc mid {early late} {
 # hold buffers by class
 set classes {}
 set area_of {}
-foreach line [lines $scratch/hold_classes.txt] {
+set class_lines [expr {[file exists $scratch/hold_classes.txt] ? [lines $scratch/hold_classes.txt] : {}}]
+foreach line $class_lines {
   lassign $line name class area
   dict incr classes $class
   dict set area_of $class [expr {[dict exists $area_of $class] ? [dict get $area_of $class] + $area : $area}]
@@ -32,6 +34,7 @@ dict for {class count} $classes {
 foreach corner {SS TT FF} {
   set all {}
   set ports {}
+  set port_names {}
   set branch {}
   foreach line [lines $scratch/arrivals_$corner.txt] {
     if {[lindex $line 0] ne "register" || [lindex $line 2] eq "ring"} {
@@ -44,6 +47,7 @@ foreach corner {SS TT FF} {
     dict set clock_of $corner $name $arrival
     if {$side ne "-"} {
       lappend ports $arrival
+      lappend port_names $name
     }
   }
   set port_mean [mean $ports]
@@ -52,12 +56,45 @@ foreach corner {SS TT FF} {
     $corner [llength $all] [mean $all] [mean [dict get $branch gclk]] [mean [dict get $branch clk_regs]] \
     [llength $ports] $port_mean [tcl::mathfunc::min {*}$ports] [tcl::mathfunc::max {*}$ports] $over]
   dict set all_mean $corner [mean $all]
+  set worst 0.0
+  foreach value $ports name $port_names {
+    if {abs($value - $port_mean) > abs($worst)} {
+      set worst [expr {$value - $port_mean}]
+      set worst_name $name
+    }
+  }
+  set srams [lmap line [lines $scratch/arrivals_$corner.txt] {
+    expr {[lindex $line 0] eq "sram" ? [mid {*}[lrange $line 5 6]] : [continue]}
+  }]
+  puts [format "%s worst from the port mean %+.1f ps (%s), %d SRAM clock pins mean %.1f" $corner \
+    $worst $worst_name [llength $srams] [mean $srams]]
+}
+
+# tree cells by level and name, mean output arrival
+foreach corner {SS TT FF} {
+  set families {}
+  foreach line [lines $scratch/arrivals_$corner.txt] {
+    if {[lindex $line 0] ne "cell"} {
+      continue
+    }
+    lassign $line kind level tree cell master net in_early in_late out_early out_late
+    regsub -all {[0-9]+} $cell {*} family
+    dict lappend families [list $level $tree $family] [list [mid $in_early $in_late] [mid $out_early $out_late] $master]
+  }
+  foreach key [lsort -command {apply {{a b} {
+    expr {[lindex $a 0] != [lindex $b 0] ? [lindex $a 0] - [lindex $b 0] : [string compare [lrange $a 1 2] [lrange $b 1 2]]}
+  }}} [dict keys $families]] {
+    set rows [dict get $families $key]
+    puts [format "%s level %2d %-8s %-36s %4d cells, input %.1f, output %.1f, %s" $corner {*}$key [llength $rows] \
+      [mean [lmap row $rows {lindex $row 0}]] [mean [lmap row $rows {lindex $row 1}]] \
+      [join [lsort -unique [lmap row $rows {lindex $row 2}]] ,]]
+  }
 }
 
 # input buffers: the capturing register's clock against the budgets' reference
-set reference [dict get $clock_of FF {u_wb.vwb_pend_reg[6]}]
+set reference [dict get $clock_of FF $reference_register]
 set groups {}
-foreach line [lines $scratch/hold_classes.txt] {
+foreach line $class_lines {
   lassign $line name class area source_kind source start end sinks
   if {$class ne "input"} {
     continue
@@ -83,9 +120,19 @@ dict for {group captures} $groups {
 }
 
 # shift paths with hold buffers
+if {![file exists $scratch/scan_pairs.txt]} {
+  exit
+}
 set pairs [lrange [lines $scratch/scan_pairs.txt] 1 end]
 set skews [lmap pair $pairs {lindex $pair 4}]
-set nominal [lmap pair $pairs {expr {[dict get $clock_of FF [lindex $pair 1]] - [dict get $clock_of FF [lindex $pair 0]]}}]
+# pairs with a ring register have no clk arrival
+set nominal [lmap pair $pairs {
+  lassign $pair launch capture
+  if {![dict exists $clock_of FF $launch] || ![dict exists $clock_of FF $capture]} {
+    continue
+  }
+  expr {[dict get $clock_of FF $capture] - [dict get $clock_of FF $launch]}
+}]
 puts [format "scan pairs, skew between midpoints mean %.1f, from %.1f to %.1f, %d over 20 ps" [mean $nominal] \
   [tcl::mathfunc::min {*}$nominal] [tcl::mathfunc::max {*}$nominal] [llength [lmap value $nominal {expr {$value > 20 ? 1 : [continue]}}]]]
 set same [llength [lmap pair $pairs {expr {[lindex $pair 8] eq [lindex $pair 9] ? 1 : [continue]}}]]
