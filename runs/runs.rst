@@ -136,3 +136,13 @@ Every run is at 850 MHz (1.176 ns), slow corner (SS), ``func`` mode, with the fl
      - 3,763 after 64 iterations of the second round
      - not kept
      - ``eco-02.rst``
+   * - hold-01
+     - c34a8ec (branch ``exp/hold-delay-cells``)
+     - global route with repair, delay cells freed for hold repair
+     - +1.7 (global route)
+     - 0 (global route)
+     - +10.0 (global route, FF, 2,875 hold cells)
+     - 0 after 10 extra iterations
+     - not routed
+     - not measured
+     - ``hold-01.rst``
