@@ -149,7 +149,24 @@ global_route -start_incremental
 repair_design -slew_margin 10 -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# unchanged cells stay put
+# In eco-02 the legalizer moved hundreds of untouched cells to make room,
+# and the router could not clear their kept wires (3,763 markers). Only new
+# and resized cells move now.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+      [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # new, moved and resized cells lose the wires of their nets, and so do
 # the cells beside them: in eco-01 a pin next to a moved cell lost its
