@@ -33,7 +33,7 @@ The last column names the test or run that covers each row and gives its result.
      - serious
      - To refuse a transfer in the cycle in which ``rst_n`` arrives, the ready and valid outputs would need a path from the ``rst_n`` pin to the output pin, with 1,176 - 470 - 640 - 35 = 30 ps for ``mop_valid`` and about 200 ps for ``iss_ready``. With registered outputs alone, a beat completes at the edge at which the logic behind the port resets.
      - ``rst_n`` is registered beside its pin as ``rst_q``, which resets the logic one edge later. The port handshake registers are cleared while ``rst_n`` or ``rst_q`` is asserted, and no combinational path runs from ``rst_n`` to an output.
-     - ``core_reset`` and ``random`` runs pass, with a beat offered on every port at the first edge of reset and in the first cycles after release, and the handshake rules checked at every edge. A timing report of paths from ``rst_n`` to the outputs of the built netlist has not been recorded.
+     - ``core_reset`` and ``random`` runs pass, with a beat offered on every port at the first edge of reset and in the first cycles after release, and the handshake rules checked at every edge. On route-04's routed netlist, ``make handoff-figures`` finds no path from ``rst_n`` to any output, both by a search of the timing graph and by the timer (``runs/route-04-handoff.txt``). The script fails on a small netlist that has such a path.
    * - R5
      - serious
      - Configuration crossed to the core on a toggle. After an even number of ring writes the toggle is back at 0, so a reset of either domain alone makes no edge and the core keeps stale values. After writes to ``CTRL`` (``CLK_ON`` 1) and ``AGE``, a ring reset returns ``CLK_ON`` to 0 without an edge, the core keeps the override, and the datapath never sleeps.
@@ -48,7 +48,7 @@ The last column names the test or run that covers each row and gives its result.
      - serious
      - (a) The issue queues were not in the clock-gate enable, so an issue beat accepted in cycle N opened the gate for one edge and the operation waited with the datapath stopped. (b) A write-back offered in the cycle in which occupancy drops is acknowledged while its input register gets no edge, and the data is lost. A ready that followed the enable would need a path from ``iss_valid`` to ``vwb_ready`` with 1,176 - 470 - 590 - 35 = 81 ps.
      - Issue queue occupancy is an enable term, registered with the others in one hold register. ``vwb_ready`` and ``mdr_ready`` are built only from registers, a free input entry and the port's own wake register, whose term the hold register also holds. ``iss_valid`` and the reset only add edges, and ``iss_valid`` stays one OR level from the gate.
-     - ``sleep`` run passes, with an issue beat, a write-back or both offered at every offset from 4 cycles before to 12 after the last row pair of a burst. The assertions in ``clk_ctrl`` that a write-back handshake or a non-empty issue queue implies the enable are active in every run and hold. A timing report of paths from ``iss_valid`` or ``rst_n`` to either ready on the built netlist has not been recorded.
+     - ``sleep`` run passes, with an issue beat, a write-back or both offered at every offset from 4 cycles before to 12 after the last row pair of a burst. The assertions in ``clk_ctrl`` that a write-back handshake or a non-empty issue queue implies the enable are active in every run and hold. On route-04's routed netlist, ``make handoff-figures`` finds no path from ``iss_valid`` or ``rst_n`` to ``vwb_ready`` or ``mdr_ready`` (``runs/route-04-handoff.txt``), and it fails on a small netlist that has one.
    * - M1
      - minor
      - The sustained run's random write-back registers hit registers that accepted operations still have to read. The Interface leaves the result undefined, so the run would report false mismatches.
@@ -78,12 +78,12 @@ The last column names the test or run that covers each row and gives its result.
      - minor
      - With the write-data select inside the channel, about 790 wires cross an 18 um channel mouth that offers about 650 M5 and M7 tracks before straps.
      - The write-data select stands just north of the mouth, so one write bus enters and about 530 wires cross. Wires may leave over the macros on M5 to M7, and the channel width is judged at global route.
-     - Global routing in route-01 overflowed only in the channel of bank 2 and at its mouth, by one track on 15 edges, and cleared after 15 extra iterations. route-02 overflowed only in that channel and cleared after 18. route-03 cleared after 15 and ends detailed routing with no marker. The congestion at each mouth of the current layout has not been recorded.
+     - Global routing in route-01 overflowed only in the channel of bank 2 and at its mouth, by one track on 15 edges, and cleared after 15 extra iterations. route-02 overflowed only in that channel and cleared after 18. route-03 cleared after 15 and route-04 after 14, and both end detailed routing with no marker. In route-04 the demand at each mouth at global route is at most 77.9% of the free tracks on any layer from M2 to M7 (``runs/route-04.rst``).
    * - M7
      - minor
      - The gate's early clock was taken as 250 ps. A stock clock tree can insert up to 480 ps below the gate, which leaves 671 - 480 - 55 = 136 ps for the enable path from ``iss_valid``.
      - The early clock is read from the clock tree report. Superseded by D2, which takes ``iss_valid`` off the gate.
-     - Path report of the enable path into the ``cg_cell``. It has +554.3 ps after clock tree synthesis (cts-01) and +577.4 ps on the routed design (route-03).
+     - Path report of the enable path into the ``cg_cell``. It has +554.3 ps after clock tree synthesis (cts-01), +577.4 ps on the routed design of route-03 and +551.9 ps at SS (+276.1 ps hold at FF) on route-04 with sign-off's parasitics (``make handoff-figures``).
 
 Review of the design as built
 -----------------------------
@@ -108,7 +108,7 @@ The specification as built was reviewed against the requirements and the reviewe
      - serious
      - The direct ``iss_valid`` term of the clock-gate enable drove no register, since the issue queues run on the free clock and ``hold_q`` already enables the first edge that uses an accepted beat. It still set the enable's critical path. From place-03's +357.0 ps less the trial tree's 436 ps lead of the gate clock, the path would miss by about 79 ps after the clock tree.
      - The gate enable is ``hold_q`` alone, and ``iss_valid`` ends at its D pin. Every bench run passes with the change.
-     - ``sleep`` and ``latency`` runs pass with the assertions in ``clk_ctrl``. The path from ``hold_q`` into the gate has +554.3 ps after clock tree synthesis (cts-01) and +577.4 ps on the routed design (route-03).
+     - ``sleep`` and ``latency`` runs pass with the assertions in ``clk_ctrl``. The path from ``hold_q`` into the gate has +554.3 ps after clock tree synthesis (cts-01) and +551.9 ps on route-04 with sign-off's parasitics.
    * - D3
      - serious
      - After a core reset, the reload capture clears ``reload_req`` and raises ``cfg_ack``. A second core reset seven cycles later raises ``reload_req`` again before the ring has seen it fall, because the two crossings differ in delay by up to a cycle. The ring side, which sent on the rising edge of ``reload_req``, saw no edge, and the core left reset with ``CLK_ON`` 0 and ``AGE_LIMIT`` 3 while the ring held ``CLK_ON`` 1.
@@ -144,3 +144,48 @@ The plan was read a second time against the requirements by a reviewer who had n
      - The core raises its status request, and a one-cycle core reset clears its handshake about 24 ns later while the ring is still synchronizing the request. The core then reloads the snapshot at once, and the ring can capture a changing status word.
      - The snapshot register was already left out of the core reset. Its reload after a core reset now waits 36 core cycles (42.3 ns), longer than the 40 ns round trip, where it waited 31 (37.6 ns). A read shortly after a core reset can then return a value from before it, and the Interface now states that bound.
      - ``statusreset`` passes, with 101 pairs of one-cycle core resets, the second 0 to 100 cycles after the first, under traffic, with the status registers read back to back.
+
+Findings on route-03
+--------------------
+
+The records and scripts of route-03 were read after its sign-off run. Nothing was run for the reading. Each finding was then taken into route-04 (commit b626778) or an experiment beside it, and the last column gives what that run showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 28 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - C1
+     - serious
+     - The macros block M1 to M4, so M6 is the only horizontal signal layer over the macro row, and the macro grid laid two M6 straps every 5.4 um there. ``clknet_5_5_0_gclk`` took about 130 um of wire for a 45 um span between two bank channels, and ``net15662`` did the same.
+     - The macro grid's M6 straps stand at 21.6 um. Nets still cross between channels because the placer puts some of one bank's logic in another bank's channel.
+     - route-04: static drop 1.42% against 3%. M6 use over the macro row at global route 26.3% of the free tracks (route-03 25.4%), 106 gcells over 100% (136), ``doc/images/apricot_congestion_m6.png``. The worst slew pins still hang from a net from channel 2 to channel 0 (``net9801``, 560 ps), so the cross-channel placement stays open.
+   * - C2
+     - serious
+     - Seven clock nets had sinks in two bank channels. Port registers on them were clocked up to 94 ps late at SS, against 58.8 ps.
+     - Each channel's registers hang from a BUFx24 at the channel's north end before the tree is built, so the builder makes one tree per channel, entered through its mouth.
+     - route-04: no clock net has sinks in two channels, at the tree or at global route. Port-register spread at global route +29.8, +26.5 and +24.3 ps at SS, TT and FF, and sign-off port skew 37.4 ps. The mean insertion is 415 ps at SS, and the free branch still carries 13 delay buffers (hold-buffers).
+   * - C3
+     - minor
+     - The tree and global-route repair added 5,965 hold buffers, about 12% of the cells.
+     - Classified by path class. The largest class is the inputs (3,133), whose need comes from the flow's 20 ps guard, the 8 ps hold uncertainty, the repair margin and the derate on the unshared part of the tree. Only BUFx2 can be used, because the platform bars the delay cells.
+     - route-04: 4,989 hold buffers. hold-01, to global route with the delay cells freed: 2,875 hold cells, 42% fewer, not carried into the closing run. route-04 also showed 479 buffers on the inputs of ``u_bank0.u_sram_hi``, whose clock was hung from the register tree.
+   * - C4
+     - serious
+     - ``vop_src`` outputs missed by 22.7 ps from ``u_vec.head_sel_q[0]`` through six buffers, the register standing 70 um from its selects.
+     - Synthesis merges the four copies of the register into one. The flow moves it to the centre of its selects before repair builds the fan-out tree.
+     - route-04: no ``vop_src`` output misses. The remaining output miss is ``mdr_ready`` (-16.1 ps on 3 endpoints), from a wake register about 290 um from its pin.
+   * - C5
+     - serious
+     - The repairs on the routed databases (eco-01, eco-02) changed hundreds of cells and left router markers, so nothing repaired was signed off.
+     - The bulk of closure moved before detailed routing (C1, C2, C4). The ECO keeps every untouched cell in place around legalization.
+     - route-04 is signed off without repair. eco-03 on route-04 is recorded in its run record.
+   * - C6
+     - minor
+     - The plan expected congestion at the four channel mouths at global route (M6 of the first review).
+     - The usage at each mouth is drawn from the global-route guides on every layer (``make picture-congestion``).
+     - route-04: demand at the mouths (y 80 to 100 um) is at most 77.9% of the free tracks on any layer (M3 at bank 2), and overflow cleared after 14 extra iterations.

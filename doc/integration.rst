@@ -3,7 +3,7 @@ Integration notes
 
 Apricot-OSU is the hard block ``apricot``, which the compute unit places once in every 8-lane slice, 1,280 copies in all. The block is a rectangle of 239.76 x 159.84 um that holds the eight register-file macros, and it is closed as one flat level in ASAP7. Its ports work on ``clk`` at 850 MHz, except the configuration ring, which works on ``ring_clk``. The ports and their behavior are defined in the Interface document and the design in the Specification. The sign-off status of the block is given in the Status section of the README.
 
-The closing layout run has not finished. Each figure below that depends on a layout run is given in a table with the run named beside it, at present route-03, and will be replaced by the figure of the closing run.
+Each figure below that depends on a layout run is given in a table with the run named beside it. The figures are those of route-04 (commit b626778), the layout of release 1.0.
 
 Outline and pins
 ----------------
@@ -117,11 +117,11 @@ The static IR drop may reach 3% on each rail, counted from the chip supply to a 
      - value
      - run
    * - drop of the block's grid from its M9 pins
-     - 0.73% (5.1 mV)
-     - route-03
+     - 1.42% (9.9 mV)
+     - route-04
    * - left to the compute unit and the levels above, on each rail
-     - 2.27%
-     - route-03
+     - 1.58%
+     - route-04
 
 Clocks
 ------
@@ -163,38 +163,38 @@ The port budgets count from the mean clock arrival at the block's registers. The
      - FF
      - run
      - measured by
-   * - mean ``clk`` arrival at the 6,807 registers, the budget reference
-     - 420.2 ps
-     - 320.3 ps
-     - 263.9 ps
-     - route-03
-     - clock-tree analysis of the routed database (the same SS mean as the port skew check of ``make signoff``)
+   * - mean ``clk`` arrival at the registers, the budget reference
+     - 415.4 ps
+     - 313.0 ps
+     - 255.4 ps
+     - route-04
+     - ``make signoff`` (figure ``clock_arrival_clk``)
    * - ``clk`` clock tree path, rising, min to max
-     - 347.7 to 502.1 ps
-     - 265.5 to 404.0 ps
-     - 218.8 to 349.1 ps
-     - route-03
+     - 356.3 to 441.4 ps
+     - 270.0 to 337.1 ps
+     - 221.3 to 279.4 ps
+     - route-04
      - ``make views``
    * - ``clk`` pin capacitance
-     - 5.21 fF
-     - 5.57 fF
-     - 6.13 fF
-     - route-03
+     - 5.08 fF
+     - 5.44 fF
+     - 6.00 fF
+     - route-04
      - ``make views``
    * - ``ring_clk`` clock tree path, rising, min to max
-     - 50.6 to 55.9 ps
-     - 39.1 to 43.8 ps
-     - 32.8 to 37.3 ps
-     - route-03
+     - 50.8 to 57.1 ps
+     - 39.3 to 44.9 ps
+     - 32.9 to 38.2 ps
+     - route-04
      - ``make views``
    * - ``ring_clk`` pin capacitance
-     - 3.80 fF
-     - 3.98 fF
-     - 4.26 fF
-     - route-03
+     - 3.91 fF
+     - 4.10 fF
+     - 4.37 fF
+     - route-04
      - ``make views``
 
-The mean arrival of ``ring_clk`` at its registers was not recorded for route-03. It lies within the clock tree path of the same corner.
+The mean arrival of ``ring_clk`` at its registers is 67.7 ps at SS, 50.6 ps at TT and 41.4 ps at FF in route-04 (``make signoff``, figure ``clock_arrival_ring_clk``).
 
 Port budgets
 ------------
@@ -293,27 +293,27 @@ Full scan uses 12 chains, from ``scan_in[k]`` to ``scan_out[k]``, with one ``sca
      - ``clk``
      - 618
      - not inverted
-     - route-03
+     - route-04
    * - 1 to 4
      - ``clk``
      - 619 each
      - inverted
-     - route-03
+     - route-04
    * - 5
      - ``clk``
      - 618
      - not inverted
-     - route-03
+     - route-04
    * - 6 to 10
      - ``clk``
      - 619 each
      - inverted
-     - route-03
+     - route-04
    * - 11
      - ``ring_clk``
      - 51
      - inverted
-     - route-03
+     - route-04
 
 ``scan_en`` is held constant in the sign-off timing of both modes. The flow times a change of it over eight core periods (9.4 ns), so it should change only while both clocks run at the shift period or are stopped.
 
@@ -397,24 +397,24 @@ Internal timing and idle power
      - run
    * - arbiter turn bits, wait counters and aged flags
      - 37
-     - +381.7 ps
-     - +20.0 ps
-     - route-03
+     - +410.8 ps
+     - +12.6 ps
+     - route-04
    * - next-row address of the A and B streams
      - 20
-     - +408.0 ps
-     - +17.9 ps
-     - route-03
+     - +315.5 ps
+     - +26.6 ps
+     - route-04
    * - bank address, chip enable and write enable
      - 40
-     - +411.0 ps
-     - +24.0 ps
-     - route-03
+     - +462.4 ps
+     - +26.8 ps
+     - route-04
    * - first stage of the crossbar select pipeline
      - 32
-     - +506.1 ps
-     - +29.3 ps
-     - route-03
+     - +497.9 ps
+     - +29.4 ps
+     - route-04
 
 .. list-table::
    :header-rows: 1
@@ -424,24 +424,24 @@ Internal timing and idle power
      - run
      - measured by
    * - enable of the root clock gate, setup slack at SS
-     - +577.4 ps
-     - route-03
+     - +551.9 ps
+     - route-04
      - ``make handoff-figures``
    * - enable of the root clock gate, hold slack at FF
-     - +260.9 ps
-     - route-03
+     - +276.1 ps
+     - route-04
      - ``make handoff-figures``
    * - paths from ``rst_n`` to any output
      - none
-     - route-03
+     - route-04
      - ``make handoff-figures``
    * - paths from ``iss_valid`` or ``rst_n`` to ``vwb_ready`` or ``mdr_ready``
      - none
-     - route-03
+     - route-04
      - ``make handoff-figures``
    * - idle standard-cell power against full load (limit 15%)
-     - 9.1% (2.339 mW against 25.619 mW)
-     - route-03
+     - 8.6% (2.153 mW against 24.942 mW)
+     - route-04
      - ``make check-idle-power``
 
 The idle ratio is measured at the typical corner on the routed netlist with extracted parasitics, with the activity of the sustained and the idle windows of the ``workload`` test.
@@ -494,16 +494,16 @@ Each Liberty view is written in an OpenROAD session of its own that loads only i
      - value
      - run
    * - database of the committed views
-     - routed database of commit 5290706, not signed off
-     - route-03
+     - routed database of commit b626778, not signed off
+     - route-04
    * - ``mop_valid`` clock-to-output, rising, at 1.44 fF
-     - 585.9 ps at SS, 447.6 ps at TT, 370.0 ps at FF
-     - route-03
+     - 526.0 ps at SS, 391.2 ps at TT, 315.5 ps at FF
+     - route-04
 
 What stays open
 ---------------
 
-The committed views and all figures marked route-03 are renewed from the closing layout run. The sign-off misses that route-03 left are these.
+The committed views come from route-04. The sign-off misses that it left are these, and ``signoff/pending`` gives their causes.
 
 .. list-table::
    :header-rows: 1
@@ -512,34 +512,22 @@ The committed views and all figures marked route-03 are renewed from the closing
      - result
      - limit
      - run
-   * - setup at SS, inputs
-     - -38.9 ps on 2 endpoints (``mdr_data[235]`` to ``u_wb.mdr_pend_data[235]``)
-     - 0
-     - route-03
    * - setup at SS, outputs
-     - -22.7 ps on 24 endpoints (``u_vec.head_sel_q[0]`` to ``vop_src0[128]``)
+     - -16.1 ps on 3 endpoints (``u_clk.mdr_wake`` to ``mdr_ready``)
      - 0
-     - route-03
+     - route-04
    * - hold at FF
-     - -3.0 ps on 1 path (``u_wb.vwb_pend_data[175]`` to ``u_bank2.wdata_q[175]``)
+     - -2.3 ps on 4 scan shift paths (``u_vec.vec_addr[31]`` to ``u_arb.age_q[4]``)
      - 0
-     - route-03
-   * - skew of the port registers at SS
-     - 87.4 ps on 19 of 3,357 registers
-     - 58.8 ps
-     - route-03
+     - route-04
    * - slew at SS
-     - 110 pins over, worst 818 ps
+     - 36 pins over, worst 560 ps
      - 320 ps
-     - route-03
-   * - capacitance at SS
-     - 1 pin, 48.4 fF
-     - 46.08 fF
-     - route-03
+     - route-04
    * - DRC of the GDS
      - Clean on a sample of 77 of 384 windows. The kit has no antenna rules, and LVS traced the metal to the cell pins without extracting devices.
      -
-     - route-03
+     - route-04
 
 Timing through the macros rests on their typical-only Liberty view, derated by 10% at all corners, so any figure that involves a macro is an estimate. These points also remain open for the integration.
 
@@ -551,11 +539,11 @@ Timing through the macros rests on their typical-only Liberty view, derated by 1
      - state
      - run
    * - reference voltage of the IR drop
-     - The drop is recorded as 0.73% and as 5.1 mV, which implies a reference of 0.70 V, while the Specification states the 3% as 18.9 mV at 0.63 V. Until this is settled, the compute unit should budget its share in percent of the supply.
-     - route-03
+     - The drop is recorded as 1.42% and as 9.9 mV, which implies a reference of 0.70 V, while the Specification states the 3% as 18.9 mV at 0.63 V. Until this is settled, the compute unit should budget its share in percent of the supply.
+     - route-04
    * - minimum input delay
-     - Sign-off assumes 0. The block holds 3,133 hold buffers on paths from its input ports, and a minimum above 0 that the compute unit can guarantee would let the flow remove many of them.
-     - route-03
+     - Sign-off assumes 0. The block holds 2,622 hold buffers on paths from its input ports (classed at global route), and a minimum above 0 that the compute unit can guarantee would let the flow remove many of them.
+     - route-04
    * - figures not measured
-     - The mean arrival of ``ring_clk`` at its registers, timing at TT, hold at SS and the ``shift`` mode are not among the hand-off timing figures.
-     - route-03
+     - Timing at TT, hold at SS and the ``shift`` mode are not among the hand-off timing figures.
+     - route-04
