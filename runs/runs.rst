@@ -136,6 +136,16 @@ Every run is at 850 MHz (1.176 ns), slow corner (SS), ``func`` mode, with the fl
      - 3,763 after 64 iterations of the second round
      - not kept
      - ``eco-02.rst``
+   * - route-04
+     - b626778 (RTL 327281f), clean checkout
+     - GDS and the whole sign-off run
+     - met on register endpoints (sign-off, SS); outputs -16.1 (3 endpoints)
+     - outputs -24.4
+     - -2.3 (sign-off, FF, 4 endpoints)
+     - 0 after 14 extra iterations
+     - 0 router markers; deck: none on 77 of 384 windows
+     - 6,450.3
+     - ``route-04.rst``
    * - hold-01
      - c34a8ec (branch ``exp/hold-delay-cells``)
      - global route with repair, delay cells freed for hold repair
