@@ -183,7 +183,7 @@ The records and scripts of route-03 were read after its sign-off run. Nothing wa
      - serious
      - The repairs on the routed databases (eco-01, eco-02) changed hundreds of cells and left router markers, so nothing repaired was signed off.
      - The bulk of closure moved before detailed routing (C1, C2, C4). The ECO keeps every untouched cell in place around legalization.
-     - route-04 is signed off without repair. eco-03 on route-04 is recorded in its run record.
+     - route-04 went to sign-off without repair and left three small misses. eco-03 on route-04 moved only its 236 new and resized cells, but repaired to the flow's input guard and, after a pin without access point, rerouted ``scan_en`` whole, and had 8,508 router markers after its first iteration (``runs/eco-03.rst``). No repaired database has been signed off.
    * - C6
      - minor
      - The plan expected congestion at the four channel mouths at global route (M6 of the first review).

@@ -156,3 +156,13 @@ Every run is at 850 MHz (1.176 ns), slow corner (SS), ``func`` mode, with the fl
      - not routed
      - not measured
      - ``hold-01.rst``
+   * - eco-03
+     - a09bd49
+     - repair of route-04, unfinished in detailed routing
+     - +14.1 (flow's view, before rerouting)
+     - 0 (flow's view, before rerouting)
+     - +3.0 (flow's view, before rerouting, 215 hold buffers)
+     - not measured
+     - 8,508 after the first iteration of the second round
+     - not kept
+     - ``eco-03.rst``
