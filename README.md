@@ -6,33 +6,53 @@ The block is built flat in ASAP7 for 850 MHz as the level `apricot`.
 
 ![routed layout](doc/images/apricot_routed.png)
 
-The picture shows the wiring of the routed design of route-03 on M4 (blue), M5 (green), M6 (orange) and M7 (red), power straps included. The eight macros stand as four bank tiles along the south edge, covered by the macro grid's M6 and M7 straps, and bank data leaves the channels northward on M5 and M7. The densest wiring is north of the bank channels, where the crossbar and the staging buffers sit. The picture is made by `make picture-routed` from the GDS, and the placed design, drawn by unit, by `make picture` in `doc/images/apricot_place.png`. `runs/signoff.csv` holds the figures that `signoff run --record` wrote for the run named in the status below.
+The picture shows the wiring of the routed design of route-04 on M4 (blue), M5 (green), M6 (orange) and M7 (red), power straps included. The eight macros stand as four bank tiles along the south edge, and bank data leaves the channels between each tile's two macros northward on M5 and M7. The densest wiring is north of the channels, where the crossbar and the staging buffers sit. It is made by `make picture-routed` from the GDS. `doc/images/apricot_congestion_m6.png` shows the use of M6 at global route (`make picture-congestion`), and `doc/images/apricot_place.png` the placed design by unit (`make picture`).
 
 ## Status
 
-The design is **not signed off**. `make signoff` has been run from a clean checkout (route-03, commit 5290706): it built every stage to GDS and ran the whole sign-off command and the project's own checks. The RTL is frozen. The new power grid cleared the static IR drop (0.73% against 3%) and the DRC rules, and the own checks all pass. What still fails stands in `signoff/pending`: port skew of 87.4 ps against 58.8 ps, setup by up to 38.9 ps on two drain inputs and 22.7 ps on 24 outputs, hold by 3.0 ps on one path, and slew on 110 pins. They come from nets, one clock net among them, that the router took around the macro grid's M6 straps between bank channels (`runs/route-03.rst`). A repair on the routed database (`make eco`, record eco-02) fixed them in the flow's view but left 3,763 router markers between changed cells and kept wires, so `make signoff` signs off the routed database itself until a repair routes clean.
+The design is **not signed off**. Release 1.0 (below) is the state of route-04, in which `make signoff` ran from a clean checkout of commit b626778 through the whole flow, the sign-off command and the project's own checks. Every check passes except two, which stand in `signoff/pending` with their figures and causes:
+
+- slack: the output `mdr_ready` misses its budget by 16.1 ps at SS (3 endpoints), and four scan shift paths miss hold by up to 2.3 ps at FF;
+- electrical: 36 pins are over the 320 ps slew limit at SS, the worst at 560 ps on a net that crosses the macro row from one bank channel to another.
+
+Port skew, the setup misses on the drain inputs and on the `vop_src` outputs, and the capacitance miss of route-03 are closed (`runs/route-04.rst`). A repair on the routed database (`make eco`) has not yet produced a database that routes clean and passes sign-off (`runs/eco-03.rst`).
 
 ## Targets and measured results
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| core clock 850 MHz (1.176 ns), setup at SS with 5% OCV and 3% uncertainty | fails: -38.9 ps on two drain inputs (`mdr_data[235]` to `u_wb.mdr_pend_data[235]`), -22.7 ps on 24 outputs (`u_vec.head_sel_q[0]` to `vop_src0[128]`) | route-03, 5290706 |
-| hold at SS, TT and FF | fails: -3.0 ps at FF on one path (`u_wb.vwb_pend_data[175]` to `u_bank2.wdata_q[175]`); +13.5 ps at TT | route-03, 5290706 |
-| arbiter loop single cycle | +527.6 ps to the bank registers, +420.1 ps back to its own registers (flow's extraction, `runs/route-03-paths.txt`) | route-03, 5290706 |
-| datapath clock gate enable | +577.4 ps from `hold_q` into the gate, whose clock arrives at 57 ps against `hold_q`'s 447 ps; `iss_valid` reaches its worst endpoint with +98.2 ps | route-03, 5290706 |
+| core clock 850 MHz (1.176 ns), setup at SS with 5% OCV and 3% uncertainty | register endpoints met; outputs -16.1 ps on 3 endpoints (`u_clk.mdr_wake` to `mdr_ready`) | route-04, b626778 |
+| hold at SS, TT and FF | -2.3 ps at FF on 4 shift paths (`u_vec.vec_addr[31]` to `u_arb.age_q[4]/SI`); +5.0 ps at TT, +15.9 ps at SS | route-04, b626778 |
+| port skew within 5% of the period (58.8 ps) | 37.4 ps at SS | route-04, b626778 |
+| arbiter loop single cycle | worst setup slack into the loop's registers +315.5 ps at SS (sequencer address), worst hold +12.6 ps at FF (arbiter state), with sign-off's parasitics (`make handoff-figures`, `runs/route-04-handoff.txt`) | route-04, b626778 |
+| datapath clock gate enable | +551.9 ps at SS and +276.1 ps hold at FF from `u_clk.gate_enable` into the gate, whose clock arrives at 56.7 ps against 477.7 ps | route-04, b626778 |
+| no path from `rst_n` to an output, nor from `iss_valid` or `rst_n` to `vwb_ready` or `mdr_ready` | none found (`make handoff-figures`) | route-04, b626778 |
 | sustained throughput at least 85% | 93.1% (`FIGURE throughput_pct`, STAGE_DEPTH 3) | bench `workload`, 327281f |
 | matrix row latency at most 7 cycles from the issue handshake | 6 cycles worst (`FIGURE row_latency_cycles`) | bench `latency`, 327281f |
-| about 48,000 cells | 37,866 synthesized cells at STAGE_DEPTH 3, the depth nearest the plan; 47,197 after scan, clock tree and repair | route-03, 5290706 |
-| outline 1.5:1 at 46% starting utilization | die 239.76 x 159.84 um, core 233.28 x 155.52 um, 45.9% at the start of placement (`make check-floorplan`) | route-02, 327281f |
-| SLVT at most 35% of cells | 4.7% of 47,197 cells (`make check-slvt`) | route-03 |
-| 12 scan chains, none crossing a clock domain | 11 chains of 618 to 619 `clk` registers and one of 51 `ring_clk` registers; every chain returns a pattern after exactly its length on the routed netlist (`make check-shift`) | route-03 |
-| routing on M1 to M7, power on M8 and M9 | sign-off routing check passes (no signal above M7, no router marker, no open or short) | route-03 |
-| static IR drop within 3% per rail | 0.73% (5.1 mV) | route-03, 5290706 |
-| idle standard-cell power at most 15% of full load | 9.1% (2.339 mW idle against 25.619 mW sustained, routed netlist with extracted parasitics, `make check-idle-power`) | route-03 |
-| no control output unknown after reset (four-state) | passes on the routed netlist (`make check-xprop`) | route-03 |
-| sign-off (`signoff run signoff/apricot.toml`) | not passed: slack, electrical and clocks fail, every other check passes; see `runs/route-03.rst` | route-03, 5290706 |
+| about 48,000 cells | 37,858 synthesized cells at STAGE_DEPTH 3; 46,076 after scan, clock tree and repair | route-04, b626778 |
+| outline 1.5:1 at 46% starting utilization, die at most 38,324 um2 | die 239.76 x 159.84 um (38,323.2 um2), core 233.28 x 155.52 um, 45.9% at the start of placement (`make check-floorplan-final`) | route-04, b626778 |
+| SLVT at most 35% of cells | 4.7% of 46,076 cells (`make check-slvt`) | route-04, b626778 |
+| 12 scan chains, none crossing a clock domain | 11 chains of 618 to 619 `clk` registers and one of 51 `ring_clk` registers, each returning a pattern after exactly its length on the routed netlist (`make check-shift`) | route-04, b626778 |
+| routing on M1 to M7, power on M8 and M9 | sign-off routing check passes (no signal above M7, no router marker, no open or short) | route-04, b626778 |
+| static IR drop within 3% per rail | 1.42% (9.9 mV) | route-04, b626778 |
+| idle standard-cell power at most 15% of full load | 8.6% (2.153 mW idle against 24.942 mW sustained, routed netlist with extracted parasitics, `make check-idle-power`) | route-04, b626778 |
+| slew at most 320 ps | 36 pins over at SS, worst 560 ps | route-04, b626778 |
+| no control output unknown after reset (four-state) | passes on the routed netlist (`make check-xprop`) | route-04, b626778 |
+| sign-off (`signoff run signoff/apricot.toml`) | SIGNOFF OPEN: 27 checks pass, slack and electrical are open (`signoff/pending`), so the block is not signed off | route-04, b626778 |
 
 Figures that involve the SRAM rest on its typical-only Liberty view, derated by 10%, and are estimates.
+
+## Release 1.0
+
+Release 1.0 is the tag `v1.0`. Its layout is route-04's. `make signoff SIGNOFF_FLAGS=--record` built every stage from a clean checkout of commit b626778 beside the project's checkout, and ran again on that build at commit a09bd49, whose changes left the inputs of every stage unchanged, so that its hand-off views and pending list were judged. That run printed
+
+    SIGNOFF OPEN apricot (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, antenna, levels, faults, record
+
+and the project's own checks passed on the same database (floorplan and scan, SLVT share, idle power, scan shift, four-state reset). `signoff run signoff/apricot.toml --release` on the same build printed
+
+    SIGNOFF FAIL apricot (not signed off): 28 passed; failed: slack, electrical; not applicable: frozen, antenna, levels, faults
+
+because the release bars leave nothing open. Its `record` check found the run's figures within 2% of `runs/signoff.csv`, which holds the figures of the recorded run. The release is therefore not signed off. What is pending is the output `mdr_ready` (-16.1 ps at SS), hold on four scan shift paths (-2.3 ps at FF) and slew on 36 pins at SS (`signoff/pending`, `runs/route-04.rst`). The GDS, the netlist and the SPEF of each corner are built by `make views` from the same database and are not committed.
 
 ## Verification
 
@@ -61,9 +81,10 @@ The design is one flat level, so the flat timing script that a hierarchy needs d
 | `tb/` | self-checking testbench, runs selected by `+test=NAME` |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS configuration and the block's Tcl scripts (floorplan, pins, macros, power grid, scan, clock tree) |
-| `scripts/` | the project's own checks of what the sign-off command does not measure |
+| `scripts/` | the project's own checks of what the sign-off command does not measure (`scripts/own`), the hand-off timing figures (`scripts/handoff`), the clock and hold-buffer probes of the run records (`scripts/analysis`) and the layout pictures |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
 | `doc/` | specification, interface, design review, integration notes |
+| `views/` | hand-off abstract, Liberty at SS, TT and FF, and SDC, generated by `make views-commit` |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tests/cases/` | bad inputs that the project's own checks must reject |
 
