@@ -44,7 +44,7 @@ Figures that involve the SRAM rest on its typical-only Liberty view, derated by 
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds this section, tagged `v1.0`. Its layout is route-04's. `make signoff SIGNOFF_FLAGS=--record` built every stage from a clean checkout of commit b626778 beside the project's checkout, and ran again on that build at commit a09bd49, whose changes left the inputs of every stage unchanged, so that its hand-off views and pending list were judged. That run printed
+Release 1.0 is the commit tagged `v1.0`. Its layout is route-04's. `make signoff SIGNOFF_FLAGS=--record` built every stage from a clean checkout of commit b626778 beside the project's checkout, and ran again on that build at commit a09bd49, whose changes left the inputs of every stage unchanged, so that its hand-off views and pending list were judged. That run printed
 
     SIGNOFF OPEN apricot (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, antenna, levels, faults, record
 
