@@ -483,7 +483,7 @@ Hand-off views
      - constraints of both modes, copied from the block constraints
      - committed under ``views/``
 
-Each Liberty view is written in an OpenROAD session of its own that loads only its corner, because with several corners loaded the fast view would take the slow clock-to-output times. The session reads the ``func`` constraints in their sign-off form (``scan_en`` held at 0, the flow's input hold guard and ``scan_en`` exceptions left out) without ``set_driving_cell``, so that the arcs start at the ports. The clock-to-output arcs include the clock tree of the block. The kit has one set of extraction rules, so the three SPEF files hold the same extraction, and the macro's typical Liberty view stands in at all three corners. The SDC files time the block alone and read the sign-off command's helper for the mean clock arrival.
+Each Liberty view is written in an OpenROAD session of its own that loads only its corner, because with several corners loaded the fast view would take the slow clock-to-output times. The session reads the ``func`` constraints in their sign-off form (``scan_en`` held at 0, the flow's input hold guard and ``scan_en`` exceptions left out) without ``set_driving_cell``, so that the arcs start at the ports. The clock-to-output arcs include the clock tree of the block. The kit has one set of extraction rules, so the three SPEF files hold the same extraction, and the macro's typical Liberty view stands in at all three corners. The SDC files time the block alone and read the sign-off command's Tcl procedures for the mean clock arrival.
 
 ``make views-commit`` copies the LEF, the Liberty views and the SDC files into ``views/``. The ``rebuilt`` check of sign-off compares them with a fresh build (LEF and SDC word for word, Liberty values within 1% or 0.5 ps), so ``make views`` must run on the signed-off database before sign-off.
 
