@@ -155,14 +155,14 @@ ECO_SKEW_LIMIT := 50
 
 eco: gds
 	@mkdir -p $(ECO_RESULTS) $(STAMPS)
-	@hash=$$( (echo '$(TOOLS) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_SKEW_LIMIT)'; cat $(STAMPS)/final flow/eco.tcl flow/net_names.tcl) | sha256sum | cut -c1-32); \
+	@hash=$$( (echo '$(TOOLS) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_SKEW_LIMIT)'; cat $(STAMPS)/final flow/eco.tcl flow/net_names.tcl constraints/func.sdc) | sha256sum | cut -c1-32); \
 	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$hash" = "$$(cat $(STAMPS)/eco 2>/dev/null)" ]; then \
 	  echo "eco: inputs unchanged, $(ECO_RESULTS)/6_final.gds kept"; \
 	else \
 	  rm -f $(STAMPS)/eco; \
 	  signoff run signoff/apricot.toml -D variant=base -j $(NUM_CORES) --only parasitics --out $(ECO_EXTRACT) && \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
-	    ECO_ODB=$(RESULTS)/6_final.odb ECO_SDC=$(RESULTS)/6_final.sdc ECO_OUT=$(ECO_RESULTS) \
+	    ECO_ODB=$(RESULTS)/6_final.odb ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_OUT=$(ECO_RESULTS) \
 	    ECO_SPEF_SLOW=$(CURDIR)/$(ECO_EXTRACT)/parasitics/SS.spef ECO_SPEF_FAST=$(CURDIR)/$(ECO_EXTRACT)/parasitics/FF.spef \
 	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SKEW_LIMIT=$(ECO_SKEW_LIMIT) && \
 	  cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && \

@@ -7,14 +7,28 @@ source $::env(FLOW_HOME)/scripts/load.tcl
 source $::env(FLOW_HOME)/scripts/read_liberty.tcl
 read_db $::env(ECO_ODB)
 source $::env(LAYER_PARASITICS_FILE)
+# The sign-off form of the functional constraints (no input hold guard,
+# port budgets from the built tree), with scan_en left free so that the
+# shift paths' hold is seen too (eco-03 repaired to the flow's 20 ps input
+# guard and buffered 197 endpoints where sign-off missed four).
+set ::SIGNOFF_MODE 1
+set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
+# Sign-off holds scan_en at 0 in func and at 1 in shift, so neither mode
+# times a path from it; here it is freed so that the shift paths it opens
+# are timed as well (shift has the same hold uncertainty and derates), and
+# its own paths stay untimed as at sign-off.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FASTROUTE_TCL)
 
 puts "eco: before, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps, setup [sta::format_time [sta::worst_slack_cmd max] 1] ps"
-report_checks -path_delay min -group_path_count 5 -format end -digits 1
+report_checks -path_delay min -group_path_count 10 -format end -digits 1
+report_checks -path_delay max -group_path_count 10 -format end -digits 1
+report_check_types -max_slew -violators
 
 set block [ord::get_db_block]
 set before [dict create]
@@ -153,7 +167,18 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 # unchanged cells stay put
 # In eco-02 the legalizer moved hundreds of untouched cells to make room,
 # and the router could not clear their kept wires (3,763 markers). Only new
-# and resized cells move now.
+# and resized cells move now, and they keep one site clear on each side:
+# in eco-03 a new cell beside u_vec.data_q[591] left its scan enable pin
+# without an access point (DRT-1231).
+set new_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+    lappend new_cells $inst
+    dpl::set_padding_inst $inst 1 1
+  }
+}
+puts "eco: [llength $new_cells] new or resized cells"
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -233,6 +258,13 @@ proc destroy_wires {nets} {
 destroy_wires [concat [dict values $touched] [dict values $clock_nets]]
 puts "eco: [llength $changed] cells changed, [dict size $touched] nets to route again"
 
+if {![llength $changed] && ![dict size $clock_nets]} {
+  # nothing to repair: the routed database is handed on as it is
+  puts "eco: nothing changed, no routing"
+  filler_placement $::env(FILL_CELLS)
+  write_db $::env(ECO_OUT)/6_1_fill.odb
+  exit
+}
 global_route -end_incremental
 
 # A pin that still has no access point stops the router (DRT-1231). Its
