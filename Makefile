@@ -148,7 +148,7 @@ report-place: place
 ECO_RESULTS := $(WORK_HOME)/results/asap7/apricot/eco
 ECO_EXTRACT := build/signoff-base
 ECO_HOLD_MARGIN := 3
-ECO_SETUP_MARGIN := 3
+ECO_SETUP_MARGIN := 5
 # port registers later than this after the mean (ps) get their leaf buffer
 # moved up the tree; the limit is 5% of the period, 58.8 ps
 ECO_SKEW_LIMIT := 50

@@ -7,6 +7,14 @@ source $::env(FLOW_HOME)/scripts/load.tcl
 source $::env(FLOW_HOME)/scripts/read_liberty.tcl
 read_db $::env(ECO_ODB)
 source $::env(LAYER_PARASITICS_FILE)
+# Nets of new and resized cells are estimated from placement; every other
+# net keeps the parasitics that sign-off extracted, read over the estimate
+# and before the constraints, whose port budgets refer to the built tree's
+# arrivals. (eco-04a read them after the constraints and without an
+# estimate, so its new nets had no wires.)
+estimate_parasitics -placement
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
 # The sign-off form of the functional constraints (no input hold guard,
 # port budgets from the built tree), with scan_en left free so that the
 # shift paths' hold is seen too (eco-03 repaired to the flow's 20 ps input
@@ -20,8 +28,6 @@ read_sdc $::env(ECO_SDC)
 # its own paths stay untimed as at sign-off.
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
-read_spef -corner slow $::env(ECO_SPEF_SLOW)
-read_spef -corner fast $::env(ECO_SPEF_FAST)
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FASTROUTE_TCL)
 
@@ -158,11 +164,44 @@ dict for {name arrival} $arrivals {
 }
 puts "eco: [dict size $promoted] leaf buffers moved up"
 
+# port budgets
+# The port budgets refer to the register nearest the mean clock arrival.
+# Sign-off times one corner a session and takes the register nearest that
+# corner's mean; this session has two corners and takes the one nearest
+# both. In eco-04a that register lay 4.5 ps after the slow mean, so the
+# outputs looked 4.5 ps better here than at sign-off (mdr_ready -11.6
+# against -16.1 ps). The margins grow by that distance at each corner.
+proc reference_offset {clock corner} {
+  set names [array names ::clock_arrival::chosen $clock,*]
+  if {[llength $names] != 1} {
+    error "eco: no single reference register for $clock ($names)"
+  }
+  set pin $::clock_arrival::chosen([lindex $names 0])
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  set means [lindex [::clock_arrival::measure $clock] 2]
+  if {![dict exists $times $clock $corner] || ![dict exists $means $corner]} {
+    error "eco: no arrival of $clock at corner $corner (have [dict keys $means])"
+  }
+  return [sta::time_sta_ui [expr {[dict get $times $clock $corner] - [dict get $means $corner]}]]
+}
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+foreach clock {clk ring_clk} {
+  set slow [reference_offset $clock slow]
+  set fast [reference_offset $clock fast]
+  puts "eco: $clock reference register [format %+.1f $slow] ps from the slow mean, [format %+.1f $fast] ps from the fast mean"
+  set setup_margin [expr {max($setup_margin, $::env(ECO_SETUP_MARGIN) + abs($slow))}]
+  set hold_margin [expr {max($hold_margin, $::env(ECO_HOLD_MARGIN) + abs($fast))}]
+}
+puts "eco: setup margin [format %.1f $setup_margin] ps, hold margin [format %.1f $hold_margin] ps"
+
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+report_checks -path_delay max -group_path_count 10 -format end -digits 1
+report_checks -path_delay min -group_path_count 10 -format end -digits 1
 
 # unchanged cells stay put
 # In eco-02 the legalizer moved hundreds of untouched cells to make room,
