@@ -7,12 +7,13 @@ source $::env(FLOW_HOME)/scripts/load.tcl
 source $::env(FLOW_HOME)/scripts/read_liberty.tcl
 read_db $::env(ECO_ODB)
 source $::env(LAYER_PARASITICS_FILE)
-# Nets of new and resized cells are estimated from placement; every other
-# net keeps the parasitics that sign-off extracted, read over the estimate
-# and before the constraints, whose port budgets refer to the built tree's
-# arrivals. (eco-04a read them after the constraints and without an
-# estimate, so its new nets had no wires.)
-estimate_parasitics -placement
+# The parasitics that sign-off extracted, read before the constraints,
+# whose port budgets refer to the built tree's arrivals (eco-04a read them
+# after). The nets of new cells have no parasitics in this session (EST-0027:
+# an estimate from placement stops the repair with EST-0104 once global
+# routing is incremental, and the global router holds no routes of the
+# kept nets); the repair places its buffers from its own Steiner estimates,
+# and sign-off judges the routed result.
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
 # The sign-off form of the functional constraints (no input hold guard,
