@@ -307,11 +307,20 @@ if {![llength $changed] && ![dict size $clock_nets]} {
 }
 global_route -end_incremental
 
-# A pin that still has no access point stops the router (DRT-1231). Its
-# net loses its wires too, and the router runs again.
+# The router's own pin access, run again here with the kept wires in
+# place, left pins without an access point that the routed database gives
+# one (eco-04: u_vec.data_q[591]/SE, far from every changed cell), and the
+# router stopped when it ripped up their nets (DRT-1231), three times in
+# three rounds. The first round therefore keeps the access points that
+# detailed routing stored in the database, found before any wire existed.
+# A pin that still has no access point stops the router. Its net loses its
+# wires too, and the router runs again with its own pin access.
 for {set round 1} {1} {incr round} {
   set route_log ""
   set route [list detailed_route -output_drc $::env(ECO_OUT)/eco_drc.rpt -droute_end_iter 64 -verbose 1]
+  if {$round == 1} {
+    lappend route -no_pin_access
+  }
   if {![catch {tee -variable route_log $route} message]} {
     break
   }
