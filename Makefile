@@ -147,8 +147,11 @@ report-place: place
 # so the margins now cover only what sign-off misses.
 ECO_RESULTS := $(WORK_HOME)/results/asap7/apricot/eco
 ECO_EXTRACT := build/signoff-base
-ECO_HOLD_MARGIN := 3
-ECO_SETUP_MARGIN := 5
+# The detailed route is made again from the guides, which moves every
+# path a little (route-04 lost 27.6 ps on mdr_ready from global to detailed
+# routing), so the margins are wider than sign-off's misses.
+ECO_HOLD_MARGIN := 5
+ECO_SETUP_MARGIN := 10
 # port registers later than this after the mean (ps) get their leaf buffer
 # moved up the tree; the limit is 5% of the period, 58.8 ps
 ECO_SKEW_LIMIT := 50
@@ -172,16 +175,17 @@ eco: gds
 	fi
 	@test -f $(STAMPS)/eco
 
-# The whole sign-off: every stage to GDS (and with SIGNOFF_VARIANT=eco the
-# repair on the routed database), rebuilt where their inputs changed, then
-# every check of the sign-off command in both modes and at both corners,
-# and the project's own checks of the signed-off database. The routed
-# database itself is signed off until the repair routes clean (eco-02
-# left 3,763 router markers). SIGNOFF_FLAGS=--record writes the figures
-# to runs/signoff.csv.
+# The whole sign-off: every stage to GDS and the repair on the routed
+# database (eco), rebuilt where their inputs changed, then every check of
+# the sign-off command in both modes and at every corner, and the
+# project's own checks of the signed-off database. The repair changes
+# nothing where sign-off's view of the routed database has no miss, and
+# the database is then handed on as it was routed. SIGNOFF_VARIANT=base
+# signs off the routed database without the repair. SIGNOFF_FLAGS=--record
+# writes the figures to runs/signoff.csv.
 SIGNOFF_OUT := build/signoff-full
 SIGNOFF_FLAGS ?=
-SIGNOFF_VARIANT ?= base
+SIGNOFF_VARIANT ?= eco
 SIGNED := $(WORK_HOME)/results/asap7/apricot/$(SIGNOFF_VARIANT)
 SIGNED_STAGE := $(if $(filter eco,$(SIGNOFF_VARIANT)),eco,gds)
 FINAL_ODB := $(SIGNED)/6_final.odb

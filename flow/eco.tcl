@@ -1,8 +1,8 @@
 # Port skew, slew, setup and hold repair on the routed database, with the
 # parasitics that sign-off extracted from it. The flow repairs on
 # global-route parasitics, and detailed routing takes more than the
-# margins on a few pins and paths. Only the nets of changed cells and of
-# their neighbours are routed again.
+# margins on a few pins and paths. Only new and resized cells move; the
+# detailed route is then made again from the guides.
 source $::env(FLOW_HOME)/scripts/load.tcl
 source $::env(FLOW_HOME)/scripts/read_liberty.tcl
 read_db $::env(ECO_ODB)
@@ -233,9 +233,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# new, moved and resized cells lose the wires of their nets, and so do
-# the cells beside them: in eco-01 a pin next to a moved cell lost its
-# access points (DRT-1231) on a net that kept its old wires
+# new, moved and resized cells
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -246,47 +244,6 @@ foreach inst [$block getInsts] {
   lappend changed $inst
 }
 
-set bin 2000
-set bins [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
-    dict lappend bins $x,[expr {[$box yMin] / $bin}] $inst
-  }
-}
-
-set touched [dict create]
-proc touch_nets {inst} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set ::touched [$net getName] $net
-    }
-  }
-}
-set reach 500
-foreach inst $changed {
-  touch_nets $inst
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $reach}]
-  set x1 [expr {[$box xMax] + $reach}]
-  set y0 [expr {[$box yMin] - $reach}]
-  set y1 [expr {[$box yMax] + $reach}]
-  for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
-    for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} {
-      if {![dict exists $bins $x,$y]} {
-        continue
-      }
-      foreach other [dict get $bins $x,$y] {
-        set obox [$other getBBox]
-        if {[$obox xMax] >= $x0 && [$obox xMin] <= $x1 && [$obox yMax] >= $y0 && [$obox yMin] <= $y1} {
-          touch_nets $other
-        }
-      }
-    }
-  }
-}
-
 proc destroy_wires {nets} {
   foreach net $nets {
     set wire [$net getWire]
@@ -295,8 +252,6 @@ proc destroy_wires {nets} {
     }
   }
 }
-destroy_wires [concat [dict values $touched] [dict values $clock_nets]]
-puts "eco: [llength $changed] cells changed, [dict size $touched] nets to route again"
 
 if {![llength $changed] && ![dict size $clock_nets]} {
   # nothing to repair: the routed database is handed on as it is
@@ -305,39 +260,45 @@ if {![llength $changed] && ![dict size $clock_nets]} {
   write_db $::env(ECO_OUT)/6_1_fill.odb
   exit
 }
+
+# The nets of changed cells get new global routes, which the database
+# keeps as guides beside those of every other net.
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+destroy_wires [concat [dict values $touched] [dict values $clock_nets]]
+puts "eco: [llength $changed] cells changed, [dict size $touched] nets routed globally again"
 global_route -end_incremental
 
-# The router's own pin access, run again here with the kept wires in
-# place, left pins without an access point that the routed database gives
-# one (eco-04: u_vec.data_q[591]/SE, far from every changed cell), and the
-# router stopped when it ripped up their nets (DRT-1231), three times in
-# three rounds. The first round therefore keeps the access points that
-# detailed routing stored in the database, found before any wire existed.
-# A pin that still has no access point stops the router. Its net loses its
-# wires too, and the router runs again with its own pin access.
-for {set round 1} {1} {incr round} {
-  set route_log ""
-  set route [list detailed_route -output_drc $::env(ECO_OUT)/eco_drc.rpt -droute_end_iter 64 -verbose 1]
-  if {$round == 1} {
-    lappend route -no_pin_access
+# Detailed routing starts again from the guides, with every wire removed.
+# Routing the changed nets alone among the kept wires failed three ways:
+# in eco-01 to eco-03 the kept wires beside new cells left pins without
+# access points (DRT-1231); in eco-04 the router's pin access, run with the
+# kept wires in place, left pins far from any change without one
+# (u_vec.data_q[591]/SE, which the routed database gives an access point)
+# and stopped it in each of three rounds; and with the access points stored
+# in the database (-no_pin_access) it stopped on the new cells, which have
+# none. Without wires, pin access is that of the first detailed route.
+set wired {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+    lappend wired $net
   }
-  if {![catch {tee -variable route_log $route} message]} {
-    break
-  }
-  if {$round >= 4 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin]} {
-    error "eco: detailed routing stopped in round $round: $message"
-  }
-  set iterm [$block findITerm $pin]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "eco: $pin has no net to route again"
-  }
-  puts "eco: round $round, $pin without access point, its net routed again"
-  destroy_wires [list [$iterm getNet]]
 }
+destroy_wires $wired
+puts "eco: wires of [llength $wired] nets removed, detailed routing from the guides"
+detailed_route -output_drc $::env(ECO_OUT)/eco_drc.rpt \
+  -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-puts "eco: after, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps, the rerouted nets without parasitics"
+puts "eco: after, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps, on the parasitics of the old routes"
 write_db $::env(ECO_OUT)/6_1_fill.odb

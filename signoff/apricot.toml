@@ -2,11 +2,12 @@ include = "signoff/apricot.limits.toml"
 design = "design.json"
 patience = 4
 
-# The flow's work folder and variant: the routed layout (base), or the one
-# repaired on the routed database (-D variant=eco).
+# The flow's work folder and variant: the layout repaired on the routed
+# database (eco, which make signoff builds), or the routed layout without
+# that repair (-D variant=base).
 [vars]
 work = "apricot"
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/$work/results/asap7/apricot/base/1_2_yosys.v"
