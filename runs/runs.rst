@@ -166,3 +166,43 @@ Every run is at 850 MHz (1.176 ns), slow corner (SS), ``func`` mode, with the fl
      - 8,508 after the first iteration of the second round
      - not kept
      - ``eco-03.rst``
+   * - eco-04a
+     - a6cab53
+     - repair of route-04 against the sign-off form, stopped in detailed routing
+     - -11.6 before (port budgets 4.5 ps off sign-off's)
+     - not measured
+     - -2.3 before, 6 hold buffers
+     - not measured
+     - DRT-1231 in the first round
+     - not kept
+     - ``eco-04.rst``
+   * - eco-04b
+     - 36532b4
+     - the same repair, port budgets as sign-off's, stopped in detailed routing
+     - -16.0 before (sign-off -16.1)
+     - not measured
+     - -2.3 before, 6 hold buffers
+     - not measured
+     - DRT-1231 in each of three rounds; 3,271 after the second iteration of the second round
+     - not kept
+     - ``eco-04.rst``
+   * - eco-04c
+     - 0a34690
+     - the same repair, stored access points, router crashed
+     - -16.0 before
+     - not measured
+     - -2.3 before
+     - not measured
+     - router crashed in guide processing
+     - not kept
+     - ``eco-04.rst``
+   * - eco-04d
+     - 703dc37
+     - the same repair with 10 and 5 ps margins, detailed route made again from the guides
+     - see ``eco-04.rst``
+     -
+     -
+     -
+     -
+     -
+     - ``eco-04.rst``

@@ -1,0 +1,73 @@
+Repair of route-04 against sign-off's view
+==========================================
+
+Four attempts at the repair on route-04's routed database, all with ``flow/eco.tcl`` started by ``make eco`` in a clean checkout beside the project's checkout (the stages up to the GDS kept from route-04, the parasitics extracted again by ``signoff run ... --only parasitics``). Each attempt changed one thing that the one before showed to be wrong. None has produced a signed-off database yet; the fourth was still in detailed routing when this record was written.
+
+What sign-off named on route-04 (``runs/route-04.rst``): ``mdr_ready`` -16.1 ps at SS (3 output endpoints, -24.4 ps in all), hold -2.3 ps at FF on four scan inputs of ``u_arb`` (-4.3 ps in all), and 36 pins over the 320 ps slew limit at SS.
+
+eco-04a (commit a6cab53, eight threads)
+---------------------------------------
+
+The repair read the sign-off form of ``constraints/func.sdc`` (``SIGNOFF_MODE``, so no 20 ps input hold guard) with ``scan_en`` freed, so that the shift paths' hold is timed as in the ``shift`` mode, and ``scan_en``'s own paths set false, as neither sign-off mode times them. eco-03 had repaired to the flow's guard and buffered 197 hold endpoints; this one saw the same four hold misses as sign-off::
+
+    eco: before, hold -2.3 ps, setup -11.6 ps
+    [INFO RSZ-0034] Found 23 slew violations.
+    [INFO RSZ-0038] Inserted 18 buffers in 23 nets.
+    [INFO RSZ-0094] Found 1 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 1 instances: 0 up, 0 up match, 0 down, 1 VT
+    [INFO RSZ-0046] Found 6 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 6 hold buffers.
+    eco: 26 cells changed, 638 nets to route again
+
+Setup read -11.6 ps where sign-off reads -16.1 ps. The port budgets refer to the register nearest the mean clock arrival (``at_mean_arrival``), and the script read the constraints before the parasitics, so that register was chosen on unextracted clock nets and lay 4.5 ps after the mean. A scratch STA session with sign-off's SS Liberty and parasitics (not committed) gave -16.1 ps and -24.4 ps on route-04, as sign-off does, and on the repaired placement (new nets without wires) still -5.8 ps at ``vop_src2[36]``. The run was stopped in detailed routing, which had stopped once on a pin without access point (below).
+
+eco-04b (commit 36532b4, eight threads)
+---------------------------------------
+
+The parasitics are read before the constraints, and the margins grow by the distance of this two-corner session's reference register from each corner's mean::
+
+    eco: before, hold -2.3 ps, setup -16.0 ps
+    eco: clk reference register +0.1 ps from the slow mean, -0.1 ps from the fast mean
+    eco: setup margin 5.1 ps, hold margin 3.1 ps
+
+The repair was the same 26 cells. An estimate from placement for the new nets stopped the repair (EST-0104 under incremental global routing), so the new nets have no parasitics during the repair; the scratch session, with placement estimates for the 52 nets of changed cells and sign-off's parasitics for the rest, gave +41.9 ps worst setup at SS and no slew miss before routing.
+
+Detailed routing among the kept wires then stopped three times on a pin without access point (DRT-1231), each time on a pin that no changed cell stands near:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - stopped at
+     - pin
+     - violations before it stopped
+   * - 1
+     - 60 to 70% of the first iteration
+     - ``u_vec.data_q[591]/SE`` (nearest changed cell 24 um away)
+     - 2,652
+   * - 2 (``scan_en`` routed again, 6,858 pins)
+     - the third iteration
+     - ``u_stage_a.row_q[330]/D``
+     - 7,738 after the first iteration, 3,271 after the second
+   * - 3
+     - 90% of the second iteration
+     - ``u_stage_a.row_q[1122]/SI``
+     - 8,279 after the first iteration, 3,667
+
+A probe of route-04's routed database (not committed) found one preferred access point on M1 for ``u_vec.data_q[591]/SE``, so detailed routing had found one before any wire existed. The router runs its pin access again at the start of every call, here with every kept wire in place, and the pins that it leaves without an access point stop it as soon as their nets are ripped up. The run was stopped in its third round.
+
+eco-04c (commit 0a34690, eight threads)
+---------------------------------------
+
+The first round kept the access points stored in the database (``detailed_route -no_pin_access``). The router crashed two minutes in, on an index into its pin access table, in ``drt::io::GuideProcessor::coverPins``. The 24 new cells have no stored access points, which is the likely cause; it was not traced further.
+
+eco-04d (commit 703dc37, fourteen threads)
+------------------------------------------
+
+The same repair with margins of 10 ps for setup and 5 ps for hold, since the whole detailed route is made again: after global routing of the changed nets (``global_route -end_incremental``), every signal and clock wire is removed and detailed routing starts from the guides that the database keeps, with the pin access of a first detailed route. It was still running when this record was written; its result is not judged here.
+
+Unchecked
+---------
+
+- No attempt has been signed off, so the repair's effect on the three misses is known only from the flow's and the scratch session's timing before routing.
+- The scratch STA session and the access-point probe were run by hand and are not part of the repository.

@@ -15,7 +15,7 @@ The design is **not signed off**. Release 1.0 (below) is the state of route-04, 
 - slack: the output `mdr_ready` misses its budget by 16.1 ps at SS (3 endpoints), and four scan shift paths miss hold by up to 2.3 ps at FF;
 - electrical: 36 pins are over the 320 ps slew limit at SS, the worst at 560 ps on a net that crosses the macro row from one bank channel to another.
 
-Port skew, the setup misses on the drain inputs and on the `vop_src` outputs, and the capacitance miss of route-03 are closed (`runs/route-04.rst`). A repair on the routed database (`make eco`) has not yet produced a database that routes clean and passes sign-off (`runs/eco-03.rst`).
+Port skew, the setup misses on the drain inputs and on the `vop_src` outputs, and the capacitance miss of route-03 are closed (`runs/route-04.rst`). A repair on the routed database (`make eco`) has not yet produced a database that routes clean and passes sign-off. Its latest form repairs against sign-off's own view of route-04, where it finds the same misses (hold -2.3 ps, setup -16.0 ps), and changes 26 cells; routing those changes among the kept wires stopped four times on pins without access points, so the repair now makes the whole detailed route again from the guides (eco-04d, not yet judged; `runs/eco-04.rst`).
 
 ## Targets and measured results
 
@@ -103,8 +103,8 @@ Other targets:
 | target | result |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | the flow up to that stage in `build/apricot` (`gds` includes the final report and the stream-out) |
-| `make eco` | port skew, slew, setup and hold repair on the routed database with the sign-off command's extracted parasitics, in the flow variant `eco` (`signoff run ... -D variant=eco`); its last run left router markers (`runs/eco-02.rst`), so it runs only when asked |
-| `make signoff` | everything to the GDS, the hand-off views, then `signoff run signoff/apricot.toml` (every check, both modes, every corner) and the project's own checks of the routed database; `SIGNOFF_VARIANT=eco` puts `make eco` in between and signs off its result, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make eco` | slew, setup and hold repair on the routed database against the sign-off form of the constraints, with the sign-off command's extracted parasitics, in the flow variant `eco`; only new and resized cells move, and the detailed route is then made again from the guides. It changes nothing where sign-off's view has no miss (`runs/eco-04.rst`) |
+| `make signoff` | everything to the GDS, `make eco`, the hand-off views, then `signoff run signoff/apricot.toml` (every check, both modes, every corner; the variant `eco` by default) and the project's own checks of the signed-off database; `SIGNOFF_VARIANT=base` signs off the routed database without the repair, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make views` | hand-off views of the signed-off database in `build/views`: GDS, abstract LEF, Liberty at SS, TT and FF (each written in a session of its own, from the sign-off form of the `func` constraints without the driving cell), netlist, SPEF of each corner and the SDC of both modes |
 | `make views-commit` | copies the LEF, the Liberty files and the SDC from `build/views` into `views/`, which sign-off's `rebuilt` check holds to a fresh build |
 | `make handoff-figures` | arbiter loop slack by endpoint group (SS setup, FF hold), the root clock gate's enable slack and the forbidden port paths, on the signed-off database with sign-off's parasitics, in `build/handoff/figures.txt` (`test-handoff-bad-inputs` runs each on its bad input) |
