@@ -1,7 +1,7 @@
 Repair of route-04 against sign-off's view
 ==========================================
 
-Four attempts at the repair on route-04's routed database, all with ``flow/eco.tcl`` started by ``make eco`` in a clean checkout beside the project's checkout (the stages up to the GDS kept from route-04, the parasitics extracted again by ``signoff run ... --only parasitics``). Each attempt changed one thing that the one before showed to be wrong. None has produced a signed-off database yet; the fourth was still in detailed routing when this record was written.
+Four attempts at the repair on route-04's routed database, all with ``flow/eco.tcl`` started by ``make eco`` in a clean checkout beside the project's checkout (the stages up to the GDS kept from route-04, the parasitics extracted again by ``signoff run ... --only parasitics``). Each attempt changed one thing that the one before showed to be wrong. None has produced a signed-off database yet. The fourth, which makes the whole detailed route again, closed ``mdr_ready``, the hold misses and 34 of the 36 slew pins, and left two outputs 2.8 ps short and two pins over the slew limit.
 
 What sign-off named on route-04 (``runs/route-04.rst``): ``mdr_ready`` -16.1 ps at SS (3 output endpoints, -24.4 ps in all), hold -2.3 ps at FF on four scan inputs of ``u_arb`` (-4.3 ps in all), and 36 pins over the 320 ps slew limit at SS.
 
@@ -64,10 +64,40 @@ The first round kept the access points stored in the database (``detailed_route 
 eco-04d (commit 703dc37, fourteen threads)
 ------------------------------------------
 
-The same repair with margins of 10 ps for setup and 5 ps for hold, since the whole detailed route is made again: after global routing of the changed nets (``global_route -end_incremental``), every signal and clock wire is removed and detailed routing starts from the guides that the database keeps, with the pin access of a first detailed route. It was still running when this record was written; its result is not judged here.
+The same repair with margins of 10 ps for setup and 5 ps for hold, since the whole detailed route is made again: after global routing of the changed nets (``global_route -end_incremental``), every signal and clock wire is removed and detailed routing starts from the guides that the database keeps, with the pin access of a first detailed route::
+
+    eco: setup margin 10.1 ps, hold margin 5.1 ps
+    [INFO RSZ-0034] Found 23 slew violations.
+    [INFO RSZ-0038] Inserted 18 buffers in 23 nets.
+    [INFO RSZ-0051] Resized 2 instances: 0 up, 0 up match, 0 down, 2 VT
+    [INFO RSZ-0032] Inserted 8 hold buffers.
+    eco: 29 cells changed, 57 nets routed globally again
+    eco: wires of 47430 nets removed, detailed routing from the guides
+
+Detailed routing took 70 minutes on fourteen threads (28.1 GB at its peak) and converged as route-04's did: 22,938, 5,138, 4,494, 294, 5 and 0 violations after its six iterations. The final report and the GDS followed without error.
+
+``signoff run signoff/apricot.toml -D variant=eco --only slack,electrical,clocks`` on the result (the clocks group had not finished when this was written):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - route-04 (sign-off)
+     - eco-04d (sign-off)
+   * - output setup, SS
+     - -16.1 ps, 3 endpoints (``mdr_ready``)
+     - -2.8 ps, 2 endpoints (``u_vec.head_sel_q[0]`` to ``vop_src0[3]``), 3.1 ps in all
+   * - hold, FF
+     - -2.3 ps, 4 scan inputs
+     - met
+   * - slew over 320 ps
+     - 36 pins at SS, worst 560 ps
+     - 2 pins (``_51106_/B2``, ``_51781_/B2`` on net9801) in every mode and corner, 533 ps at SS
+
+``mdr_ready`` and the four hold misses are closed; 35 of the 36 slack items pass. Two misses remain, and each comes from the repair's view of its own new nets, which have no parasitics during the repair (EST-0027). The slew buffers on the select net of the ``vop_src`` outputs made those outputs look tens of picoseconds better than they are once routed, so the setup repair left ``vop_src0[3]`` alone; and net9801 was counted among the 23 slew violations, but its two far loads kept their slew once the new nets were routed. Both want the repair to judge new nets with wires, from placement or from their global routes, before the next attempt.
 
 Unchecked
 ---------
 
-- No attempt has been signed off, so the repair's effect on the three misses is known only from the flow's and the scratch session's timing before routing.
+- No attempt has been signed off in full: eco-04d was judged by the slack and electrical groups only, with the clocks group unfinished at the time of writing.
 - The scratch STA session and the access-point probe were run by hand and are not part of the repository.

@@ -15,7 +15,7 @@ The design is **not signed off**. Release 1.0 (below) is the state of route-04, 
 - slack: the output `mdr_ready` misses its budget by 16.1 ps at SS (3 endpoints), and four scan shift paths miss hold by up to 2.3 ps at FF;
 - electrical: 36 pins are over the 320 ps slew limit at SS, the worst at 560 ps on a net that crosses the macro row from one bank channel to another.
 
-Port skew, the setup misses on the drain inputs and on the `vop_src` outputs, and the capacitance miss of route-03 are closed (`runs/route-04.rst`). A repair on the routed database (`make eco`) has not yet produced a database that routes clean and passes sign-off. Its latest form repairs against sign-off's own view of route-04, where it finds the same misses (hold -2.3 ps, setup -16.0 ps), and changes 26 cells; routing those changes among the kept wires stopped four times on pins without access points, so the repair now makes the whole detailed route again from the guides (eco-04d, not yet judged; `runs/eco-04.rst`).
+Port skew, the setup misses on the drain inputs and on the `vop_src` outputs, and the capacitance miss of route-03 are closed (`runs/route-04.rst`). The repair on the routed database (`make eco`, which `make signoff` now runs) was tried four times on route-04 (`runs/eco-04.rst`). Its latest form, eco-04d, repairs against sign-off's own view and makes the whole detailed route again from the guides, with no router marker. Sign-off's slack and electrical groups on eco-04d (the rest of sign-off not yet run on it) leave two misses, which now stand in `signoff/pending`: two `vop_src0` outputs 2.8 ps short at SS, and two pins on net9801 over the slew limit (533 ps at SS). `mdr_ready`, the hold misses and the other 34 slew pins are closed there. The table below is still route-04's full sign-off.
 
 ## Targets and measured results
 
