@@ -3,7 +3,7 @@ Integration notes
 
 Apricot-OSU is the hard block ``apricot``, which the compute unit places once in every 8-lane slice, 1,280 copies in all. The block is a rectangle of 239.76 x 159.84 um that holds the eight register-file macros, and it is closed as one flat level in ASAP7. Its ports work on ``clk`` at 850 MHz, except the configuration ring, which works on ``ring_clk``. The ports and their behavior are defined in the Interface document and the design in the Specification. The sign-off status of the block is given in the Status section of the README.
 
-Each figure below that depends on a layout run is given in a table with the run named beside it. The figures are those of route-04 (commit b626778), the layout of release 1.0.
+Each figure below that depends on a layout run is given in a table with the run named beside it. The figures are those of route-04 (commit b626778), the layout of release 1.0, except where a row names eco-04d: route-04 repaired on the routed database at commit 703dc37, from which the committed views now come. eco-04d changed 34 cells and routed the whole design again, so route-04's figures that a row does not renew are close to, but not measured on, the committed views.
 
 Outline and pins
 ----------------
@@ -397,24 +397,24 @@ Internal timing and idle power
      - run
    * - arbiter turn bits, wait counters and aged flags
      - 37
-     - +410.8 ps
-     - +12.6 ps
-     - route-04
+     - +404.3 ps
+     - +11.2 ps
+     - eco-04d
    * - next-row address of the A and B streams
      - 20
-     - +315.5 ps
-     - +26.6 ps
-     - route-04
+     - +311.4 ps
+     - +27.2 ps
+     - eco-04d
    * - bank address, chip enable and write enable
      - 40
-     - +462.4 ps
-     - +26.8 ps
-     - route-04
+     - +458.4 ps
+     - +26.5 ps
+     - eco-04d
    * - first stage of the crossbar select pipeline
      - 32
-     - +497.9 ps
-     - +29.4 ps
-     - route-04
+     - +490.4 ps
+     - +28.8 ps
+     - eco-04d
 
 .. list-table::
    :header-rows: 1
@@ -424,24 +424,24 @@ Internal timing and idle power
      - run
      - measured by
    * - enable of the root clock gate, setup slack at SS
-     - +551.9 ps
-     - route-04
+     - +552.1 ps
+     - eco-04d
      - ``make handoff-figures``
    * - enable of the root clock gate, hold slack at FF
      - +276.1 ps
-     - route-04
+     - eco-04d
      - ``make handoff-figures``
    * - paths from ``rst_n`` to any output
      - none
-     - route-04
+     - eco-04d
      - ``make handoff-figures``
    * - paths from ``iss_valid`` or ``rst_n`` to ``vwb_ready`` or ``mdr_ready``
      - none
-     - route-04
+     - eco-04d
      - ``make handoff-figures``
    * - idle standard-cell power against full load (limit 15%)
-     - 8.6% (2.153 mW against 24.942 mW)
-     - route-04
+     - 8.6% (2.153 mW against 24.939 mW)
+     - eco-04d
      - ``make check-idle-power``
 
 The idle ratio is measured at the typical corner on the routed netlist with extracted parasitics, with the activity of the sustained and the idle windows of the ``workload`` test.
@@ -494,16 +494,16 @@ Each Liberty view is written in an OpenROAD session of its own that loads only i
      - value
      - run
    * - database of the committed views
-     - routed database of commit b626778, not signed off
-     - route-04
+     - repaired routed database of commit 703dc37, not signed off
+     - eco-04d
    * - ``mop_valid`` clock-to-output, rising, at 1.44 fF
-     - 526.0 ps at SS, 391.2 ps at TT, 315.5 ps at FF
+     - 526.0 ps at SS, 391.2 ps at TT, 315.5 ps at FF (not measured again on eco-04d's views)
      - route-04
 
 What stays open
 ---------------
 
-The committed views come from route-04. The sign-off misses that it left are these, and ``signoff/pending`` gives their causes.
+The committed views come from eco-04d. The sign-off misses that it left are these, and ``signoff/pending`` gives their causes.
 
 .. list-table::
    :header-rows: 1
@@ -513,21 +513,21 @@ The committed views come from route-04. The sign-off misses that it left are the
      - limit
      - run
    * - setup at SS, outputs
-     - -16.1 ps on 3 endpoints (``u_clk.mdr_wake`` to ``mdr_ready``)
+     - -2.8 ps on 2 endpoints (``u_vec.head_sel_q[0]`` to ``vop_src0[3]``)
      - 0
-     - route-04
-   * - hold at FF
-     - -2.3 ps on 4 scan shift paths (``u_vec.vec_addr[31]`` to ``u_arb.age_q[4]``)
+     - eco-04d
+   * - hold
+     - met: +5.8 ps at FF
      - 0
-     - route-04
-   * - slew at SS
-     - 36 pins over, worst 560 ps
+     - eco-04d
+   * - slew
+     - 2 pins over in every mode and corner (net9801), 533 ps at SS
      - 320 ps
-     - route-04
+     - eco-04d
    * - DRC of the GDS
-     - Clean on a sample of 77 of 384 windows. The kit has no antenna rules, and LVS traced the metal to the cell pins without extracting devices.
+     - Clean on the deck's sample of the die's windows. The kit has no antenna rules, and LVS traced the metal to the cell pins without extracting devices.
      -
-     - route-04
+     - eco-04d
 
 Timing through the macros rests on their typical-only Liberty view, derated by 10% at all corners, so any figure that involves a macro is an estimate. These points also remain open for the integration.
 

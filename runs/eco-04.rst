@@ -76,7 +76,7 @@ The same repair with margins of 10 ps for setup and 5 ps for hold, since the who
 
 Detailed routing took 70 minutes on fourteen threads (28.1 GB at its peak) and converged as route-04's did: 22,938, 5,138, 4,494, 294, 5 and 0 violations after its six iterations. The final report and the GDS followed without error.
 
-``signoff run signoff/apricot.toml -D variant=eco --only slack,electrical,clocks`` on the result (the clocks group had not finished when this was written):
+``signoff run signoff/apricot.toml -D variant=eco --only slack,electrical,clocks`` on the result gave the first figures, which the whole sign-off below repeated:
 
 .. list-table::
    :header-rows: 1
@@ -94,10 +94,17 @@ Detailed routing took 70 minutes on fourteen threads (28.1 GB at its peak) and c
      - 36 pins at SS, worst 560 ps
      - 2 pins (``_51106_/B2``, ``_51781_/B2`` on net9801) in every mode and corner, 533 ps at SS
 
+The whole sign-off followed: ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit 53e7fe7 beside the project's checkout, on fourteen threads, every stage up to the repair kept (their inputs unchanged), the views built again and compared with the committed ones. It printed::
+
+    SIGNOFF OPEN apricot (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, antenna, levels, faults, record
+    own checks: 5 passed, 0 failed
+
+with hold +5.8 ps at FF, +13.9 ps at TT and +27.1 ps at SS, port skew 37.2 ps, static IR drop 1.42% (9.9 mV), 46,102 placed cells, 6,452.7 um2 of cell area, no DRC marker on the deck's windows, and the idle ratio at 8.6% (2.153 mW against 24.939 mW). ``rebuilt`` passed against the views committed from eco-04d, and ``runs/signoff.csv`` holds the run's figures.
+
 ``mdr_ready`` and the four hold misses are closed; 35 of the 36 slack items pass. Two misses remain, and each comes from the repair's view of its own new nets, which have no parasitics during the repair (EST-0027). The slew buffers on the select net of the ``vop_src`` outputs made those outputs look tens of picoseconds better than they are once routed, so the setup repair left ``vop_src0[3]`` alone; and net9801 was counted among the 23 slew violations, but its two far loads kept their slew once the new nets were routed. Both want the repair to judge new nets with wires, from placement or from their global routes, before the next attempt.
 
 Unchecked
 ---------
 
-- No attempt has been signed off in full: eco-04d was judged by the slack and electrical groups only, with the clocks group unfinished at the time of writing.
+- eco-04d was signed off in full with two open classes; eco-04a to eco-04c were not signed off.
 - The scratch STA session and the access-point probe were run by hand and are not part of the repository.

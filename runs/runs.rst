@@ -198,11 +198,11 @@ Every run is at 850 MHz (1.176 ns), slow corner (SS), ``func`` mode, with the fl
      - ``eco-04.rst``
    * - eco-04d
      - 703dc37
-     - the same repair with 10 and 5 ps margins, detailed route made again from the guides, GDS; sign-off's slack and electrical groups
+     - the same repair with 10 and 5 ps margins, detailed route made again from the guides, GDS and the whole sign-off run
      - outputs -2.8 (sign-off, SS, 2 endpoints)
      - outputs -3.1
-     - met (sign-off, FF)
+     - +5.8 (sign-off, FF)
      - not measured
-     - 0 router markers after 6 iterations
-     - not measured
+     - 0 router markers after 6 iterations; deck: none on its windows
+     - 6,452.7
      - ``eco-04.rst``

@@ -6,39 +6,39 @@ The block is built flat in ASAP7 for 850 MHz as the level `apricot`.
 
 ![routed layout](doc/images/apricot_routed.png)
 
-The picture shows the wiring of the routed design of route-04 on M4 (blue), M5 (green), M6 (orange) and M7 (red), power straps included. The eight macros stand as four bank tiles along the south edge, and bank data leaves the channels between each tile's two macros northward on M5 and M7. The densest wiring is north of the channels, where the crossbar and the staging buffers sit. It is made by `make picture-routed` from the GDS. `doc/images/apricot_congestion_m6.png` shows the use of M6 at global route (`make picture-congestion`), and `doc/images/apricot_place.png` the placed design by unit (`make picture`).
+The picture shows the wiring of the repaired routed design of eco-04d on M4 (blue), M5 (green), M6 (orange) and M7 (red), power straps included. The eight macros stand as four bank tiles along the south edge, and bank data leaves the channels between each tile's two macros northward on M5 and M7. The densest wiring is north of the channels, where the crossbar and the staging buffers sit. It is made by `make picture-routed` from the GDS. `doc/images/apricot_congestion_m6.png` shows the use of M6 at global route (`make picture-congestion`), and `doc/images/apricot_place.png` the placed design by unit (`make picture`).
 
 ## Status
 
-The design is **not signed off**. Release 1.0 (below) is the state of route-04, in which `make signoff` ran from a clean checkout of commit b626778 through the whole flow, the sign-off command and the project's own checks. Every check passes except two, which stand in `signoff/pending` with their figures and causes:
+The design is **not signed off**. Its latest state is eco-04d: route-04's layout (every stage built from a clean checkout of commit b626778), repaired on the routed database by `make eco` at commit 703dc37 and routed again from the guides with no router marker. `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 53e7fe7 beside the project's checkout, which kept every stage and the repair, printed SIGNOFF OPEN: every check passes except two, which stand in `signoff/pending` with their figures and causes:
 
-- slack: the output `mdr_ready` misses its budget by 16.1 ps at SS (3 endpoints), and four scan shift paths miss hold by up to 2.3 ps at FF;
-- electrical: 36 pins are over the 320 ps slew limit at SS, the worst at 560 ps on a net that crosses the macro row from one bank channel to another.
+- slack: two outputs (`u_vec.head_sel_q[0]` to `vop_src0[3]`) miss their budget by 2.8 ps at SS (3.1 ps in all); hold is met at every corner;
+- electrical: two pins of net9801, which crosses the macro row from the channel of bank 2 to that of bank 0, are over the 320 ps slew limit (533 ps at SS).
 
-Port skew, the setup misses on the drain inputs and on the `vop_src` outputs, and the capacitance miss of route-03 are closed (`runs/route-04.rst`). The repair on the routed database (`make eco`, which `make signoff` now runs) was tried four times on route-04 (`runs/eco-04.rst`). Its latest form, eco-04d, repairs against sign-off's own view and makes the whole detailed route again from the guides, with no router marker. Sign-off's slack and electrical groups on eco-04d (the rest of sign-off not yet run on it) leave two misses, which now stand in `signoff/pending`: two `vop_src0` outputs 2.8 ps short at SS, and two pins on net9801 over the slew limit (533 ps at SS). `mdr_ready`, the hold misses and the other 34 slew pins are closed there. The table below is still route-04's full sign-off.
+The repair closed route-04's `mdr_ready` miss (-16.1 ps), its four hold misses (-2.3 ps) and 34 of its 36 slew pins. The two misses left come from the repair judging its new nets without wires (`runs/eco-04.rst`). Release 1.0 (below) is route-04's state and is not signed off either.
 
 ## Targets and measured results
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| core clock 850 MHz (1.176 ns), setup at SS with 5% OCV and 3% uncertainty | register endpoints met; outputs -16.1 ps on 3 endpoints (`u_clk.mdr_wake` to `mdr_ready`) | route-04, b626778 |
-| hold at SS, TT and FF | -2.3 ps at FF on 4 shift paths (`u_vec.vec_addr[31]` to `u_arb.age_q[4]/SI`); +5.0 ps at TT, +15.9 ps at SS | route-04, b626778 |
-| port skew within 5% of the period (58.8 ps) | 37.4 ps at SS | route-04, b626778 |
-| arbiter loop single cycle | worst setup slack into the loop's registers +315.5 ps at SS (sequencer address), worst hold +12.6 ps at FF (arbiter state), with sign-off's parasitics (`make handoff-figures`, `runs/route-04-handoff.txt`) | route-04, b626778 |
-| datapath clock gate enable | +551.9 ps at SS and +276.1 ps hold at FF from `u_clk.gate_enable` into the gate, whose clock arrives at 56.7 ps against 477.7 ps | route-04, b626778 |
-| no path from `rst_n` to an output, nor from `iss_valid` or `rst_n` to `vwb_ready` or `mdr_ready` | none found (`make handoff-figures`) | route-04, b626778 |
+| core clock 850 MHz (1.176 ns), setup at SS with 5% OCV and 3% uncertainty | register endpoints met; outputs -2.8 ps on 2 endpoints (`u_vec.head_sel_q[0]` to `vop_src0[3]`) | eco-04d, 703dc37 |
+| hold at SS, TT and FF | +5.8 ps at FF, +13.9 ps at TT, +27.1 ps at SS | eco-04d, 703dc37 |
+| port skew within 5% of the period (58.8 ps) | 37.2 ps at SS | eco-04d, 703dc37 |
+| arbiter loop single cycle | worst setup slack into the loop's registers +311.4 ps at SS (sequencer address), worst hold +11.2 ps at FF (arbiter state), with sign-off's parasitics (`make handoff-figures`, `runs/eco-04d-handoff.txt`) | eco-04d, 703dc37 |
+| datapath clock gate enable | +552.1 ps at SS and +276.1 ps hold at FF from `u_clk.gate_enable` into the gate, whose clock arrives at 56.7 ps against 477.6 ps | eco-04d, 703dc37 |
+| no path from `rst_n` to an output, nor from `iss_valid` or `rst_n` to `vwb_ready` or `mdr_ready` | none found (`make handoff-figures`) | eco-04d, 703dc37 |
 | sustained throughput at least 85% | 93.1% (`FIGURE throughput_pct`, STAGE_DEPTH 3) | bench `workload`, 327281f |
 | matrix row latency at most 7 cycles from the issue handshake | 6 cycles worst (`FIGURE row_latency_cycles`) | bench `latency`, 327281f |
-| about 48,000 cells | 37,858 synthesized cells at STAGE_DEPTH 3; 46,076 after scan, clock tree and repair | route-04, b626778 |
-| outline 1.5:1 at 46% starting utilization, die at most 38,324 um2 | die 239.76 x 159.84 um (38,323.2 um2), core 233.28 x 155.52 um, 45.9% at the start of placement (`make check-floorplan-final`) | route-04, b626778 |
-| SLVT at most 35% of cells | 4.7% of 46,076 cells (`make check-slvt`) | route-04, b626778 |
-| 12 scan chains, none crossing a clock domain | 11 chains of 618 to 619 `clk` registers and one of 51 `ring_clk` registers, each returning a pattern after exactly its length on the routed netlist (`make check-shift`) | route-04, b626778 |
-| routing on M1 to M7, power on M8 and M9 | sign-off routing check passes (no signal above M7, no router marker, no open or short) | route-04, b626778 |
-| static IR drop within 3% per rail | 1.42% (9.9 mV) | route-04, b626778 |
-| idle standard-cell power at most 15% of full load | 8.6% (2.153 mW idle against 24.942 mW sustained, routed netlist with extracted parasitics, `make check-idle-power`) | route-04, b626778 |
-| slew at most 320 ps | 36 pins over at SS, worst 560 ps | route-04, b626778 |
-| no control output unknown after reset (four-state) | passes on the routed netlist (`make check-xprop`) | route-04, b626778 |
-| sign-off (`signoff run signoff/apricot.toml`) | SIGNOFF OPEN: 27 checks pass, slack and electrical are open (`signoff/pending`), so the block is not signed off | route-04, b626778 |
+| about 48,000 cells | 37,858 synthesized cells at STAGE_DEPTH 3; 46,102 after scan, clock tree and repair | eco-04d, 703dc37 |
+| outline 1.5:1 at 46% starting utilization, die at most 38,324 um2 | die 239.76 x 159.84 um (38,323.2 um2), core 233.28 x 155.52 um, 45.9% at the start of placement (`make check-floorplan-final`) | eco-04d, 703dc37 |
+| SLVT at most 35% of cells | 4.7% of 46,102 cells (`make check-slvt`) | eco-04d, 703dc37 |
+| 12 scan chains, none crossing a clock domain | 11 chains of 618 to 619 `clk` registers and one of 51 `ring_clk` registers, each returning a pattern after exactly its length on the routed netlist (`make check-shift`) | eco-04d, 703dc37 |
+| routing on M1 to M7, power on M8 and M9 | sign-off routing check passes (no signal above M7, no router marker, no open or short) | eco-04d, 703dc37 |
+| static IR drop within 3% per rail | 1.42% (9.9 mV) | eco-04d, 703dc37 |
+| idle standard-cell power at most 15% of full load | 8.6% (2.153 mW idle against 24.939 mW sustained, routed netlist with extracted parasitics, `make check-idle-power`) | eco-04d, 703dc37 |
+| slew at most 320 ps | 2 pins over in every mode and corner, 533 ps at SS (net9801) | eco-04d, 703dc37 |
+| no control output unknown after reset (four-state) | passes on the routed netlist (`make check-xprop`) | eco-04d, 703dc37 |
+| sign-off (`signoff run signoff/apricot.toml`) | SIGNOFF OPEN: 27 checks pass, slack and electrical are open (`signoff/pending`), so the block is not signed off | eco-04d, 703dc37 (sign-off at 53e7fe7) |
 
 Figures that involve the SRAM rest on its typical-only Liberty view, derated by 10%, and are estimates.
 
@@ -52,7 +52,7 @@ and the project's own checks passed on the same database (floorplan and scan, SL
 
     SIGNOFF FAIL apricot (not signed off): 28 passed; failed: slack, electrical; not applicable: frozen, antenna, levels, faults
 
-because the release bars leave nothing open. Its `record` check found the run's figures within 2% of `runs/signoff.csv`, which holds the figures of the recorded run. The release is therefore not signed off. What is pending is the output `mdr_ready` (-16.1 ps at SS), hold on four scan shift paths (-2.3 ps at FF) and slew on 36 pins at SS (`signoff/pending`, `runs/route-04.rst`). The GDS, the netlist and the SPEF of each corner are built by `make views` from the same database and are not committed.
+because the release bars leave nothing open. Its `record` check found the run's figures within 2% of `runs/signoff.csv`, which then held the figures of the recorded run (at the tag `v1.0`; it now holds those of eco-04d). The release is therefore not signed off. What is pending is the output `mdr_ready` (-16.1 ps at SS), hold on four scan shift paths (-2.3 ps at FF) and slew on 36 pins at SS (`signoff/pending`, `runs/route-04.rst`). The GDS, the netlist and the SPEF of each corner are built by `make views` from the same database and are not committed.
 
 ## Verification
 
