@@ -101,6 +101,12 @@ The whole sign-off followed: ``make signoff SIGNOFF_FLAGS=--record`` in a clean 
 
 with hold +5.8 ps at FF, +13.9 ps at TT and +27.1 ps at SS, port skew 37.2 ps, static IR drop 1.42% (9.9 mV), 46,102 placed cells, 6,452.7 um2 of cell area, no DRC marker on the deck's windows, and the idle ratio at 8.6% (2.153 mW against 24.939 mW). ``rebuilt`` passed against the views committed from eco-04d, and ``runs/signoff.csv`` holds the run's figures.
 
+``signoff run signoff/apricot.toml --release`` on the same build then printed::
+
+    SIGNOFF FAIL apricot (not signed off): 28 passed; failed: slack, electrical; not applicable: frozen, antenna, levels, faults
+
+since the release bars leave nothing open; its ``record`` check found the run's figures within 2% of ``runs/signoff.csv``.
+
 ``mdr_ready`` and the four hold misses are closed; 35 of the 36 slack items pass. Two misses remain, and each comes from the repair's view of its own new nets, which have no parasitics during the repair (EST-0027). The slew buffers on the select net of the ``vop_src`` outputs made those outputs look tens of picoseconds better than they are once routed, so the setup repair left ``vop_src0[3]`` alone; and net9801 was counted among the 23 slew violations, but its two far loads kept their slew once the new nets were routed. Both want the repair to judge new nets with wires, from placement or from their global routes, before the next attempt.
 
 Unchecked
