@@ -56,7 +56,7 @@ define run_stage
 	@test -f $(STAMPS)/$(1)
 endef
 
-.PHONY: eco report-final picture-routed picture-congestion views signoff signoff-own check-floorplan-final ci ci-function ci-bad-inputs ci-early bench picture report-place all synth floorplan global_place place cts route final gds ci-flow early \
+.PHONY: eco eco2 report-final picture-routed picture-congestion views signoff signoff-own check-floorplan-final ci ci-function ci-bad-inputs ci-early bench picture report-place all synth floorplan global_place place cts route final gds ci-flow early \
   check-floorplan test-check-floorplan test-check-setup clean
 
 all: place
@@ -175,19 +175,48 @@ eco: gds
 	fi
 	@test -f $(STAMPS)/eco
 
-# The whole sign-off: every stage to GDS and the repair on the routed
-# database (eco), rebuilt where their inputs changed, then every check of
-# the sign-off command in both modes and at every corner, and the
-# project's own checks of the signed-off database. The repair changes
-# nothing where sign-off's view of the routed database has no miss, and
-# the database is then handed on as it was routed. SIGNOFF_VARIANT=base
-# signs off the routed database without the repair. SIGNOFF_FLAGS=--record
+# Second repair pass (flow/eco2.tcl) on the repaired database, with the
+# parasitics that sign-off extracts from it: threshold-voltage swaps for
+# setup, a repeater on each net over the slew limit, hold buffers, in the
+# flow variant eco2. The first pass judges its new nets without wires, and
+# eco-04d left what only the routed result showed (runs/eco-05.rst).
+ECO2_RESULTS := $(WORK_HOME)/results/asap7/apricot/eco2
+ECO2_EXTRACT := build/signoff-eco
+ECO2_REPEATER := BUFx4f_ASAP7_75t_R
+
+eco2: eco
+	@mkdir -p $(ECO2_RESULTS) $(STAMPS)
+	@hash=$$( (echo '$(TOOLS) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO2_REPEATER)'; cat $(STAMPS)/eco flow/eco2.tcl flow/eco_route.tcl flow/eco_reference.tcl flow/net_names.tcl constraints/func.sdc) | sha256sum | cut -c1-32); \
+	if [ -f $(ECO2_RESULTS)/6_final.gds ] && [ "$$hash" = "$$(cat $(STAMPS)/eco2 2>/dev/null)" ]; then \
+	  echo "eco2: inputs unchanged, $(ECO2_RESULTS)/6_final.gds kept"; \
+	else \
+	  rm -f $(STAMPS)/eco2; \
+	  signoff run signoff/apricot.toml -D variant=eco -j $(NUM_CORES) --only parasitics --out $(ECO2_EXTRACT) && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco2.tcl RUN_LOG_NAME_STEM=eco2 \
+	    ECO_ODB=$(ECO_RESULTS)/6_final.odb ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_OUT=$(ECO2_RESULTS) \
+	    ECO_SPEF_SLOW=$(CURDIR)/$(ECO2_EXTRACT)/parasitics/SS.spef ECO_SPEF_FAST=$(CURDIR)/$(ECO2_EXTRACT)/parasitics/FF.spef \
+	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_REPEATER=$(ECO2_REPEATER) && \
+	  cp $(RESULTS)/6_final.sdc $(ECO2_RESULTS)/6_1_fill.sdc && \
+	  cp $(RESULTS)/6_final.sdc $(ECO2_RESULTS)/6_final.sdc && \
+	  $(ORFS) FLOW_VARIANT=eco2 do-6_report do-gds PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/net_names.tcl && \
+	  echo $$hash > $(STAMPS)/eco2; \
+	fi
+	@test -f $(STAMPS)/eco2
+
+# The whole sign-off: every stage to GDS and both repair passes on the
+# routed database (eco, eco2), rebuilt where their inputs changed, then
+# every check of the sign-off command in both modes and at every corner,
+# and the project's own checks of the signed-off database. A pass changes
+# nothing where sign-off's view of its input has no miss, and the database
+# is then handed on as it was routed. SIGNOFF_VARIANT=eco signs off the
+# first pass alone, SIGNOFF_VARIANT=base the routed database without
+# repair. SIGNOFF_FLAGS=--record
 # writes the figures to runs/signoff.csv.
 SIGNOFF_OUT := build/signoff-full
 SIGNOFF_FLAGS ?=
-SIGNOFF_VARIANT ?= eco
+SIGNOFF_VARIANT ?= eco2
 SIGNED := $(WORK_HOME)/results/asap7/apricot/$(SIGNOFF_VARIANT)
-SIGNED_STAGE := $(if $(filter eco,$(SIGNOFF_VARIANT)),eco,gds)
+SIGNED_STAGE := $(if $(filter eco eco2,$(SIGNOFF_VARIANT)),$(SIGNOFF_VARIANT),gds)
 FINAL_ODB := $(SIGNED)/6_final.odb
 FINAL_SPEF := $(SIGNED)/6_final.spef
 FINAL_NETLIST := $(SIGNED)/6_final.v

@@ -2,12 +2,13 @@ include = "signoff/apricot.limits.toml"
 design = "design.json"
 patience = 4
 
-# The flow's work folder and variant: the layout repaired on the routed
-# database (eco, which make signoff builds), or the routed layout without
-# that repair (-D variant=base).
+# The flow's work folder and variant: the layout after the second repair
+# pass on the routed database (eco2, which make signoff builds), after the
+# first pass alone (-D variant=eco), or the routed layout without repair
+# (-D variant=base).
 [vars]
 work = "apricot"
-variant = "eco"
+variant = "eco2"
 
 [files]
 synth = "build/$work/results/asap7/apricot/base/1_2_yosys.v"
