@@ -183,10 +183,14 @@ eco: gds
 ECO2_RESULTS := $(WORK_HOME)/results/asap7/apricot/eco2
 ECO2_EXTRACT := build/signoff-eco
 ECO2_REPEATER := BUFx4f_ASAP7_75t_R
+# Nets with a pin within this share of the slew limit (%) get a repeater,
+# as the first pass repairs slew with a 10% margin; the detailed route
+# made again moved pins' slew by up to 13 ps in eco-05a.
+ECO2_SLEW_MARGIN := 10
 
 eco2: eco
 	@mkdir -p $(ECO2_RESULTS) $(STAMPS)
-	@hash=$$( (echo '$(TOOLS) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO2_REPEATER)'; cat $(STAMPS)/eco flow/eco2.tcl flow/eco_route.tcl flow/eco_reference.tcl flow/net_names.tcl constraints/func.sdc) | sha256sum | cut -c1-32); \
+	@hash=$$( (echo '$(TOOLS) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO2_REPEATER) $(ECO2_SLEW_MARGIN)'; cat $(STAMPS)/eco flow/eco2.tcl flow/eco_route.tcl flow/eco_reference.tcl flow/net_names.tcl constraints/func.sdc) | sha256sum | cut -c1-32); \
 	if [ -f $(ECO2_RESULTS)/6_final.gds ] && [ "$$hash" = "$$(cat $(STAMPS)/eco2 2>/dev/null)" ]; then \
 	  echo "eco2: inputs unchanged, $(ECO2_RESULTS)/6_final.gds kept"; \
 	else \
@@ -195,7 +199,7 @@ eco2: eco
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco2.tcl RUN_LOG_NAME_STEM=eco2 \
 	    ECO_ODB=$(ECO_RESULTS)/6_final.odb ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_OUT=$(ECO2_RESULTS) \
 	    ECO_SPEF_SLOW=$(CURDIR)/$(ECO2_EXTRACT)/parasitics/SS.spef ECO_SPEF_FAST=$(CURDIR)/$(ECO2_EXTRACT)/parasitics/FF.spef \
-	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_REPEATER=$(ECO2_REPEATER) && \
+	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_REPEATER=$(ECO2_REPEATER) ECO_SLEW_MARGIN=$(ECO2_SLEW_MARGIN) && \
 	  cp $(RESULTS)/6_final.sdc $(ECO2_RESULTS)/6_1_fill.sdc && \
 	  cp $(RESULTS)/6_final.sdc $(ECO2_RESULTS)/6_final.sdc && \
 	  $(ORFS) FLOW_VARIANT=eco2 do-6_report do-gds PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/net_names.tcl && \

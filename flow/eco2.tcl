@@ -10,8 +10,11 @@
 #   extracted; the estimator is told that the parasitics come from the
 #   detailed route, so the repair keeps them instead of taking the nets
 #   as wireless.
-# - slew: a net whose pins miss the slew limit gets a repeater at the load
-#   nearest the middle of its span, driving the loads beyond it. net9801
+# - slew: a net with a pin within ECO_SLEW_MARGIN percent of the slew
+#   limit gets a repeater at the load nearest the middle of its span,
+#   driving the loads beyond it. The detailed route made again moves a
+#   pin's slew by up to 13 ps: in eco-05a net9584 went from 318.9 ps to
+#   321.6 ps and was the one slew miss left. net9801
 #   spans 96 um across the macro row and was routed with 292 um of wire,
 #   three times a placement estimate, so no estimate of the new nets'
 #   wires is trusted here; halving the span is what repairs the far pins.
@@ -103,7 +106,11 @@ proc distance {a b} {
 # and the farthest load, or at the middle itself where no load lies within
 # the middle half of the span (the legalizer then finds it a site); it
 # drives every load at least as far from the driver as itself, less 5 um.
-# slew
+# slew, against the limit less the margin (every pin of the kit's cells
+# has the same limit, so the worst pin's limit stands for all)
+set slew_limit [sta::max_slew_check_limit]
+set_max_transition [expr {(1 - $::env(ECO_SLEW_MARGIN) / 100.0) * $slew_limit}] [current_design]
+puts "eco2: slew limit [format %.1f $slew_limit] ps, repeaters on nets with a pin over [format %.1f [expr {(1 - $::env(ECO_SLEW_MARGIN) / 100.0) * $slew_limit}]] ps"
 set repeaters 0
 set nets [dict create]
 foreach pin [slew_violators] {
@@ -162,6 +169,6 @@ puts "eco2: $repeaters repeaters"
 
 # hold
 repair_timing -hold -hold_margin $hold_margin -verbose
-eco_report "after the repair (the new nets without wires)"
+eco_report "after the repair (the new nets without wires, slew against the limit less the margin)"
 
 eco_finish $block $before $::env(ECO_OUT)

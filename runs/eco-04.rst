@@ -30,7 +30,7 @@ The parasitics are read before the constraints, and the margins grow by the dist
     eco: clk reference register +0.1 ps from the slow mean, -0.1 ps from the fast mean
     eco: setup margin 5.1 ps, hold margin 3.1 ps
 
-The repair was the same 26 cells. An estimate from placement for the new nets stopped the repair (EST-0104 under incremental global routing), so the new nets have no parasitics during the repair; the scratch session, with placement estimates for the 52 nets of changed cells and sign-off's parasitics for the rest, gave +41.9 ps worst setup at SS and no slew miss before routing.
+The repair was the same 26 cells. An estimate from placement for the new nets stopped the repair (EST-0104 under incremental global routing), so the new nets have no parasitics during the repair; the scratch session, meant to give placement estimates for the 52 nets of changed cells and sign-off's parasitics for the rest, gave +41.9 ps worst setup at SS and no slew miss before routing. That figure is withdrawn: it gave ``mdr_ready`` +47.7 ps, where the repair itself, with the new nets wireless, gave +23.9 ps, so its filtered parasitics file did not annotate as meant (in eco-05 a parasitics file read after an estimate did replace it; the cause in this session was not traced).
 
 Detailed routing among the kept wires then stopped three times on a pin without access point (DRT-1231), each time on a pin that no changed cell stands near:
 
@@ -107,7 +107,7 @@ with hold +5.8 ps at FF, +13.9 ps at TT and +27.1 ps at SS, port skew 37.2 ps, s
 
 since the release bars leave nothing open; its ``record`` check found the run's figures within 2% of ``runs/signoff.csv``.
 
-``mdr_ready`` and the four hold misses are closed; 35 of the 36 slack items pass. Two misses remain, and each comes from the repair's view of its own new nets, which have no parasitics during the repair (EST-0027). The slew buffers on the select net of the ``vop_src`` outputs made those outputs look tens of picoseconds better than they are once routed, so the setup repair left ``vop_src0[3]`` alone; and net9801 was counted among the 23 slew violations, but its two far loads kept their slew once the new nets were routed. Both want the repair to judge new nets with wires, from placement or from their global routes, before the next attempt.
+``mdr_ready`` and the four hold misses are closed; 35 of the 36 slack items pass. Two misses remain, and each comes from the repair's view of its own new nets, which have no parasitics during the repair (EST-0027). The slew buffers on the select net of the ``vop_src`` outputs made those outputs look tens of picoseconds better than they are once routed, so the setup repair left ``vop_src0[3]`` alone; and net9801 was counted among the 23 slew violations and its driver ``place9802`` was made larger (BUFx2 to BUFx3, the one resize of the slew repair), which the repair, seeing the resized cell's nets without wires, took as a repair; its two far loads kept their slew. Both want the repair to judge new nets with wires, from placement or from their global routes, before the next attempt.
 
 Unchecked
 ---------
