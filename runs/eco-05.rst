@@ -22,7 +22,10 @@ The pass
 - hold: ``repair_timing -hold`` with a 5.1 ps margin; new hold buffers' nets are wireless, which understates their delay.
 - placement and routing as in eco-04d (``flow/eco_route.tcl``): only new cells move, with a site of padding; the changed cells' nets are routed globally again, every wire is removed and detailed routing starts from the guides.
 
-What it did (``make eco2`` in a clean checkout of commit 3f86397 beside the project's checkout, fourteen threads; the stages up to the first pass kept, their inputs unchanged)::
+eco-05a (commit 3f86397, fourteen threads)
+-------------------------------------------
+
+``make eco2`` in a clean checkout beside the project's checkout, the stages up to the first pass kept (their inputs unchanged)::
 
     eco2: before, hold 5.8 ps, setup -3.0 ps, 2 pins over the slew limit
     eco: setup margin 10.1 ps, hold margin 5.1 ps
@@ -36,3 +39,43 @@ What it did (``make eco2`` in a clean checkout of commit 3f86397 beside the proj
     eco: wires of 47469 nets removed, detailed routing from the guides
 
 The eleven swaps are the cells of the ``vop_src`` select path from ``u_vec.head_sel_q[0]``: the select buffers ``place10189``, ``place10170``, ``wire15970``, ``place10163`` and ``load_slew17115``, the output logic ``_44232_`` and ``_44233_``, and four output buffers (``output1401``, which drives ``vop_src0[3]``, ``output1412``, ``output1234`` and ``output1223``); all eleven go to SLVT.
+
+Detailed routing took 64 minutes on fourteen threads (28.5 GB at its peak) and converged with 23,007, 5,128, 4,224, 299, 18, 2, 1, 1 and 0 violations after its nine iterations. The final report and the GDS followed without error.
+
+``signoff run signoff/apricot.toml -D variant=eco2 --only slack,electrical,clocks`` on the result::
+
+    OPEN  electrical   11 of 13 items passed, 229 s
+            fail slew/func/SS: 1 pins over; worst _53027_/A 0.3216 ns (at most 0.32) [open: ...]
+            fail slew/shift/SS: 1 pins over; worst _53027_/A 0.3216 ns (at most 0.32) [open: ...]
+    FAIL  slack        36 of 37 items passed, 230 s
+            fail pending/*: nothing fails under the pending row apricot:slack: remove the row
+    PASS  clocks       16 of 16 items passed, 861 s
+    figures: period_ns=1.176 setup_slack_ns=0.02093 hold_slack_ns=0.005831
+
+Setup is met with +20.9 ps at SS and hold with +5.8 ps at FF; net9801's loads are under the limit. One pin is over: ``_53027_/A`` on net9584 at 321.6 ps, a net of the same kind as net9801 (``place9585`` in the channel of bank 0 at x 35 um, its far load in the channel of bank 2 at x 136 um), which eco-04d had at 318.9 ps. Between eco-04d and eco-05a the slews of the pins above 288 ps moved by up to 13 ps either way (``_54930_/A2`` 301.1 to 288.4 ps, ``_50979_/B2`` from below 288 ps to 297.8 ps), since the whole detailed route was made again. A session by hand on eco-04d's parasitics found 8 nets with a pin above 288 ps (90% of the limit), each with 414 ps or more of setup slack through its driver, so a repeater costs them no timing.
+
+eco-05b (commit 3cfa65b, fourteen threads)
+------------------------------------------
+
+The slew repair takes every net with a pin within 10% of the limit (``ECO2_SLEW_MARGIN``), the margin of the first pass's ``repair_design``.
+
+``make eco2`` in the same clean checkout, the first pass kept::
+
+    eco2: before, hold 5.8 ps, setup -3.0 ps, 2 pins over the slew limit
+    eco: setup margin 10.1 ps, hold margin 5.1 ps
+    eco2: 11 threshold-voltage swaps
+    eco2: slew limit 320.0 ps, repeaters on nets with a pin over 288.0 ps
+    eco2: net10574 spans 117.0 um; repeater eco2_repeater_0 at 107.175 72.621 drives 8 of 8 loads
+    eco2: net10134 spans 109.1 um; repeater eco2_repeater_1 at 77.625 72.477 drives 2 of 3 loads
+    eco2: net9801 spans 96.0 um; repeater eco2_repeater_2 at 74.763 53.577 drives 2 of 2 loads
+    eco2: net9490 spans 83.2 um; repeater eco2_repeater_3 at 105.069 75.474 drives 2 of 3 loads
+    eco2: net9584 spans 106.7 um; repeater eco2_repeater_4 at 85.788 52.781 drives 1 of 2 loads
+    eco2: net9366 spans 110.1 um; repeater eco2_repeater_5 at 80.901 51.573 drives 1 of 3 loads
+    eco2: net9381 spans 103.6 um; repeater eco2_repeater_6 at 81.522 49.136 drives 1 of 2 loads
+    eco2: net10532 spans 95.7 um; repeater eco2_repeater_7 at 104.085 89.523 drives 5 of 8 loads
+    eco2: 8 repeaters
+    eco2: after the repair (the new nets without wires, slew against the limit less the margin), hold 5.8 ps, setup 24.4 ps, 0 pins over the slew limit
+    eco: 8 new or resized cells to place
+    eco: 19 cells changed, 33 nets routed globally again
+
+The same eleven swaps as in eco-05a. All eight nets cross the macro row between two banks' channels. Two repeaters were asked for over a macro (x 107 and 105 um, where the macros of banks 1 and 2 abut); the legalizer moved the eight by 32.3 um in all, at most 16.2 um. Detailed routing took 57 minutes on fourteen threads (28.5 GB at its peak): 22,613, 5,058, 4,151, 320, 10 and 0 violations after its six iterations.

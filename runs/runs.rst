@@ -206,3 +206,13 @@ Every run is at 850 MHz (1.176 ns), slow corner (SS), ``func`` mode, with the fl
      - 0 router markers after 6 iterations; deck: none on its windows
      - 6,452.7
      - ``eco-04.rst``
+   * - eco-05a
+     - 3f86397
+     - second repair pass on eco-04d (11 threshold-voltage swaps, 1 repeater), detailed route made again from the guides, GDS
+     - +20.9 (sign-off, SS)
+     - 0
+     - +5.8 (sign-off, FF)
+     - not measured
+     - 0 router markers after 9 iterations
+     - not measured
+     - ``eco-05.rst``
