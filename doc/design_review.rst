@@ -182,8 +182,8 @@ The records and scripts of route-03 were read after its sign-off run. Nothing wa
    * - C5
      - serious
      - The repairs on the routed databases (eco-01, eco-02) changed hundreds of cells and left router markers, so nothing repaired was signed off.
-     - The bulk of closure moved before detailed routing (C1, C2, C4). The ECO keeps every untouched cell in place around legalization, repairs against the sign-off form of the constraints (with ``scan_en`` freed for the shift paths), reads sign-off's parasitics before the constraints, and makes the detailed route again from the guides.
-     - route-04 went to sign-off without repair and left three small misses. eco-03 on route-04 moved only its 236 new and resized cells, but repaired to the flow's input guard and, after a pin without access point, rerouted ``scan_en`` whole, and had 8,508 router markers after its first iteration (``runs/eco-03.rst``). eco-04a to eco-04c saw sign-off's misses exactly (hold -2.3 ps, setup -16.0 ps) and changed 26 cells, but routing among the kept wires stopped on pins without access points far from any change in each of four rounds, and the stored access points crashed the router (``runs/eco-04.rst``). eco-04d routes the whole design again from the guides; no repaired database has been signed off.
+     - The bulk of closure moved before detailed routing (C1, C2, C4). The ECO keeps every untouched cell in place around legalization, repairs against the sign-off form of the constraints (with ``scan_en`` freed for the shift paths), reads sign-off's parasitics before the constraints, and makes the detailed route again from the guides. A second pass repairs what the first left, on sign-off's extraction of the first pass's routed database.
+     - route-04 went to sign-off without repair and left three small misses. eco-03 on route-04 moved only its 236 new and resized cells, but repaired to the flow's input guard and, after a pin without access point, rerouted ``scan_en`` whole, and had 8,508 router markers after its first iteration (``runs/eco-03.rst``). eco-04a to eco-04c saw sign-off's misses exactly (hold -2.3 ps, setup -16.0 ps) and changed 26 cells, but routing among the kept wires stopped on pins without access points far from any change in each of four rounds, and the stored access points crashed the router (``runs/eco-04.rst``). eco-04d routes the whole design again from the guides with 0 markers and was signed off OPEN with two misses that the repair, judging its new nets without wires, took for met. A second pass (``make eco2``, ``runs/eco-05.rst``) on sign-off's extraction of eco-04d made only threshold-voltage swaps, whose nets keep their extracted wires, and repeaters on nets near the slew limit; eco-05b routed with 0 markers and ``make signoff`` from a clean checkout printed SIGNOFF PASS with nothing pending.
    * - C6
      - minor
      - The plan expected congestion at the four channel mouths at global route (M6 of the first review).

@@ -3,7 +3,7 @@ Integration notes
 
 Apricot-OSU is the hard block ``apricot``, which the compute unit places once in every 8-lane slice, 1,280 copies in all. The block is a rectangle of 239.76 x 159.84 um that holds the eight register-file macros, and it is closed as one flat level in ASAP7. Its ports work on ``clk`` at 850 MHz, except the configuration ring, which works on ``ring_clk``. The ports and their behavior are defined in the Interface document and the design in the Specification. The sign-off status of the block is given in the Status section of the README.
 
-Each figure below that depends on a layout run is given in a table with the run named beside it. The figures are those of route-04 (commit b626778), the layout of release 1.0, except where a row names eco-04d: route-04 repaired on the routed database at commit 703dc37, from which the committed views now come. eco-04d changed 34 cells and routed the whole design again, so route-04's figures that a row does not renew are close to, but not measured on, the committed views.
+Each figure below that depends on a layout run is given in a table with the run named beside it. The figures are those of eco-05b, the signed-off layout of release 1.1 from which the committed views come: route-04's layout (commit b626778) repaired on the routed database in two passes (commits 703dc37 and 3cfa65b) and signed off at commit 411fdd1. A row that names route-04 gives a figure that was not measured again on eco-05b.
 
 Outline and pins
 ----------------
@@ -118,10 +118,10 @@ The static IR drop may reach 3% on each rail, counted from the chip supply to a 
      - run
    * - drop of the block's grid from its M9 pins
      - 1.42% (9.9 mV)
-     - route-04
+     - eco-05b
    * - left to the compute unit and the levels above, on each rail
      - 1.58%
-     - route-04
+     - eco-05b
 
 Clocks
 ------
@@ -164,37 +164,37 @@ The port budgets count from the mean clock arrival at the block's registers. The
      - run
      - measured by
    * - mean ``clk`` arrival at the registers, the budget reference
-     - 415.4 ps
-     - 313.0 ps
-     - 255.4 ps
-     - route-04
+     - 414.9 ps
+     - 312.8 ps
+     - 255.3 ps
+     - eco-05b
      - ``make signoff`` (figure ``clock_arrival_clk``)
    * - ``clk`` clock tree path, rising, min to max
-     - 356.3 to 441.4 ps
-     - 270.0 to 337.1 ps
-     - 221.3 to 279.4 ps
-     - route-04
+     - 357.1 to 441.3 ps
+     - 271.1 to 338.0 ps
+     - 222.6 to 281.6 ps
+     - eco-05b
      - ``make views``
    * - ``clk`` pin capacitance
      - 5.08 fF
      - 5.44 fF
      - 6.00 fF
-     - route-04
+     - eco-05b
      - ``make views``
    * - ``ring_clk`` clock tree path, rising, min to max
-     - 50.8 to 57.1 ps
-     - 39.3 to 44.9 ps
-     - 32.9 to 38.2 ps
-     - route-04
+     - 50.8 to 56.5 ps
+     - 39.2 to 44.4 ps
+     - 32.9 to 37.7 ps
+     - eco-05b
      - ``make views``
    * - ``ring_clk`` pin capacitance
-     - 3.91 fF
-     - 4.10 fF
-     - 4.37 fF
-     - route-04
+     - 3.93 fF
+     - 4.11 fF
+     - 4.39 fF
+     - eco-05b
      - ``make views``
 
-The mean arrival of ``ring_clk`` at its registers is 67.7 ps at SS, 50.6 ps at TT and 41.4 ps at FF in route-04 (``make signoff``, figure ``clock_arrival_ring_clk``).
+The mean arrival of ``ring_clk`` at its registers is 67.6 ps at SS, 50.6 ps at TT and 41.3 ps at FF in eco-05b (``make signoff``, figure ``clock_arrival_ring_clk``).
 
 Port budgets
 ------------
@@ -293,27 +293,27 @@ Full scan uses 12 chains, from ``scan_in[k]`` to ``scan_out[k]``, with one ``sca
      - ``clk``
      - 618
      - not inverted
-     - route-04
+     - eco-05b
    * - 1 to 4
      - ``clk``
      - 619 each
      - inverted
-     - route-04
+     - eco-05b
    * - 5
      - ``clk``
      - 618
      - not inverted
-     - route-04
+     - eco-05b
    * - 6 to 10
      - ``clk``
      - 619 each
      - inverted
-     - route-04
+     - eco-05b
    * - 11
      - ``ring_clk``
      - 51
      - inverted
-     - route-04
+     - eco-05b
 
 ``scan_en`` is held constant in the sign-off timing of both modes. The flow times a change of it over eight core periods (9.4 ns), so it should change only while both clocks run at the shift period or are stopped.
 
@@ -397,24 +397,24 @@ Internal timing and idle power
      - run
    * - arbiter turn bits, wait counters and aged flags
      - 37
-     - +404.3 ps
-     - +11.2 ps
-     - eco-04d
+     - +397.0 ps
+     - +12.6 ps
+     - eco-05b
    * - next-row address of the A and B streams
      - 20
-     - +311.4 ps
-     - +27.2 ps
-     - eco-04d
+     - +303.0 ps
+     - +27.8 ps
+     - eco-05b
    * - bank address, chip enable and write enable
      - 40
-     - +458.4 ps
-     - +26.5 ps
-     - eco-04d
+     - +453.1 ps
+     - +24.4 ps
+     - eco-05b
    * - first stage of the crossbar select pipeline
      - 32
-     - +490.4 ps
-     - +28.8 ps
-     - eco-04d
+     - +483.8 ps
+     - +27.3 ps
+     - eco-05b
 
 .. list-table::
    :header-rows: 1
@@ -424,24 +424,24 @@ Internal timing and idle power
      - run
      - measured by
    * - enable of the root clock gate, setup slack at SS
-     - +552.1 ps
-     - eco-04d
+     - +551.5 ps
+     - eco-05b
      - ``make handoff-figures``
    * - enable of the root clock gate, hold slack at FF
-     - +276.1 ps
-     - eco-04d
+     - +276.3 ps
+     - eco-05b
      - ``make handoff-figures``
    * - paths from ``rst_n`` to any output
      - none
-     - eco-04d
+     - eco-05b
      - ``make handoff-figures``
    * - paths from ``iss_valid`` or ``rst_n`` to ``vwb_ready`` or ``mdr_ready``
      - none
-     - eco-04d
+     - eco-05b
      - ``make handoff-figures``
    * - idle standard-cell power against full load (limit 15%)
-     - 8.6% (2.153 mW against 24.939 mW)
-     - eco-04d
+     - 8.6% (2.153 mW against 24.941 mW)
+     - eco-05b
      - ``make check-idle-power``
 
 The idle ratio is measured at the typical corner on the routed netlist with extracted parasitics, with the activity of the sustained and the idle windows of the ``workload`` test.
@@ -449,7 +449,7 @@ The idle ratio is measured at the typical corner on the routed netlist with extr
 Hand-off views
 --------------
 
-``make views`` writes the views from the routed database of the signed-off variant (``SIGNOFF_VARIANT``, ``base`` by default) into ``build/views``.
+``make views`` writes the views from the routed database of the signed-off variant (``SIGNOFF_VARIANT``, ``eco2`` by default) into ``build/views``.
 
 .. list-table::
    :header-rows: 1
@@ -494,16 +494,16 @@ Each Liberty view is written in an OpenROAD session of its own that loads only i
      - value
      - run
    * - database of the committed views
-     - repaired routed database of commit 703dc37, not signed off
-     - eco-04d
+     - routed database after the second repair pass (commit 3cfa65b), signed off at commit 411fdd1
+     - eco-05b
    * - ``mop_valid`` clock-to-output, rising, at 1.44 fF
-     - 526.0 ps at SS, 391.2 ps at TT, 315.5 ps at FF (not measured again on eco-04d's views)
-     - route-04
+     - 525.2 ps at SS, 390.9 ps at TT, 315.5 ps at FF
+     - eco-05b
 
 What stays open
 ---------------
 
-The committed views come from eco-04d. The sign-off misses that it left are these, and ``signoff/pending`` gives their causes.
+The committed views come from eco-05b, which sign-off passes with nothing pending. Its margins are these.
 
 .. list-table::
    :header-rows: 1
@@ -512,22 +512,22 @@ The committed views come from eco-04d. The sign-off misses that it left are thes
      - result
      - limit
      - run
-   * - setup at SS, outputs
-     - -2.8 ps on 2 endpoints (``u_vec.head_sel_q[0]`` to ``vop_src0[3]``)
+   * - setup at SS
+     - met: +24.2 ps (``mdr_ready``)
      - 0
-     - eco-04d
+     - eco-05b
    * - hold
-     - met: +5.8 ps at FF
+     - met: +5.1 ps at FF
      - 0
-     - eco-04d
+     - eco-05b
    * - slew
-     - 2 pins over in every mode and corner (net9801), 533 ps at SS
+     - no pin over in either mode at any corner
      - 320 ps
-     - eco-04d
+     - eco-05b
    * - DRC of the GDS
      - Clean on the deck's sample of the die's windows. The kit has no antenna rules, and LVS traced the metal to the cell pins without extracting devices.
      -
-     - eco-04d
+     - eco-05b
 
 Timing through the macros rests on their typical-only Liberty view, derated by 10% at all corners, so any figure that involves a macro is an estimate. These points also remain open for the integration.
 
@@ -540,10 +540,10 @@ Timing through the macros rests on their typical-only Liberty view, derated by 1
      - run
    * - reference voltage of the IR drop
      - The drop is recorded as 1.42% and as 9.9 mV, which implies a reference of 0.70 V, while the Specification states the 3% as 18.9 mV at 0.63 V. Until this is settled, the compute unit should budget its share in percent of the supply.
-     - route-04
+     - eco-05b
    * - minimum input delay
      - Sign-off assumes 0. The block holds 2,622 hold buffers on paths from its input ports (classed at global route), and a minimum above 0 that the compute unit can guarantee would let the flow remove many of them.
      - route-04
    * - figures not measured
      - Timing at TT, hold at SS and the ``shift`` mode are not among the hand-off timing figures.
-     - route-04
+     - eco-05b

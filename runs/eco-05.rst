@@ -79,3 +79,65 @@ The slew repair takes every net with a pin within 10% of the limit (``ECO2_SLEW_
     eco: 19 cells changed, 33 nets routed globally again
 
 The same eleven swaps as in eco-05a. All eight nets cross the macro row between two banks' channels. Two repeaters were asked for over a macro (x 107 and 105 um, where the macros of banks 1 and 2 abut); the legalizer moved the eight by 32.3 um in all, at most 16.2 um. Detailed routing took 57 minutes on fourteen threads (28.5 GB at its peak): 22,613, 5,058, 4,151, 320, 10 and 0 violations after its six iterations.
+
+``signoff run signoff/apricot.toml -D variant=eco2 --only slack,electrical,clocks`` on the result::
+
+    FAIL  electrical   13 of 14 items passed, 150 s
+            fail pending/*: nothing fails under the pending row apricot:electrical: remove the row
+    FAIL  slack        36 of 37 items passed, 150 s
+            fail pending/*: nothing fails under the pending row apricot:slack: remove the row
+    PASS  clocks       16 of 16 items passed, 586 s
+    figures: period_ns=1.176 setup_slack_ns=0.024234 hold_slack_ns=0.005112
+
+Every slack and electrical item passed, and both pending rows were removed (commit 411fdd1, with the views built again from eco-05b by ``make views`` and copied into ``views/``).
+
+Sign-off of eco-05b
+-------------------
+
+``make signoff SIGNOFF_FLAGS=--record NUM_CORES=14`` in the same clean checkout at commit 411fdd1: every stage and both repair passes kept (their inputs unchanged), the views built again and compared with the committed ones. It printed::
+
+    SIGNOFF PASS apricot: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    own checks: 5 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - eco-04d (sign-off)
+     - eco-05b (sign-off)
+   * - setup, SS
+     - -2.8 ps, 2 output endpoints (``vop_src0[3]``, ``vop_src0[10]``)
+     - +24.2 ps (``mdr_ready``); +151.0 ps at TT, +211.9 ps at FF
+   * - hold
+     - +5.8 ps at FF
+     - +5.1 ps at FF, +13.8 ps at TT, +27.0 ps at SS
+   * - slew over 320 ps
+     - 2 pins (net9801), 533 ps at SS
+     - none
+   * - port skew (limit 58.8 ps)
+     - 37.2 ps
+     - 37.9 ps
+   * - placed cells, cell area
+     - 46,102, 6,452.7 um2
+     - 46,110, 6,453.6 um2
+   * - static IR drop
+     - 1.42% (9.9 mV)
+     - 1.42% (9.9 mV)
+
+The project's own checks on the same database: floorplan and scan check passed, SLVT 4.8% of 46,110 cells (limit 35%), idle standard-cell power 8.6% of sustained (2.153 mW against 24.941 mW, limit 15%), all 12 chains shift (618 to 619 ``clk`` registers, 51 ``ring_clk``), no control output unknown after reset. ``make handoff-figures`` on the same build: loop setup at least +303.0 ps at SS, hold at least +12.6 ps at FF, gate enable +551.5 ps and +276.3 ps, no forbidden port path (``runs/eco-05b-handoff.txt``). ``runs/signoff.csv`` holds the run's figures.
+
+``signoff run signoff/apricot.toml --release`` on the same build then printed::
+
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS apricot: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Release 1.1 is this build.
+
+Unchecked
+---------
+
+- The scratch sessions (parasitics after an estimate, the swapped nets' parasitics, net9801's wire, the slews of the repeaters' nets with three times the estimate, the nets above 288 ps) were run by hand and are not part of the repository.
+- During the pass the repeaters' and hold buffers' new nets have no wires; only sign-off's extraction of the routed result judged them.
+- The 10% slew margin rests on one pair of routes (eco-04d and eco-05a), between which pins moved by up to 13 ps.
+- ``flow/eco.tcl`` still holds its own copies of the steps now in ``flow/eco_route.tcl`` and ``flow/eco_reference.tcl``; changing it redoes the first pass, so it takes the shared files when it next has to change.
+- DRC covers the deck's sample of the die's windows, and LVS traces metal to the cell pins without extracting devices, as in every earlier sign-off.

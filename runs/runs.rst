@@ -216,3 +216,13 @@ Every run is at 850 MHz (1.176 ns), slow corner (SS), ``func`` mode, with the fl
      - 0 router markers after 9 iterations
      - not measured
      - ``eco-05.rst``
+   * - eco-05b
+     - 3cfa65b
+     - second repair pass on eco-04d (11 threshold-voltage swaps, 8 repeaters), detailed route made again from the guides, GDS and the whole sign-off run
+     - +24.2 (sign-off, SS)
+     - 0
+     - +5.1 (sign-off, FF)
+     - not measured
+     - 0 router markers after 6 iterations; deck: none on its windows
+     - 6,453.6
+     - ``eco-05.rst``

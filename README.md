@@ -6,53 +6,58 @@ The block is built flat in ASAP7 for 850 MHz as the level `apricot`.
 
 ![routed layout](doc/images/apricot_routed.png)
 
-The picture shows the wiring of the repaired routed design of eco-04d on M4 (blue), M5 (green), M6 (orange) and M7 (red), power straps included. The eight macros stand as four bank tiles along the south edge, and bank data leaves the channels between each tile's two macros northward on M5 and M7. The densest wiring is north of the channels, where the crossbar and the staging buffers sit. It is made by `make picture-routed` from the GDS. `doc/images/apricot_congestion_m6.png` shows the use of M6 at global route (`make picture-congestion`), and `doc/images/apricot_place.png` the placed design by unit (`make picture`).
+The picture shows the wiring of the signed-off routed design of eco-05b on M4 (blue), M5 (green), M6 (orange) and M7 (red), power straps included. The eight macros stand as four bank tiles along the south edge, and bank data leaves the channels between each tile's two macros northward on M5 and M7. The densest wiring is north of the channels, where the crossbar and the staging buffers sit. It is made by `make picture-routed` from the GDS. `doc/images/apricot_congestion_m6.png` shows the use of M6 at global route (`make picture-congestion`), and `doc/images/apricot_place.png` the placed design by unit (`make picture`).
 
 ## Status
 
-The design is **not signed off**. Its latest state is eco-04d: route-04's layout (every stage built from a clean checkout of commit b626778), repaired on the routed database by `make eco` at commit 703dc37 and routed again from the guides with no router marker. `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 53e7fe7 beside the project's checkout, which kept every stage and the repair, printed SIGNOFF OPEN: every check passes except two, which stand in `signoff/pending` with their figures and causes:
+The design is **signed off** at 850 MHz. The signed-off layout is eco-05b: route-04's layout (every stage built from a clean checkout of commit b626778), repaired on the routed database in two passes, `make eco` at commit 703dc37 (18 slew buffers, 8 hold buffers, 3 resized cells) and `make eco2` at commit 3cfa65b (11 threshold-voltage swaps on the `vop_src` select path and 8 repeaters on nets across the macro row, each pass followed by the whole detailed route made again from the guides with no router marker). `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit 411fdd1 beside the project's checkout, which kept every stage and both passes (their inputs unchanged), built the hand-off views again and printed
 
-- slack: two outputs (`u_vec.head_sel_q[0]` to `vop_src0[3]`) miss their budget by 2.8 ps at SS (3.1 ps in all); hold is met at every corner;
-- electrical: two pins of net9801, which crosses the macro row from the channel of bank 2 to that of bank 0, are over the 320 ps slew limit (533 ps at SS).
+    SIGNOFF PASS apricot: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    own checks: 5 passed, 0 failed
 
-The repair closed route-04's `mdr_ready` miss (-16.1 ps), its four hold misses (-2.3 ps) and 34 of its 36 slew pins. The two misses left come from the repair judging its new nets without wires (`runs/eco-04.rst`). Release 1.0 (below) is route-04's state and is not signed off either.
+with nothing pending (the file `signoff/pending` was removed, since nothing failed under its rows). `runs/eco-05.rst` records both attempts of the second pass and the sign-off, and `runs/signoff.csv` holds the run's figures. Release 1.1 (below) is this state.
 
 ## Targets and measured results
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| core clock 850 MHz (1.176 ns), setup at SS with 5% OCV and 3% uncertainty | register endpoints met; outputs -2.8 ps on 2 endpoints (`u_vec.head_sel_q[0]` to `vop_src0[3]`) | eco-04d, 703dc37 |
-| hold at SS, TT and FF | +5.8 ps at FF, +13.9 ps at TT, +27.1 ps at SS | eco-04d, 703dc37 |
-| port skew within 5% of the period (58.8 ps) | 37.2 ps at SS | eco-04d, 703dc37 |
-| arbiter loop single cycle | worst setup slack into the loop's registers +311.4 ps at SS (sequencer address), worst hold +11.2 ps at FF (arbiter state), with sign-off's parasitics (`make handoff-figures`, `runs/eco-04d-handoff.txt`) | eco-04d, 703dc37 |
-| datapath clock gate enable | +552.1 ps at SS and +276.1 ps hold at FF from `u_clk.gate_enable` into the gate, whose clock arrives at 56.7 ps against 477.6 ps | eco-04d, 703dc37 |
-| no path from `rst_n` to an output, nor from `iss_valid` or `rst_n` to `vwb_ready` or `mdr_ready` | none found (`make handoff-figures`) | eco-04d, 703dc37 |
+| core clock 850 MHz (1.176 ns), setup at SS with 5% OCV and 3% uncertainty | met: +24.2 ps at SS (`mdr_ready`), +151.0 ps at TT, +211.9 ps at FF | eco-05b, 3cfa65b |
+| hold at SS, TT and FF | +5.1 ps at FF, +13.8 ps at TT, +27.0 ps at SS | eco-05b, 3cfa65b |
+| port skew within 5% of the period (58.8 ps) | 37.9 ps at SS | eco-05b, 3cfa65b |
+| arbiter loop single cycle | worst setup slack into the loop's registers +303.0 ps at SS (sequencer address), worst hold +12.6 ps at FF (arbiter state), with sign-off's parasitics (`make handoff-figures`, `runs/eco-05b-handoff.txt`) | eco-05b, 3cfa65b |
+| datapath clock gate enable | +551.5 ps at SS and +276.3 ps hold at FF from `u_clk.gate_enable` into the gate, whose clock arrives at 56.7 ps against 477.6 ps | eco-05b, 3cfa65b |
+| no path from `rst_n` to an output, nor from `iss_valid` or `rst_n` to `vwb_ready` or `mdr_ready` | none found (`make handoff-figures`) | eco-05b, 3cfa65b |
 | sustained throughput at least 85% | 93.1% (`FIGURE throughput_pct`, STAGE_DEPTH 3) | bench `workload`, 327281f |
 | matrix row latency at most 7 cycles from the issue handshake | 6 cycles worst (`FIGURE row_latency_cycles`) | bench `latency`, 327281f |
-| about 48,000 cells | 37,858 synthesized cells at STAGE_DEPTH 3; 46,102 after scan, clock tree and repair | eco-04d, 703dc37 |
-| outline 1.5:1 at 46% starting utilization, die at most 38,324 um2 | die 239.76 x 159.84 um (38,323.2 um2), core 233.28 x 155.52 um, 45.9% at the start of placement (`make check-floorplan-final`) | eco-04d, 703dc37 |
-| SLVT at most 35% of cells | 4.7% of 46,102 cells (`make check-slvt`) | eco-04d, 703dc37 |
-| 12 scan chains, none crossing a clock domain | 11 chains of 618 to 619 `clk` registers and one of 51 `ring_clk` registers, each returning a pattern after exactly its length on the routed netlist (`make check-shift`) | eco-04d, 703dc37 |
-| routing on M1 to M7, power on M8 and M9 | sign-off routing check passes (no signal above M7, no router marker, no open or short) | eco-04d, 703dc37 |
-| static IR drop within 3% per rail | 1.42% (9.9 mV) | eco-04d, 703dc37 |
-| idle standard-cell power at most 15% of full load | 8.6% (2.153 mW idle against 24.939 mW sustained, routed netlist with extracted parasitics, `make check-idle-power`) | eco-04d, 703dc37 |
-| slew at most 320 ps | 2 pins over in every mode and corner, 533 ps at SS (net9801) | eco-04d, 703dc37 |
-| no control output unknown after reset (four-state) | passes on the routed netlist (`make check-xprop`) | eco-04d, 703dc37 |
-| sign-off (`signoff run signoff/apricot.toml`) | SIGNOFF OPEN: 27 checks pass, slack and electrical are open (`signoff/pending`), so the block is not signed off | eco-04d, 703dc37 (sign-off at 53e7fe7) |
+| about 48,000 cells | 37,858 synthesized cells at STAGE_DEPTH 3; 46,110 after scan, clock tree and both repair passes | eco-05b, 3cfa65b |
+| outline 1.5:1 at 46% starting utilization, die at most 38,324 um2 | die 239.76 x 159.84 um (38,323.2 um2), core 233.28 x 155.52 um, 45.9% at the start of placement (`make check-floorplan-final`) | eco-05b, 3cfa65b |
+| SLVT at most 35% of cells | 4.8% of 46,110 cells (`make check-slvt`) | eco-05b, 3cfa65b |
+| 12 scan chains, none crossing a clock domain | 11 chains of 618 to 619 `clk` registers and one of 51 `ring_clk` registers, each returning a pattern after exactly its length on the routed netlist (`make check-shift`) | eco-05b, 3cfa65b |
+| routing on M1 to M7, power on M8 and M9 | sign-off routing check passes (no signal above M7, no router marker, no open or short) | eco-05b, 3cfa65b |
+| static IR drop within 3% per rail | 1.42% (9.9 mV) | eco-05b, 3cfa65b |
+| idle standard-cell power at most 15% of full load | 8.6% (2.153 mW idle against 24.941 mW sustained, routed netlist with extracted parasitics, `make check-idle-power`) | eco-05b, 3cfa65b |
+| slew at most 320 ps | no pin over in either mode at any corner | eco-05b, 3cfa65b |
+| no control output unknown after reset (four-state) | passes on the routed netlist (`make check-xprop`) | eco-05b, 3cfa65b |
+| sign-off (`signoff run signoff/apricot.toml`) | SIGNOFF PASS: 29 checks pass, nothing pending | eco-05b, 3cfa65b (sign-off at 411fdd1) |
 
 Figures that involve the SRAM rest on its typical-only Liberty view, derated by 10%, and are estimates.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the commit tagged `v1.0`. Its layout is route-04's. `make signoff SIGNOFF_FLAGS=--record` built every stage from a clean checkout of commit b626778 beside the project's checkout, and ran again on that build at commit a09bd49, whose changes left the inputs of every stage unchanged, so that its hand-off views and pending list were judged. That run printed
+Release 1.1 is the commit tagged `v1.1`, and its layout is eco-05b, the first signed-off layout of the block. `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit 411fdd1 beside the project's checkout (every stage kept from the builds named in Status) printed
 
-    SIGNOFF OPEN apricot (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS apricot: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    own checks: 5 passed, 0 failed
 
-and the project's own checks passed on the same database (floorplan and scan, SLVT share, idle power, scan shift, four-state reset). `signoff run signoff/apricot.toml --release` on the same build printed
+and `signoff run signoff/apricot.toml --release` on the same build printed
 
-    SIGNOFF FAIL apricot (not signed off): 28 passed; failed: slack, electrical; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS apricot: 30 passed; not applicable: frozen, antenna, levels, faults
 
-because the release bars leave nothing open. Its `record` check found the run's figures within 2% of `runs/signoff.csv`, which then held the figures of the recorded run (at the tag `v1.0`; it now holds those of eco-04d). The release is therefore not signed off. What is pending is the output `mdr_ready` (-16.1 ps at SS), hold on four scan shift paths (-2.3 ps at FF) and slew on 36 pins at SS (`signoff/pending`, `runs/route-04.rst`). The GDS, the netlist and the SPEF of each corner are built by `make views` from the same database and are not committed.
+its `record` check finding the run's figures within 2% of `runs/signoff.csv`.
+
+Nothing is pending. `runs/signoff.csv` holds the recorded run's figures and `runs/eco-05.rst` the run record. The hand-off views in `views/` come from this database; the GDS, the netlist and the SPEF of each corner are built by `make views` from it and are not committed.
+
+Release 1.0 (tag `v1.0`) was route-04's layout before the repair on the routed database. It was signed off OPEN, and `--release` printed SIGNOFF FAIL on slack (`mdr_ready` -16.1 ps at SS), hold (four scan shift paths, -2.3 ps at FF) and slew (36 pins at SS), as `runs/route-04.rst` records.
 
 ## Verification
 
@@ -103,8 +108,9 @@ Other targets:
 | target | result |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | the flow up to that stage in `build/apricot` (`gds` includes the final report and the stream-out) |
-| `make eco` | slew, setup and hold repair on the routed database against the sign-off form of the constraints, with the sign-off command's extracted parasitics, in the flow variant `eco`; only new and resized cells move, and the detailed route is then made again from the guides. It changes nothing where sign-off's view has no miss (`runs/eco-04.rst`) |
-| `make signoff` | everything to the GDS, `make eco`, the hand-off views, then `signoff run signoff/apricot.toml` (every check, both modes, every corner; the variant `eco` by default) and the project's own checks of the signed-off database; `SIGNOFF_VARIANT=base` signs off the routed database without the repair, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make eco` | first repair pass on the routed database: slew, setup and hold repair against the sign-off form of the constraints, with the sign-off command's extracted parasitics, in the flow variant `eco`; only new and resized cells move, and the detailed route is then made again from the guides. It changes nothing where sign-off's view has no miss (`runs/eco-04.rst`) |
+| `make eco2` | second repair pass on the first pass's routed database, with sign-off's extraction of it, in the flow variant `eco2`: threshold-voltage swaps for setup, a repeater on each net with a pin within 10% of the slew limit, hold buffers; the detailed route is made again from the guides (`runs/eco-05.rst`) |
+| `make signoff` | everything to the GDS, both repair passes, the hand-off views, then `signoff run signoff/apricot.toml` (every check, both modes, every corner; the variant `eco2` by default) and the project's own checks of the signed-off database; `SIGNOFF_VARIANT=eco` signs off the first pass alone, `SIGNOFF_VARIANT=base` the routed database without repair, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make views` | hand-off views of the signed-off database in `build/views`: GDS, abstract LEF, Liberty at SS, TT and FF (each written in a session of its own, from the sign-off form of the `func` constraints without the driving cell), netlist, SPEF of each corner and the SDC of both modes |
 | `make views-commit` | copies the LEF, the Liberty files and the SDC from `build/views` into `views/`, which sign-off's `rebuilt` check holds to a fresh build |
 | `make handoff-figures` | arbiter loop slack by endpoint group (SS setup, FF hold), the root clock gate's enable slack and the forbidden port paths, on the signed-off database with sign-off's parasitics, in `build/handoff/figures.txt` (`test-handoff-bad-inputs` runs each on its bad input) |
