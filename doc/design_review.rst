@@ -178,7 +178,7 @@ The records and scripts of route-03 were read after its sign-off run. Nothing wa
      - serious
      - ``vop_src`` outputs missed by 22.7 ps from ``u_vec.head_sel_q[0]`` through six buffers, the register standing 70 um from its selects.
      - Synthesis merges the four copies of the register into one. The flow moves it to the centre of its selects before repair builds the fan-out tree.
-     - route-04: no ``vop_src`` output misses. The remaining output miss is ``mdr_ready`` (-16.1 ps on 3 endpoints), from a wake register about 290 um from its pin.
+     - route-04: no ``vop_src`` output misses. The remaining output miss is ``mdr_ready`` (-16.1 ps on 3 endpoints), from a wake register about 290 um from its pin. The first repair pass closed ``mdr_ready`` but left ``vop_src0[3]`` 2.8 ps short through a slew buffer it had judged without wires (eco-04d); the second pass's threshold-voltage swaps on the select path closed it (eco-05b: every output met, worst setup +24.2 ps at ``mdr_ready``, ``runs/eco-05.rst``).
    * - C5
      - serious
      - The repairs on the routed databases (eco-01, eco-02) changed hundreds of cells and left router markers, so nothing repaired was signed off.
