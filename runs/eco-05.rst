@@ -131,7 +131,7 @@ The project's own checks on the same database: floorplan and scan check passed, 
     PASS  record       24 of 24 items passed, 0 s
     SIGNOFF PASS apricot: 30 passed; not applicable: frozen, antenna, levels, faults
 
-Release 1.1 is this build.
+The same ``--release`` run on the same build at commit 1a4f657, which holds the records of the runs above, printed ``SIGNOFF PASS apricot: 30 passed; not applicable: frozen, antenna, levels, faults`` again. ``.ci/run`` on a fresh clone of 1a4f657 with an empty HOME ended with ``4 passed, 0 failed``. Release 1.1 is this build.
 
 Unchecked
 ---------

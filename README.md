@@ -53,7 +53,7 @@ and `signoff run signoff/apricot.toml --release` on the same build printed
 
     SIGNOFF PASS apricot: 30 passed; not applicable: frozen, antenna, levels, faults
 
-its `record` check finding the run's figures within 2% of `runs/signoff.csv`.
+its `record` check finding the run's figures within 2% of `runs/signoff.csv`. The same `--release` run on the same build at commit 1a4f657, which holds these records, printed the same verdict (30 passed), and `.ci/run` on a fresh clone of that commit with an empty HOME printed "4 passed, 0 failed".
 
 Nothing is pending. `runs/signoff.csv` holds the recorded run's figures and `runs/eco-05.rst` the run record. The hand-off views in `views/` come from this database; the GDS, the netlist and the SPEF of each corner are built by `make views` from it and are not committed.
 
