@@ -5,7 +5,10 @@ WORK_HOME := $(CURDIR)/build/apricot
 RESULTS := $(WORK_HOME)/results/asap7/apricot/base
 LOGS := $(WORK_HOME)/logs/asap7/apricot/base
 STAMPS := $(WORK_HOME)/stamps
-NUM_CORES := 8
+# wall time and peak memory of each step, for make build-times
+TIMES := $(WORK_HOME)/times
+timed = mkdir -p $(TIMES) && /usr/bin/time -o $(TIMES)/$(1).txt -f '$(1) %e %M %x'
+include flow/threads.mk
 PYTHON_EXE ?= python3
 
 # The platform sets DONT_USE_CELLS itself, so the list is given here.
@@ -46,12 +49,12 @@ SECTION_AFTER_final := end
 
 define run_stage
 	@mkdir -p $(STAMPS) $(LOGS)
-	@hash=$$( (echo '$(TOOLS) $(DONT_USE_CELLS) $(STAGE_DEPTH)'; $(call settings_before,$(SECTION_AFTER_$(1))); cat $(2)) | sha256sum | cut -c1-32); \
+	@hash=$$( (echo '$(TOOLS) $(DONT_USE_CELLS) $(STAGE_DEPTH) $(NUM_CORES)'; $(call settings_before,$(SECTION_AFTER_$(1))); cat $(2)) | sha256sum | cut -c1-32); \
 	if [ -f $(3) ] && [ "$$hash" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
 	  echo "$(1): inputs unchanged, $(3) kept"; \
 	else \
 	  rm -f $(STAMPS)/$(1); \
-	  $(ORFS) $(4) && echo $$hash > $(STAMPS)/$(1); \
+	  $(call timed,$(1)) $(ORFS) $(4) && echo $$hash > $(STAMPS)/$(1); \
 	fi
 	@test -f $(STAMPS)/$(1)
 endef
@@ -158,19 +161,19 @@ ECO_SKEW_LIMIT := 50
 
 eco: gds
 	@mkdir -p $(ECO_RESULTS) $(STAMPS)
-	@hash=$$( (echo '$(TOOLS) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_SKEW_LIMIT)'; cat $(STAMPS)/final flow/eco.tcl flow/net_names.tcl constraints/func.sdc) | sha256sum | cut -c1-32); \
+	@hash=$$( (echo '$(TOOLS) $(NUM_CORES) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_SKEW_LIMIT)'; cat $(STAMPS)/final flow/eco.tcl flow/net_names.tcl constraints/func.sdc) | sha256sum | cut -c1-32); \
 	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$hash" = "$$(cat $(STAMPS)/eco 2>/dev/null)" ]; then \
 	  echo "eco: inputs unchanged, $(ECO_RESULTS)/6_final.gds kept"; \
 	else \
 	  rm -f $(STAMPS)/eco; \
-	  signoff run signoff/apricot.toml -D variant=base -j $(NUM_CORES) --only parasitics --out $(ECO_EXTRACT) && \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  $(call timed,eco-extract) signoff run signoff/apricot.toml -D variant=base -j $(NUM_CORES) --only parasitics --out $(ECO_EXTRACT) && \
+	  $(call timed,eco) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
 	    ECO_ODB=$(RESULTS)/6_final.odb ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_OUT=$(ECO_RESULTS) \
 	    ECO_SPEF_SLOW=$(CURDIR)/$(ECO_EXTRACT)/parasitics/SS.spef ECO_SPEF_FAST=$(CURDIR)/$(ECO_EXTRACT)/parasitics/FF.spef \
 	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SKEW_LIMIT=$(ECO_SKEW_LIMIT) && \
 	  cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
 	  cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc && \
-	  $(ORFS) FLOW_VARIANT=eco do-6_report do-gds PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/net_names.tcl && \
+	  $(call timed,eco-final) $(ORFS) FLOW_VARIANT=eco do-6_report do-gds PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/net_names.tcl && \
 	  echo $$hash > $(STAMPS)/eco; \
 	fi
 	@test -f $(STAMPS)/eco
@@ -190,19 +193,19 @@ ECO2_SLEW_MARGIN := 10
 
 eco2: eco
 	@mkdir -p $(ECO2_RESULTS) $(STAMPS)
-	@hash=$$( (echo '$(TOOLS) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO2_REPEATER) $(ECO2_SLEW_MARGIN)'; cat $(STAMPS)/eco flow/eco2.tcl flow/eco_route.tcl flow/eco_reference.tcl flow/net_names.tcl constraints/func.sdc) | sha256sum | cut -c1-32); \
+	@hash=$$( (echo '$(TOOLS) $(NUM_CORES) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO2_REPEATER) $(ECO2_SLEW_MARGIN)'; cat $(STAMPS)/eco flow/eco2.tcl flow/eco_route.tcl flow/eco_reference.tcl flow/net_names.tcl constraints/func.sdc) | sha256sum | cut -c1-32); \
 	if [ -f $(ECO2_RESULTS)/6_final.gds ] && [ "$$hash" = "$$(cat $(STAMPS)/eco2 2>/dev/null)" ]; then \
 	  echo "eco2: inputs unchanged, $(ECO2_RESULTS)/6_final.gds kept"; \
 	else \
 	  rm -f $(STAMPS)/eco2; \
-	  signoff run signoff/apricot.toml -D variant=eco -j $(NUM_CORES) --only parasitics --out $(ECO2_EXTRACT) && \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco2.tcl RUN_LOG_NAME_STEM=eco2 \
+	  $(call timed,eco2-extract) signoff run signoff/apricot.toml -D variant=eco -j $(NUM_CORES) --only parasitics --out $(ECO2_EXTRACT) && \
+	  $(call timed,eco2) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco2.tcl RUN_LOG_NAME_STEM=eco2 \
 	    ECO_ODB=$(ECO_RESULTS)/6_final.odb ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_OUT=$(ECO2_RESULTS) \
 	    ECO_SPEF_SLOW=$(CURDIR)/$(ECO2_EXTRACT)/parasitics/SS.spef ECO_SPEF_FAST=$(CURDIR)/$(ECO2_EXTRACT)/parasitics/FF.spef \
 	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_REPEATER=$(ECO2_REPEATER) ECO_SLEW_MARGIN=$(ECO2_SLEW_MARGIN) && \
 	  cp $(RESULTS)/6_final.sdc $(ECO2_RESULTS)/6_1_fill.sdc && \
 	  cp $(RESULTS)/6_final.sdc $(ECO2_RESULTS)/6_final.sdc && \
-	  $(ORFS) FLOW_VARIANT=eco2 do-6_report do-gds PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/net_names.tcl && \
+	  $(call timed,eco2-final) $(ORFS) FLOW_VARIANT=eco2 do-6_report do-gds PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/net_names.tcl && \
 	  echo $$hash > $(STAMPS)/eco2; \
 	fi
 	@test -f $(STAMPS)/eco2
@@ -228,16 +231,16 @@ FINAL_NETLIST := $(SIGNED)/6_final.v
 signoff: $(SIGNED_STAGE) views
 	@mkdir -p build
 	@passed=0; failed=0; \
-	if signoff run signoff/apricot.toml -D variant=$(SIGNOFF_VARIANT) -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); then passed=$$((passed + 1)); \
+	if $(call timed,signoff) signoff run signoff/apricot.toml -D variant=$(SIGNOFF_VARIANT) -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); echo "sign-off run failed"; fi; \
-	if $(MAKE) --no-print-directory signoff-own; then passed=$$((passed + 1)); \
+	if $(call timed,own-checks) $(MAKE) --no-print-directory signoff-own; then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); echo "own checks failed"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 signoff-own:
 	@passed=0; failed=0; \
-	for step in check-floorplan-final check-slvt check-idle-power check-shift check-xprop; do \
+	for step in check-floorplan-final check-slvt check-idle-power check-shift check-xprop check-views-sdc-all; do \
 	  if $(MAKE) --no-print-directory $$step ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) NETLIST=$(FINAL_NETLIST); then \
 	    passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "$$step failed"; fi; \
 	done; \
@@ -267,12 +270,63 @@ VIEWS_LIBS := SS_LIB_FILES='$$(SLOW_LIB_FILES)' FF_LIB_FILES='$$(FAST_LIB_FILES)
 
 # one corner's Liberty and the abstract, read with that corner's parasitics
 view_corner = ln -sf $(abspath $(VIEWS))/apricot_$(1).spef $(VIEWS_RESULTS)/6_views.spef && \
-  SIGNOFF_MODE=1 $(ORFS) FLOW_VARIANT=$(VIEWS_VARIANT) ABSTRACT_SOURCE=6_views CORNERS=$(1) $(VIEWS_LIBS) do-generate_abstract && \
+  $(call timed,views-$(1)) env SIGNOFF_MODE=1 $(ORFS) FLOW_VARIANT=$(VIEWS_VARIANT) ABSTRACT_SOURCE=6_views CORNERS=$(1) $(VIEWS_LIBS) do-generate_abstract && \
   cp $(VIEWS_LOGS)/generate_abstract.log $(VIEWS_LOGS)/generate_abstract_$(1).log
+
+# One mode's hand-off SDC: its sign-off form on the signed-off database,
+# written out resolved, then read alone on the final netlist, where it must
+# give the same constraints and pass check_setup.
+VIEWS_SDC_DIR := $(VIEWS_RESULTS)/sdc
+view_sdc = mkdir -p $(VIEWS_SDC_DIR) && \
+  VIEWS_LIBS_SS='$(call handoff_libs,SS)' VIEWS_LIBS_TT='$(call handoff_libs,TT)' VIEWS_LIBS_FF='$(call handoff_libs,FF)' \
+  VIEWS_ODB=$(SIGNED)/6_final.odb VIEWS_SPEF=$(SIGNED)/6_final.spef VIEWS_SDC=constraints/$(1).sdc \
+  VIEWS_OUT=$(VIEWS_SDC_DIR)/$(1).resolved.sdc \
+  openroad -no_init -no_splash -threads 1 -exit scripts/views/resolve_sdc.tcl > $(VIEWS_SDC_DIR)/$(1).resolve.log 2>&1 && \
+  python3 scripts/views/compact_sdc.py $(VIEWS_SDC_DIR)/$(1).resolved.sdc --mode $(1) --source constraints/$(1).sdc \
+    --out $(VIEWS)/$(1).sdc && \
+  $(MAKE) --no-print-directory check-views-sdc VIEWS_MODE=$(1)
+
+# The hand-off SDC read alone, as the integration reads it.
+VIEWS_MODE ?= func
+VIEWS_CHECK_SDC ?= $(VIEWS)/$(VIEWS_MODE).sdc
+VIEWS_CHECK_LOG ?= $(VIEWS_SDC_DIR)/$(VIEWS_MODE).check.log
+check_views_sdc = VIEWS_LIBS='$(call handoff_libs,SS)' VIEWS_LEFS='$(HANDOFF_LEFS)' VIEWS_NETLIST=$(VIEWS)/apricot.v \
+  VIEWS_SDC=$(1) VIEWS_REWRITE=$(VIEWS_SDC_DIR)/$(VIEWS_MODE).rewritten.sdc \
+  openroad -no_init -no_splash -threads 1 -exit scripts/views/check_sdc.tcl
+
+.PHONY: check-views-sdc check-views-sdc-all test-check-views-sdc
+check-views-sdc-all:
+	$(MAKE) --no-print-directory check-views-sdc VIEWS_MODE=func
+	$(MAKE) --no-print-directory check-views-sdc VIEWS_MODE=shift
+
+check-views-sdc:
+	@mkdir -p $(VIEWS_SDC_DIR)
+	@$(call check_views_sdc,$(VIEWS_CHECK_SDC)) > $(VIEWS_CHECK_LOG) 2>&1; status=$$?; \
+	grep -E '^(pass|FAIL|  )' $(VIEWS_CHECK_LOG); test $$status -eq 0
+	@python3 scripts/views/same_sdc.py $(VIEWS_SDC_DIR)/$(VIEWS_MODE).resolved.sdc \
+	  $(VIEWS_SDC_DIR)/$(VIEWS_MODE).rewritten.sdc $(VIEWS_CHECK_SDC)
+
+# The check once on the sign-off source itself, which the views held up to
+# release 1.1 and which sources the sign-off command's file, and once on the
+# hand-off SDC without ring_clk: both must fail.
+test-check-views-sdc:
+	@mkdir -p $(VIEWS_SDC_DIR)
+	@if $(call check_views_sdc,$(CURDIR)/constraints/func.sdc) > $(VIEWS_SDC_DIR)/bad_input.log 2>&1; then \
+	  echo "check-views-sdc passed a bad input ($(VIEWS_SDC_DIR)/bad_input.log)"; exit 1; \
+	fi
+	@grep -q 'which lies outside them' $(VIEWS_SDC_DIR)/bad_input.log || { \
+	  echo "check-views-sdc failed on the bad input for another reason ($(VIEWS_SDC_DIR)/bad_input.log)"; exit 1; }
+	@grep -E '^(FAIL|  )' $(VIEWS_SDC_DIR)/bad_input.log
+	@grep -v ring_clk $(VIEWS)/func.sdc > $(VIEWS_SDC_DIR)/no_ring_clock.sdc
+	@if $(call check_views_sdc,$(VIEWS_SDC_DIR)/no_ring_clock.sdc) > $(VIEWS_SDC_DIR)/no_ring_clock.log 2>&1; then \
+	  echo "check-views-sdc passed the SDC without ring_clk ($(VIEWS_SDC_DIR)/no_ring_clock.log)"; exit 1; \
+	fi
+	@grep -E '^(FAIL|  )' $(VIEWS_SDC_DIR)/no_ring_clock.log | head -8
+	@echo "check-views-sdc failed on both bad inputs, as it must"
 
 views: $(SIGNED_STAGE)
 	@mkdir -p $(VIEWS) $(VIEWS_RESULTS)
-	rm -f $(VIEWS_RESULTS)/apricot*.lib $(VIEWS_RESULTS)/apricot.lef
+	rm -f $(VIEWS_RESULTS)/apricot*.lib $(VIEWS_RESULTS)/apricot.lef $(VIEWS)/func.sdc $(VIEWS)/shift.sdc
 	ln -sf $(SIGNED)/6_final.odb $(VIEWS_RESULTS)/6_views.odb
 	echo 'set ::clock_tree_built 1' > $(VIEWS_RESULTS)/6_views.sdc
 	grep -v '^set_driving_cell' constraints/func.sdc >> $(VIEWS_RESULTS)/6_views.sdc
@@ -291,8 +345,19 @@ views: $(SIGNED_STAGE)
 	cp $(SIGNED)/6_final.v $(VIEWS)/apricot.v
 	cp $(VIEWS_RESULTS)/apricot.lef $(VIEWS_RESULTS)/apricot_ss.lib $(VIEWS_RESULTS)/apricot_tt.lib \
 	  $(VIEWS_RESULTS)/apricot_ff.lib $(VIEWS)/
-	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+	$(call view_sdc,func)
+	$(call view_sdc,shift)
 	@ls -l $(VIEWS)
+
+# wall time and peak memory of each step of the last build of every stage
+BUILD_STEPS := synth floorplan global_place place cts route final eco-extract eco eco-final \
+  eco2-extract eco2 eco2-final views-ss views-tt views-ff signoff own-checks
+
+.PHONY: build-times
+build-times:
+	@mkdir -p build
+	@python3 scripts/build_times.py $(WORK_HOME) --order $(BUILD_STEPS) > build/build_times.md; status=$$?; \
+	cat build/build_times.md; test $$status -eq 0
 
 # The committed views are renewed only by this target, never by make views,
 # so that sign-off (check rebuilt) compares them with a fresh build and
