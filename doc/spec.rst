@@ -3,7 +3,7 @@ Specification
 
 Apricot-OSU is the operand staging unit and banked vector register file of one 8-lane SIMD slice. It accepts a decoded vector operation and a decoded matrix operation together on one issue port, reads their operands from a register file of four banks, and delivers matrix rows to the matrix core and three-operand groups to the vector ALU. Two 256-bit write-back streams, the vector result (``vwb_``) and the matrix accumulator drain (``mdr_``), write into the same register file. A configuration ring on its own clock carries two control registers and two status counters.
 
-The block is built in ASAP7 for 850 MHz (1.176 ns) with eight fakeram_256x128 macros. It was planned at about 48,000 cells. At ``STAGE_DEPTH`` 3 the synthesized netlist holds 37,866 cells and the routed block 47,197, after scan, clock tree and repair (route-03, commit 5290706). The function is neither padded nor cut to meet the estimate, and the locked ceiling of 96,000 cells allows for the spread that synthesis settings alone give. It is closed as one flat level, ``apricot``. It is not partitioned because the bank arbiter loop reaches every bank, and a partition edge would cut the one path that has to close in a single cycle.
+The block is built in ASAP7 for 850 MHz (1.176 ns) with eight fakeram_256x128 macros. Its released layout is eco-05b, the layout of route-04 repaired on the routed database in two passes (eco-04d, then eco-05b at commit 3cfa65b) and signed off at commit 411fdd1. Every layout figure in this document names the run that measured it. The block was planned at about 48,000 cells. At ``STAGE_DEPTH`` 3 the synthesized netlist holds 37,858 cells, and eco-05b holds 46,110 after scan, clock tree and both repair passes. The function is neither padded nor cut to meet the estimate, and the locked ceiling of 96,000 cells allows for the spread that synthesis settings alone give. It is closed as one flat level, ``apricot``. It is not partitioned because the bank arbiter loop reaches every bank, and a partition edge would cut the one path that has to close in a single cycle.
 
 The ports, the handshake rules, the ordering of requests that meet on one register, the frame format and the ring registers are specified in the Interface document, and their tables are not repeated here.
 
@@ -199,7 +199,7 @@ When the A and B tiles start in one bank (for example ``a_base`` 0x000 and ``b_b
 
 The cell and flop counts come from synthesis with the flow's settings (synth-depth, RTL of commit a78c412) and include the eight macros and the clock gate. The throughput and same-bank figures come from the ``workload`` and ``samebank`` runs of the testbench on the same RTL, at depth 2 through a copy of the top (synth-depth). Each step of depth adds 1,046 staging flops (two halves of one 265-bit A row and one 258-bit B row).
 
-``STAGE_DEPTH`` is 3, the largest depth in the table. It comes nearest the planned 48,000 cells (47,197 after implementation) and is the only one at which the same-bank tile streams without a gap. The sustained throughput at this depth is 91.9%, against the target of 85%.
+``STAGE_DEPTH`` is 3, the largest depth in the table. It comes nearest the planned 48,000 cells (46,110 in eco-05b) and is the only one at which the same-bank tile streams without a gap. On the frozen RTL (commit 327281f) the ``workload`` run gives a sustained throughput of 93.1% at this depth, against the target of 85%.
 
 The sustained run of the testbench (``+test=workload``) offers the peak load: one A and one B row a cycle with the matrix core always ready, a three-source vector operation every four cycles with the vector ALU always ready, a vector result write-back every four cycles and one drain row every sixteen cycles, all to random registers. Write-back registers are drawn from those that no accepted operation still has to read, as the SIMD sequencer's scoreboard guarantees. ``FIGURE throughput_pct`` is 100 times the lesser of the matrix beats per cycle and four times the vector operations per cycle, taken over at least 2,000 cycles after warm-up, and must be at least 85. Only the latency run prints ``FIGURE row_latency_cycles``, the worst row latency over its tiles.
 
@@ -230,7 +230,7 @@ The plan had ``iss_valid`` reach the gate directly, one OR level from the pin. B
 
 ``clk_ctrl`` asserts that a write-back handshake or a non-empty issue queue implies the enable.
 
-Idle standard-cell power is the clock tree above the gate, the free-running registers, the ring and leakage. It must be at most 15% of the standard-cell power at full load. The ratio is measured on the routed netlist at the typical corner, with the switching activity of the workload run's sustained window for full load and of its idle window, which follows the end of traffic, for idle. In route-02 it was 7.5% (1.890 mW against 25.071 mW).
+Idle standard-cell power is the clock tree above the gate, the free-running registers, the ring and leakage. It must be at most 15% of the standard-cell power at full load. The ratio is measured on the routed netlist at the typical corner, with the switching activity of the workload run's sustained window for full load and of its idle window, which follows the end of traffic, for idle. In eco-05b it is 8.6% (2.153 mW idle against 24.941 mW at full load).
 
 Timing budgets
 --------------
@@ -279,13 +279,53 @@ The core clock period is 1,176 ps. Setup uncertainty is 3% of it, 35.3 ps, and h
 
 For an input the figure covers the input buffer, the route, any logic and the setup of the capturing register. For an output it covers the launching register's clock-to-output, any logic, the route and the output buffer. ``mop_valid``, ``vwb_ready`` and ``mdr_ready`` each pass one AND gate of two registers, and the ``mop_`` and ``vop_`` data a 2 to 1 select between two registers. The ``mop_`` outputs have the least, 501 ps, for a route from ``mat_stage`` registers placed beside their east pins.
 
-Placement (place-03, ideal clocks, placement parasitics) gives a worst setup slack of +28.9 ps, at ``vop_src1[30]``, and no failing endpoint. Paths through a macro rest on the typical-only view, so these figures are estimates.
+Sign-off of eco-05b, with propagated clocks, extracted parasitics and 5% OCV, meets setup and hold at every corner. Paths through a macro rest on the typical-only view, so these figures are estimates.
 
-Arbiter loop. The loop from the stream address registers through bank decode and grant to the bank address and enable registers, the stream address registers and the priority state has 1,176 - 35 = 1,141 ps less about 110 ps of clock-to-output and setup at the slow corner. About 1,030 ps remain for logic and for the route to the farthest bank channel, about 100 um from the middle of the die. Every path of the loop starts from a register, since the read-after-write matches, the staging credit and the aged flags are registered. place-03 gives +611.5 ps from the sequencer and arbiter registers to the bank registers and +515.5 ps back to their own registers. The final figure comes with the routed database.
+.. list-table::
+   :header-rows: 1
+
+   * - eco-05b
+     - SS
+     - TT
+     - FF
+   * - worst setup slack
+     - +24.2 ps (``mdr_ready``)
+     - +151.0 ps
+     - +211.9 ps
+   * - worst hold slack
+     - +27.0 ps
+     - +13.8 ps
+     - +5.1 ps
+
+Arbiter loop. The loop from the stream address registers through bank decode and grant to the bank address and enable registers, the stream address registers and the priority state has 1,176 - 35 = 1,141 ps less about 110 ps of clock-to-output and setup at the slow corner. About 1,030 ps remain for logic and for the route to the farthest bank channel, about 100 um from the middle of the die. Every path of the loop starts from a register, since the read-after-write matches, the staging credit and the aged flags are registered. The table gives the worst slack into each group of the loop's registers in eco-05b, timed with sign-off's parasitics. The worst setup path into every group starts at the drain entry's pending flag (``u_wb.mdr_pend_reg[1]``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint group
+     - registers
+     - setup slack at SS
+     - hold slack at FF
+   * - arbiter turn bits, wait counters and aged flags
+     - 37
+     - +397.0 ps
+     - +12.6 ps
+   * - next-row address of the A and B streams
+     - 20
+     - +303.0 ps
+     - +27.8 ps
+   * - bank address, chip enable and write enable
+     - 40
+     - +453.1 ps
+     - +24.4 ps
+   * - first stage of the crossbar select pipeline
+     - 32
+     - +483.8 ps
+     - +27.3 ps
 
 SRAM read stage. The macro clock-to-output is 218 ps typical and 240 ps derated. The read stage then has 1,176 - 35 - 240 = 901 ps for the route out of the channel, the crossbar and the setup of the staging or collector register. The longest route, from bank 0 to the matrix staging buffers at the east edge, is about 200 um. The macro clock pins must arrive with the staging registers, since any lateness of the macro clock is taken from this figure.
 
-Clock-gate enable. The enable pin is driven by ``hold_q`` alone. Its path runs from the free-branch clock of ``hold_q`` (a register at the mean arrival) to the gate, whose own clock arrives earlier than that mean by the insertion delay below the gate. In cts-01 the gate's clock pin is at 58 ps and ``hold_q``'s at 454 ps at the slow corner, and the path into the gate has +554.3 ps. The ``iss_valid``, ``vwb_valid`` and ``mdr_valid`` inputs end at the D pin of ``hold_q`` with the ordinary input budgets (1,176 - 470 - 35 = 671 ps for ``iss_valid`` and 551 ps for the write-back valids, less the register's setup). The registered terms of ``hold_q`` are kept as one net, so that the three valid inputs enter only its last gates. Before that, ``mdr_valid``, which comes from the east edge, passed five gates and reached ``hold_q`` at -5.6 ps after the tree. In place-03, before finding D2, the direct path from ``iss_valid`` to the gate had +357.0 ps with ideal clocks, and the tree's early gate clock would have taken all of it.
+Clock-gate enable. The enable pin is driven by ``hold_q`` alone (``u_clk.gate_enable`` in the netlist). Its path runs from the free-branch clock of ``hold_q`` to the gate, whose own clock arrives earlier by the insertion delay below the gate. In eco-05b, timed with sign-off's parasitics, the gate's clock pin is at 56.7 ps and ``hold_q``'s at 477.6 ps at SS (39.0 and 260.0 ps at FF), and the enable has +551.5 ps of setup slack at SS and +276.3 ps of hold slack at FF. The ``iss_valid``, ``vwb_valid`` and ``mdr_valid`` inputs end at the D pin of ``hold_q`` with the ordinary input budgets (1,176 - 470 - 35 = 671 ps for ``iss_valid`` and 551 ps for the write-back valids, less the register's setup). The registered terms of ``hold_q`` are kept as one net, so that the three valid inputs enter only its last gates.
 
 Configuration ring
 ------------------
@@ -321,7 +361,7 @@ A core reset drops ``status_req`` without waiting for the ring, which may still 
 Floorplan
 ---------
 
-The outline was sized from the depth 3 netlist as it enters placement and frozen with the RTL. The figures below are those of the flow settings and of place-03.
+The outline was sized from the depth 3 netlist as it enters placement and frozen with the RTL. The sizes below are those of the flow settings, and the measured figures those of eco-05b.
 
 .. list-table::
    :header-rows: 1
@@ -340,10 +380,13 @@ The outline was sized from the depth 3 netlist as it enters placement and frozen
      - 233.28 x 155.52 um, 36,279.7 um2
    * - die
      - core with margins of 3.24 and 2.16 um
-     - 239.76 x 159.84 um, 1.5 : 1
+     - 239.76 x 159.84 um, 38,323.2 um2, 1.5 : 1
    * - utilization
      - (cells + macros) / core
-     - 46.1% at the start of placement, 47% placed (place-03)
+     - 46.1% as sized, 45.9% at the start of placement (eco-05b)
+   * - standard cells, routed
+     - after scan, clock tree and both repair passes
+     - 6,453.6 um2 (eco-05b)
    * - bank tile
      - two macros and an 18 um channel
      - 51.44 um wide
@@ -352,6 +395,8 @@ The outline was sized from the depth 3 netlist as it enters placement and frozen
      - 205.76 x 84 um
 
 The macros form one row along the south edge, flush with the west and south core edges. In each tile the low macro is flipped (FN) and the high macro is not (N), so both pin edges face the 18 um channel between them, which holds the bank's registers. Bank 0 is at the west. Rows stop 2 um short of each macro, which leaves rows of 13.9 um in the channels. The macro row ends 27.5 um short of the east core edge, where the matrix staging buffers and their output registers stand beside the ``mop_`` and ``mdr_`` pins. The placement is planned with the vector collectors and the ``vwb_`` input register along the north edge, the issue queues and ring node along the west edge above the macros, the arbiter and sequencers in the middle, and the write-data selects just north of each channel mouth, so that one 256-bit write bus enters each channel. Only the macros, the pins and the clock gate are fixed by the flow. The clock gate is held on a site in the row level with the ``clk`` pin, just inside the row end.
+
+Synthesis merges the four copies of the vector head select into one register (``u_vec.head_sel_q``). Before repair builds its fan-out tree, the flow moves that register, and any buffer or inverter between it and its selects, to the centre of the selects. The placer does not keep a bank's logic in its own channel. In route-04, 97 of the ``u_bank0.wdata_q`` registers stand in the channel of bank 1, and eco-05b adds a repeater to each of eight nets that cross the macro row between two channels.
 
 .. list-table::
    :header-rows: 1
@@ -384,20 +429,78 @@ The macros form one row along the south edge, flush with the west and south core
 
 Pins are spread evenly over each span, with a site on every second track of 48 nm pitch. The macros block M1 to M4 along the lower west edge, which is why the west pins start above the macro row.
 
-Signals route on M1 to M7 (the router uses M2 to M7), and M8 and M9 carry only power. Bank data leaves each channel northward on M5 and M7, also over the macros, which block only M1 to M4, and crosses the die on M4 and M6. The channel mouths are the densest spot, with about 530 wires (256 read, 256 write, address and controls) through 18 um, where M5 and M7 offer about 375 + 281 = 656 tracks before straps. The channel width is judged at global route, which has not run yet.
+Signals route on M1 to M7 (the router uses M2 to M7), and M8 and M9 carry only power. Bank data leaves each channel northward on M5 and M7, also over the macros, which block only M1 to M4, and crosses the die on M4 and M6. The channel mouths are the densest spot, with about 530 wires (256 read, 256 write, address and controls) through 18 um, where M5 and M7 offer about 375 + 281 = 656 tracks before straps. At global route in route-04 the demand at each mouth (y 80 to 100 um) is at most 77.9% of the free tracks on any layer from M2 to M7 (M3 at bank 2), M6 over the macro row averages 26.3% of its free tracks, and the overflow clears after 14 extra iterations. The detailed route of eco-05b ends with no router marker.
 
-The power grid consists of M1 and M2 rails along the rows, M5 and M6 straps at a 5.4 um pitch, M7 straps 0.544 um wide at a 10 um pitch, and M8 and M9 straps 1.6 um wide at a 20 um pitch. Each layer joins only the next one, and the M9 shapes are the block's supply pins. Over each macro a macro grid carries M5, M6 and M7 straps on the same pitches, which join the macro's M4 supply pins to the M8 straps above it. Static IR drop must be within 3% on VDD and on VSS separately, 18.9 mV at 0.63 V, with each macro drawing 3 mW (24 mW, or 38 mA, for all eight). The block is one flat level, so the whole 3% applies to its own grid.
+The power grid is built of the straps below, with VDD and VSS in one pair at each pitch. Each layer joins only the next layer of the grid, and the M9 straps are the block's supply pins. The core grid stops 2 um short of each macro. Over each macro a macro grid carries M5 to M7 straps, which join the macro's M4 supply pins to the M8 straps above it.
 
-The plan's grid had no M7 straps, so M8 reached M5 through stacked vias, and the macro row was fed only along the macro grid's M5 straps, 84 um long, from the channels. In route-02 that grid dropped 5.29% on VDD, at the middle of a macro's height, and its stacked vias broke M6.W.2 (an M6 pad over 640 nm wide) and V7.M7.EN.1. The M7 straps take about 11% of the M7 tracks. Their 10 um pitch puts a pair of them into every bank channel, whose M6 straps would reach nothing above them at a 20 um pitch.
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width
+     - core grid
+     - macro grid
+   * - M1, M2
+     - 0.018 um
+     - rails along the rows
+     -
+   * - M5
+     - 0.12 um
+     - 5.4 um pitch
+     - 5.4 um pitch
+   * - M6
+     - 0.288 um
+     - 5.4 um pitch
+     - 21.6 um pitch, four pairs over each macro
+   * - M7
+     - 0.544 um
+     - 10 um pitch
+     - 10 um pitch
+   * - M8
+     - 1.6 um
+     - 20 um pitch
+     -
+   * - M9
+     - 1.6 um
+     - 20 um pitch, the supply pins
+     -
+
+The macro grid's M6 straps stand at four times the core pitch because M6 is the only horizontal signal layer over the macro row. The grid has an M7 layer of its own because stacked vias from M5 to M8 leave M6 and M7 pads wider than M6 allows (640 nm) and V7 without its M7 enclosure. The M7 straps take about 11% of the M7 tracks, and their 10 um pitch puts a pair in each bank channel, whose M6 straps would otherwise reach nothing above them. The cuts of V6 and V7 stand at a 78 nm pitch and those of V8 at 114 nm, because the default via arrays break the 45 nm cut spacing.
+
+Static IR drop must be within 3% of the slow corner's supply on VDD and on VSS separately, which is 18.9 mV at 0.63 V, with each macro drawing 3 mW (24 mW, or 38 mA, for all eight). The 3% counts from the chip supply to a cell, and the drops of the levels add. In eco-05b sign-off measures 9.9 mV from the block's M9 pins to its cells, which is 1.57% of 0.63 V. The sign-off report states the same drop as 1.42%, a share of the typical corner's 0.70 V. That leaves 18.9 - 9.9 = 9.0 mV on each rail to the compute unit and the levels above it.
 
 Clocks
 ------
 
-``clk`` enters on the west edge beside ``iss_valid``. One tree carries it. The root gate stands next to the pin, two root buffers below it, and below the gate the gated branch reaches the datapath units. The free branch reaches ``iss_ctrl``, ``bank_arb``, ``cfg_sync`` and ``clk_ctrl``, with ``hold_q``, the wake registers and ``rst_q``, and the tree builder balances it to the gated branch with a chain of delay buffers ahead of its own tree. The SRAM clock pins are taken off the tree before it is built and joined to it afterwards, each through a buffer of its own driven from the tree net two levels above the bank register nearest the pin. The macro clock then leads its bank registers by about two buffer delays, which covers the 50 ps hold of the macro inputs and gives the read path the same time. ``ring_clk`` has its own small tree for ``cfg_ring`` and the ring side of the synchronizers on the west edge. The tree is estimated with M5's wire resistance and routed on M5 to M7. The run record cts-01 gives the arrivals.
+``clk`` enters on the west edge beside ``iss_valid``. One tree carries it, and the tree of the released layout is the one built in route-04. The root gate stands next to the pin, two root buffers below it. Below the gate, three long-wire buffers lead to the register tree and to one clock mouth for each bank channel, a BUFx24 that the flow places at the channel's north end before the tree is built. The registers in a channel hang from its mouth, and the tree builder makes a subtree below each mouth. In route-04 no clock net has sinks in two channels. The free branch reaches ``iss_ctrl``, ``bank_arb``, ``cfg_sync`` and ``clk_ctrl``, with ``hold_q``, the wake registers and ``rst_q``, and the tree builder balances it to the gated branch with a chain of 13 delay buffers ahead of its own tree. Every tree cell other than the gate and the long-wire buffers is a BUFx24_ASAP7_75t_L. The tree is estimated with M5's wire resistance and routed on M5 to M7.
+
+The SRAM clock pins are taken off the tree before it is built and joined to it afterwards, each through a buffer of its own driven from the tree net two levels above the bank register nearest the pin. The macro clock then arrives one buffer delay ahead of its bank registers, which gives that time to the 50 ps hold of the macro inputs and to the read path. In route-04 seven of these buffers hang one level below the mouths. The eighth, for ``u_bank0.u_sram_hi``, hangs from the register tree because the bank 0 register nearest that macro's clock pin (``u_bank0.we_q``) stands above the macros. That macro is therefore not clocked ahead of its write registers, and its inputs carry 479 hold buffers.
+
+``ring_clk`` has its own small tree for ``cfg_ring`` and the ring side of the synchronizers on the west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - eco-05b
+     - SS
+     - TT
+     - FF
+   * - mean ``clk`` arrival at the registers, the reference of the port budgets
+     - 414.9 ps
+     - 312.8 ps
+     - 255.3 ps
+   * - port skew, worst port register from the mean (limit 58.8 ps, 5% of the period)
+     - 37.9 ps
+     -
+     -
+   * - mean ``ring_clk`` arrival at its registers
+     - 67.6 ps
+     - 50.6 ps
+     - 41.3 ps
 
 In ``shift`` both clocks run at 10 ns. The test enable of ``cg_cell`` is ``scan_en``, so the datapath clock runs during shift, and ``rf_sram`` forces the macro chip enable low while ``scan_en`` is high.
 
-SLVT cells may be at most 35% of all cells, for the product's leakage budget. LVT is unrestricted.
+SLVT cells may be at most 35% of all cells, for the product's leakage budget. LVT is unrestricted. In eco-05b, 4.8% of the 46,110 cells are SLVT.
 
 Resets
 ------
@@ -413,7 +516,37 @@ A reset of either side during a crossing handshake clears that side's request or
 Scan
 ----
 
-Full scan uses 12 chains. Chains 0 to 10 hold the ``clk`` registers and chain 11 holds the ``ring_clk`` registers, so no chain crosses a clock domain. In place-03 the 6,858 scan flops form chains 0 to 10 of 618 or 619 registers and chain 11 of 52. The ``clk`` registers are split by height into 11 bands of equal count, south to north. Each chain runs east through the lower half of its band and back west through the upper half, so that both of its ends lie near the west edge. Synthesis maps flops to DFFHQN, and the flow swaps them for SDFH by script because the tool's scan replacement does not run on this kit. The SDFH has only a QN output, so every stage inverts, and a chain of odd length returns its input inverted at ``scan_out``. No chain ends on the first stage of a synchronizer, which would then drive a ``scan_out`` route and lose resolution time to its load. The flow records the order of every chain with the placed design.
+Full scan uses 12 chains. Chains 0 to 10 hold the ``clk`` registers and chain 11 holds the ``ring_clk`` registers, so no chain crosses a clock domain. Synthesis maps flops to DFFHQN, and the flow swaps them for SDFH by script because the tool's scan replacement does not run on this kit. The chains are stitched after global placement. The ``clk`` registers are split by height into 11 bands of equal count, south to north. Each chain runs east through the lower half of its band and back west through the upper half, so that both of its ends lie near the west edge. No chain ends on the first stage of a synchronizer, which would then drive a ``scan_out`` route and lose resolution time to its load. The flow records the order of every chain with the placed design.
+
+The SDFH has only a QN output, so every stage inverts, and a chain of odd length returns its input inverted at ``scan_out``. In eco-05b the 6,858 scan flops form the chains below, and every chain of the routed netlist returns a pattern after exactly its length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - registers
+     - ``scan_out`` against ``scan_in``
+   * - 0
+     - ``clk``
+     - 618
+     - not inverted
+   * - 1 to 4
+     - ``clk``
+     - 619 each
+     - inverted
+   * - 5
+     - ``clk``
+     - 618
+     - not inverted
+   * - 6 to 10
+     - ``clk``
+     - 619 each
+     - inverted
+   * - 11
+     - ``ring_clk``
+     - 51
+     - inverted
 
 On leaving ``shift`` the bank enable registers hold chain data, so the first functional edge could write a random row. A core and a ring reset are therefore required before functional operation, and the register file contents are undefined after scan.
 
