@@ -3,19 +3,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CHECK_ODB)
 
-set failures 0
-proc report_failures {what lines} {
-  set lines [lsearch -all -inline -not -regexp $lines {^\s*$}]
-  if {[llength $lines]} {
-    incr ::failures
-    puts "FAIL: $what"
-    foreach line [lrange $lines 0 19] {
-      puts "  $line"
-    }
-  } else {
-    puts "pass: $what"
-  }
-}
+source [file join [file dirname [info script]] report_failures.tcl]
 
 # constraints
 sta::redirect_string_begin

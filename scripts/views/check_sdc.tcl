@@ -17,19 +17,7 @@ foreach lib $::env(VIEWS_LIBS) {
 read_verilog $::env(VIEWS_NETLIST)
 link_design apricot
 
-set failures 0
-proc report_failures {what lines} {
-  set lines [lsearch -all -inline -not -regexp $lines {^\s*$}]
-  if {[llength $lines]} {
-    incr ::failures
-    puts "FAIL: $what"
-    foreach line [lrange $lines 0 19] {
-      puts "  $line"
-    }
-  } else {
-    puts "pass: $what"
-  }
-}
+source [file join [file dirname [info script]] ../report_failures.tcl]
 
 # The integration has none of this machine's files, so the SDC may read
 # nothing but itself.
