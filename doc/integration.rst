@@ -3,7 +3,7 @@ Integration notes
 
 Apricot-OSU is the hard block ``apricot``, which the compute unit places once in every 8-lane slice, 1,280 copies in all. The block is a rectangle of 239.76 x 159.84 um that holds the eight register-file macros, and it is closed as one flat level in ASAP7. Its ports work on ``clk`` at 850 MHz, except the configuration ring, which works on ``ring_clk``. The ports and their behavior are defined in the Interface document and the design in the Specification. The sign-off status of the block is given in the Status section of the README.
 
-Each figure below that depends on a layout run is given in a table with the run named beside it. The figures are those of eco-05b, the signed-off layout of release 1.1 from which the committed views come: route-04's layout (commit b626778) repaired on the routed database in two passes (commits 703dc37 and 3cfa65b) and signed off at commit 411fdd1. A row that names route-04 gives a figure that was not measured again on eco-05b.
+Each figure below that depends on a layout run is given in a table with the run named beside it. The figures are those of eco-05b, the signed-off layout of release 1.1 (commit 0b29c7c) from which the committed views come: route-04's layout (commit b626778) repaired on the routed database in two passes (commits 703dc37 and 3cfa65b) and signed off at commit 411fdd1. A row that names route-04 gives a figure that was not measured again on eco-05b.
 
 Outline and pins
 ----------------
@@ -108,7 +108,7 @@ Power
 
 The straps run north to south and stop 2.15 um inside the north and south edges, so the grid of the compute unit connects to them from above. Inside the block, each layer of the grid joins only the next one down to the M1 and M2 rails, and a grid of M5 to M7 straps over each macro feeds the macro's M4 supply pins.
 
-The static IR drop may reach 3% on each rail, counted from the chip supply to a cell, and the drops of the levels add. The share of the block is the drop of its grid from the M9 pins to its cells, which the sign-off IR check of ``make signoff`` measures with 3 mW drawn by each macro. The rest of the 3% is left to the compute unit and the levels above it.
+The static IR drop may reach 3% of the slow corner's supply on each rail, 18.9 mV at 0.63 V, counted from the chip supply to a cell, and the drops of the levels add. The share of the block is the drop of its grid from the M9 pins to its cells, which the sign-off IR check of ``make signoff`` measures with 3 mW drawn by each macro. The sign-off report gives that drop as a share of the typical corner's 0.70 V. The rest of the 18.9 mV is left to the compute unit and the levels above it.
 
 .. list-table::
    :header-rows: 1
@@ -117,10 +117,10 @@ The static IR drop may reach 3% on each rail, counted from the chip supply to a 
      - value
      - run
    * - drop of the block's grid from its M9 pins
-     - 1.42% (9.9 mV)
+     - 9.9 mV, 1.57% of 0.63 V (1.42% of 0.70 V in the sign-off report)
      - eco-05b
    * - left to the compute unit and the levels above, on each rail
-     - 1.58%
+     - 9.0 mV, 1.43% of 0.63 V
      - eco-05b
 
 Clocks
@@ -538,9 +538,6 @@ Timing through the macros rests on their typical-only Liberty view, derated by 1
    * - point
      - state
      - run
-   * - reference voltage of the IR drop
-     - The drop is recorded as 1.42% and as 9.9 mV, which implies a reference of 0.70 V, while the Specification states the 3% as 18.9 mV at 0.63 V. Until this is settled, the compute unit should budget its share in percent of the supply.
-     - eco-05b
    * - minimum input delay
      - Sign-off assumes 0. The block holds 2,622 hold buffers on paths from its input ports (classed at global route), and a minimum above 0 that the compute unit can guarantee would let the flow remove many of them.
      - route-04

@@ -10,12 +10,14 @@ The picture shows the wiring of the signed-off routed design of eco-05b on M4 (b
 
 ## Status
 
-The design is **signed off** at 850 MHz. The signed-off layout is eco-05b: route-04's layout (every stage built from a clean checkout of commit b626778), repaired on the routed database in two passes, `make eco` at commit 703dc37 (18 slew buffers, 8 hold buffers, 3 resized cells) and `make eco2` at commit 3cfa65b (11 threshold-voltage swaps on the `vop_src` select path and 8 repeaters on nets across the macro row, each pass followed by the whole detailed route made again from the guides with no router marker). `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit 411fdd1 beside the project's checkout, which kept every stage and both passes (their inputs unchanged), built the hand-off views again and printed
+The design is **signed off** at 850 MHz, and its current release is 1.1 (commit 0b29c7c). The signed-off layout is eco-05b: route-04's layout (every stage built from a clean checkout of commit b626778), repaired on the routed database in two passes, `make eco` at commit 703dc37 (18 slew buffers, 8 hold buffers, 3 resized cells) and `make eco2` at commit 3cfa65b (11 threshold-voltage swaps on the `vop_src` select path and 8 repeaters on nets across the macro row), each pass followed by the whole detailed route made again from the guides with no router marker. `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit 411fdd1 beside the project's checkout, which kept every stage and both passes (their inputs unchanged), built the hand-off views again and printed
 
     SIGNOFF PASS apricot: 29 passed; not applicable: frozen, antenna, levels, faults, record
     own checks: 5 passed, 0 failed
 
-with nothing pending (the file `signoff/pending` was removed, since nothing failed under its rows). `runs/eco-05.rst` records both attempts of the second pass and the sign-off, and `runs/signoff.csv` holds the run's figures. Release 1.1 (below) is this state.
+with nothing pending. `runs/eco-05.rst` records both attempts of the second pass and the sign-off, and `runs/signoff.csv` holds the run's figures.
+
+Since release 1.1, every stage's hash holds the thread count, which `flow/threads.mk` pins at 14, and `make views` writes the hand-off SDC resolved from the sign-off form of each mode, read alone on the final netlist (`views/README.md`). Neither changes the layout. The committed `views/func.sdc` and `views/shift.sdc` are still the copies of `constraints/` that release 1.1 handed off, so until they are renewed from a build of this commit, sign-off's `rebuilt` check fails on them.
 
 ## Targets and measured results
 
@@ -34,7 +36,7 @@ with nothing pending (the file `signoff/pending` was removed, since nothing fail
 | SLVT at most 35% of cells | 4.8% of 46,110 cells (`make check-slvt`) | eco-05b, 3cfa65b |
 | 12 scan chains, none crossing a clock domain | 11 chains of 618 to 619 `clk` registers and one of 51 `ring_clk` registers, each returning a pattern after exactly its length on the routed netlist (`make check-shift`) | eco-05b, 3cfa65b |
 | routing on M1 to M7, power on M8 and M9 | sign-off routing check passes (no signal above M7, no router marker, no open or short) | eco-05b, 3cfa65b |
-| static IR drop within 3% per rail | 1.42% (9.9 mV) | eco-05b, 3cfa65b |
+| static IR drop within 3% per rail, 18.9 mV at the slow corner's 0.63 V | 9.9 mV, 1.57% of 0.63 V (the sign-off report's 1.42% is of the typical corner's 0.70 V), which leaves 9.0 mV to the compute unit | eco-05b, 3cfa65b |
 | idle standard-cell power at most 15% of full load | 8.6% (2.153 mW idle against 24.941 mW sustained, routed netlist with extracted parasitics, `make check-idle-power`) | eco-05b, 3cfa65b |
 | slew at most 320 ps | no pin over in either mode at any corner | eco-05b, 3cfa65b |
 | no control output unknown after reset (four-state) | passes on the routed netlist (`make check-xprop`) | eco-05b, 3cfa65b |
@@ -42,22 +44,16 @@ with nothing pending (the file `signoff/pending` was removed, since nothing fail
 
 Figures that involve the SRAM rest on its typical-only Liberty view, derated by 10%, and are estimates.
 
-## Release 1.1
+## Releases
 
-Release 1.1 is the commit tagged `v1.1`, and its layout is eco-05b, the first signed-off layout of the block. `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit 411fdd1 beside the project's checkout (every stage kept from the builds named in Status) printed
+Each release is named by the commit that holds its records, and its layout is rebuilt by `make signoff` in a clean checkout of the commit named beside it.
 
-    SIGNOFF PASS apricot: 29 passed; not applicable: frozen, antenna, levels, faults, record
-    own checks: 5 passed, 0 failed
+| release | commit | layout | rebuilt from | sign-off |
+|---|---|---|---|---|
+| 1.1 | 0b29c7c | eco-05b | 411fdd1: route-04's stages from b626778 on 8 threads, both repair passes on 14 | SIGNOFF PASS (29 passed), and `--release` SIGNOFF PASS (30 passed), on a build that kept every stage from earlier builds |
+| 1.0 | 40e3c84 | route-04, before the repair on the routed database | b626778 on 8 threads | SIGNOFF OPEN, and `--release` SIGNOFF FAIL on slack (`mdr_ready` -16.1 ps at SS), hold (four scan shift paths, -2.3 ps at FF) and slew (36 pins at SS), as `runs/route-04.rst` records |
 
-and `signoff run signoff/apricot.toml --release` on the same build printed
-
-    SIGNOFF PASS apricot: 30 passed; not applicable: frozen, antenna, levels, faults
-
-its `record` check finding the run's figures within 2% of `runs/signoff.csv`. The same `--release` run on the same build at commit 1a4f657, which holds these records, printed the same verdict (30 passed), and `.ci/run` on a fresh clone of that commit with an empty HOME printed "4 passed, 0 failed".
-
-Nothing is pending. `runs/signoff.csv` holds the recorded run's figures and `runs/eco-05.rst` the run record. The hand-off views in `views/` come from this database; the GDS, the netlist and the SPEF of each corner are built by `make views` from it and are not committed.
-
-Release 1.0 (tag `v1.0`) was route-04's layout before the repair on the routed database. It was signed off OPEN, and `--release` printed SIGNOFF FAIL on slack (`mdr_ready` -16.1 ps at SS), hold (four scan shift paths, -2.3 ps at FF) and slew (36 pins at SS), as `runs/route-04.rst` records.
+For release 1.1, `signoff run signoff/apricot.toml --release` on the build of 411fdd1 printed "SIGNOFF PASS apricot: 30 passed; not applicable: frozen, antenna, levels, faults", its `record` check finding the run's figures within 2% of `runs/signoff.csv`. The same run at commit 1a4f657, which holds the records, printed the same verdict, and `.ci/run` on a fresh clone of that commit with an empty HOME printed "4 passed, 0 failed". Release 1.1's own build kept every stage from earlier builds and recorded neither its threads nor its time.
 
 ## Verification
 
@@ -111,7 +107,7 @@ Other targets:
 | `make eco` | first repair pass on the routed database: slew, setup and hold repair against the sign-off form of the constraints, with the sign-off command's extracted parasitics, in the flow variant `eco`; only new and resized cells move, and the detailed route is then made again from the guides. It changes nothing where sign-off's view has no miss (`runs/eco-04.rst`) |
 | `make eco2` | second repair pass on the first pass's routed database, with sign-off's extraction of it, in the flow variant `eco2`: threshold-voltage swaps for setup, a repeater on each net with a pin within 10% of the slew limit, hold buffers; the detailed route is made again from the guides (`runs/eco-05.rst`) |
 | `make signoff` | everything to the GDS, both repair passes, the hand-off views, then `signoff run signoff/apricot.toml` (every check, both modes, every corner; the variant `eco2` by default) and the project's own checks of the signed-off database; `SIGNOFF_VARIANT=eco` signs off the first pass alone, `SIGNOFF_VARIANT=base` the routed database without repair, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make views` | hand-off views of the signed-off database in `build/views`: GDS, abstract LEF, Liberty at SS, TT and FF (each written in a session of its own, from the sign-off form of the `func` constraints without the driving cell), netlist, SPEF of each corner and the SDC of both modes |
+| `make views` | hand-off views of the signed-off database in `build/views`: GDS, abstract LEF, Liberty at SS, TT and FF (each written in a session of its own, from the sign-off form of the `func` constraints without the driving cell), netlist, SPEF of each corner and the SDC of both modes, resolved from their sign-off form and read alone on the final netlist (`make check-views-sdc`; `test-check-views-sdc` runs it on two bad inputs) |
 | `make views-commit` | copies the LEF, the Liberty files and the SDC from `build/views` into `views/`, which sign-off's `rebuilt` check holds to a fresh build |
 | `make handoff-figures` | arbiter loop slack by endpoint group (SS setup, FF hold), the root clock gate's enable slack and the forbidden port paths, on the signed-off database with sign-off's parasitics, in `build/handoff/figures.txt` (`test-handoff-bad-inputs` runs each on its bad input) |
 | `make picture-congestion` | M6 use at global route, drawn to `doc/images/apricot_congestion_m6.png`, with the channel mouths' usage on M2 to M7 |
@@ -121,4 +117,6 @@ Other targets:
 | `make own-checks` | the project's own checks: SLVT share, idle-power ratio, scan shift, four-state reset (`test-own-checks` runs each on its bad input) |
 | `make report-place`, `report-final`, `picture`, `picture-routed` | path reports and layout pictures of the placed and the routed design |
 
-A stage is rebuilt when the content of its inputs changes. `build/` may be a link to a cache folder.
+| `make build-times` | wall time and peak memory of each step of the last build, from `build/apricot/times` and the flow's logs |
+
+A stage is rebuilt when the content of its inputs changes, the tool versions and the thread count included. `build/` may be a link to a cache folder. Every stage runs on the thread count of `flow/threads.mk` (14), at which the released layout was rebuilt. The placer, the router and the repair passes repeat their result exactly only at the same count, and detailed routing needs about 28 GB at it, so a machine with less memory must build at a lower count and will not reproduce the released layout exactly.
