@@ -359,6 +359,30 @@ build-times:
 	@python3 scripts/build_times.py $(WORK_HOME) --order $(BUILD_STEPS) > build/build_times.md; status=$$?; \
 	cat build/build_times.md; test $$status -eq 0
 
+# sustained standard-cell power by class (runs/power-01.rst), on the
+# database, trace and windows of the last make check-idle-power
+POWER_WORK := build/own/power
+power-breakdown:
+	python3 scripts/analysis/power_breakdown.py --odb $(POWER_WORK)/design.odb --sdc $(POWER_WORK)/design.sdc \
+	  $(if $(SPEF),--spef $(SPEF)) --vcd $(POWER_WORK)/bench/sustained.vcd --out build/power-breakdown
+
+# load and change rate of every register group of the RTL in the workload
+# run's sustained window (runs/power-01.rst)
+ACTIVITY := build/register-activity
+register-activity:
+	@mkdir -p $(ACTIVITY)
+	python3 -c 'import sys; sys.path.insert(0, "scripts/own"); from common import fakeram_model; fakeram_model("$(ACTIVITY)/models")'
+	verilator --binary --timing --trace --trace-underscore -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module activity_top -j 2 tests/own/activity.vlt model/apricot_model_pkg.sv tests/own/icg_model.v \
+	  $(ACTIVITY)/models/fakeram_256x128.v $(RTL) tb/ring_node.sv tb/apricot_tb.sv tests/own/activity_top.sv \
+	  --Mdir $(ACTIVITY)/obj > $(ACTIVITY)/build.log 2>&1
+	cd $(ACTIVITY) && ./obj/Vactivity_top +test=workload +period_ns=$$(python3 -c 'import json; print(json.load(open("$(CURDIR)/design.json"))["clocks"][0]["period_ns"])') \
+	  +dump_file=workload.vcd > run.log 2>&1
+	python3 scripts/analysis/register_activity.py $(ACTIVITY)/workload.vcd --log $(ACTIVITY)/run.log \
+	  --output $(ACTIVITY)/activity.txt
+
+.PHONY: power-breakdown register-activity
+
 # The committed views are renewed only by this target, never by make views,
 # so that sign-off (check rebuilt) compares them with a fresh build and
 # shows when they have gone stale.

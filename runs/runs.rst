@@ -226,3 +226,13 @@ Every run is at 850 MHz (1.176 ns), slow corner (SS), ``func`` mode, with the fl
      - 0 router markers after 6 iterations; deck: none on its windows
      - 6,453.6
      - ``eco-05.rst``
+   * - power-01
+     - 0b29c7c
+     - clock tree of a route-04 rebuild on 14 threads: sustained power by class and register activity on the RTL
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - ``power-01.rst``
