@@ -373,10 +373,10 @@ register-activity:
 	@mkdir -p $(ACTIVITY)
 	python3 -c 'import sys; sys.path.insert(0, "scripts/own"); from common import fakeram_model; fakeram_model("$(ACTIVITY)/models")'
 	verilator --binary --timing --trace --trace-underscore -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-	  --top-module activity_top -j 2 tests/own/activity.vlt model/apricot_model_pkg.sv tests/own/icg_model.v \
-	  $(ACTIVITY)/models/fakeram_256x128.v $(RTL) tb/ring_node.sv tb/apricot_tb.sv tests/own/activity_top.sv \
+	  --top-module power_top -j 2 tests/own/activity.vlt model/apricot_model_pkg.sv tests/own/icg_model.v \
+	  $(ACTIVITY)/models/fakeram_256x128.v $(RTL) tb/ring_node.sv tb/apricot_tb.sv tests/own/power_top.sv \
 	  --Mdir $(ACTIVITY)/obj > $(ACTIVITY)/build.log 2>&1
-	cd $(ACTIVITY) && ./obj/Vactivity_top +test=workload +period_ns=$$(python3 -c 'import json; print(json.load(open("$(CURDIR)/design.json"))["clocks"][0]["period_ns"])') \
+	cd $(ACTIVITY) && ./obj/Vpower_top +test=workload +period_ns=$$(python3 -c 'import json; print(json.load(open("$(CURDIR)/design.json"))["clocks"][0]["period_ns"])') \
 	  +dump_file=workload.vcd > run.log 2>&1
 	python3 scripts/analysis/register_activity.py $(ACTIVITY)/workload.vcd --log $(ACTIVITY)/run.log \
 	  --output $(ACTIVITY)/activity.txt
