@@ -42,7 +42,7 @@ Since release 1.1, every stage's hash holds the thread count, which `flow/thread
 | no control output unknown after reset (four-state) | passes on the routed netlist (`make check-xprop`) | eco-05b, 3cfa65b |
 | sign-off (`signoff run signoff/apricot.toml`) | SIGNOFF PASS: 29 checks pass, nothing pending | eco-05b, 3cfa65b (sign-off at 411fdd1) |
 
-Figures that involve the SRAM rest on its typical-only Liberty view, derated by 10%, and are estimates.
+Figures that involve the SRAM rest on its typical-only Liberty view, derated by 10%, and are estimates. The power figures leave out the toggles of the nets that the macros' read data drive, which OpenSTA does not annotate from the trace. A scratch run without the macros put them at about 0.9 mW at full load (`runs/power-01.rst`), so the sustained figure is that much low and the idle ratio slightly high.
 
 ## Releases
 
