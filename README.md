@@ -106,7 +106,7 @@ Other targets:
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | the flow up to that stage in `build/apricot` (`gds` includes the final report and the stream-out) |
 | `make eco` | first repair pass on the routed database: slew, setup and hold repair against the sign-off form of the constraints, with the sign-off command's extracted parasitics, in the flow variant `eco`; only new and resized cells move, and the detailed route is then made again from the guides. It changes nothing where sign-off's view has no miss (`runs/eco-04.rst`) |
 | `make eco2` | second repair pass on the first pass's routed database, with sign-off's extraction of it, in the flow variant `eco2`: threshold-voltage swaps for setup, a repeater on each net with a pin within 10% of the slew limit, hold buffers; the detailed route is made again from the guides (`runs/eco-05.rst`) |
-| `make signoff` | everything to the GDS, both repair passes, the hand-off views, then `signoff run signoff/apricot.toml` (every check, both modes, every corner; the variant `eco2` by default) and the project's own checks of the signed-off database; `SIGNOFF_VARIANT=eco` signs off the first pass alone, `SIGNOFF_VARIANT=base` the routed database without repair, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | everything to the GDS, both repair passes, the hand-off views, then `signoff run signoff/apricot.toml` (every check, both modes, every corner; the variant `eco2` by default) and the project's own checks of the signed-off database (floorplan and scan, SLVT share, idle-power ratio, scan shift, four-state reset and the hand-off SDC read alone); `SIGNOFF_VARIANT=eco` signs off the first pass alone, `SIGNOFF_VARIANT=base` the routed database without repair, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make views` | hand-off views of the signed-off database in `build/views`: GDS, abstract LEF, Liberty at SS, TT and FF (each written in a session of its own, from the sign-off form of the `func` constraints without the driving cell), netlist, SPEF of each corner and the SDC of both modes, resolved from their sign-off form and read alone on the final netlist (`make check-views-sdc`; `test-check-views-sdc` runs it on two bad inputs) |
 | `make views-commit` | copies the LEF, the Liberty files and the SDC from `build/views` into `views/`, which sign-off's `rebuilt` check holds to a fresh build |
 | `make handoff-figures` | arbiter loop slack by endpoint group (SS setup, FF hold), the root clock gate's enable slack and the forbidden port paths, on the signed-off database with sign-off's parasitics, in `build/handoff/figures.txt` (`test-handoff-bad-inputs` runs each on its bad input) |
@@ -115,6 +115,7 @@ Other targets:
 | `make check-floorplan`, `check-floorplan-final` | floorplan and scan check of the placed or the routed database |
 | `make bench` | `signoff run --only design,bench` |
 | `make own-checks` | the project's own checks: SLVT share, idle-power ratio, scan shift, four-state reset (`test-own-checks` runs each on its bad input) |
+| `make power-breakdown`, `register-activity` | sustained power by class on the idle-power check's database and trace, and the load rate of every RTL register group in the sustained window (`runs/power-01.rst`) |
 | `make report-place`, `report-final`, `picture`, `picture-routed` | path reports and layout pictures of the placed and the routed design |
 
 | `make build-times` | wall time and peak memory of each step of the last build, from `build/apricot/times` and the flow's logs |
