@@ -31,6 +31,9 @@ def main():
             failed.append(f"{name}: no time record ({path})")
             continue
         fields = path.read_text().split()
+        if not fields:
+            failed.append(f"{name}: empty time record, the step is still running or was stopped ({path})")
+            continue
         if len(fields) != 4 or fields[0] != name:
             failed.append(f"{name}: unreadable time record {fields}")
             continue
