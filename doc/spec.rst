@@ -131,7 +131,7 @@ The row latency is counted from the issue handshake that carries the matrix oper
      - ``mat_stage``
      - first row pair valid on ``mop_``
 
-The path gives five cycles. When the first A and B rows lie in one bank, one of them is granted a cycle later and the pair appears in cycle 6, which is the worst case without contention. The latency run measured 6 on the RTL of commit a78c412.
+The path gives five cycles. When the first A and B rows lie in one bank, one of them is granted a cycle later and the pair appears in cycle 6, which is the worst case without contention. The latency run measures 6 on the frozen RTL (commit 327281f).
 
 A vector operation takes the same steps: queue, collector entry in cycle 1, grant in cycle 2, and ``vop_valid`` in cycle 5 when its sources lie in different banks. Each further source in one bank adds a cycle. A write-back accepted at an edge requests its bank in the next cycle. The grant loads the bank's registers at the end of the grant cycle, and the macros perform the write at the edge after that, so a read granted in the cycle after the write's grant already sees the new data.
 
@@ -266,8 +266,8 @@ The core clock period is 1,176 ps. Setup uncertainty is 3% of it, 35.3 ps, and h
      - 551 ps
    * - ``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out`` 0 to 10
      - ``clk``
-     - 40% of the period, 470 ps
-     - 671 ps
+     - 40% of the period, 470.4 ps
+     - 670 ps
    * - ``ring_``, ``ring_rst_n``, ``scan_in`` and ``scan_out`` 11
      - ``ring_clk``, 10 ns
      - 4,000 ps
