@@ -539,8 +539,8 @@ Timing through the macros rests on their typical-only Liberty view, derated by 1
      - state
      - run
    * - minimum input delay
-     - Sign-off assumes 0. The block holds 2,622 hold buffers on paths from its input ports (classed at global route), and a minimum above 0 that the compute unit can guarantee would let the flow remove many of them.
-     - route-04
+     - Sign-off assumes 0. The block holds 2,622 hold buffers on paths from its input ports, by the classes of the hold-buffer record, counted on the routed database of the release 1.2 rebuild before the two repair passes, which add 8 hold buffers of their own. A minimum above 0 that the compute unit can guarantee would let the flow remove many of them. They draw about 0.84 mW at full load (power-01).
+     - route-04 rebuild at 96881f2
    * - figures not measured
      - Timing at TT, hold at SS and the ``shift`` mode are not among the hand-off timing figures.
      - eco-05b

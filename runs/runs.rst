@@ -227,8 +227,8 @@ Every run is at 850 MHz (1.176 ns), slow corner (SS), ``func`` mode, with the fl
      - 6,453.6
      - ``eco-05.rst``
    * - power-01
-     - 0b29c7c
-     - clock tree of a route-04 rebuild on 14 threads: sustained power by class and register activity on the RTL
+     - 96881f2
+     - routed database of the release 1.2 rebuild before the repair passes: sustained power by class (24.942 mW) and register activity on the RTL
      - not measured
      - not measured
      - not measured
