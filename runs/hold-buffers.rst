@@ -1059,3 +1059,32 @@ What went unchecked
 ~~~~~~~~~~~~~~~~~~~
 
 All route-04 figures rest on estimated wires, and none has been checked against extraction, which waits for the routed database. Route-03's tree-stage figures show how far a placement estimate can be from the routed result, since at the tree they put no port register over the limit and sign-off found 19. Route-04's hold buffers were classed at global route, route-03's at sign-off, with FF and the flow's constraints in both. Detailed routing may add or remove buffers. The M6 picture was made but the M7 one was not. The two register sets behind the 3,356 and 3,357 port registers were not traced. Whether hanging ``clkbuf_sram_u_bank0_u_sram_hi`` from the mouth of channel 0 would remove most of its 479 buffers was not tried.
+
+Routed database of the release 1.2 rebuild
+------------------------------------------
+
+The rebuild of commit 96881f2 from an empty build folder on 14 threads routed route-04's layout again. ``hold_buffers.tcl`` on its routed database before the repair passes, at FF with the flow's constraints and the flow's extraction (``base/6_final.spef``), classes the same 4,989 buffers as route-04's global route, within a few in each class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - route-04, global route
+     - rebuild, routed
+   * - (a) shift path, QN to SI
+     - 1,078
+     - 1,067
+   * - (b) from input ports
+     - 2,622
+     - 2,622
+   * - (c) SRAM inputs
+     - 1,228
+     - 1,237
+   * - (d) register to register
+     - 61
+     - 63
+   * - (e) other
+     - 0
+     - 0
+
+The two repair passes of eco-05b add 8 hold buffers, which were not classed here.
