@@ -480,10 +480,10 @@ Hand-off views
      - built, not committed
    * - SDC
      - ``func.sdc``, ``shift.sdc``
-     - constraints of both modes, copied from the block constraints
+     - constraints of both modes, resolved from their sign-off form
      - committed under ``views/``
 
-Each Liberty view is written in an OpenROAD session of its own that loads only its corner, because with several corners loaded the fast view would take the slow clock-to-output times. The session reads the ``func`` constraints in their sign-off form (``scan_en`` held at 0, the flow's input hold guard and ``scan_en`` exceptions left out) without ``set_driving_cell``, so that the arcs start at the ports. The clock-to-output arcs include the clock tree of the block. The kit has one set of extraction rules, so the three SPEF files hold the same extraction, and the macro's typical Liberty view stands in at all three corners. The SDC files time the block alone and read the sign-off command's Tcl procedures for the mean clock arrival.
+Each Liberty view is written in an OpenROAD session of its own that loads only its corner, because with several corners loaded the fast view would take the slow clock-to-output times. The session reads the ``func`` constraints in their sign-off form (``scan_en`` held at 0, the flow's input hold guard and ``scan_en`` exceptions left out) without ``set_driving_cell``, so that the arcs start at the ports. The clock-to-output arcs include the clock tree of the block. The kit has one set of extraction rules, so the three SPEF files hold the same extraction, and the macro's typical Liberty view stands in at all three corners. The SDC files time the block alone. Each holds its mode's sign-off form with every pattern and variable resolved, and gives the port delays against the clock pin of the register nearest the mean clock arrival at every corner, which its comment names. It reads no other file, and ``make views`` reads it alone on the final netlist, where it must give the same constraints as the sign-off form and leave no endpoint unconstrained (``views/README.md``). In ``shift``, OpenSTA passes no rising edge through the block's clock gate while its SE pin is held at 1, so a plain OpenSTA session leaves the endpoints below the gate untimed. The sign-off command times them.
 
 ``make views-commit`` copies the LEF, the Liberty views and the SDC files into ``views/``. The ``rebuilt`` check of sign-off compares them with a fresh build (LEF and SDC word for word, Liberty values within 1% or 0.5 ps), so ``make views`` must run on the signed-off database before sign-off.
 

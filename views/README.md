@@ -1,6 +1,6 @@
 # Hand-off views of apricot
 
-These are the abstract, timing and constraint views of the hard block `apricot`, a rectangle of 239.76 x 159.84 um that the compute unit places once in every slice. They are generated files. `make views` writes them from the signed-off database (`SIGNOFF_VARIANT`, default `eco2`) into `build/views`, and `make views-commit` copies them here. The copies in this folder are those of release 1.1 (commit 0b29c7c): the layout eco-05b, the routed database after the second repair pass (commit 3cfa65b), signed off at commit 411fdd1 (`runs/eco-05.rst`).
+These are the abstract, timing and constraint views of the hard block `apricot`, a rectangle of 239.76 x 159.84 um that the compute unit places once in every slice. They are generated files. `make views` writes them from the signed-off database (`SIGNOFF_VARIANT`, default `eco2`) into `build/views`, and `make views-commit` copies them here. The copies in this folder were written by `make views` on the rebuild of commit 96881f2, which built the layout eco-05b again from an empty build folder on 14 threads. Its LEF and Liberty files agree with those of release 1.1 (commit 0b29c7c), and its SDC files are the first written in resolved form.
 
 | file | contents |
 |---|---|
@@ -8,7 +8,7 @@ These are the abstract, timing and constraint views of the hard block `apricot`,
 | `apricot_ss.lib` | timing model at SS, 0.63 V, 100 C |
 | `apricot_tt.lib` | timing model at TT, 0.70 V, 25 C |
 | `apricot_ff.lib` | timing model at FF, 0.77 V, 0 C |
-| `func.sdc`, `shift.sdc` | block constraints of the two modes, copied from `constraints/` |
+| `func.sdc`, `shift.sdc` | block constraints of the two modes, resolved from their sign-off form |
 
 The GDS, the netlist and the SPEF of each corner are written to `build/views` by `make views` and are not committed.
 
@@ -26,7 +26,28 @@ Every corner reads the parasitics of its own SPEF. The kit has one set of extrac
 
 ## Constraints
 
-`func.sdc` and `shift.sdc` are copies of the block constraints in `constraints/`. They serve the flow as well as sign-off, so they carry the flow's switches (`SIGNOFF_MODE`, the flow's input hold guard and its `scan_en` exceptions) and read the sign-off command's procedures for the mean clock arrival from its install path, which the integration does not have. `make views` at a later commit writes each mode's constraints resolved from their sign-off form instead, and reads each alone on the final netlist (`make check-views-sdc`).
+`func.sdc` and `shift.sdc` hold each mode's constraints as sign-off reads them, with every pattern and Tcl variable resolved: clocks and their uncertainty, propagated clocks, the case analysis of `scan_en`, drivers and loads, derates, the port delays as numbers and the bounds of the clock-domain crossings. They read no other file and set no flow switch. The source of both is `constraints/`, whose files also serve the flow and read the sign-off command's procedures for the mean clock arrival.
+
+The port budgets count from the mean clock arrival at the block's registers. In these files each delay is given against the clock pin of one register (`-reference_pin`), the one nearest that mean at every corner, which the header comment of the port delays names with its arrival and the mean at SS, TT and FF. A timer then counts each budget from that register's clock arrival at whatever corner it runs.
+
+`make views` writes each file by `write_sdc` from the sign-off form on the signed-off database, with the parasitics of all three corners loaded, and groups the per-port lines into one command a budget. It then reads the file alone in a plain OpenROAD session with the kit's and the macro's SS Liberty, the kit's LEF and the final netlist (`make check-views-sdc`). The session refuses any file that the SDC would read besides itself, and passes only if the file reads without a warning or an unknown object, `check_setup` finds every port with its delay and every register with its clock, no endpoint is unconstrained, and `write_sdc` of the session gives the same commands as that of the sign-off form. `make test-check-views-sdc` runs the same session on `constraints/func.sdc`, which sources the sign-off command's file by its install path, and on `func.sdc` without `ring_clk`, and both must fail.
+
+In `shift`, OpenSTA passes no rising edge through the kit's clock gate (ICGx1) while its SE pin is held at 1, so in a plain session the registers and macros below the root gate, and the ports and register inputs fed only by them, are untimed. The check counts those endpoints apart and prints their number, and any other unconstrained endpoint fails it. The sign-off command times the shift paths below the gate. A compute unit that times `shift` with OpenSTA must do the same for the block's gate.
+
+These are the lines of the check on that rebuild:
+
+    pass: views/func.sdc read alone, without a warning or an unknown object
+    pass: check_setup clean: every port has its delay, every register its clock
+    pass: no unconstrained endpoint apart from those below a clock gate held open by SE
+    note: 0 endpoints below a clock gate with SE held at 1 are untimed in this session (sign-off times them)
+    check_sdc: all passed
+    pass: views/shift.sdc read alone, without a warning or an unknown object
+    pass: check_setup clean: every port has its delay, every register its clock
+    pass: no unconstrained endpoint apart from those below a clock gate held open by SE
+    note: 13065 endpoints below a clock gate with SE held at 1 are untimed in this session (sign-off times them)
+    check_sdc: all passed
+    pass: views/func.sdc holds the 6003 commands of the sign-off form, as write_sdc writes both
+    pass: views/shift.sdc holds the 6003 commands of the sign-off form, as write_sdc writes both
 
 ## Sign-off
 
