@@ -236,3 +236,13 @@ Every run is at 850 MHz (1.176 ns), slow corner (SS), ``func`` mode, with the fl
      - not measured
      - not measured
      - ``power-01.rst``
+   * - release-1.2 rebuild
+     - 96881f2
+     - every stage from an empty build folder on 14 threads, both repair passes (the same changes as eco-05b) and the views; sign-off failed rebuilt on the old SDC copies
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - ``release-1.2.rst``
