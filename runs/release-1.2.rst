@@ -28,7 +28,15 @@ The LEF and the three Liberty views that ``make views`` wrote equal those of rel
     pass: views/func.sdc holds the 6003 commands of the sign-off form, as write_sdc writes both
     pass: views/shift.sdc holds the 6003 commands of the sign-off form, as write_sdc writes both
 
-The sign-off run that followed read the checkout's ``views/func.sdc`` and ``views/shift.sdc``, which were still release 1.1's copies of ``constraints/``, and its ``rebuilt`` check failed on those two files (4 of 6 items passed). Commit cd9a822 holds the renewed files. The rest of that run's verdict and the own checks are not recorded here.
+The sign-off run that followed read the checkout's ``views/func.sdc`` and ``views/shift.sdc``, which were still release 1.1's copies of ``constraints/``, and its ``rebuilt`` check failed on those two files (4 of 6 items passed). Every other check passed::
+
+    FAIL  rebuilt      4 of 6 items passed, 5 s
+    PASS  slack        36 of 36 items passed, 256 s
+    PASS  ir           2 of 2 items passed, 700 s
+    PASS  drc          3 of 3 items passed, 1038 s
+    SIGNOFF FAIL apricot (not signed off): 28 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults, record
+
+The 22 figures it wrote to ``runs/signoff.csv`` equal release 1.1's to the last digit, so the file is unchanged. Commit cd9a822 holds the renewed SDC files. The own checks of this build had not ended when the session closed and are not recorded.
 
 Wall time and peak memory by step (``make build-times``):
 

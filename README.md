@@ -17,7 +17,7 @@ The design is **signed off** at 850 MHz, and its current release is 1.1 (commit 
 
 with nothing pending. `runs/eco-05.rst` records both attempts of the second pass and the sign-off, and `runs/signoff.csv` holds the run's figures.
 
-Since release 1.1, every stage's hash holds the thread count, which `flow/threads.mk` pins at 14, and `make views` writes the hand-off SDC resolved from the sign-off form of each mode, read alone on the final netlist (`views/README.md`). Neither changes the layout. The committed `views/func.sdc` and `views/shift.sdc` were renewed in this form from a rebuild of commit 96881f2 (eco-05b again from an empty build folder on 14 threads, whose LEF and Liberty views equal release 1.1's). That rebuild's sign-off, which ran with the old copies, failed `rebuilt` on those two files.
+Since release 1.1, every stage's hash holds the thread count, which `flow/threads.mk` pins at 14, and `make views` writes the hand-off SDC resolved from the sign-off form of each mode, read alone on the final netlist (`views/README.md`). Neither changes the layout. The committed `views/func.sdc` and `views/shift.sdc` were renewed in this form from a rebuild of commit 96881f2 (eco-05b again from an empty build folder on 14 threads, whose LEF and Liberty views equal release 1.1's). That rebuild's sign-off, which ran with the old copies, printed SIGNOFF FAIL with 28 checks passed and only `rebuilt` failed, on those two files, and its figures equal release 1.1's (`runs/release-1.2.rst`).
 
 ## Targets and measured results
 
