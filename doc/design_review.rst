@@ -189,3 +189,58 @@ The records and scripts of route-03 were read after its sign-off run. Nothing wa
      - The plan expected congestion at the four channel mouths at global route (M6 of the first review).
      - The usage at each mouth is drawn from the global-route guides on every layer (``make picture-congestion``).
      - route-04: demand at the mouths (y 80 to 100 um) is at most 77.9% of the free tracks on any layer (M3 at bank 2), and overflow cleared after 14 extra iterations.
+
+Review of the group clock gates
+-------------------------------
+
+Clock gates for the register groups that hold their value in most cycles (runs/power-01.rst) were proposed as an architecture change: 24 ``cg_cell`` gates below the root gate, one for each staging row of each half, each collector operand slot, each bank's write data and each write-back entry, covering 6,164 of the 6,858 registers. A reviewer who had no part in the change was given only the specification, the interface description and the change with its RTL difference. Nothing was run for the review. The change and its flow steps are held on the branch ``power`` (commit 1a6da24), not merged, and the last column gives what the runs of the change showed (runs/power-02.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - G1
+     - serious
+     - Each macro clock is taken from the tree net two levels above the bank register nearest its pin. That register is now most often a ``wdata_q``, which hangs below its bank's write-data gate, so the macro would be clocked only in cycles with a write load, and reads in other cycles would be lost.
+     - Each bank's two macros hang from a clock mouth of their own on the ungated datapath clock, placed between their clock pins before the tree is built (``flow/cts_prepare.tcl``). Once the tree is built, the mouth is moved up the ungated tree one buffer at a time until the macro clock arrives at least 40 ps before the mean of the bank's registers at SS (``flow/cts.tcl``).
+     - power-02: the four mouths stop on the datapath clock's delay chain, 1 or 2 buffers up, 4 to 18 ps under their targets. Macro-input hold misses before repair at FF fall from 1,077 to 317 endpoints (baseline 402). Gate-level simulation of the routed netlist has not run yet.
+   * - G2
+     - serious
+     - Registers of one bank's write data are placed in a neighbouring bank's channel (97 in route-04), so one gate's clock net would have sinks in two channels, which the clock mouths were made to prevent.
+     - The mouth step of the flow covers the output net of every clock gate, not only ``clk`` and ``gclk``: a gate's registers in a channel hang from a mouth buffer of that gate at the channel's north end.
+     - At the clock tree of power-02, every write-data gate's registers lie in its own bank's channel (256 of 256), and the vector collector gates reach two channels each through their own mouths.
+   * - G3
+     - minor
+     - The gate enables are combinational and are checked against the gate's own clock, which arrives before the registers' clock. An input port in an enable's cone would make that path long.
+     - Every enable comes from registers: the staging rows from ``count_q``, ``wr_half_q``, ``shift_q`` and the crossbar's ``sel_read_q``, the collector slots from ``valid_q``, ``tail_q``, the issue queue's count and ``sel_read_q``, the write data from the write-back entries, and the entry gates from the wake registers and the pending flags.
+     - The clock-gating checks of all 24 gates are reported by ``scripts/analysis/group_gates.tcl`` at SS and FF. Their values at the clock tree are in power-02; at sign-off they are not measured yet.
+   * - G4
+     - minor
+     - ``vwb_ready`` and ``mdr_ready`` now drive gate enables as well as their ports, and ``mdr_ready`` had the least setup slack of eco-05b (+24.2 ps).
+     - No change. The ready nets lose 266 multiplexer selects each.
+     - Not measured at sign-off yet.
+   * - G5
+     - minor
+     - The port registers now hang below group gates, and the tree builder balances gated and ungated branches coarsely, so port skew and hold on paths between the branches may grow.
+     - The gates stand beside the root gate, so each gate's trunk starts where the datapath clock starts. Scan chains take one gate's registers after another. The free branch's root is moved up its delay chain until the branch arrives 60 ps before the datapath registers at SS.
+     - power-02: with the gates among their registers the mean insertion at SS grew by about 180 ps. With the gates beside the root gate the branches agree within 40 ps at FF. Shift-path hold misses fell from 3,843 to 364 endpoints with the chains by gate (baseline 358). The tree stage's repair result is in power-02.
+   * - G6
+     - minor
+     - The head and middle staging rows are loaded in 48 to 58% of cycles, so their gates save less than the others, and the extra tree could use up the gain.
+     - All rows are gated, so that the row shift needs no hold multiplexer.
+     - power-02 gives the sustained power by class at the clock tree. The share of each group is not measured separately.
+   * - G7
+     - note
+     - The reviewer found every new enable equal to the old load condition and every new next value equal to the old one in the cycles where the enable is high, through reset, sleep, wake, the write-back handshake, configuration, scan shift and capture, provided every gate meets its clock-gating check. The scan chain lengths and the test enable are unchanged.
+     - No change.
+     - The locked testbench, coverage and the mutation check pass on the RTL of the change (power-02). Equivalence of the synthesized netlist and gate-level simulation have not run on it yet.
+   * - G8
+     - note
+     - The specification describes one datapath clock gate, the old macro clock rule, the gate as the only cell fixed by the flow and the eco-05b figures.
+     - The specification is rewritten once the layout is signed off.
+     - Open until release 1.3.

@@ -1,10 +1,69 @@
-Rebuild of eco-05b from an empty build folder (release 1.2)
-===========================================================
+Rebuilds of eco-05b from an empty build folder (release 1.2)
+=============================================================
 
-Release 1.2 keeps the layout of release 1.1 and must be rebuilt by ``make signoff`` alone from a clean checkout with an empty build folder, on the thread count of ``flow/threads.mk``. This record holds the first such rebuild, of commit 96881f2, which pins 14 threads and writes the hand-off SDC in resolved form.
+Release 1.2 keeps the layout of release 1.1 and is rebuilt by ``make signoff`` alone from a clean checkout with an empty build folder, on the thread count of ``flow/threads.mk``. This record holds two such rebuilds on a machine of 15 cores and 48 GB: the release run, of commit 7a9b8cb, and a first run, of commit 96881f2, whose sign-off still read the old SDC copies.
 
-The run
--------
+The release run
+---------------
+
+A clone of commit 7a9b8cb beside the project's checkout, with its build folder linked to a new, empty folder, ran ``make signoff SIGNOFF_FLAGS=--record`` with no other argument, so every stage ran on 14 threads. The two repair passes made the same changes as in eco-05b and in the first run (29 cells in the first, 11 threshold-voltage swaps and 8 repeaters in the second). The sign-off run and the project's own checks printed::
+
+    SIGNOFF PASS apricot: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    own checks: 6 passed, 0 failed
+
+The ``record`` check had nothing to compare because the run wrote the figures, and the 22 figures it wrote to ``runs/signoff.csv`` equal those of release 1.1 to the last digit, so the file is unchanged. The own checks found SLVT at 4.8% of 46,110 cells, idle power at 8.6% of sustained, every chain shifting, no control output unknown after reset, the floorplan and scan rules met, and both hand-off SDC files read alone on the final netlist::
+
+    pass: build/views/func.sdc read alone, without a warning or an unknown object
+    pass: check_setup clean: every port has its delay, every register its clock
+    pass: no unconstrained endpoint apart from those below a clock gate held open by SE
+    pass: build/views/func.sdc holds the 6003 commands of the sign-off form, as write_sdc writes both
+    pass: build/views/shift.sdc read alone, without a warning or an unknown object
+    pass: build/views/shift.sdc holds the 6003 commands of the sign-off form, as write_sdc writes both
+
+``rebuilt`` passed (6 of 6 items), so the committed LEF, Liberty and SDC views equal those that the run wrote. ``make test-check-views-sdc`` on the same build failed the check on both bad inputs, as it must::
+
+    FAIL: /work/rel-1.2b/constraints/func.sdc read alone, without a warning or an unknown object
+      ERROR Error: func.sdc, 44 the constraints read /opt/signoff/sdc.tcl, which lies outside them
+    FAIL: .../eco2_views/sdc/no_ring_clock.sdc read alone, without a warning or an unknown object
+    check-views-sdc failed on both bad inputs, as it must
+
+``signoff run signoff/apricot.toml --release`` on the same build (``-D variant=eco2``, 8 jobs, 23 minutes beside the own checks) printed "SIGNOFF PASS apricot: 30 passed; not applicable: frozen, antenna, levels, faults", its ``record`` check finding the run's figures within 2% of ``runs/signoff.csv`` (24 of 24 items).
+
+Wall time and peak memory by step (``make build-times``). A layout experiment on 4 threads (power-02) ran beside the rebuild for most of its time, so the times are upper bounds for an otherwise idle machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - make step
+     - wall time (min)
+     - peak memory (GB)
+   * - synth, floorplan, global_place, place, cts
+     - 1.4, 1.6, 6.6, 2.1, 2.8
+     - 1.5 at most
+   * - route (global route 29.2, detailed route 64.9)
+     - 94.5
+     - 25.9
+   * - final
+     - 5.5
+     - 2.4
+   * - eco: extraction, repair and routing, final
+     - 3.1, 64.2, 5.2
+     - 27.6
+   * - eco2: extraction, repair and routing, final
+     - 3.6, 65.3, 5.4
+     - 27.7
+   * - views at SS, TT and FF
+     - 1.2, 1.0, 0.9
+     - 1.2
+   * - sign-off run, own checks
+     - 14.5, 9.1
+     - 7.5
+   * - all steps
+     - 288.1 (264.5 to the views)
+     - 27.7
+
+The first rebuild
+-----------------
 
 A clone of commit 96881f2 beside the project's checkout, with its build folder linked to an empty folder, ran ``make signoff SIGNOFF_FLAGS=--record`` on a machine of 15 cores and 48 GB. Every stage was built. The first repair pass made the same 29 changes as eco-04d, and the second the same 11 threshold-voltage swaps and 8 repeaters as eco-05b::
 
@@ -67,8 +126,3 @@ Wall time and peak memory by step (``make build-times``):
    * - all steps to the views
      - 283.0
      - 27.9
-
-What is open
-------------
-
-A clean checkout of a commit that holds the renewed SDC must still run ``make signoff`` from an empty build folder to SIGNOFF PASS, with ``--release`` on the same build, before release 1.2 is recorded. The run takes about five hours on this machine, so it did not fit after the first. ``runs/signoff.csv`` still holds the figures of release 1.1.

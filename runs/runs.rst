@@ -246,3 +246,23 @@ Every run is at 850 MHz (1.176 ns), slow corner (SS), ``func`` mode, with the fl
      - not measured
      - not measured
      - ``release-1.2.rst``
+   * - release-1.2 run
+     - 7a9b8cb
+     - every stage from an empty build folder on 14 threads, both repair passes (the same changes as eco-05b), the views and the whole sign-off run: SIGNOFF PASS (29 passed), own checks 6 of 6, ``--release`` SIGNOFF PASS (30 passed)
+     - +24.2 (sign-off, SS)
+     - 0
+     - +5.1 (sign-off, FF)
+     - not measured
+     - 0 router markers; deck: none on its windows
+     - 6,453.6
+     - ``release-1.2.rst``
+   * - power-02
+     - 1a6da24 (branch ``power``)
+     - group clock gates to the clock tree and its repair; sustained 16.692 mW against 23.965 mW, idle ratio 15.5%
+     - not measured
+     - not measured
+     - +10.0 (flow, both corners)
+     - not measured
+     - not measured
+     - not measured
+     - ``power-02.rst``

@@ -10,14 +10,14 @@ The picture shows the wiring of the signed-off routed design of eco-05b on M4 (b
 
 ## Status
 
-The design is **signed off** at 850 MHz, and its current release is 1.1 (commit 0b29c7c). The signed-off layout is eco-05b: route-04's layout (every stage built from a clean checkout of commit b626778), repaired on the routed database in two passes, `make eco` at commit 703dc37 (18 slew buffers, 8 hold buffers, 3 resized cells) and `make eco2` at commit 3cfa65b (11 threshold-voltage swaps on the `vop_src` select path and 8 repeaters on nets across the macro row), each pass followed by the whole detailed route made again from the guides with no router marker. `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit 411fdd1 beside the project's checkout, which kept every stage and both passes (their inputs unchanged), built the hand-off views again and printed
+The design is **signed off** at 850 MHz, and its current release is 1.2. The signed-off layout is eco-05b: route-04's layout repaired on the routed database in two passes, `make eco` (18 slew buffers, 8 hold buffers, 3 resized cells) and `make eco2` (11 threshold-voltage swaps on the `vop_src` select path and 8 repeaters on nets across the macro row), each pass followed by the whole detailed route made again from the guides with no router marker. Release 1.2 rebuilds it from the committed files alone: `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit 7a9b8cb beside the project's checkout, with an empty build folder, ran every stage on the 14 threads of `flow/threads.mk`, made the same repairs as eco-05b, wrote the hand-off views in 4 h 24 min (27.7 GB at its peak) and, 24 minutes later, printed
 
     SIGNOFF PASS apricot: 29 passed; not applicable: frozen, antenna, levels, faults, record
-    own checks: 5 passed, 0 failed
+    own checks: 6 passed, 0 failed
 
-with nothing pending. `runs/eco-05.rst` records both attempts of the second pass and the sign-off, and `runs/signoff.csv` holds the run's figures.
+with nothing pending. `signoff run signoff/apricot.toml --release` on the same build printed "SIGNOFF PASS apricot: 30 passed; not applicable: frozen, antenna, levels, faults". `runs/release-1.2.rst` records the run with its time by step, and `runs/signoff.csv` holds its figures, which equal release 1.1's.
 
-Since release 1.1, every stage's hash holds the thread count, which `flow/threads.mk` pins at 14, and `make views` writes the hand-off SDC resolved from the sign-off form of each mode, read alone on the final netlist (`views/README.md`). Neither changes the layout. The committed `views/func.sdc` and `views/shift.sdc` were renewed in this form from a rebuild of commit 96881f2 (eco-05b again from an empty build folder on 14 threads, whose LEF and Liberty views equal release 1.1's). That rebuild's sign-off, which ran with the old copies, printed SIGNOFF FAIL with 28 checks passed and only `rebuilt` failed, on those two files, and its figures equal release 1.1's (`runs/release-1.2.rst`).
+Group clock gates for the registers that hold their value in most cycles are being judged as the next step of power recovery (`runs/power-01.rst`, `runs/power-02.rst`). They are held on the branch `power` and are not part of the release: at the clock tree they cut the sustained power from 23.965 to 16.692 mW, but the idle ratio rises to 15.5%, global route fails with congestion on M6, and the starting utilization falls to 43.8% inside the fixed outline, which the floorplan check fails.
 
 ## Targets and measured results
 
@@ -40,7 +40,7 @@ Since release 1.1, every stage's hash holds the thread count, which `flow/thread
 | idle standard-cell power at most 15% of full load | 8.6% (2.153 mW idle against 24.941 mW sustained, routed netlist with extracted parasitics, `make check-idle-power`) | eco-05b, 3cfa65b |
 | slew at most 320 ps | no pin over in either mode at any corner | eco-05b, 3cfa65b |
 | no control output unknown after reset (four-state) | passes on the routed netlist (`make check-xprop`) | eco-05b, 3cfa65b |
-| sign-off (`signoff run signoff/apricot.toml`) | SIGNOFF PASS: 29 checks pass, nothing pending | eco-05b, 3cfa65b (sign-off at 411fdd1) |
+| sign-off (`signoff run signoff/apricot.toml`) | SIGNOFF PASS: 29 checks pass, nothing pending | eco-05b, 3cfa65b (rebuilt and signed off from 7a9b8cb, release 1.2) |
 
 Figures that involve the SRAM rest on its typical-only Liberty view, derated by 10%, and are estimates. The power figures leave out the toggles of the nets that the macros' read data drive, which OpenSTA does not annotate from the trace. A scratch run without the macros put them at about 0.9 mW at full load (`runs/power-01.rst`), so the sustained figure is that much low and the idle ratio slightly high.
 
@@ -50,8 +50,11 @@ Each release is named by the commit that holds its records, and its layout is re
 
 | release | commit | layout | rebuilt from | sign-off |
 |---|---|---|---|---|
+| 1.2 | the commit that adds this row | eco-05b | 7a9b8cb: every stage from an empty build folder on 14 threads | SIGNOFF PASS (29 passed), own checks 6 of 6, and `--release` SIGNOFF PASS (30 passed) on the same build |
 | 1.1 | 0b29c7c | eco-05b | 411fdd1: route-04's stages from b626778 on 8 threads, both repair passes on 14 | SIGNOFF PASS (29 passed), and `--release` SIGNOFF PASS (30 passed), on a build that kept every stage from earlier builds |
 | 1.0 | 40e3c84 | route-04, before the repair on the routed database | b626778 on 8 threads | SIGNOFF OPEN, and `--release` SIGNOFF FAIL on slack (`mdr_ready` -16.1 ps at SS), hold (four scan shift paths, -2.3 ps at FF) and slew (36 pins at SS), as `runs/route-04.rst` records |
+
+For release 1.2, the `record` check of `--release` found the run's figures within 2% of `runs/signoff.csv` (24 of 24 items), and `make test-check-views-sdc` on the same build failed the hand-off SDC check on both bad inputs, as it must. The build took 4 h 48 min on 14 threads with a 4-thread layout experiment beside it, 264.5 min of it to the views, and detailed routing and both repair passes each needed about 28 GB (`runs/release-1.2.rst` gives the time of each step).
 
 For release 1.1, `signoff run signoff/apricot.toml --release` on the build of 411fdd1 printed "SIGNOFF PASS apricot: 30 passed; not applicable: frozen, antenna, levels, faults", its `record` check finding the run's figures within 2% of `runs/signoff.csv`. The same run at commit 1a4f657, which holds the records, printed the same verdict, and `.ci/run` on a fresh clone of that commit with an empty HOME printed "4 passed, 0 failed". Release 1.1's own build kept every stage from earlier builds and recorded neither its threads nor its time.
 
@@ -117,7 +120,6 @@ Other targets:
 | `make own-checks` | the project's own checks: SLVT share, idle-power ratio, scan shift, four-state reset (`test-own-checks` runs each on its bad input) |
 | `make power-breakdown`, `register-activity` | sustained power by class on the idle-power check's database and trace, and the load rate of every RTL register group in the sustained window (`runs/power-01.rst`) |
 | `make report-place`, `report-final`, `picture`, `picture-routed` | path reports and layout pictures of the placed and the routed design |
-
 | `make build-times` | wall time and peak memory of each step of the last build, from `build/apricot/times` and the flow's logs |
 
 A stage is rebuilt when the content of its inputs changes, the tool versions and the thread count included. `build/` may be a link to a cache folder. Every stage runs on the thread count of `flow/threads.mk` (14), at which the released layout was rebuilt. The placer, the router and the repair passes repeat their result exactly only at the same count, and detailed routing needs about 28 GB at it, so a machine with less memory must build at a lower count and will not reproduce the released layout exactly.
