@@ -10,7 +10,7 @@ The picture shows the wiring of the signed-off routed design of eco-05b on M4 (b
 
 ## Status
 
-The design is **signed off** at 850 MHz, and its current release is 1.2. The signed-off layout is eco-05b: route-04's layout repaired on the routed database in two passes, `make eco` (18 slew buffers, 8 hold buffers, 3 resized cells) and `make eco2` (11 threshold-voltage swaps on the `vop_src` select path and 8 repeaters on nets across the macro row), each pass followed by the whole detailed route made again from the guides with no router marker. Release 1.2 rebuilds it from the committed files alone: `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit 7a9b8cb beside the project's checkout, with an empty build folder, ran every stage on the 14 threads of `flow/threads.mk`, made the same repairs as eco-05b, wrote the hand-off views in 4 h 24 min (27.7 GB at its peak) and, 24 minutes later, printed
+The design is **signed off** at 850 MHz, and its current release is 1.2 (commit 2b933cc). The signed-off layout is eco-05b: route-04's layout repaired on the routed database in two passes, `make eco` (18 slew buffers, 8 hold buffers, 3 resized cells) and `make eco2` (11 threshold-voltage swaps on the `vop_src` select path and 8 repeaters on nets across the macro row), each pass followed by the whole detailed route made again from the guides with no router marker. Release 1.2 rebuilds it from the committed files alone: `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit 7a9b8cb beside the project's checkout, with an empty build folder, ran every stage on the 14 threads of `flow/threads.mk`, made the same repairs as eco-05b, wrote the hand-off views in 4 h 24 min (27.7 GB at its peak) and, 24 minutes later, printed
 
     SIGNOFF PASS apricot: 29 passed; not applicable: frozen, antenna, levels, faults, record
     own checks: 6 passed, 0 failed
@@ -50,7 +50,7 @@ Each release is named by the commit that holds its records, and its layout is re
 
 | release | commit | layout | rebuilt from | sign-off |
 |---|---|---|---|---|
-| 1.2 | the commit that adds this row | eco-05b | 7a9b8cb: every stage from an empty build folder on 14 threads | SIGNOFF PASS (29 passed), own checks 6 of 6, and `--release` SIGNOFF PASS (30 passed) on the same build |
+| 1.2 | 2b933cc | eco-05b | 7a9b8cb: every stage from an empty build folder on 14 threads | SIGNOFF PASS (29 passed), own checks 6 of 6, and `--release` SIGNOFF PASS (30 passed) on the same build |
 | 1.1 | 0b29c7c | eco-05b | 411fdd1: route-04's stages from b626778 on 8 threads, both repair passes on 14 | SIGNOFF PASS (29 passed), and `--release` SIGNOFF PASS (30 passed), on a build that kept every stage from earlier builds |
 | 1.0 | 40e3c84 | route-04, before the repair on the routed database | b626778 on 8 threads | SIGNOFF OPEN, and `--release` SIGNOFF FAIL on slack (`mdr_ready` -16.1 ps at SS), hold (four scan shift paths, -2.3 ps at FF) and slew (36 pins at SS), as `runs/route-04.rst` records |
 
