@@ -193,7 +193,7 @@ The records and scripts of route-03 were read after its sign-off run. Nothing wa
 Review of the group clock gates
 -------------------------------
 
-Clock gates for the register groups that hold their value in most cycles (runs/power-01.rst) were proposed as an architecture change: 24 ``cg_cell`` gates below the root gate, one for each staging row of each half, each collector operand slot, each bank's write data and each write-back entry, covering 6,164 of the 6,858 registers. A reviewer who had no part in the change was given only the specification, the interface description and the change with its RTL difference. Nothing was run for the review. The change and its flow steps are held on the branch ``power`` (commit 1a6da24), not merged, and the last column gives what the runs of the change showed (runs/power-02.rst).
+Clock gates for the register groups that hold their value in most cycles (runs/power-01.rst) were proposed as an architecture change: 24 ``cg_cell`` gates below the root gate, one for each staging row of each half, each collector operand slot, each bank's write data and each write-back entry, covering 6,164 of the 6,858 registers. A reviewer who had no part in the change was given only the specification, the interface description and the change with its RTL difference. Nothing was run for the review. The change and its flow steps are held on the branch ``power``, not merged, and the last column gives what the runs of the change showed (runs/power-02.rst, runs/power-03.rst).
 
 .. list-table::
    :header-rows: 1
@@ -218,7 +218,7 @@ Clock gates for the register groups that hold their value in most cycles (runs/p
      - minor
      - The gate enables are combinational and are checked against the gate's own clock, which arrives before the registers' clock. An input port in an enable's cone would make that path long.
      - Every enable comes from registers: the staging rows from ``count_q``, ``wr_half_q``, ``shift_q`` and the crossbar's ``sel_read_q``, the collector slots from ``valid_q``, ``tail_q``, the issue queue's count and ``sel_read_q``, the write data from the write-back entries, and the entry gates from the wake registers and the pending flags.
-     - The clock-gating checks of all 24 gates are reported by ``scripts/analysis/group_gates.tcl`` at SS and FF. Their values at the clock tree are in power-02; at sign-off they are not measured yet.
+     - The clock-gating checks of all 24 gates are reported by ``scripts/analysis/group_gates.tcl`` at SS and FF. Their values at the clock tree are in power-02 and power-03 (power-03b: worst +4.3 ps of setup at SS at the clock tree and +63.1 ps at global route, on ``u_vec.g_entry[1].g_operand[0].u_data_gate``; hold at least +145.8 ps at FF); at sign-off they are not measured yet.
    * - G4
      - minor
      - ``vwb_ready`` and ``mdr_ready`` now drive gate enables as well as their ports, and ``mdr_ready`` had the least setup slack of eco-05b (+24.2 ps).
@@ -227,8 +227,8 @@ Clock gates for the register groups that hold their value in most cycles (runs/p
    * - G5
      - minor
      - The port registers now hang below group gates, and the tree builder balances gated and ungated branches coarsely, so port skew and hold on paths between the branches may grow.
-     - The gates stand beside the root gate, so each gate's trunk starts where the datapath clock starts. Scan chains take one gate's registers after another. The free branch's root is moved up its delay chain until the branch arrives 60 ps before the datapath registers at SS.
-     - power-02: with the gates among their registers the mean insertion at SS grew by about 180 ps. With the gates beside the root gate the branches agree within 40 ps at FF. Shift-path hold misses fell from 3,843 to 364 endpoints with the chains by gate (baseline 358). The tree stage's repair result is in power-02.
+     - The gates stand beside the root gate, so each gate's trunk starts where the datapath clock starts. Scan chains take one gate's registers after another. Each branch that takes input ports (the free branch and the two write-back gates) is moved up the tree one buffer at a time until its latest register leads the mean of all registers by 10 ps at SS, or its earliest by 25 ps (power-03; power-02 moved the free branch until it led the datapath registers by 60 ps, which put the issue queues 105 ps ahead of the mean, outside the port skew limit).
+     - power-02: with the gates among their registers the mean insertion at SS grew by about 180 ps. With the gates beside the root gate the branches agree within 40 ps at FF. Shift-path hold misses fell from 3,843 to 364 endpoints with the chains by gate (baseline 358). power-03b: at the clock tree the issue queues lead the mean by 39 to 46 ps at SS and the vector write-back registers by 49 to 56 ps (platform wire estimate), within the 58.8 ps limit but near it; 3,417 hold cells against the baseline's 4,348. Port skew is not measured at sign-off yet.
    * - G6
      - minor
      - The head and middle staging rows are loaded in 48 to 58% of cycles, so their gates save less than the others, and the extra tree could use up the gain.

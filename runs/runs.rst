@@ -258,11 +258,31 @@ Every run is at 850 MHz (1.176 ns), slow corner (SS), ``func`` mode, with the fl
      - ``release-1.2.rst``
    * - power-02
      - 1a6da24 (branch ``power``)
-     - group clock gates to the clock tree and its repair; sustained 16.692 mW against 23.965 mW, idle ratio 15.5%
+     - group clock gates to the clock tree and its repair; sustained 16.692 mW against 23.965 mW, idle ratio 15.5%; global route failed (GRT-0116)
      - not measured
      - not measured
      - +10.0 (flow, both corners)
-     - not measured
+     - 194 (191 on M6)
      - not measured
      - not measured
      - ``power-02.rst``
+   * - power-03a
+     - 457c235 (branch ``power``)
+     - collector and write-back registers placed, port branches ahead of the mean; global route with repair, sustained 16.150 mW against 24.616 mW at the same stage, idle ratio 15.1%; detailed route stopped in its first pass
+     - +0.4 (platform estimate, global routes)
+     - 0
+     - +10.0 (flow, both corners)
+     - 0 after 6 extra iterations
+     - not measured
+     - 6,020.3
+     - ``power-03.rst``
+   * - power-03b
+     - 615f989 (branch ``power``)
+     - as power-03a, delay cells free for hold repair; global route with repair, sustained 15.043 mW, idle ratio 10.6%; detailed route running (15,184 violations after its first pass)
+     - -14.4 (platform estimate, global routes)
+     - -240.8
+     - +10.0 (flow, both corners)
+     - 0 after 6 extra iterations
+     - not measured
+     - 5,751.1
+     - ``power-03.rst``
