@@ -228,7 +228,7 @@ Clock gates for the register groups that hold their value in most cycles (runs/p
      - minor
      - The port registers now hang below group gates, and the tree builder balances gated and ungated branches coarsely, so port skew and hold on paths between the branches may grow.
      - The gates stand beside the root gate, so each gate's trunk starts where the datapath clock starts. Scan chains take one gate's registers after another. Each branch that takes input ports (the free branch and the two write-back gates) is moved up the tree one buffer at a time until its latest register leads the mean of all registers by 10 ps at SS, or its earliest by 25 ps (power-03; power-02 moved the free branch until it led the datapath registers by 60 ps, which put the issue queues 105 ps ahead of the mean, outside the port skew limit).
-     - power-02: with the gates among their registers the mean insertion at SS grew by about 180 ps. With the gates beside the root gate the branches agree within 40 ps at FF. Shift-path hold misses fell from 3,843 to 364 endpoints with the chains by gate (baseline 358). power-03b: at the clock tree the issue queues lead the mean by 39 to 46 ps at SS and the vector write-back registers by 49 to 56 ps (platform wire estimate), within the 58.8 ps limit but near it; 3,417 hold cells against the baseline's 4,348. Port skew is not measured at sign-off yet.
+     - power-02: with the gates among their registers the mean insertion at SS grew by about 180 ps. With the gates beside the root gate the branches agree within 40 ps at FF. Shift-path hold misses fell from 3,843 to 364 endpoints with the chains by gate (baseline 358). power-03b: at the clock tree the issue queues lead the mean by 39 to 46 ps at SS and the vector write-back registers by 49 to 56 ps (platform wire estimate), within the 58.8 ps limit but near it, and by 26 to 33 ps on its global-route database with the flow's wire settings; 3,417 hold cells against the baseline's 4,348. Port skew is not measured at sign-off yet.
    * - G6
      - minor
      - The head and middle staging rows are loaded in 48 to 58% of cycles, so their gates save less than the others, and the extra tree could use up the gain.

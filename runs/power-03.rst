@@ -259,7 +259,7 @@ Clock arrivals against the mean of all registers, platform wire estimate (ps):
      - -55.6 / -48.7
      - -50.9 / -43.5
 
-The vector write-back registers of power-03b come within 3.2 ps of the port skew limit at SS by this estimate; sign-off measures it on extracted wires. In the flow's own estimate, which chose the moves, they led the mean by 35 to 38 ps.
+The vector write-back registers of power-03b come within 3.2 ps of the port skew limit at SS by this estimate; sign-off measures it on extracted wires. In the flow's own estimate, which chose the moves, they led the mean by 35 to 38 ps. On power-03b's global-route database, with the flow's wire settings and global-route parasitics, measured as sign-off's constraints measure the mean (``/opt/signoff/sdc.tcl``, the midpoint of early and late arrival at each corner), the registers of the issue queue, synchronizer and write-back units lie between 33.0 ps before and 21.6 ps after the mean at both corners: vector write-back data -33.0 to -25.8 ps at SS and -21.0 to -14.0 ps at FF, matrix drain data -19.8 to -16.3 and -11.8 to -8.1 ps, issue queues -17.3 to -9.6 ps at SS but +11.7 to +18.6 ps at FF (the free branch's delay buffers scale less between the corners than the gated tree).
 
 Setup at SS before global route's repair (platform estimate): power-03a -52.0 ps worst, -584 ps total; power-03b -22.3 ps, -144 ps. After global route and its repair (global-route wires): power-03a +0.4 ps; power-03b -14.4 ps worst, -240.8 ps total. The group gates' enables keep +272.7 ps (03a) and +4.3 ps (03b, ``u_vec.g_entry[1].g_operand[0].u_data_gate``) of setup at SS and +155.9 and +145.8 ps of hold at FF (``scripts/analysis/group_gates.tcl``).
 
@@ -271,7 +271,7 @@ What is open
 ------------
 
 - power-03b is not detailed-routed, repaired or signed off, so the issue's target (sustained standard-cell power at least 15% below 24.941 mW on the signed-off database) is not shown yet. At global route the estimate is 38.9% below the baseline's at the same stage.
-- Port skew: the vector write-back registers lead the mean by up to 55.6 ps at SS in the platform's wire estimate, near the 58.8 ps limit. Sign-off measures it on extracted wires; if it misses, the vector write-back gate moves one buffer less.
+- Port skew: the vector write-back registers lead the mean by up to 55.6 ps at SS in the platform's wire estimate, near the 58.8 ps limit, but by at most 33.0 ps on the global-route database with the flow's wire settings. Sign-off measures it on extracted wires, which has not run.
 - The group gates' enables: the worst, on ``u_vec.g_entry[1].g_operand[0].u_data_gate``, had +4.3 ps of setup at SS at the clock tree and +63.1 ps at global route. Not measured at sign-off.
 - Hold cells that the gating adds and that are not addressed: 936 between staging rows (row to row across two row gates) and 1,367 at the macro inputs (bank write data against a macro clock that shares only the tree above the root gate), with 5% derates on both unshared branches.
 - The starting utilization is 43.8% against the requirement's 46% inside the fixed outline; it is a listed miss of the floorplan check (``flow/floorplan_misses.txt``), not a pass.
