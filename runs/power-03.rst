@@ -263,14 +263,14 @@ The vector write-back registers of power-03b come within 3.2 ps of the port skew
 
 Setup at SS before global route's repair (platform estimate): power-03a -52.0 ps worst, -584 ps total; power-03b -22.3 ps, -144 ps. After global route and its repair (global-route wires): power-03a +0.4 ps; power-03b -14.4 ps worst, -240.8 ps total. The group gates' enables keep +272.7 ps (03a) and +4.3 ps (03b, ``u_vec.g_entry[1].g_operand[0].u_data_gate``) of setup at SS and +155.9 and +145.8 ps of hold at FF (``scripts/analysis/group_gates.tcl``).
 
-Detailed routing of power-03b started from this global route on 6 threads and was still running when this record was written: its first pass ended with 15,184 violations after 59 min, and its first optimization pass had brought them to 8,302 at 60% (22.8 GB). Neither the repair passes on the routed database nor sign-off have run on power-03b, so every power figure here rests on wires estimated from placement, not on extraction, and is an estimate of the stage it names.
+Detailed routing of power-03b from this global route on 6 threads ended with 0 violations: 15,184 after its first pass, then 2,076, 1,436, 75, 2 and 0 (2 h 44 min, 24.0 GB at its peak; ``5_route.odb``). Neither the final stage, the repair passes on the routed database nor sign-off have run on power-03b, so every power figure here rests on wires estimated from placement, not on extraction, and is an estimate of the stage it names.
 
 Checks that ran on power-03b's global-route database: the scan shift simulation (``scripts/own/scan_shift.py``: each of the 12 chains returns its pattern after exactly its length, 11 ``clk`` chains and the ``ring_clk`` chain of 51) and the four-state simulation (``scripts/own/xprop.py``: no control output unknown after reset) pass. ``make ci`` on a fresh clone of 615f989 with an empty HOME printed "4 passed, 0 failed" (22 min 17 s, beside the layout runs), with the floorplan check's listed miss.
 
 What is open
 ------------
 
-- power-03b is not detailed-routed, repaired or signed off, so the issue's target (sustained standard-cell power at least 15% below 24.941 mW on the signed-off database) is not shown yet. At global route the estimate is 38.9% below the baseline's at the same stage.
+- power-03b is detailed-routed with 0 violations but not repaired on the routed database or signed off, so the issue's target (sustained standard-cell power at least 15% below 24.941 mW on the signed-off database) is not shown yet. At global route the estimate is 38.9% below the baseline's at the same stage.
 - Port skew: the vector write-back registers lead the mean by up to 55.6 ps at SS in the platform's wire estimate, near the 58.8 ps limit, but by at most 33.0 ps on the global-route database with the flow's wire settings. Sign-off measures it on extracted wires, which has not run.
 - The group gates' enables: the worst, on ``u_vec.g_entry[1].g_operand[0].u_data_gate``, had +4.3 ps of setup at SS at the clock tree and +63.1 ps at global route. Not measured at sign-off.
 - Hold cells that the gating adds and that are not addressed: 936 between staging rows (row to row across two row gates) and 1,367 at the macro inputs (bank write data against a macro clock that shares only the tree above the root gate), with 5% derates on both unshared branches.

@@ -278,11 +278,11 @@ Every run is at 850 MHz (1.176 ns), slow corner (SS), ``func`` mode, with the fl
      - ``power-03.rst``
    * - power-03b
      - 615f989 (branch ``power``)
-     - as power-03a, delay cells free for hold repair; global route with repair, sustained 15.043 mW, idle ratio 10.6%; detailed route running (15,184 violations after its first pass)
+     - as power-03a, delay cells free for hold repair; global route with repair, sustained 15.043 mW, idle ratio 10.6%; detailed route with 0 violations; not repaired or signed off
      - -14.4 (platform estimate, global routes)
      - -240.8
      - +10.0 (flow, both corners)
      - 0 after 6 extra iterations
-     - not measured
+     - 0 router violations; deck not run
      - 5,751.1
      - ``power-03.rst``

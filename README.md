@@ -17,7 +17,7 @@ The design is **signed off** at 850 MHz, and its current release is 1.2 (commit 
 
 with nothing pending. `signoff run signoff/apricot.toml --release` on the same build printed "SIGNOFF PASS apricot: 30 passed; not applicable: frozen, antenna, levels, faults". `runs/release-1.2.rst` records the run with its time by step, and `runs/signoff.csv` holds its figures, which equal release 1.1's.
 
-Group clock gates for the registers that hold their value in most cycles are being judged as the next step of power recovery (`runs/power-01.rst`, `runs/power-02.rst`, `runs/power-03.rst`). They are held on the branch `power` and are not part of the release. The branch's latest layout, power-03b, places the collector and write-back registers where the plan puts them (timing-driven placement had pulled them into the bank channels, and global route then overflowed on M6 over the macro row), moves the branches that take input ports ahead of the mean clock arrival, and frees the delay cells for hold repair. At global route it draws 15.043 mW sustained against the baseline's 24.616 mW at the same stage (-38.9%), with an idle ratio of 10.6%, no overflow, and setup at -14.4 ps at SS by the platform's wire estimate. Its detailed route was still running when this was written, and neither the repair passes on the routed database nor sign-off have run on it, so these are estimates from placement wires and the layout is not signed off. The floorplan check lists one known miss on the branch: the starting utilization falls to 43.8% inside the fixed outline (target 46%), because the hold multiplexers are gone (`flow/floorplan_misses.txt`).
+Group clock gates for the registers that hold their value in most cycles are being judged as the next step of power recovery (`runs/power-01.rst`, `runs/power-02.rst`, `runs/power-03.rst`). They are held on the branch `power` and are not part of the release. The branch's latest layout, power-03b, places the collector and write-back registers where the plan puts them (timing-driven placement had pulled them into the bank channels, and global route then overflowed on M6 over the macro row), moves the branches that take input ports ahead of the mean clock arrival, and frees the delay cells for hold repair. At global route it draws 15.043 mW sustained against the baseline's 24.616 mW at the same stage (-38.9%), with an idle ratio of 10.6%, no overflow, and setup at -14.4 ps at SS by the platform's wire estimate. Its detailed route ended with 0 violations (2 h 44 min on 6 threads), but neither the repair passes on the routed database nor sign-off have run on it, so these are estimates from placement wires and the layout is not signed off. The floorplan check lists one known miss on the branch: the starting utilization falls to 43.8% inside the fixed outline (target 46%), because the hold multiplexers are gone (`flow/floorplan_misses.txt`).
 
 ## Targets and measured results
 
