@@ -12,8 +12,13 @@ include flow/threads.mk
 PYTHON_EXE ?= python3
 
 # The platform sets DONT_USE_CELLS itself, so the list is given here.
-# DFFHQx4 has no scan twin.
-DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# DFFHQx4 has no scan twin. Of the platform's barred *xp* cells, the delay
+# cells HB1xp67 to HB4xp67 are left free for hold repair: with the group
+# clock gates, hold buffers on the input ports drew 0.944 mW of the idle
+# power (runs/power-03.rst), and a delay cell does with one cell what
+# took several buffers.
+DONT_USE_CELLS := *x1p*_ASAP7* A*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* \
+  X*xp*_ASAP7* HAxp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
