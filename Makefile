@@ -127,7 +127,12 @@ test-check-floorplan: $(PLACE_STAGE)
 	  echo "check_floorplan passed a bad input (build/check-floorplan/bad_input.log)"; exit 1; \
 	fi
 	@grep FAIL build/check-floorplan/bad_input.log
-	@echo "check_floorplan failed on the bad input, as it must"
+	@if CHECK_MISSES=tests/cases/bad_floorplan_misses.txt $(call CHECK,$(RESULTS)/$(CHECK_DB).odb,$(WORK_HOME)/scan_chains.txt,flow/config.mk) \
+	  > build/check-floorplan/bad_misses.log 2>&1; then \
+	  echo "check_floorplan passed a stale list of misses (build/check-floorplan/bad_misses.log)"; exit 1; \
+	fi
+	@grep 'names no item' build/check-floorplan/bad_misses.log
+	@echo "check_floorplan failed on the bad inputs, as it must"
 
 # check_setup is run once on constraints that name a missing flop.
 test-check-setup: global_place

@@ -9,6 +9,15 @@
 # hold by up to 83 ps.
 set block [ord::get_db_block]
 
+# The nearest bank register may hang below a group gate, which would clock
+# the macro only in write cycles (review row G1). Until the macros get
+# mouths on the ungated clock, the stage stops here.
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [$inst getName] ne "u_clk.u_gate.u_icg"} {
+    error "cts: group clock gate [$inst getName] present, but the macro clocks have no mouth on the ungated clock"
+  }
+}
+
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {

@@ -36,11 +36,17 @@ proc select_loads {net depth} {
   return [list $loads $stages]
 }
 
-set moved 0
+# Synthesis of the gated design merges the copies with u_vec.head_q into one
+# register, named after the vec_head port.
+set registers {}
 foreach inst [$block getInsts] {
-  if {![string match {u_vec.head_sel_q*} [$inst getName]]} {
-    continue
+  if {[string match {u_vec.head_sel_q*} [$inst getName]] || [$inst getName] eq "u_vec.vec_head"} {
+    lappend registers $inst
   }
+}
+
+set moved 0
+foreach inst $registers {
   set output NULL
   foreach pin [$inst getITerms] {
     if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {

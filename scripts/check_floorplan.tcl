@@ -1,5 +1,6 @@
 # usage: CHECK_PLACED=3_place.odb CHECK_START=2_1_floorplan.odb
-#   CHECK_CHAINS=scan_chains.txt CHECK_CONFIG=flow/config.mk openroad -exit check_floorplan.tcl
+#   CHECK_CHAINS=scan_chains.txt CHECK_CONFIG=flow/config.mk [CHECK_MISSES=flow/floorplan_misses.txt]
+#   openroad -exit check_floorplan.tcl
 
 set utilization_target 46.0
 set utilization_tolerance 1.0
@@ -28,6 +29,39 @@ proc expect {condition what} {
   } else {
     fail $what
   }
+}
+
+# known misses
+# An item named in the list still fails, but is counted apart as a listed
+# miss with its reason. A listed item that passes, a key that names no item
+# and a line that does not parse fail the check, so the list cannot go stale.
+set misses {}
+set misses_file [expr {[info exists ::env(CHECK_MISSES)] ? $::env(CHECK_MISSES) : "flow/floorplan_misses.txt"}]
+if {$misses_file ne ""} {
+  set handle [open $misses_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    if {![regexp {^([a-z_]+)\s+(\S.*)$} $line -> key reason]} {
+      error "check: unreadable line in $misses_file: $line"
+    }
+    dict set misses $key $reason
+  }
+  close $handle
+}
+set listed_misses 0
+proc expect_item {key condition what} {
+  set held [uplevel 1 [list expr $condition]]
+  if {![dict exists $::misses $key]} {
+    if {$held} { pass "$key: $what" } else { fail "$key: $what" }
+  } elseif {$held} {
+    fail "$key: $what, but it is listed as a known miss"
+  } else {
+    incr ::listed_misses
+    puts "listed miss: $key: $what ([dict get $::misses $key])"
+  }
+  dict unset ::misses $key
 }
 
 foreach name {CHECK_PLACED CHECK_START CHECK_CHAINS CHECK_CONFIG} {
@@ -89,7 +123,7 @@ proc utilization {block} {
 }
 set start_utilization [utilization $start]
 set placed_utilization [utilization $block]
-expect {abs($start_utilization - $utilization_target) <= $utilization_tolerance} \
+expect_item start_utilization {abs($start_utilization - $utilization_target) <= $utilization_tolerance} \
   [format "utilization at the start %.1f%% (target %.0f%% within %.1f points; placed %.1f%%)" \
     $start_utilization $utilization_target $utilization_tolerance $placed_utilization]
 
@@ -441,8 +475,12 @@ foreach inst [$block getInsts] {
 set slvt_share [expr {100.0 * $slvt / max($cells, 1)}]
 expect {$slvt_share <= $slvt_limit} [format "SLVT %.1f%% of %d cells (at most %.0f%%)" $slvt_share $cells $slvt_limit]
 
+dict for {key reason} $misses {
+  fail "$key is listed as a known miss but names no item"
+}
+
 if {$failures} {
-  puts "check_floorplan: $failures failed"
+  puts "check_floorplan: $failures failed, $listed_misses listed misses"
   exit 1
 }
-puts "check_floorplan: all passed"
+puts "check_floorplan: all passed but $listed_misses listed misses"

@@ -10,14 +10,14 @@ The picture shows the wiring of the signed-off routed design of eco-05b on M4 (b
 
 ## Status
 
-The design is **signed off** at 850 MHz, and its current release is 1.2 (commit 2b933cc). The signed-off layout is eco-05b: route-04's layout repaired on the routed database in two passes, `make eco` (18 slew buffers, 8 hold buffers, 3 resized cells) and `make eco2` (11 threshold-voltage swaps on the `vop_src` select path and 8 repeaters on nets across the macro row), each pass followed by the whole detailed route made again from the guides with no router marker. Release 1.2 rebuilds it from the committed files alone: `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit 7a9b8cb beside the project's checkout, with an empty build folder, ran every stage on the 14 threads of `flow/threads.mk`, made the same repairs as eco-05b, wrote the hand-off views in 4 h 24 min (27.7 GB at its peak) and, 24 minutes later, printed
+The design of release 1.2 (commit 2b933cc) is **signed off** at 850 MHz, and 1.2 is the current release. The main line's head carries unfinished power work (below) and is not signed off. The signed-off layout is eco-05b: route-04's layout repaired on the routed database in two passes, `make eco` (18 slew buffers, 8 hold buffers, 3 resized cells) and `make eco2` (11 threshold-voltage swaps on the `vop_src` select path and 8 repeaters on nets across the macro row), each pass followed by the whole detailed route made again from the guides with no router marker. Release 1.2 rebuilds it from the committed files alone: `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit 7a9b8cb beside the project's checkout, with an empty build folder, ran every stage on the 14 threads of `flow/threads.mk`, made the same repairs as eco-05b, wrote the hand-off views in 4 h 24 min (27.7 GB at its peak) and, 24 minutes later, printed
 
     SIGNOFF PASS apricot: 29 passed; not applicable: frozen, antenna, levels, faults, record
     own checks: 6 passed, 0 failed
 
 with nothing pending. `signoff run signoff/apricot.toml --release` on the same build printed "SIGNOFF PASS apricot: 30 passed; not applicable: frozen, antenna, levels, faults". `runs/release-1.2.rst` records the run with its time by step, and `runs/signoff.csv` holds its figures, which equal release 1.1's.
 
-Group clock gates for the registers that hold their value in most cycles are being judged as the next step of power recovery (`runs/power-01.rst`, `runs/power-02.rst`, `runs/power-03.rst`). They are held on the branch `power` and are not part of the release. The branch's latest layout, power-03b, places the collector and write-back registers where the plan puts them (timing-driven placement had pulled them into the bank channels, and global route then overflowed on M6 over the macro row), moves the branches that take input ports ahead of the mean clock arrival, and frees the delay cells for hold repair. At global route it draws 15.043 mW sustained against the baseline's 24.616 mW at the same stage (-38.9%), with an idle ratio of 10.6%, no overflow, and setup at -14.4 ps at SS by the platform's wire estimate. Its detailed route ended with 0 violations (2 h 44 min on 6 threads), but neither the repair passes on the routed database nor sign-off have run on it, so these are estimates from placement wires and the layout is not signed off. The floorplan check lists one known miss on the branch: the starting utilization falls to 43.8% inside the fixed outline (target 46%), because the hold multiplexers are gone (`flow/floorplan_misses.txt`).
+Group clock gates for the registers that hold their value in most cycles are the next step of power recovery (`runs/power-01.rst` to `runs/power-04.rst`). Since commit 9e4938a they are on the main line, so its head is not the signed-off design: release 1.2 is built from its own commit, 2b933cc. The branch on which power-02 and power-03 were built was lost with its build folders, and only its records remained. The RTL and the flow steps are being made again from those records (`runs/power-04.rst`). So far the RTL (24 gates), the gates' placement beside the root gate, the scan chains by gate, the delay cells freed for hold and the floorplan check's list of known misses are back, and the locked testbench, coverage and mutation checks pass on the RTL. The placement of the collector registers and the clock-tree steps are not yet back, so no layout of the gated design has been built from the main line. power-03b, built on the lost branch, drew 15.043 mW sustained at global route against the baseline's 24.616 mW at the same stage (-38.9%), with an idle ratio of 10.6%. Its detailed route ended with 0 violations, but it was never repaired on the routed database or signed off. The floorplan check lists one known miss: the starting utilization falls to 43.8% inside the fixed outline (target 46%), because the hold multiplexers are gone (`flow/floorplan_misses.txt`).
 
 ## Targets and measured results
 
