@@ -133,7 +133,7 @@ proc end_clear {chain} {
 # a serpentine of their own, the gates south to north by their mean place.
 set by_gate {}
 foreach entry [dict get $flops clk] {
-  set driver [driver_of [[lindex $entry 0] findITerm CLK] getNet]]
+  set driver [driver_of [[[lindex $entry 0] findITerm CLK] getNet]]
   set gate [expr {$driver eq "NULL" ? "clk" : [[$driver getInst] getName]}]
   dict lappend by_gate $gate $entry
 }

@@ -6,7 +6,47 @@
 # 22.7 ps in route-03. The register, and any buffer or inverter between it
 # and the selects, is moved to the centre of the selects before repair
 # builds the fan-out tree.
+# The register is found from the vop ports, as the one register in the
+# input cone of the first 16 bits of each bus, not by its name. Synthesis
+# names it after whichever of the merged registers it keeps, and the
+# placer's repair renames the nets between it and the selects.
 set block [ord::get_db_block]
+
+proc registers_behind {net depth} {
+  set registers {}
+  set nets [list $net]
+  set seen {}
+  for {set level 0} {$level < $depth && [llength $nets]} {incr level} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+          continue
+        }
+        if {[$master isSequential]} {
+          lappend registers $inst
+          continue
+        }
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal]} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $registers
+}
 
 proc select_loads {net depth} {
   set loads {}
@@ -36,12 +76,22 @@ proc select_loads {net depth} {
   return [list $loads $stages]
 }
 
-# Synthesis of the gated design merges the copies with u_vec.head_q into one
-# register, named after the vec_head port.
 set registers {}
-foreach inst [$block getInsts] {
-  if {[string match {u_vec.head_sel_q*} [$inst getName]] || [$inst getName] eq "u_vec.vec_head"} {
-    lappend registers $inst
+foreach bus {vop_src0 vop_src1 vop_src2 vop_ctl} {
+  set common {}
+  for {set bit 0} {$bit < 16} {incr bit} {
+    set port [$block findBTerm "$bus\[$bit\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+      error "select_place: no port $bus\[$bit\]"
+    }
+    set behind [registers_behind [$port getNet] 12]
+    set common [expr {$bit == 0 ? $behind : [lmap inst $common {expr {$inst in $behind ? $inst : [continue]}}]}]
+  }
+  if {[llength $common] != 1} {
+    error "select_place: [llength $common] registers common to the first bits of $bus"
+  }
+  if {[lindex $common 0] ni $registers} {
+    lappend registers [lindex $common 0]
   }
 }
 
@@ -56,7 +106,7 @@ foreach inst $registers {
   if {$output eq "NULL"} {
     error "select_place: [$inst getName] drives nothing"
   }
-  lassign [select_loads [$output getNet] 2] loads stages
+  lassign [select_loads [$output getNet] 6] loads stages
   if {[llength $loads] < 16} {
     error "select_place: [$inst getName] has only [llength $loads] loads"
   }
@@ -76,7 +126,4 @@ foreach inst $registers {
   puts [format "select_place: %s from (%.1f, %.1f) to (%.1f, %.1f), %d loads" [$inst getName] \
     [expr {$old_x / 1000.0}] [expr {$old_y / 1000.0}] [expr {$x / 1000.0}] [expr {$y / 1000.0}] [llength $loads]]
   incr moved
-}
-if {$moved == 0} {
-  error "select_place: no head select register found"
 }

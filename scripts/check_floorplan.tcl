@@ -12,6 +12,7 @@ set east_gap_target 25.0
 set east_gap_tolerance 10.0
 set flush_tolerance 0.1
 set gate_distance 5.0
+set group_gate_distance 15.0
 set slvt_limit 35.0
 set top_signal_layer 7
 
@@ -267,21 +268,29 @@ set clk_index [lsearch -exact $west_order clk]
 set neighbours [lrange $west_order [expr {$clk_index - 1}] [expr {$clk_index + 1}]]
 expect {$clk_index >= 0 && "iss_valid" in $neighbours} "clk pin beside iss_valid (west order $neighbours)"
 
-# root clock gate beside the clock pin
+# clock gates beside the clock pin
+# the root gate and the 24 group gates below it
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend gates $inst
   }
 }
-expect {[llength $gates] == 1} "[llength $gates] clock gates (one expected)"
-if {[llength $gates] == 1} {
-  set clk_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
-  lassign [box_um [[lindex $gates 0] getBBox]] gx0 gy0 gx1 gy1
+expect {[llength $gates] == 25} "[llength $gates] clock gates (25 expected)"
+set clk_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
+set farthest 0.0
+foreach gate $gates {
+  lassign [box_um [$gate getBBox]] gx0 gy0 gx1 gy1
   set distance [expr {abs($gx0 - [um [$clk_box xMin]]) + abs(($gy0 + $gy1) / 2 - [um [$clk_box yMin]])}]
-  expect {$distance <= $gate_distance} \
-    [format "[[lindex $gates 0] getName] %.1f um from the clk pin (at most %.0f)" $distance $gate_distance]
+  if {[$gate getName] eq "u_clk.u_gate.u_icg"} {
+    expect {$distance <= $gate_distance} \
+      [format "u_clk.u_gate.u_icg %.1f um from the clk pin (at most %.0f)" $distance $gate_distance]
+  } else {
+    set farthest [expr {max($farthest, $distance)}]
+  }
 }
+expect {$farthest <= $group_gate_distance} \
+  [format "group clock gates at most %.1f um from the clk pin (at most %.0f)" $farthest $group_gate_distance]
 
 # scan chains
 proc driver_of {net} {
