@@ -45,12 +45,25 @@ The floorplan check on that global placement (``make ci-flow``, 4 threads) passe
 
 ``scripts/analysis/group_gates.tcl`` reports the clock-gating checks of the 25 gates' enables, setup at SS and hold at FF. On the global placement, with ideal clocks and so only as a smoke test, all 25 are timed, worst setup +436.5 ps (``u_vec.g_entry[1].g_operand[1].u_data_gate``) and worst hold +56.0 ps (the root gate).
 
+The clock-tree steps
+--------------------
+
+``flow/cts_prepare.tcl`` and ``flow/cts.tcl`` are back: a channel mouth for every clock gate's net (36 mouths, review row G2), each bank's macros on a mouth of their own on ``gclk`` moved up until they lead the bank's registers by 40 ps at SS (G1), the free branch and both write-back gates moved up until their latest register leads the mean by 10 ps or their earliest by 25 ps (G5), tree buffers without loads removed, and hold repair allowed 30% of the instances. The clocks are propagated before the first wire estimate, since with ideal clocks the estimate gave the clock nets no wire (``gclk`` 102 ps at SS against 167 ps). ``scripts/analysis/clock_mouths.tcl`` checks the mouths and the macro clocks on a database; it passes on the tree below and fails on the placed database (28 failures).
+
+They were run once, on 4 threads, on a placement built without the head select move and without the collector placement (311 registers still hang from channel mouths)::
+
+    cts: bank 0 macro clock 677.0 ps, target 697.6 ps, mouth on delaynet_13_clk after 2 steps
+    cts: free branch 265 registers 705.5 to 711.6 ps, mean of all registers 726.3 ps, clkbuf_regs_0_clk on delaynet_123_clk after 3 steps
+    cts: u_wb.u_vwb_gate.u_icg 266 registers 675.7 to 692.9 ps, mean of all registers 724.5 ps, u_wb.u_vwb_gate.u_icg on delaynet_51_clk after 2 steps
+    cts: 8 tree buffers without loads removed
+
+After repair, setup had +0.2 ps at SS and hold +9.8 ps at FF, but the tree held 7,073 hold cells (power-03b: 3,417), 4,472 of them on shift paths, 4,409 between different gates' registers, because that placement still had the old chain order. The vector write-back registers led the mean by up to 68.3 ps at SS by the platform's wire estimate (47.3 ps by the flow's), past the 58.8 ps port skew limit. Neither figure has been measured with the chains by gate and the collector placement.
+
 What is not back
 ----------------
 
 - The placement of the collector and write-back registers under their pins (``flow/collectors.tcl`` in power-03), without which global route overflowed on M6 in power-02e.
-- The clock-tree steps: channel mouths for every gate's clock net, the macro clock mouths on the ungated clock (review row G1, a functional fault if left out), the port branches moved ahead of the mean, the pruning of empty tree buffers and the 30% hold repair limit.
 - ``scripts/handoff/gate_enable.tcl`` and ``flow/report_paths.tcl`` report only the root gate, and the first stops when it finds more than one clock gate, so ``make handoff-figures`` fails on the gated design until it covers the group gates.
 - With the delay cells free, synthesis uses 2,693 HB1xp67 cells as buffers (none with the old list). They are slow and their effect on timing is not measured. Keeping them out of synthesis while leaving them to hold repair needs a cell list of its own for the synthesis stage.
 
-Until the macro clock mouths are back, the tree stage of the main line hangs each macro on the tree two levels above its nearest bank register, which is now most often a write-data register below its bank's write-data gate. A layout built from the main line before then must not be used.
+No layout has been built from the main line with all of these parts, so none of the power figures of power-03b has been measured again.

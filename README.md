@@ -17,7 +17,7 @@ The design of release 1.2 (commit 2b933cc) is **signed off** at 850 MHz, and 1.2
 
 with nothing pending. `signoff run signoff/apricot.toml --release` on the same build printed "SIGNOFF PASS apricot: 30 passed; not applicable: frozen, antenna, levels, faults". `runs/release-1.2.rst` records the run with its time by step, and `runs/signoff.csv` holds its figures, which equal release 1.1's.
 
-Group clock gates for the registers that hold their value in most cycles are the next step of power recovery (`runs/power-01.rst` to `runs/power-04.rst`). Since commit 9e4938a they are on the main line, so its head is not the signed-off design: release 1.2 is built from its own commit, 2b933cc. The branch on which power-02 and power-03 were built was lost with its build folders, and only its records remained. The RTL and the flow steps are being made again from those records (`runs/power-04.rst`). So far the RTL (24 gates), the gates' placement beside the root gate, the scan chains by gate, the delay cells freed for hold and the floorplan check's list of known misses are back, and the locked testbench, coverage and mutation checks pass on the RTL. The placement of the collector registers and the clock-tree steps are not yet back, so no layout of the gated design has been built from the main line. power-03b, built on the lost branch, drew 15.043 mW sustained at global route against the baseline's 24.616 mW at the same stage (-38.9%), with an idle ratio of 10.6%. Its detailed route ended with 0 violations, but it was never repaired on the routed database or signed off. The floorplan check lists one known miss: the starting utilization falls to 43.8% inside the fixed outline (target 46%), because the hold multiplexers are gone (`flow/floorplan_misses.txt`).
+Group clock gates for the registers that hold their value in most cycles are the next step of power recovery (`runs/power-01.rst` to `runs/power-04.rst`). Since commit 9e4938a they are on the main line, so its head is not the signed-off design: release 1.2 is built from its own commit, 2b933cc. The branch on which power-02 and power-03 were built was lost with its build folders, and only its records remained. The RTL and the flow steps are being made again from those records (`runs/power-04.rst`). So far the RTL (24 gates), the gates' placement beside the root gate, the scan chains by gate, the delay cells freed for hold and the floorplan check's list of known misses are back, and the locked testbench, coverage and mutation checks pass on the RTL. The clock-tree steps are back but the placement of the collector registers is not, so no layout of the gated design has been built from the main line. power-03b, built on the lost branch, drew 15.043 mW sustained at global route against the baseline's 24.616 mW at the same stage (-38.9%), with an idle ratio of 10.6%. Its detailed route ended with 0 violations, but it was never repaired on the routed database or signed off. The floorplan check lists one known miss: the starting utilization falls to 43.8% inside the fixed outline (target 46%), because the hold multiplexers are gone (`flow/floorplan_misses.txt`).
 
 ## Targets and measured results
 
