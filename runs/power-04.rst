@@ -59,6 +59,11 @@ They were run once, on 4 threads, on a placement built without the head select m
 
 After repair, setup had +0.2 ps at SS and hold +9.8 ps at FF, but the tree held 7,073 hold cells (power-03b: 3,417), 4,472 of them on shift paths, 4,409 between different gates' registers, because that placement still had the old chain order. The vector write-back registers led the mean by up to 68.3 ps at SS by the platform's wire estimate (47.3 ps by the flow's), past the 58.8 ps port skew limit. Neither figure has been measured with the chains by gate and the collector placement.
 
+A collector placement that was written but not landed
+-----------------------------------------------------
+
+A version of ``flow/collectors.tcl`` was written and run on 4 threads through global route, but it is not on the main line, because it was never run together with the chain order and select placement above. It placed the 1,536 collector registers FIRM in 24 rows below the north edge, four rows a slot in the order 0 3 1 4 2 5, bit b in row b mod 4 of its slot's band under its ``vop_src`` pin. The 266 vector write-back registers went in the top 12 rows under their ``vwb_`` pins, which lie west of every ``vop_src`` pin. The 266 matrix drain registers went in 32 rows above the macro tops in the east gap. Stacking each pin's two registers in neighbouring rows had linked 1,263 collectors to another gate's registers in the old chain order. On that run, no collector was left in a channel and global route cleared its overflow after 6 extra iterations (demand 1,069,315, M6 28.0%). Setup was +0.68 ps after the global-route repair, but one hold miss of -109.2 ps stayed at ``u_clk.gate_enable/D`` from ``iss_valid`` and ``vwb_valid``, where the tree had put 23 delay buffers on that register's branch. The tree held 6,148 hold cells, most on shift paths between gates in the old chain order. Global placement's port buffering also used HB3xp67 delay cells (640 input and 1,329 output buffers), which may explain the ``mop_`` output setup misses at placement.
+
 What is not back
 ----------------
 
