@@ -20,16 +20,25 @@ PYTHON_EXE ?= python3
 DONT_USE_CELLS := *x1p*_ASAP7* A*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* \
   X*xp*_ASAP7* HAxp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Synthesis and placement took the delay cells as buffers when they were
+# free (2,693 HB1xp67 in synthesis, 1,969 HB3xp67 port buffers in
+# power-04), so they are barred up to placement and freed from the clock
+# tree stage on, where hold repair places them.
+EARLY_DONT_USE_CELLS := $(DONT_USE_CELLS) HB*xp67_ASAP7*
+EARLY_STAGES := synth floorplan global_place place
+
+ORFS_BASE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
-  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+  NUM_CORES=$(NUM_CORES)
+ORFS := $(ORFS_BASE) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+ORFS_EARLY := $(ORFS_BASE) DONT_USE_CELLS='$(EARLY_DONT_USE_CELLS)'
 
 # stage inputs
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SETTINGS := flow/setup.tcl
 SYNTH_INPUTS := $(RTL) $(SETTINGS) flow/registers.tcl $(STAMPS)/clock_period
 FLOORPLAN_INPUTS := $(STAMPS)/synth $(SETTINGS) \
-  flow/io.tcl flow/scan_swap.tcl flow/macros.tcl flow/floorplan.tcl flow/pdn.tcl
+  flow/io.tcl flow/scan_swap.tcl flow/macros.tcl flow/floorplan.tcl flow/pdn.tcl flow/collectors.tcl
 GLOBAL_PLACE_INPUTS := $(STAMPS)/floorplan $(SETTINGS) flow/select_place.tcl flow/scan_stitch.tcl constraints/func.sdc
 PLACE_INPUTS := $(STAMPS)/global_place $(SETTINGS) flow/supplies.tcl
 CTS_INPUTS := $(STAMPS)/place $(SETTINGS) flow/cts_prepare.tcl flow/cts.tcl constraints/func.sdc
@@ -54,12 +63,12 @@ SECTION_AFTER_final := end
 
 define run_stage
 	@mkdir -p $(STAMPS) $(LOGS)
-	@hash=$$( (echo '$(TOOLS) $(DONT_USE_CELLS) $(STAGE_DEPTH) $(NUM_CORES)'; $(call settings_before,$(SECTION_AFTER_$(1))); cat $(2)) | sha256sum | cut -c1-32); \
+	@hash=$$( (echo '$(TOOLS) $(DONT_USE_CELLS) $(EARLY_DONT_USE_CELLS) $(STAGE_DEPTH) $(NUM_CORES)'; $(call settings_before,$(SECTION_AFTER_$(1))); cat $(2)) | sha256sum | cut -c1-32); \
 	if [ -f $(3) ] && [ "$$hash" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
 	  echo "$(1): inputs unchanged, $(3) kept"; \
 	else \
 	  rm -f $(STAMPS)/$(1); \
-	  $(call timed,$(1)) $(ORFS) $(4) && echo $$hash > $(STAMPS)/$(1); \
+	  $(call timed,$(1)) $(if $(filter $(EARLY_STAGES),$(1)),$(ORFS_EARLY),$(ORFS)) $(4) && echo $$hash > $(STAMPS)/$(1); \
 	fi
 	@test -f $(STAMPS)/$(1)
 endef
