@@ -1,0 +1,139 @@
+The gated design laid out from the main line (power-05)
+=======================================================
+
+power-05 is the first layout of the gated design built on the main line with every part that power-04 listed as not back: the collector and write-back registers placed under their pins (``flow/collectors.tcl``), the delay cells kept out of synthesis and placement, and the hand-off scripts for the 25 clock gates. It was built with ``make`` from an empty build folder at commit 6dfa0b7 on the 14 threads of ``flow/threads.mk``, every stage in one run from synthesis to detailed routing, on a machine with nothing else running but the smaller checks named below.
+
+Changes since power-04
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - files
+     - reason
+   * - the 1,536 collector registers FIRM in the 24 rows below the north edge under their ``vop_src`` pins (four rows a slot, slots 0 3 1 4 2 5 from the edge, bit b in row b mod 4), the 266 vector write-back registers in the 12 rows below the north edge under their ``vwb_`` pins, west of every ``vop_src`` pin, and the 266 matrix drain registers in the 32 rows above the macro tops in the east gap, in the order of their pins
+     - ``flow/collectors.tcl`` (after the tap cells, ``POST_TAPCELL_TCL``)
+     - power-03: without it the placer pulls the collectors into the bank channels and global route overflows on M6 (power-02e)
+   * - the delay cells HB1xp67 to HB4xp67 barred for synthesis, floorplan and placement, free from the clock tree stage on
+     - ``Makefile`` (``EARLY_DONT_USE_CELLS``, ``EARLY_STAGES``)
+     - power-04: with them free everywhere, synthesis used 2,693 HB1xp67 as buffers and port buffering 1,969 HB3xp67
+   * - the hand-off's gate report gives the root gate and each of the 24 group gates, and the table the worst group gate; the path report lists every gate's enable
+     - ``scripts/handoff/gate_enable.tcl``, ``scripts/handoff/figures.py``, ``flow/report_paths.tcl``
+     - power-04: ``gate_enable.tcl`` stopped on more than one clock gate
+
+The floorplan stage reports::
+
+    collectors: 1536 collector registers in the 24 rows below the north edge
+    collectors: 266 vector write-back registers in the 12 rows below the north edge
+    collectors: 266 matrix drain registers in the 32 rows above the macro tops from 86.4 to 94.77 um, x 211.0 to 236.52 um
+
+A probe on the tap-cell database found 11 overlapping pairs of placed cells, none of them with a register placed here. Synthesis has no HB cell (28,857 cells as in power-04).
+
+Placement and clock tree
+------------------------
+
+Global placement moved the head select register to the centre of its loads (``select_place: u_vec.vec_head from (52.7, 139.3) to (149.0, 154.3), 1583 loads``), and the scan chains were stitched one clock net after another (11 ``clk`` chains of 618 and 619 registers, and the ``ring_clk`` chain of 51).
+
+The tree stage made 23 channel mouths (power-04's run without the collector placement: 36); no collector or write-back register hangs from one, so the mouths serve the bank write data and the staging rows in channels 1 to 3. The moves of ``flow/cts.tcl`` at SS, platform wire estimate::
+
+    cts: bank 0 macro clock 722.4 ps, target 744.9 ps, mouth on delaynet_9_clk after 2 steps
+    cts: bank 1 macro clock 734.2 ps, target 739.3 ps, mouth on delaynet_26_clk after 2 steps
+    cts: bank 2 macro clock 727.8 ps, target 738.4 ps, mouth on delaynet_26_clk after 2 steps
+    cts: bank 3 macro clock 736.3 ps, target 741.7 ps, mouth on delaynet_26_clk after 1 steps
+    cts: free branch 265 registers 749.6 to 757.0 ps, mean of all registers 774.1 ps, clkbuf_regs_0_clk on delaynet_108_clk after 4 steps
+    cts: u_wb.u_vwb_gate.u_icg 266 registers 745.6 to 749.7 ps, mean of all registers 772.3 ps, u_wb.u_vwb_gate.u_icg on delaynet_41_clk after 2 steps
+    cts: u_wb.u_mdr_gate.u_icg 266 registers 753.9 to 757.6 ps, mean of all registers 771.4 ps, u_wb.u_mdr_gate.u_icg on clknet_leaf_3_gclk after 1 steps
+    cts: 10 tree buffers without loads removed
+
+The port registers lead the mean by 14 to 27 ps, against 49 to 56 ps for the vector write-back registers of power-03b by the same estimate; the limit is 58.8 ps.
+
+After the tree stage's repair, setup had +1.6 ps at SS and hold +10.0 ps at FF, with 2,746 hold buffers (3,397 endpoints before repair; power-03b 3,417 cells, power-04's tree without the collector placement 7,073).
+
+Global route
+------------
+
+Global route cleared its overflow after 7 extra iterations::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              716076        187969           26.25%             0 /  0 /  0
+    M3              932933        337932           36.22%             0 /  0 /  0
+    M4              717720        169869           23.67%             0 /  0 /  0
+    M5              811147        169353           20.88%             0 /  0 /  0
+    M6              652331        189206           29.00%             0 /  0 /  0
+    M7              629597         50674            8.05%             0 /  0 /  0
+    Total          4459804       1105003           24.78%             0 /  0 /  0
+
+Its repair worked 305 setup endpoints and ended at -0.03 ps worst (one endpoint, ``vop_src0[241]``) at SS, and added 660 hold buffers (hold +10.0 ps at FF). Global route with its repair took about 10 minutes.
+
+Power at the clock tree and at global route
+-------------------------------------------
+
+Read as in power-03 (``scripts/own/idle_power.py``: typical corner, the ``workload`` run's windows, wires estimated from placement), against the baseline (release 1.2 rebuild, commit 7a9b8cb) and power-03b at the same stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - baseline sustained (mW)
+     - power-03b sustained (mW)
+     - power-05 sustained (mW)
+     - power-05 idle (mW, ratio)
+   * - clock tree, after its repair
+     - 23.965
+     - 14.793
+     - 15.529 (-35.2%)
+     - 1.759 (11.3%)
+   * - global route, after its repair
+     - 24.616
+     - 15.043
+     - 15.758 (-36.0%)
+     - 1.774 (11.3%)
+
+By class at global route (``scripts/analysis/power_breakdown.py`` on the same database and trace):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cells
+     - mW
+     - share
+   * - clock network (361 tree buffers, 429 leaf buffers, 315 dummy loads, 25 gates, and the switching of the clock nets)
+     - 1,130
+     - 5.068
+     - 32.2%
+   * - registers (internal power 3.499 mW, 2.135 of it at the clock pin)
+     - 6,858
+     - 3.873
+     - 24.6%
+   * - combinational logic (staging buffers 1.511 mW, collectors 0.413)
+     - 19,107
+     - 2.293
+     - 14.5%
+   * - hold buffers (port to register D 0.315 mW: ``vwb_data`` 520, ``mdr_data`` 346, ``vwb_reg`` 20, ``mdr_reg`` 10)
+     - 4,871
+     - 0.521
+     - 3.3%
+   * - repeaters and slew buffers (staging buffers 2.377 mW)
+     - 3,922
+     - 3.263
+     - 20.7%
+   * - port buffers
+     - 1,665
+     - 0.740
+     - 4.7%
+
+The three largest classes are the clock network, the registers and the repeaters, as in power-01. Of the 6,858 registers 694 are still clocked in every cycle, 249 of them with a D that toggles in under 5% of cycles (0.224 mW of internal power, 68 in the issue queues). The mean clock arrival at SS is about 772 ps by the platform's estimate, against 415 ps for eco-05b at sign-off, so the tree builder's delay buffers that balance the gated branches against the free one carry part of the clock network's power.
+
+Checks that ran on this build
+-----------------------------
+
+- ``make ci-bad-inputs`` (global placement database): the floorplan check fails on every bad input, as it must.
+- ``signoff run --early`` on the global placement database (2 threads): 5 passed.
+- ``make handoff-bad-gate``: ``gate_enable.tcl`` fails on the small netlist with no clock gate ("expected 25 clock gates (ICG*), the root and 24 group gates, found 0").
+
+Detailed route
+--------------
+
+Detailed routing from this global route ended with 0 violations after 15,189 in its first pass, in 38.5 minutes (the route stage's peak 25.9 GB), against 2 h 44 min on 6 threads for power-03b. The whole build from an empty folder to the routed database took about 65 minutes.
