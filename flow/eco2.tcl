@@ -24,6 +24,7 @@ source $::env(FLOW_HOME)/scripts/load.tcl
 source $::env(FLOW_HOME)/scripts/read_liberty.tcl
 source [file join [file dirname [info script]] eco_reference.tcl]
 source [file join [file dirname [info script]] eco_route.tcl]
+source [file join [file dirname [info script]] eco_slew.tcl]
 read_db $::env(ECO_ODB)
 source $::env(LAYER_PARASITICS_FILE)
 # sign-off's parasitics, read before the constraints, whose port budgets
@@ -39,25 +40,6 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FASTROUTE_TCL)
-
-# pins over the slew limit, read from the checker's report
-proc slew_violators {} {
-  with_output_to_variable text { report_check_types -max_slew -violators }
-  set pins {}
-  foreach line [split $text \n] {
-    set line [string trim $line]
-    if {$line eq "" || $line eq "max slew" || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line] ||
-        [regexp {^-+$} $line]} {
-      continue
-    }
-    if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)$} $line -> pin]} {
-      lappend pins $pin
-      continue
-    }
-    error "eco2: unparsed line in the slew report: '$line'"
-  }
-  return [lsort -unique $pins]
-}
 
 proc eco_report {when} {
   puts "eco2: $when, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps, setup [sta::format_time [sta::worst_slack_cmd max] 1] ps, [llength [slew_violators]] pins over the slew limit"
@@ -76,7 +58,9 @@ global_route -start_incremental
 est::set_parasitics_src detailed_routing
 
 # setup: threshold-voltage swaps only
-repair_timing -setup -setup_margin $setup_margin -match_cell_footprint -skip_buffering \
+# The move sequence is named: with the skip options alone, this version of
+# the repair also sized cells up (NAND2x1_R to NAND2x2_SL in power-05).
+repair_timing -setup -setup_margin $setup_margin -match_cell_footprint -sequence vt_swap -skip_buffering \
   -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -skip_size_down -verbose
 proc vt_stem {master} {
   regsub {_ASAP7_75t_(R|L|SL)$} $master {} stem
