@@ -93,11 +93,22 @@ proc distance {a b} {
 # slew, against the limit less the margin (every pin of the kit's cells
 # has the same limit, so the worst pin's limit stands for all)
 set slew_limit [sta::max_slew_check_limit]
+set over_limit [slew_violators]
 set_max_transition [expr {(1 - $::env(ECO_SLEW_MARGIN) / 100.0) * $slew_limit}] [current_design]
 puts "eco2: slew limit [format %.1f $slew_limit] ps, repeaters on nets with a pin over [format %.1f [expr {(1 - $::env(ECO_SLEW_MARGIN) / 100.0) * $slew_limit}]] ps"
 set repeaters 0
 set nets [dict create]
 foreach pin [slew_violators] {
+  # A port's net within the margin but under the limit is left as it is:
+  # its load is the constraints' set_load, and in power-05 scan_out[0]
+  # was the one such pin. A port's net over the limit stops the pass.
+  if {[$block findBTerm $pin] ne "NULL"} {
+    if {$pin in $over_limit} {
+      error "eco2: slew violation on the port $pin"
+    }
+    puts "eco2: port $pin within the margin of the slew limit, under the limit; no repeater"
+    continue
+  }
   set iterm [$block findITerm $pin]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     error "eco2: slew violation on $pin, which is no connected pin of a cell"
