@@ -109,7 +109,9 @@ foreach pin [slew_violators] {
     puts "eco2: port $pin within the margin of the slew limit, under the limit; no repeater"
     continue
   }
-  set iterm [$block findITerm $pin]
+  # the report's names are unescaped, the database's instance names escape
+  # their brackets (u_bank0.wdata_q\[222\] in power-05)
+  set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin]]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     error "eco2: slew violation on $pin, which is no connected pin of a cell"
   }
