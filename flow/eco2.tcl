@@ -164,8 +164,85 @@ foreach name [dict keys $nets] {
 }
 puts "eco2: $repeaters repeaters"
 
+# clock leaves over the clock slew limit
+# Sign-off bars a slew over 60 ps at a register's clock pin at TT. In
+# power-05, 56 register clock pins were over it, 54 of them on leaves of
+# the collector gates, whose registers stand in long rows under their
+# pins, and two on leaves 135 um across. This session has SS and FF, and
+# at SS those pins were 3 to 6% slower than at TT, so a leaf with a
+# register clock pin over ECO_CLOCK_SLEW ps at SS is split: a BUFx24
+# driven from the leaf buffer's input takes the half of the leaf's loads
+# farther from the leaf buffer, at their centre.
+set leaves [dict create]
+foreach clock_pin [all_registers -clock_pins] {
+  if {[get_property $clock_pin slew_max] <= $::env(ECO_CLOCK_SLEW)} {
+    continue
+  }
+  set iterm [$block findITerm [string map {[ \\[ ] \\]} [get_full_name $clock_pin]]]
+  if {$iterm eq "NULL"} {
+    error "eco2: no pin [get_full_name $clock_pin] in the database"
+  }
+  if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  if {![[[$iterm getInst] getMaster] isSequential]} {
+    continue
+  }
+  dict set leaves [[$iterm getNet] getName] [$iterm getNet]
+}
+set mouth_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set split_nets {}
+set splits 0
+dict for {name net} $leaves {
+  set driver NULL
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL" || [llength $loads] < 2} {
+    puts "eco2: clock leaf $name over [set ::env(ECO_CLOCK_SLEW)] ps is not driven by a tree buffer with two loads or more; not split"
+    continue
+  }
+  set input_net [[[$driver getInst] findITerm A] getNet]
+  lassign [$driver getAvgXY] ok dx dy
+  set by_distance {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] ok x y
+    lappend by_distance [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y $iterm]
+  }
+  set by_distance [lsort -integer -index 0 $by_distance]
+  set far [lrange $by_distance [expr {[llength $by_distance] / 2}] end]
+  set sum_x 0
+  set sum_y 0
+  foreach load $far {
+    incr sum_x [lindex $load 1]
+    incr sum_y [lindex $load 2]
+  }
+  set buffer [odb::dbInst_create $block $mouth_master "eco2_clock_split_$splits"]
+  set new_net [odb::dbNet_create $block "eco2_clock_split_$splits"]
+  $new_net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $new_net
+  foreach load $far {
+    set iterm [lindex $load 3]
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  lappend split_nets $net $input_net
+  puts "eco2: clock leaf $name split, [llength $far] of [llength $loads] loads to eco2_clock_split_$splits"
+  incr splits
+}
+puts "eco2: $splits clock leaves split"
+global_connect
+
 # hold
 repair_timing -hold -hold_margin $hold_margin -verbose
 eco_report "after the repair (the new nets without wires, slew against the limit less the margin)"
 
-eco_finish $block $before $::env(ECO_OUT)
+eco_finish $block $before $::env(ECO_OUT) $split_nets
