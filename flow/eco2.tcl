@@ -115,6 +115,16 @@ foreach pin [slew_violators] {
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     error "eco2: slew violation on $pin, which is no connected pin of a cell"
   }
+  # A clock net within the margin is left to the clock leaf step below,
+  # which judges register clock pins by the clock slew limit; a clock net
+  # over the limit stops the pass. At 15% the trunk of a collector gate
+  # came within the margin in power-05.
+  if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+    if {$pin in $over_limit} {
+      error "eco2: slew violation on the clock pin $pin"
+    }
+    continue
+  }
   dict set nets [[$iterm getNet] getName] 1
 }
 set dbu [$block getDbUnitsPerMicron]
