@@ -137,3 +137,67 @@ Detailed route
 --------------
 
 Detailed routing from this global route ended with 0 violations after 15,189 in its first pass, in 38.5 minutes (the route stage's peak 25.9 GB), against 2 h 44 min on 6 threads for power-03b. The whole build from an empty folder to the routed database took about 65 minutes.
+
+Repair on the routed database
+-----------------------------
+
+``make signoff`` then ran the final stage, both repair passes, the views and sign-off in the same build folder. The repair passes stopped three times, each time on a fault of the passes themselves, which was fixed and committed before the next try; every try redid the pass from its start.
+
+1. First pass, as of commit 6dfa0b7. With sign-off's extraction of the routed database, setup was at -27.5 ps and hold at -19.5 ps before repair, and the registers that the ports reach lay up to 57.2 ps after the mean clock arrival of 737.1 ps at SS, where the tree stage's wire estimate had put the free branch 17 to 24 ps before it. The pass moved 26 leaf buffers of ``clk_regs`` and ``gclk_regs`` one level up. Two faults showed: the slew repair took HB1xp67 delay cells as repeaters, free since the tree stage, and once routed their nets reached 650 ps against the 320 ps limit; and the gate of one staging row (``u_stage_a.g_half[0].g_row[1].g_shift``), an ICGx1 beside the root gate, drove two BUFx24 70 and 150 um away, so that its output reached 371.7 ps and the load 388.3 ps. The flow's repairs leave clock nets alone. The second pass then sized NAND2x1_R up to NAND2x2_SL, although it is meant to swap threshold voltages only, and stopped on its own check of that.
+2. Commit 414c01b bars the delay cells for the slew and setup repair of the first pass and frees them for its hold repair, gives a clock gate over the slew limit a BUFx24 beside it that drives all its loads, and names the ``vt_swap`` sequence in the second pass. The first pass then inserted 19 slew buffers, 1 gate driver and 1,020 hold buffers (1,027 endpoints, more than the 778 of the first try, since the driver moved one staging row's clock later) and resized 35 cells; its detailed route from the guides ended with 0 violations in 32.5 minutes (28.5 GB at its peak). On the second pass's extraction hold was +1.1 ps, setup -8.7 ps (``mop_a[6]``), and no pin was over the slew limit. The second pass made 45 threshold-voltage swaps and stopped in its repeater step on ``scan_out[0]``, a port whose slew lay between its 288 ps margin and the 320 ps limit.
+3. Commit e98b533 leaves a port within the margin but under the limit without a repeater (six ``scan_out`` ports). The pass then stopped on ``u_bank0.wdata_q[222]/D``: the report's names are unescaped and the database escapes the brackets of bus registers, which release 1.2's layout never met. Commit c1e43bb escapes them.
+4. With both fixes the second pass made 45 swaps, 6 repeaters (nets of 37 to 97 um, among them ``net18046`` of the first pass's slew buffers) and 55 hold buffers, and ended at hold +6.1 ps and setup +11.5 ps in its own view, with the new nets unrouted.
+
+First sign-off
+--------------
+
+``signoff run signoff/apricot.toml -D variant=eco2 --record`` on the database of try 4, after ``make views-commit``::
+
+    SIGNOFF FAIL apricot (not signed off): 27 passed; failed: clocks, electrical; not applicable: frozen, antenna, levels, faults, record
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 11 pins over; worst _37687_/B 0.3224 ns (at most 0.32)
+            fail slew/func/FF: 23 pins over; worst _37687_/B 0.3348 ns (at most 0.32)
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/TT: 88.741 ps (at most 60), u_stage_a.row_q[305]/CLK; 56 of 6858 pins over
+
+(the shift mode failed on the same pins). Slack, hold, corners, equivalence, gate-level simulation, LVS, DRC, IR, power, routing, bench, coverage and mutants passed; the worst setup slack was +6.0 ps and the worst hold slack +2.9 ps. The slew pins over 320 ps all lie on ``net9503``, a BUFx10 driving 104 loads that the second pass had given no repeater. Of the 56 clock pins over 60 ps at TT, 54 hang from leaves of the collector gates (``clknet_leaf_1_u_vec.g_entry[0].g_operand[0].data_clk`` 25 pins, up to 73.7 ps), whose 44 registers stand along a row under their pins, and two from leaves 135 um across (``clknet_leaf_16_...g_row[1]...row_clk_regs``, 88.7 ps, and ``clknet_leaf_12_gclk_regs``).
+
+The project's own checks on the same database all passed (``own checks: 6 passed, 0 failed``): the floorplan check with its listed miss, SLVT 4.3%, scan shift on all 12 chains, four-state reset, both hand-off SDC files, and the idle power::
+
+    sustained  1522.920 to  3931.368 ns: standard cells  16.0891 mW (sequential 3.8856, combinational 7.1393, clock 5.0641, leakage 0.0543); macros 19.3785 mW left out; 99.8% of pins annotated
+    idle       4041.912 to  5335.512 ns: standard cells   1.7650 mW (sequential 0.4300, combinational 0.6831, clock 0.6519, leakage 0.0727); macros 1.0312 mW left out; 99.8% of pins annotated
+    power: parasitics from .../eco2/6_final.spef
+    power: idle standard-cell power is 11.0% of sustained, limit 15%: PASS
+
+Measured the same way as the baseline (``make check-idle-power``, typical corner, the routed netlist with the extracted parasitics, the ``workload`` run's windows), the sustained standard-cell power is 16.089 mW against eco-05b's 24.941 mW, 35.5% lower, on a database that sign-off did not pass. Sign-off's figures: 28,849 synthesized cells, 6,002.7 um2 of cells (eco-05b 6,453.6), 630,770 um of wire.
+
+``make handoff-figures`` on the same database and sign-off's extraction (``build/handoff-first``)::
+
+    request-to-grant loop, worst slack of any path into each endpoint group (ps)
+    group        registers  setup SS   hold FF
+    arbiter             37     326.6       6.3
+    sequencer           20     318.6       6.3
+    bank                40     356.4      22.9
+    crossbar            32     431.2      23.5
+    whole design                 6.0       2.9
+
+    root clock gate u_clk.u_gate.u_icg, enable from u_clk.gate_enable/QN (ps)
+    check            slack  gate clock  launch clock
+    setup SS         255.0        57.5         774.8
+    hold FF          437.2        39.6         421.2
+
+    24 group clock gates, worst enable (ps)
+    check            slack  gate clock  launch clock  gate, enable from
+    setup SS          56.4       371.6         777.3  u_vec.g_entry[1].g_operand[2].u_data_gate.u_icg, u_iss.vq_rd_q/QN
+    hold FF          141.1       349.3         421.1  u_wb.u_vwb_gate.u_icg, u_clk.vwb_wake/QN
+
+    paths between ports: none from rst_n to any output, none from iss_valid or rst_n to mdr_ready or vwb_ready
+
+The root gate's enable keeps +255.0 ps of setup at SS (eco-05b +551.5 ps): the registers' clock now arrives about 775 ps after the gate's, against 478 ps, because the tree below the group gates is deeper. Every group gate's enable has at least +56.4 ps of setup and +141.1 ps of hold.
+
+Second sign-off try
+-------------------
+
+Commit 93cc340 and the next split every clock leaf that has a register clock pin over 55 ps at SS (the pins were 3 to 6% slower at SS than at TT in the first sign-off): a BUFx24 beside it, driven from the same tree net, takes the farther half of its loads. It also widens the repeater margin of the second pass from 10% to 15%, since ``net9503`` had reached 334.8 ps after the pass's own route without a repeater, and leaves clock nets out of the repeater step. The second pass then made 45 swaps, 32 repeaters (``net9503`` among them, 74 of its 104 loads), 18 leaf splits (16 collector leaves, the staging row's and ``clknet_leaf_12_gclk_regs``) and 77 hold buffers.
+
+FIXME_SECOND
