@@ -198,6 +198,30 @@ The root gate's enable keeps +255.0 ps of setup at SS (eco-05b +551.5 ps): the r
 Second sign-off try
 -------------------
 
-Commit 93cc340 and the next split every clock leaf that has a register clock pin over 55 ps at SS (the pins were 3 to 6% slower at SS than at TT in the first sign-off): a BUFx24 beside it, driven from the same tree net, takes the farther half of its loads. It also widens the repeater margin of the second pass from 10% to 15%, since ``net9503`` had reached 334.8 ps after the pass's own route without a repeater, and leaves clock nets out of the repeater step. The second pass then made 45 swaps, 32 repeaters (``net9503`` among them, 74 of its 104 loads), 18 leaf splits (16 collector leaves, the staging row's and ``clknet_leaf_12_gclk_regs``) and 77 hold buffers.
+Commits 93cc340 and 63ec2ed split every clock leaf that has a register clock pin over 55 ps at SS (the pins were 3 to 6% slower at SS than at TT in the first sign-off): a BUFx24 beside it, driven from the same tree net, takes the farther half of its loads. It also widens the repeater margin of the second pass from 10% to 15%, since ``net9503`` had reached 334.8 ps after the pass's own route without a repeater, and leaves clock nets out of the repeater step. The second pass then made 45 swaps, 32 repeaters (``net9503`` among them, 74 of its 104 loads), 18 leaf splits (16 collector leaves, the staging row's and ``clknet_leaf_12_gclk_regs``) and 77 hold buffers.
 
-FIXME_SECOND
+The second pass's detailed route ended with 0 violations. ``signoff run signoff/apricot.toml -D variant=eco2 --record`` after ``make views-commit``::
+
+    SIGNOFF FAIL apricot (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, levels, faults, record
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/TT: 62.602 ps (at most 60), u_stage_a.row_q[305]/CLK; 1 of 6858 pins over
+            fail slew/shift/TT: 62.602 ps (at most 60), u_stage_a.row_q[305]/CLK; 1 of 6858 pins over
+
+The signal slew now passes (electrical 13 of 13), and of the 56 clock pins over the limit one is left, 2.6 ps over. Its leaf was split, but the split takes the loads farther from the leaf buffer, and the farther five of that leaf lie on both sides of it, so the new leaf ``eco2_clock_split_0_net`` still spans x = 99 to 199 um. A split by position along the leaf's longer side would have parted them; it is not written yet. Worst setup slack +6.4 ps, worst hold slack +2.2 ps, 6,015.8 um2 of cells, 630,610 um of wire. The project's own checks on this database passed again (``own checks: 6 passed, 0 failed``), with the idle power::
+
+    sustained  1522.920 to  3931.368 ns: standard cells  16.1338 mW (sequential 3.8816, combinational 7.1405, clock 5.1117, leakage 0.0545); macros 19.3785 mW left out; 99.8% of pins annotated
+    idle       4041.912 to  5335.512 ns: standard cells   1.7660 mW (sequential 0.4300, combinational 0.6837, clock 0.6522, leakage 0.0729); macros 1.0312 mW left out; 99.8% of pins annotated
+    power: idle standard-cell power is 10.9% of sustained, limit 15%: PASS
+
+16.134 mW is 35.3% under eco-05b's 24.941 mW, measured the same way. The figures that ``--record`` wrote to ``runs/signoff.csv`` and the views that ``make views-commit`` copied were put back to release 1.2's, since this layout is not signed off.
+
+What is open
+------------
+
+- Sign-off fails on one register clock pin, ``u_stage_a.row_q[305]/CLK``, at 62.6 ps against the 60 ps clock slew limit at TT. The next step is a split of a long clock leaf by position, then the second pass, sign-off, and the rebuild from a clean checkout with an empty build folder that release 1.3 needs.
+- The power target is met on this database but not on a signed-off one: 16.134 mW sustained (-35.3% against 24.941 mW), idle 10.9%.
+- The repair passes were changed five times during this build (commits 414c01b to 63ec2ed), each time to fix a fault that the gated layout showed first; only the last form of each pass ran to its end.
+- The tree is deep: the registers' clock arrives about 775 ps after the root gate's at SS (eco-05b 478 ps), and the registers that the ports reach lay up to 57.2 ps after the mean at sign-off's extraction before the first pass moved their leaves, where the tree stage's estimate had them 17 to 24 ps before it. After the passes, sign-off's port skew items pass at every corner in both modes, with a port skew of 45.7 ps against the 58.8 ps limit (eco-05b 37.9 ps); its clock skew figure is 257.7 ps.
+- The first pass's database holds 5,648 cells named as hold buffers (5,643 HB4xp67), and the second pass added 77; the counts the stages print (tree 2,746, global route 660, first pass 1,020) add up to 4,426, and where the rest came from was not traced. Their classes on the final database were not counted (power-03b: 3,417 hold cells).
+- The floorplan check's listed miss (start utilization 43.8% against 46%) and the cell count (28,849 against about 48,000) stand.
+- ``flow/collectors.tcl`` repeats one six-line lookup for a pin's x and y (``duplicates``); merging them changes the floorplan stage's input and was left for the next rebuild.
