@@ -215,6 +215,8 @@ The signal slew now passes (electrical 13 of 13), and of the 56 clock pins over 
 
 16.134 mW is 35.3% under eco-05b's 24.941 mW, measured the same way. The figures that ``--record`` wrote to ``runs/signoff.csv`` and the views that ``make views-commit`` copied were put back to release 1.2's, since this layout is not signed off.
 
+``doc/images/power-05_routed.png`` shows the wiring of the second try's database on M4 to M7, made by ``scripts/gds_picture.py`` from its GDS as ``make picture-routed`` makes the README's picture of eco-05b.
+
 What is open
 ------------
 

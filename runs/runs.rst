@@ -286,3 +286,13 @@ Every run is at 850 MHz (1.176 ns), slow corner (SS), ``func`` mode, with the fl
      - 0 router violations; deck not run
      - 5,751.1
      - ``power-03.rst``
+   * - power-05
+     - 6dfa0b7 to 63ec2ed
+     - the gated design from the main line, from an empty build folder on 14 threads, through both repair passes; sign-off 28 passed, failed on one register clock pin (62.6 ps against 60 ps at TT); sustained 16.134 mW, idle ratio 10.9%
+     - +6.4 (sign-off)
+     - 0
+     - +2.2 (sign-off)
+     - 0 after 7 extra iterations
+     - 0 router violations; sign-off DRC passes on its sampled windows
+     - 6,015.8
+     - ``power-05.rst``
