@@ -208,7 +208,7 @@ Clock gates for the register groups that hold their value in most cycles (runs/p
      - serious
      - Each macro clock is taken from the tree net two levels above the bank register nearest its pin. That register is now most often a ``wdata_q``, which hangs below its bank's write-data gate, so the macro would be clocked only in cycles with a write load, and reads in other cycles would be lost.
      - Each bank's two macros hang from a clock mouth of their own on the ungated datapath clock, placed between their clock pins before the tree is built (``flow/cts_prepare.tcl``). Once the tree is built, the mouth is moved up the ungated tree one buffer at a time until the macro clock arrives at least 40 ps before the mean of the bank's registers at SS (``flow/cts.tcl``).
-     - power-02: the four mouths stop on the datapath clock's delay chain, 1 or 2 buffers up, 4 to 18 ps under their targets. Macro-input hold misses before repair at FF fall from 1,077 to 317 endpoints (baseline 402). Gate-level simulation of the routed netlist has not run yet.
+     - power-02: the four mouths stop on the datapath clock's delay chain, 1 or 2 buffers up, 4 to 18 ps under their targets. Macro-input hold misses before repair at FF fall from 1,077 to 317 endpoints (baseline 402). power-05: sign-off's gate-level simulation of the routed netlist passes (24 of 24 items); the layout is not signed off (one clock pin over the clock slew limit).
    * - G2
      - serious
      - Registers of one bank's write data are placed in a neighbouring bank's channel (97 in route-04), so one gate's clock net would have sinks in two channels, which the clock mouths were made to prevent.
@@ -218,17 +218,17 @@ Clock gates for the register groups that hold their value in most cycles (runs/p
      - minor
      - The gate enables are combinational and are checked against the gate's own clock, which arrives before the registers' clock. An input port in an enable's cone would make that path long.
      - Every enable comes from registers: the staging rows from ``count_q``, ``wr_half_q``, ``shift_q`` and the crossbar's ``sel_read_q``, the collector slots from ``valid_q``, ``tail_q``, the issue queue's count and ``sel_read_q``, the write data from the write-back entries, and the entry gates from the wake registers and the pending flags.
-     - The clock-gating checks of all 24 gates are reported by ``scripts/analysis/group_gates.tcl`` at SS and FF. Their values at the clock tree are in power-02 and power-03 (power-03b: worst +4.3 ps of setup at SS at the clock tree and +63.1 ps at global route, on ``u_vec.g_entry[1].g_operand[0].u_data_gate``; hold at least +145.8 ps at FF); at sign-off they are not measured yet.
+     - The clock-gating checks of all 24 gates are reported by ``scripts/analysis/group_gates.tcl`` at SS and FF. Their values at the clock tree are in power-02 and power-03 (power-03b: worst +4.3 ps of setup at SS at the clock tree and +63.1 ps at global route, on ``u_vec.g_entry[1].g_operand[0].u_data_gate``; hold at least +145.8 ps at FF); power-05, first sign-off try, with sign-off's extraction (``make handoff-figures``): every group gate's enable has at least +56.4 ps of setup at SS and +141.1 ps of hold at FF.
    * - G4
      - minor
      - ``vwb_ready`` and ``mdr_ready`` now drive gate enables as well as their ports, and ``mdr_ready`` had the least setup slack of eco-05b (+24.2 ps).
      - No change. The ready nets lose 266 multiplexer selects each.
-     - Not measured at sign-off yet.
+     - power-05: sign-off's slack items pass at every corner, worst setup +6.4 ps; the slack of ``mdr_ready`` itself was not read.
    * - G5
      - minor
      - The port registers now hang below group gates, and the tree builder balances gated and ungated branches coarsely, so port skew and hold on paths between the branches may grow.
      - The gates stand beside the root gate, so each gate's trunk starts where the datapath clock starts. Scan chains take one gate's registers after another. Each branch that takes input ports (the free branch and the two write-back gates) is moved up the tree one buffer at a time until its latest register leads the mean of all registers by 10 ps at SS, or its earliest by 25 ps (power-03; power-02 moved the free branch until it led the datapath registers by 60 ps, which put the issue queues 105 ps ahead of the mean, outside the port skew limit).
-     - power-02: with the gates among their registers the mean insertion at SS grew by about 180 ps. With the gates beside the root gate the branches agree within 40 ps at FF. Shift-path hold misses fell from 3,843 to 364 endpoints with the chains by gate (baseline 358). power-03b: at the clock tree the issue queues lead the mean by 39 to 46 ps at SS and the vector write-back registers by 49 to 56 ps (platform wire estimate), within the 58.8 ps limit but near it, and by 26 to 33 ps on its global-route database with the flow's wire settings; 3,417 hold cells against the baseline's 4,348. Port skew is not measured at sign-off yet.
+     - power-02: with the gates among their registers the mean insertion at SS grew by about 180 ps. With the gates beside the root gate the branches agree within 40 ps at FF. Shift-path hold misses fell from 3,843 to 364 endpoints with the chains by gate (baseline 358). power-03b: at the clock tree the issue queues lead the mean by 39 to 46 ps at SS and the vector write-back registers by 49 to 56 ps (platform wire estimate), within the 58.8 ps limit but near it, and by 26 to 33 ps on its global-route database with the flow's wire settings; 3,417 hold cells against the baseline's 4,348. power-05: after the first repair pass moved 26 leaf buffers of the port registers, sign-off's port skew is 45.7 ps at its worst corner.
    * - G6
      - minor
      - The head and middle staging rows are loaded in 48 to 58% of cycles, so their gates save less than the others, and the extra tree could use up the gain.
@@ -238,9 +238,9 @@ Clock gates for the register groups that hold their value in most cycles (runs/p
      - note
      - The reviewer found every new enable equal to the old load condition and every new next value equal to the old one in the cycles where the enable is high, through reset, sleep, wake, the write-back handshake, configuration, scan shift and capture, provided every gate meets its clock-gating check. The scan chain lengths and the test enable are unchanged.
      - No change.
-     - The locked testbench, coverage and the mutation check pass on the RTL of the change (power-02). Equivalence of the synthesized netlist and gate-level simulation have not run on it yet.
+     - The locked testbench, coverage and the mutation check pass on the RTL of the change (power-02). power-05: sign-off's equivalence (6 of 6 items) and gate-level simulation (24 of 24) pass on the routed netlist of the gated design.
    * - G8
      - note
      - The specification describes one datapath clock gate, the old macro clock rule, the gate as the only cell fixed by the flow and the eco-05b figures.
      - The specification is rewritten once the layout is signed off.
-     - Open until release 1.3.
+     - The Datapath clock gate and Clocks sections now describe the group gates and the new tree (power-05); the figures of the released layout stay eco-05b's until release 1.3.
