@@ -214,10 +214,14 @@ ECO2_SLEW_MARGIN := 15
 # Register clock pins over this slew at SS (ps) have their leaf split; the
 # limit is 60 ps at TT, and power-05's pins were 3 to 6% slower at SS.
 ECO2_CLOCK_SLEW := 55
+# A split leaf is cut until each group's bounding box is at most this
+# half-perimeter (um): power-05's leaves of 22 loads within 36 um were
+# under the limit at sign-off, one of 4 loads over 83 um was not.
+ECO2_CLOCK_SPAN := 40
 
 eco2: eco
 	@mkdir -p $(ECO2_RESULTS) $(STAMPS)
-	@hash=$$( (echo '$(TOOLS) $(NUM_CORES) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO2_REPEATER) $(ECO2_SLEW_MARGIN) $(ECO2_CLOCK_SLEW)'; cat $(STAMPS)/eco flow/eco2.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/eco_reference.tcl flow/net_names.tcl constraints/func.sdc) | sha256sum | cut -c1-32); \
+	@hash=$$( (echo '$(TOOLS) $(NUM_CORES) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO2_REPEATER) $(ECO2_SLEW_MARGIN) $(ECO2_CLOCK_SLEW) $(ECO2_CLOCK_SPAN)'; cat $(STAMPS)/eco flow/eco2.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/eco_reference.tcl flow/net_names.tcl constraints/func.sdc) | sha256sum | cut -c1-32); \
 	if [ -f $(ECO2_RESULTS)/6_final.gds ] && [ "$$hash" = "$$(cat $(STAMPS)/eco2 2>/dev/null)" ]; then \
 	  echo "eco2: inputs unchanged, $(ECO2_RESULTS)/6_final.gds kept"; \
 	else \
@@ -226,7 +230,7 @@ eco2: eco
 	  $(call timed,eco2) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco2.tcl RUN_LOG_NAME_STEM=eco2 \
 	    ECO_ODB=$(ECO_RESULTS)/6_final.odb ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_OUT=$(ECO2_RESULTS) \
 	    ECO_SPEF_SLOW=$(CURDIR)/$(ECO2_EXTRACT)/parasitics/SS.spef ECO_SPEF_FAST=$(CURDIR)/$(ECO2_EXTRACT)/parasitics/FF.spef \
-	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_REPEATER=$(ECO2_REPEATER) ECO_SLEW_MARGIN=$(ECO2_SLEW_MARGIN) ECO_CLOCK_SLEW=$(ECO2_CLOCK_SLEW) && \
+	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_REPEATER=$(ECO2_REPEATER) ECO_SLEW_MARGIN=$(ECO2_SLEW_MARGIN) ECO_CLOCK_SLEW=$(ECO2_CLOCK_SLEW) ECO_CLOCK_SPAN=$(ECO2_CLOCK_SPAN) && \
 	  cp $(RESULTS)/6_final.sdc $(ECO2_RESULTS)/6_1_fill.sdc && \
 	  cp $(RESULTS)/6_final.sdc $(ECO2_RESULTS)/6_final.sdc && \
 	  $(call timed,eco2-final) $(ORFS) FLOW_VARIANT=eco2 do-6_report do-gds PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/net_names.tcl && \

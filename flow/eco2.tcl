@@ -180,9 +180,40 @@ puts "eco2: $repeaters repeaters"
 # the collector gates, whose registers stand in long rows under their
 # pins, and two on leaves 135 um across. This session has SS and FF, and
 # at SS those pins were 3 to 6% slower than at TT, so a leaf with a
-# register clock pin over ECO_CLOCK_SLEW ps at SS is split: a BUFx24
-# driven from the leaf buffer's input takes the half of the leaf's loads
-# farther from the leaf buffer, at their centre.
+# register clock pin over ECO_CLOCK_SLEW ps at SS is split by position:
+# its loads are cut at the median along the longer side of their bounding
+# box, again and again, until every group's bounding box is at most
+# ECO_CLOCK_SPAN um in half-perimeter. The leaf buffer keeps the group
+# whose centre is nearest to it; each other group gets a BUFx24 at its
+# centre, driven from the leaf buffer's input. In power-05 one split in
+# two by distance from the leaf buffer left a leaf of 9 loads over
+# 100 um (its far loads lay on both sides of the buffer) at 62.6 ps; one
+# cut at the median left 4 of them over 83 um.
+proc eco2_box {points} {
+  set xs [lsort -integer [lmap p $points {lindex $p 0}]]
+  set ys [lsort -integer [lmap p $points {lindex $p 1}]]
+  return [list [expr {[lindex $xs end] - [lindex $xs 0]}] [expr {[lindex $ys end] - [lindex $ys 0]}]]
+}
+proc eco2_cut {points limit} {
+  lassign [eco2_box $points] width height
+  if {[llength $points] < 2 || $width + $height <= $limit} {
+    return [list $points]
+  }
+  set points [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+  set half [expr {[llength $points] / 2}]
+  return [concat [eco2_cut [lrange $points 0 [expr {$half - 1}]] $limit] \
+    [eco2_cut [lrange $points $half end] $limit]]
+}
+proc eco2_centre {points} {
+  set sum_x 0
+  set sum_y 0
+  foreach p $points {
+    incr sum_x [lindex $p 0]
+    incr sum_y [lindex $p 1]
+  }
+  return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
 set leaves [dict create]
 foreach clock_pin [all_registers -clock_pins] {
   if {[get_property $clock_pin slew_max] <= $::env(ECO_CLOCK_SLEW)} {
@@ -201,8 +232,10 @@ foreach clock_pin [all_registers -clock_pins] {
   dict set leaves [[$iterm getNet] getName] [$iterm getNet]
 }
 set mouth_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set span_limit [expr {round($::env(ECO_CLOCK_SPAN) * $dbu)}]
 set split_nets {}
 set splits 0
+set split_leaves 0
 dict for {name net} $leaves {
   set driver NULL
   set loads {}
@@ -219,36 +252,57 @@ dict for {name net} $leaves {
   }
   set input_net [[[$driver getInst] findITerm A] getNet]
   lassign [$driver getAvgXY] ok dx dy
-  set by_distance {}
+  set points {}
   foreach iterm $loads {
     lassign [$iterm getAvgXY] ok x y
-    lappend by_distance [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y $iterm]
+    lappend points [list $x $y $iterm]
   }
-  set by_distance [lsort -integer -index 0 $by_distance]
-  set far [lrange $by_distance [expr {[llength $by_distance] / 2}] end]
-  set sum_x 0
-  set sum_y 0
-  foreach load $far {
-    incr sum_x [lindex $load 1]
-    incr sum_y [lindex $load 2]
+  set groups [eco2_cut $points $span_limit]
+  if {[llength $groups] < 2} {
+    puts "eco2: clock leaf $name over [set ::env(ECO_CLOCK_SLEW)] ps spans no more than [set ::env(ECO_CLOCK_SPAN)] um; not split"
+    continue
   }
-  set buffer [odb::dbInst_create $block $mouth_master "eco2_clock_split_$splits"]
-  set new_net [odb::dbNet_create $block "eco2_clock_split_$splits"]
-  $new_net setSigType CLOCK
-  [$buffer findITerm A] connect $input_net
-  [$buffer findITerm Y] connect $new_net
-  foreach load $far {
-    set iterm [lindex $load 3]
-    $iterm disconnect
-    $iterm connect $new_net
+  # the group nearest the leaf buffer stays on it
+  set nearest -1
+  set best {}
+  set index 0
+  foreach group $groups {
+    lassign [eco2_centre $group] cx cy
+    set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+    if {$best eq {} || $distance < $best} {
+      set best $distance
+      set nearest $index
+    }
+    incr index
   }
-  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-  $buffer setPlacementStatus PLACED
+  set index 0
+  foreach group $groups {
+    if {$index == $nearest} {
+      incr index
+      continue
+    }
+    incr index
+    lassign [eco2_centre $group] cx cy
+    set buffer [odb::dbInst_create $block $mouth_master "eco2_clock_split_$splits"]
+    set new_net [odb::dbNet_create $block "eco2_clock_split_$splits"]
+    $new_net setSigType CLOCK
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $new_net
+    foreach p $group {
+      set iterm [lindex $p 2]
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    $buffer setLocation $cx $cy
+    $buffer setPlacementStatus PLACED
+    lassign [eco2_box $group] width height
+    puts "eco2: clock leaf $name: [llength $group] of [llength $loads] loads to eco2_clock_split_$splits, [format %.1f [expr {($width + $height) / double($dbu)}]] um half-perimeter"
+    incr splits
+  }
   lappend split_nets $net $input_net
-  puts "eco2: clock leaf $name split, [llength $far] of [llength $loads] loads to eco2_clock_split_$splits"
-  incr splits
+  incr split_leaves
 }
-puts "eco2: $splits clock leaves split"
+puts "eco2: $split_leaves clock leaves split by $splits buffers"
 global_connect
 
 # hold
