@@ -184,11 +184,16 @@ puts "eco2: $repeaters repeaters"
 # its loads are cut at the median along the longer side of their bounding
 # box, again and again, until every group's bounding box is at most
 # ECO_CLOCK_SPAN um in half-perimeter. The leaf buffer keeps the group
-# whose centre is nearest to it; each other group gets a BUFx24 at its
-# centre, driven from the leaf buffer's input. In power-05 one split in
-# two by distance from the leaf buffer left a leaf of 9 loads over
-# 100 um (its far loads lay on both sides of the buffer) at 62.6 ps; one
-# cut at the median left 4 of them over 83 um.
+# whose centre is nearest to it; each other group gets a BUFx24 beside
+# the leaf buffer, driven from the leaf buffer's input, so that the tree
+# net above keeps the wire and the arrival that the tree gave it and each
+# group's wire has a driver of its own. In power-05 one split in two by
+# distance from the leaf buffer left a leaf of 9 loads over 100 um (its
+# far loads lay on both sides of the buffer) at 62.6 ps; one cut at the
+# median left 4 of them over 83 um. With the new buffers at their groups'
+# centres, the tree net above clknet_leaf_12_gclk_regs reached out to a
+# lone register 111 um away with 19 loads, and sign-off found an output
+# path from a register of that leaf 1 ps short of setup at SS.
 proc eco2_box {points} {
   set xs [lsort -integer [lmap p $points {lindex $p 0}]]
   set ys [lsort -integer [lmap p $points {lindex $p 1}]]
@@ -282,7 +287,6 @@ dict for {name net} $leaves {
       continue
     }
     incr index
-    lassign [eco2_centre $group] cx cy
     set buffer [odb::dbInst_create $block $mouth_master "eco2_clock_split_$splits"]
     set new_net [odb::dbNet_create $block "eco2_clock_split_$splits"]
     $new_net setSigType CLOCK
@@ -293,7 +297,7 @@ dict for {name net} $leaves {
       $iterm disconnect
       $iterm connect $new_net
     }
-    $buffer setLocation $cx $cy
+    $buffer setLocation {*}[[$driver getInst] getLocation]
     $buffer setPlacementStatus PLACED
     lassign [eco2_box $group] width height
     puts "eco2: clock leaf $name: [llength $group] of [llength $loads] loads to eco2_clock_split_$splits, [format %.1f [expr {($width + $height) / double($dbu)}]] um half-perimeter"
