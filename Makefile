@@ -180,7 +180,7 @@ ECO_SKEW_LIMIT := 50
 
 eco: gds
 	@mkdir -p $(ECO_RESULTS) $(STAMPS)
-	@hash=$$( (echo '$(TOOLS) $(NUM_CORES) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_SKEW_LIMIT)'; cat $(STAMPS)/final flow/eco.tcl flow/eco_slew.tcl flow/net_names.tcl constraints/func.sdc) | sha256sum | cut -c1-32); \
+	@hash=$$( (echo '$(TOOLS) $(NUM_CORES) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_SKEW_LIMIT)'; cat $(STAMPS)/final flow/eco.tcl flow/eco_slew.tcl flow/eco_routed.tcl flow/net_names.tcl constraints/func.sdc) | sha256sum | cut -c1-32); \
 	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$hash" = "$$(cat $(STAMPS)/eco 2>/dev/null)" ]; then \
 	  echo "eco: inputs unchanged, $(ECO_RESULTS)/6_final.gds kept"; \
 	else \
@@ -221,7 +221,7 @@ ECO2_CLOCK_SPAN := 40
 
 eco2: eco
 	@mkdir -p $(ECO2_RESULTS) $(STAMPS)
-	@hash=$$( (echo '$(TOOLS) $(NUM_CORES) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO2_REPEATER) $(ECO2_SLEW_MARGIN) $(ECO2_CLOCK_SLEW) $(ECO2_CLOCK_SPAN)'; cat $(STAMPS)/eco flow/eco2.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/eco_reference.tcl flow/net_names.tcl constraints/func.sdc) | sha256sum | cut -c1-32); \
+	@hash=$$( (echo '$(TOOLS) $(NUM_CORES) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO2_REPEATER) $(ECO2_SLEW_MARGIN) $(ECO2_CLOCK_SLEW) $(ECO2_CLOCK_SPAN)'; cat $(STAMPS)/eco flow/eco2.tcl flow/eco_slew.tcl flow/eco_routed.tcl flow/eco_route.tcl flow/eco_reference.tcl flow/net_names.tcl constraints/func.sdc) | sha256sum | cut -c1-32); \
 	if [ -f $(ECO2_RESULTS)/6_final.gds ] && [ "$$hash" = "$$(cat $(STAMPS)/eco2 2>/dev/null)" ]; then \
 	  echo "eco2: inputs unchanged, $(ECO2_RESULTS)/6_final.gds kept"; \
 	else \

@@ -32,6 +32,7 @@ set_false_path -from [get_ports scan_en]
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FASTROUTE_TCL)
 source [file join [file dirname [info script]] eco_slew.tcl]
+source [file join [file dirname [info script]] eco_routed.tcl]
 
 puts "eco: before, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps, setup [sta::format_time [sta::worst_slack_cmd max] 1] ps"
 report_checks -path_delay min -group_path_count 10 -format end -digits 1
@@ -117,6 +118,13 @@ proc port_registers {block} {
   }
   return $registers
 }
+
+# The incremental global route starts before the first change to the
+# netlist, so that it routes every net that a change below touches. In
+# the release 1.3 rebuild it started after the gate drivers were
+# inserted, and one driver's output net got no route.
+remove_fillers
+global_route -start_incremental
 
 # late port registers
 # Detailed routing made some leaves of the staging buffers' clock later
@@ -238,8 +246,6 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $gate_drivers clock gates given a driver"
 
-remove_fillers
-global_route -start_incremental
 # The delay cells are free for hold repair only: the slew repair of
 # power-05's first pass took HB1xp67 as repeaters, whose output reached
 # 650 ps once routed.
@@ -347,6 +353,7 @@ puts "eco: wires of [llength $wired] nets removed, detailed routing from the gui
 detailed_route -output_drc $::env(ECO_OUT)/eco_drc.rpt \
   -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
 
+eco_check_routed $block eco
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

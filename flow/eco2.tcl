@@ -25,6 +25,7 @@ source $::env(FLOW_HOME)/scripts/read_liberty.tcl
 source [file join [file dirname [info script]] eco_reference.tcl]
 source [file join [file dirname [info script]] eco_route.tcl]
 source [file join [file dirname [info script]] eco_slew.tcl]
+source [file join [file dirname [info script]] eco_routed.tcl]
 read_db $::env(ECO_ODB)
 source $::env(LAYER_PARASITICS_FILE)
 # sign-off's parasitics, read before the constraints, whose port budgets
