@@ -67,7 +67,12 @@ proc vt_stem {master} {
   regsub {_ASAP7_75t_(R|L|SL)$} $master {} stem
   return $stem
 }
+# Any other change is put back: in the release 1.3 rebuild the repair
+# also changed place11497 from BUFx10_ASAP7_75t_SL to BUFx12f_ASAP7_75t_SL
+# with these options. A cell of another size would change its pins and
+# its nets' wires, which this pass cannot judge.
 set swaps 0
+set reverted 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
@@ -76,12 +81,18 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[vt_stem $old] ne [vt_stem $master]} {
-    error "eco2: $name changed from $old to $master, which is not a threshold-voltage swap"
+    set old_master [[ord::get_db] findMaster $old]
+    if {$old_master eq "NULL" || ![$inst swapMaster $old_master]} {
+      error "eco2: $name changed from $old to $master, which is not a threshold-voltage swap, and could not be put back"
+    }
+    puts "eco2: $name changed from $old to $master, which is not a threshold-voltage swap; put back"
+    incr reverted
+    continue
   }
   puts "eco2: $name $old -> $master"
   incr swaps
 }
-puts "eco2: $swaps threshold-voltage swaps"
+puts "eco2: $swaps threshold-voltage swaps, $reverted other changes put back"
 
 proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
