@@ -145,6 +145,22 @@ foreach name [dict keys $nets] {
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
     error "eco2: slew violation on $name, which is not a signal net of the block"
   }
+  # A net that reaches a port gets no repeater here. Its driver's pin can
+  # come within the margin with the port (scan_out[5] in the release 1.3
+  # rebuild), which passes while no pin of the net is over the limit.
+  if {[llength [$net getBTerms]]} {
+    set pins [lmap bterm [$net getBTerms] {$bterm getName}]
+    foreach iterm [$net getITerms] {
+      lappend pins [string map {\\[ [ \\] ]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    foreach pin $pins {
+      if {$pin in $over_limit} {
+        error "eco2: slew violation on $pin, on the net $name of a port"
+      }
+    }
+    puts "eco2: net $name of a port within the margin of the slew limit, under the limit; no repeater"
+    continue
+  }
   set driver ""
   set loads {}
   foreach iterm [$net getITerms] {
