@@ -198,7 +198,7 @@ The root gate's enable keeps +255.0 ps of setup at SS (eco-05b +551.5 ps): the r
 Second sign-off try
 -------------------
 
-Commits 93cc340 and 63ec2ed split every clock leaf that has a register clock pin over 55 ps at SS (the pins were 3 to 6% slower at SS than at TT in the first sign-off): a BUFx24 beside it, driven from the same tree net, takes the farther half of its loads. It also widens the repeater margin of the second pass from 10% to 15%, since ``net9503`` had reached 334.8 ps after the pass's own route without a repeater, and leaves clock nets out of the repeater step. The second pass then made 45 swaps, 32 repeaters (``net9503`` among them, 74 of its 104 loads), 18 leaf splits (16 collector leaves, the staging row's and ``clknet_leaf_12_gclk_regs``) and 77 hold buffers.
+Commits 93cc340 and 63ec2ed split every clock leaf that has a register clock pin over 55 ps at SS (the pins were 3 to 6% slower at SS than at TT in the first sign-off): a BUFx24 driven from the same tree net takes the half of its loads farther from the leaf buffer, placed at their centre. It also widens the repeater margin of the second pass from 10% to 15%, since ``net9503`` had reached 334.8 ps after the pass's own route without a repeater, and leaves clock nets out of the repeater step. The second pass then made 45 swaps, 32 repeaters (``net9503`` among them, 74 of its 104 loads), 18 leaf splits (16 collector leaves, the staging row's and ``clknet_leaf_12_gclk_regs``) and 77 hold buffers.
 
 The second pass's detailed route ended with 0 violations. ``signoff run signoff/apricot.toml -D variant=eco2 --record`` after ``make views-commit``::
 
@@ -216,6 +216,21 @@ The signal slew now passes (electrical 13 of 13), and of the 56 clock pins over 
 16.134 mW is 35.3% under eco-05b's 24.941 mW, measured the same way. The figures that ``--record`` wrote to ``runs/signoff.csv`` and the views that ``make views-commit`` copied were put back to release 1.2's, since this layout is not signed off.
 
 ``doc/images/power-05_routed.png`` shows the wiring of the second try's database on M4 to M7, made by ``scripts/gds_picture.py`` from its GDS as ``make picture-routed`` makes the README's picture of eco-05b.
+
+Third sign-off try
+------------------
+
+Commit 6877208 cuts a split leaf by position instead: its loads are sorted along the longer side of their bounding box and cut at the median, again and again, until each group spans at most 40 um in half-perimeter (``ECO2_CLOCK_SPAN``), the group nearest the leaf buffer staying on it. The split step alone, run on the first pass's database with the second pass's SS parasitics (no route), parted ``row_q[305]``'s leaf into four nets of 0 to 10.9 um (a lone register at x = 99 um gets its own buffer) and ``clknet_leaf_12_gclk_regs`` into five, and split the 16 collector leaves once each, as before. ``make views-commit`` ran the second pass again on the same build (45 swaps, 32 repeaters, 18 leaves split by 23 buffers, detailed route 0 violations), and ``make signoff`` printed::
+
+    SIGNOFF FAIL apricot (not signed off): 28 passed; failed: slack, record; not applicable: frozen, antenna, levels, faults
+    FAIL  slack        35 of 36 items passed
+            fail output_setup/func/SS: -0.001 ns (at least 0), u_stage_a.rd_half_q/QN to mop_a[7]; 1 of 1341 endpoints miss, by 0.001 ns in all
+
+The clock check passed (16 of 16; worst register clock pin 57.96 ps at TT). ``record`` failed only because ``runs/signoff.csv`` still holds release 1.2's figures. ``rd_half_q`` hangs on one of the new groups of ``clknet_leaf_12_gclk_regs``: the new buffers stood at their groups' centres, so the tree net above that leaf, ``clknet_0_gclk_regs``, ran out to a lone register 111 um away and drove 19 loads (67.4 fF; 15 before). Port skew rose from 45.7 to 55.6 ps (limit 58.8). Hold +1.1 ps at FF, clock skew 262.9 ps, 6,017.0 um2 of cells, 630,261 um of wire. Own checks 6 of 6.
+
+Commit 0eec9e9 places the new buffers beside the leaf buffer, so that the tree net above keeps the wire and load it was built with and each group's wire has a driver of its own.
+
+The second pass of 0eec9e9 on this build was stopped by the machine's out-of-memory killer during its detailed route (28.1 GB), because the release rebuild's detailed route (about 25 GB) ran beside it on the 47 GB machine. It was not run again on this build: the release rebuild (``runs/release-1.3.rst``) runs the same pass on its own layout.
 
 What is open
 ------------

@@ -288,7 +288,7 @@ Every run is at 850 MHz (1.176 ns), slow corner (SS), ``func`` mode, with the fl
      - ``power-03.rst``
    * - power-05
      - 6dfa0b7 to 63ec2ed
-     - the gated design from the main line, from an empty build folder on 14 threads, through both repair passes; sign-off 28 passed, failed on one register clock pin (62.6 ps against 60 ps at TT); sustained 16.134 mW, idle ratio 10.9%
+     - the gated design from the main line, from an empty build folder on 14 threads, through both repair passes; second sign-off try 28 passed, failed on one register clock pin (62.6 ps against 60 ps at TT); sustained 16.134 mW, idle ratio 10.9%; third try (leaves split by position, 6877208) failed only on ``mop_a[7]``, -1 ps setup at SS
      - +6.4 (sign-off)
      - 0
      - +2.2 (sign-off)
@@ -296,3 +296,13 @@ Every run is at 850 MHz (1.176 ns), slow corner (SS), ``func`` mode, with the fl
      - 0 router violations; sign-off DRC passes on its sampled windows
      - 6,015.8
      - ``power-05.rst``
+   * - rel-1.3
+     - 6877208 to 1ee2b51
+     - the rebuild of the gated design from a clean checkout with an empty build folder on 14 threads, through the first repair pass; the second pass stopped; not signed off
+     - -50.8 (sign-off extraction after the first pass), -46.8 after the second pass's swaps
+     -
+     - -7.3 (same)
+     - 0
+     - 0 router violations after the first pass
+     -
+     - ``release-1.3.rst``

@@ -1,0 +1,33 @@
+Rebuild of the gated design from an empty build folder (release 1.3)
+====================================================================
+
+Release 1.3 is the gated design (24 group clock gates, ``runs/power-01.rst`` to ``runs/power-05.rst``) rebuilt by ``make`` from a clean checkout with an empty build folder, on the 14 threads of ``flow/threads.mk``, on a machine of 15 cores and 47 GB. This record holds that rebuild, which is called rel-1.3 in the project's records.
+
+How it ran
+----------
+
+1. A clone of commit 6877208 beside the project's checkout, with its build folder linked to a new, empty folder, ran ``make eco``: synthesis to detailed route and the first repair pass. Commit 6877208 and the later commits of this record change only the second pass, the first pass and the records, so the stages before the first pass are those of every later commit.
+2. Its second pass stopped in sign-off's extraction of the first pass's database: ``1 of 39284 loaded nets have no or partial parasitics (unrouted or open?): net17842``, at SS, TT and FF. That net is the output of ``eco_gate_driver_1``, the BUFx24 that the first pass gives the gate of staging row 1, whose own slew was over the limit. It had no guide and no wire: the pass inserted the gate drivers before the incremental global route started, and the detailed route ended with 0 violations without it. Commit 386594d starts the incremental global route before the first change to the netlist and stops either pass when a signal or clock net of two pins or more has no wire after its detailed route (``flow/eco_routed.tcl``). Run alone, that check fails on this first-pass database (``1 nets of two pins or more have no wire: net17842``) and passes on power-05's.
+3. The clone was moved to commit 386594d. ``make views`` kept synthesis to the final stage by their input hashes and ran the first pass again. The pass moved 24 leaf buffers of the port registers up the tree, gave three staging-row gates a driver, changed 814 cells and routed 1,567 nets globally again; its detailed route ended with 0 violations in 39 minutes, and the new check printed ``eco: every signal and clock net of two pins or more has a wire``.
+4. On sign-off's extraction of that database the second pass found hold at -7.3 ps, setup at -50.8 ps and one pin over the slew limit. Its setup repair, run with ``-sequence vt_swap -match_cell_footprint``, changed ``place11497`` from BUFx10_ASAP7_75t_SL to BUFx12f_ASAP7_75t_SL, and the pass stopped on its own check that it makes threshold-voltage swaps only. Commit 0c3c08a puts such a change back and goes on. The clone was moved to 0c3c08a and the second pass started again.
+5. This time the setup repair made 120 threshold-voltage swaps, put the resized buffer back and ended at -46.8 ps (``mop_a[52]``, 18 endpoints violating, ``RSZ-0062 Unable to repair all setup violations``). The pass then stopped in its repeater step: ``eco2: slew violation on scan_out[5], which has a port or no cell driver``. The port itself was under the limit and within the margin, and the step skipped it, but the pin of its driver was within the margin too and brought the port's net in. Commit 1ee2b51 leaves a port's net without a repeater while none of its pins is over the limit, and stops the pass otherwise.
+
+No later step ran on this rebuild: with the ``mop_a`` outputs 46.8 ps short after the second pass's swaps, sign-off would fail on setup, and the session had no time for another layout.
+
+The layout is not power-05's
+----------------------------
+
+Synthesis of the same RTL with the same settings and tools wrote a netlist with the same cells by type as power-05's, but 21 of its lines differ: ``u_vec.head_sel_q[0]`` drives 15 buffers, and which buffer drives which of the 3 copies ``u_vec.head_sel_q[1..3]`` and the 12 ``scan_out`` ports differs. The canonicalized RTL that synthesis reads is the same file byte for byte; the scripts differ only in the path of the build folder. ``make synth WORK_HOME=/var/cache/apricot/sa`` from the project's checkout, run twice from an empty folder, wrote the same netlist both times, and a third one, different from both builds'. So the netlist follows the path of the build folder, not chance; which step of synthesis reads the path into its result was not traced. Every later stage differs from there: the clock tree stage inserted 285 hold buffers (power-05 2,746), global route 362, and before the first pass sign-off's extraction gave setup -61.9 ps and hold -12.9 ps (power-05 -27.5 and -19.5 ps). So a rebuild in another checkout need not give the same layout, and the ``rebuilt`` check, which compares the committed views with the build's, can fail on such a rebuild. This is listed as open.
+
+Why setup is 50.8 ps short after the first pass
+-----------------------------------------------
+
+The worst paths end at the ``mop_a`` outputs (``mop_a[52]`` -50.8 ps, ``mop_a[63]`` -43.5, ``mop_a[56]`` -39.7, ``mop_a[55]`` -37.2 ps at SS). The path of ``mop_a[52]``, read on the first pass's database with the second pass's SS extraction, starts at ``u_stage_a.rd_half_q`` (clock at 776.0 ps) and goes through its select fan-out (``place11498``, ``place11497``, ``wire17154``, ``place11483``, 38 loads, 57.2 fF) to one NAND2x2 and OA21x2 of the output select, whose NAND stage takes 129.8 ps for a 0.7 fF load, so most of it is the wire from the fan-out tree. The output buffer ``place5568`` (BUFx24) then drives 41.3 fF to the port, which it reaches 70.1 ps later with a slew of 211.9 ps. The output external delay is 640 ps against a capture clock at 1,896.4 ps (``u_wb.vwb_pend_data[57]``, the register nearest the mean). The select gates stand at x = 111 um and the output buffer at (114.5, 90.2) um, 125 um from the pin on the east edge at x = 239.5 um; the select tree's last buffer stands at x = 144.5 um and ``rd_half_q`` at x = 56.7 um. In power-05 the output buffer of the same port stood at x = 126 um, and the ``mop_a`` outputs were the worst paths there too (-8.7 ps at ``mop_a[6]`` before the second pass, +6.4 ps worst after it). So both layouts leave the output select of ``mop_a`` in the middle of the die, and how far it lands from the pins moves the outputs by tens of picoseconds from one placement to the next. The flow places the collector, write-back and drain registers under their pins but leaves that select to the placer. A fix at the cause would place the last gates before each ``mop_a`` port near its pin, as ``flow/collectors.tcl`` places the registers; it is not written.
+
+What is open
+------------
+
+- Release 1.3 is not made. The rebuild's layout fails setup on the ``mop_a`` outputs by 46.8 ps at SS after the second pass's swaps; power-05's layout, built from the same commit's stages in the project's checkout, failed its third sign-off try on ``mop_a[7]`` by 1 ps. The next change is at the cause: place the output select of ``mop_a`` near its pins, then a rebuild from a clean checkout with an empty build folder.
+- Synthesis writes a different netlist for each path of the build folder (a different assignment of the 15 buffers of ``u_vec.head_sel_q[0]``), and the same one for the same path. Until the step that reads the path is found, or synthesis runs under one fixed path, a rebuild in a checkout at another path need not give the committed views, and the release's ``rebuilt`` check can fail on it.
+- The second pass's fixes for the resized buffer and the port net were run only as far as its repeater step on this rebuild's database (1ee2b51 in a session that ends after that step: the port's net is skipped and the step places 27 repeaters); the full pass and its route did not run with them.
+- Two detailed routes side by side need about 53 GB, more than the machine's 47 GB: one second pass was killed for memory (``runs/power-05.rst``). Runs of detailed routing or a repair pass go one at a time.
