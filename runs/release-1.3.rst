@@ -22,7 +22,7 @@ Synthesis of the same RTL with the same settings and tools wrote a netlist with 
 Why setup is 50.8 ps short after the first pass
 -----------------------------------------------
 
-The worst paths end at the ``mop_a`` outputs (``mop_a[52]`` -50.8 ps, ``mop_a[63]`` -43.5, ``mop_a[56]`` -39.7, ``mop_a[55]`` -37.2 ps at SS). The path of ``mop_a[52]``, read on the first pass's database with the second pass's SS extraction, starts at ``u_stage_a.rd_half_q`` (clock at 776.0 ps) and goes through its select fan-out (``place11498``, ``place11497``, ``wire17154``, ``place11483``, 38 loads, 57.2 fF) to one NAND2x2 and OA21x2 of the output select, whose NAND stage takes 129.8 ps for a 0.7 fF load, so most of it is the wire from the fan-out tree. The output buffer ``place5568`` (BUFx24) then drives 41.3 fF to the port, which it reaches 70.1 ps later with a slew of 211.9 ps. The output external delay is 640 ps against a capture clock at 1,896.4 ps (``u_wb.vwb_pend_data[57]``, the register nearest the mean). The select gates stand at x = 111 um and the output buffer at (114.5, 90.2) um, 125 um from the pin on the east edge at x = 239.5 um; the select tree's last buffer stands at x = 144.5 um and ``rd_half_q`` at x = 56.7 um. In power-05 the output buffer of the same port stood at x = 126 um, and the ``mop_a`` outputs were the worst paths there too (-8.7 ps at ``mop_a[6]`` before the second pass, +6.4 ps worst after it). So both layouts leave the output select of ``mop_a`` in the middle of the die, and how far it lands from the pins moves the outputs by tens of picoseconds from one placement to the next. The flow places the collector, write-back and drain registers under their pins but leaves that select to the placer. A fix at the cause would place the last gates before each ``mop_a`` port near its pin, as ``flow/collectors.tcl`` places the registers; it is not written.
+The worst paths end at the ``mop_a`` outputs (``mop_a[52]`` -50.8 ps, ``mop_a[63]`` -43.5, ``mop_a[56]`` -39.7, ``mop_a[55]`` -37.2 ps at SS). The path of ``mop_a[52]``, read on the first pass's database with the second pass's SS extraction, starts at ``u_stage_a.rd_half_q`` (clock at 776.0 ps) and goes through its select fan-out (``place11498``, ``place11497``, ``wire17154``, ``place11483``, 38 loads, 57.2 fF) to one NAND2x2 and OA21x2 of the output select, whose NAND stage takes 129.8 ps for a 0.7 fF load, so most of it is the wire from the fan-out tree. The output buffer ``place5568`` (BUFx24) then drives 41.3 fF to the port, which it reaches 70.1 ps later with a slew of 211.9 ps. The output external delay is 640 ps against a capture clock at 1,896.4 ps (``u_wb.vwb_pend_data[57]``, the register nearest the mean). The select gates stand at x = 111 um and the output buffer at (114.5, 90.2) um, 125 um from the pin on the east edge at x = 239.5 um; the select tree's last buffer stands at x = 144.5 um and ``rd_half_q`` at x = 56.7 um. In power-05 the output buffer of the same port stood at x = 126 um, and the ``mop_a`` outputs were the worst paths there too (-8.7 ps at ``mop_a[6]`` before the second pass, +6.4 ps worst after it). Over all 512 ``mop_a`` and ``mop_b`` ports, the driver of each stands a median of 54.8 um from its pin in power-05 and 53.4 um in rel-1.3, and at most 132.4 and 147.9 um (first-pass databases, Manhattan distance from the driver's output pin to the port's pin). So both layouts leave the output select of ``mop_a`` in the middle of the die, and how far it lands from the pins moves the outputs by tens of picoseconds from one placement to the next. The flow places the collector, write-back and drain registers under their pins but leaves that select to the placer. A fix at the cause would place the last gates before each ``mop_a`` port near its pin, as ``flow/collectors.tcl`` places the registers; it is not written.
 
 What is open
 ------------
