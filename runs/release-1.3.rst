@@ -17,7 +17,7 @@ No later step ran on this rebuild: with the ``mop_a`` outputs 46.8 ps short afte
 The layout is not power-05's
 ----------------------------
 
-Synthesis of the same RTL with the same settings and tools wrote a netlist with the same cells by type as power-05's, but 21 of its lines differ: ``u_vec.head_sel_q[0]`` drives 15 buffers, and which buffer drives which of the 3 copies ``u_vec.head_sel_q[1..3]`` and the 12 ``scan_out`` ports differs. The canonicalized RTL that synthesis reads is the same file byte for byte; the scripts differ only in the path of the build folder. ``make synth WORK_HOME=/var/cache/apricot/sa`` from the project's checkout, run twice from an empty folder, wrote the same netlist both times, and a third one, different from both builds'. With ``WORK_HOME=/var/cache/apricot/sb``, a path of the same length, it wrote that same netlist again, and with ``/var/cache/apricot/sccc`` (two characters longer) it wrote the rebuild's netlist byte for byte, although the rebuild's path (``/work/rel-1.3/build/apricot``) differs in length and characters. So the netlist follows the build folder's path, and in these five runs its length, not chance; which step of synthesis reads it into its result was not traced. Every later stage differs from there: the clock tree stage inserted 285 hold buffers (power-05 2,746), global route 362, and before the first pass sign-off's extraction gave setup -61.9 ps and hold -12.9 ps (power-05 -27.5 and -19.5 ps). So a rebuild in another checkout need not give the same layout, and the ``rebuilt`` check, which compares the committed views with the build's, can fail on such a rebuild. This is listed as open.
+Synthesis of the same RTL with the same settings and tools wrote a netlist with the same cells by type as power-05's, but 21 of its lines differ: ``u_vec.head_sel_q[0]`` drives 15 buffers, and which buffer drives which of the 3 copies ``u_vec.head_sel_q[1..3]`` and the 12 ``scan_out`` ports differs. The canonicalized RTL that synthesis reads is the same file byte for byte; the scripts differ only in the path of the build folder. ``make synth WORK_HOME=/var/cache/apricot/sa`` from the project's checkout, run twice from an empty folder, wrote the same netlist both times, and a third one, different from both builds'. With ``WORK_HOME=/var/cache/apricot/sb``, a path of the same length, it wrote that same netlist again, and with ``/var/cache/apricot/sccc`` (two characters longer) it wrote the rebuild's netlist byte for byte, although the rebuild's path (``/work/rel-1.3/build/apricot``) differs in length and characters. So the netlist follows the build folder's path, not chance: two paths of one length gave one netlist, and two paths of different lengths gave one other netlist, so the length alone does not decide it. Which step of synthesis reads the path into its result was not traced. Every later stage differs from there: the clock tree stage inserted 285 hold buffers (power-05 2,746), global route 362, and before the first pass sign-off's extraction gave setup -61.9 ps and hold -12.9 ps (power-05 -27.5 and -19.5 ps). So a rebuild in another checkout need not give the same layout, and the ``rebuilt`` check, which compares the committed views with the build's, can fail on such a rebuild. This is listed as open.
 
 Why setup is 50.8 ps short after the first pass
 -----------------------------------------------
