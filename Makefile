@@ -33,6 +33,24 @@ ORFS_BASE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS := $(ORFS_BASE) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 ORFS_EARLY := $(ORFS_BASE) DONT_USE_CELLS='$(EARLY_DONT_USE_CELLS)'
 
+# Synthesis wrote a different netlist for each path of the build folder
+# and of the checkout, and the same one for the same paths
+# (runs/release-1.3.rst): the Yosys log was the same line for line, but
+# the buffers of u_vec.head_sel_q[0] drove each other's copies. The
+# source paths stand in every cell's src attribute, and the front end
+# resolves links, so synthesis reads copies of its inputs under one fixed
+# folder, writes through a link to this build's folder, and runs with a
+# fixed environment and thread count. One synthesis at a time holds the
+# folder.
+SYNTH_HOME := /tmp/apricot-synth
+SYNTH_CORES := 4
+ORFS_SYNTH = mkdir -p $(SYNTH_HOME) && flock $(SYNTH_HOME).lock sh -c 'cd $(SYNTH_HOME) && rm -rf src home work && \
+  mkdir src home && cp -r $(CURDIR)/rtl $(CURDIR)/flow $(CURDIR)/constraints $(CURDIR)/design.json src/ && \
+  ln -s $(WORK_HOME) work && \
+  exec env -i PATH=/usr/local/bin:/usr/bin:/bin HOME=$(SYNTH_HOME)/home PYTHON_EXE=/usr/bin/python3 FLOW_HOME=$(FLOW_HOME) \
+  make --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SYNTH_HOME)/src/flow/config.mk \
+  WORK_HOME=$(SYNTH_HOME)/work NUM_CORES=$(SYNTH_CORES) DONT_USE_CELLS="$(EARLY_DONT_USE_CELLS)" $$0 "$$@"'
+
 # stage inputs
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SETTINGS := flow/setup.tcl
@@ -68,7 +86,7 @@ define run_stage
 	  echo "$(1): inputs unchanged, $(3) kept"; \
 	else \
 	  rm -f $(STAMPS)/$(1); \
-	  $(call timed,$(1)) $(if $(filter $(EARLY_STAGES),$(1)),$(ORFS_EARLY),$(ORFS)) $(4) && echo $$hash > $(STAMPS)/$(1); \
+	  $(call timed,$(1)) $(if $(filter synth,$(1)),$(ORFS_SYNTH),$(if $(filter $(EARLY_STAGES),$(1)),$(ORFS_EARLY),$(ORFS))) $(4) && echo $$hash > $(STAMPS)/$(1); \
 	fi
 	@test -f $(STAMPS)/$(1)
 endef
