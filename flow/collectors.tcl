@@ -19,6 +19,16 @@
 # - the 266 matrix drain registers (u_wb.mdr_pend_data and
 #   u_wb.mdr_pend_reg) in the 32 rows above the macro tops in the east gap
 #   beside the mdr_ pins, in the order of their pins from south to north.
+# - the 1,024 head-row registers of the two matrix staging buffers
+#   (u_stage_a.row_q and u_stage_b.row_q, row 0 of both halves) and their
+#   22 head-row info registers, in the rows beside their mop_ pins on the
+#   east edge, each in the row nearest its pin's height, packed from the
+#   edge inward at half density. The 2:1 select on rd_half_q between the
+#   two halves' head rows and the output buffer then stand between these
+#   registers and the pins. Left to the placer, they stood a median of
+#   53 to 55 um and up to 148 um from their pins, and the mop_a outputs
+#   missed setup by up to 50.8 ps at SS (runs/release-1.3.rst); the
+#   paths into the head rows had over 400 ps of slack at placement.
 # Each register takes the free sites nearest its target in its row; the
 # stage stops if a register finds none within its group's bounds.
 # The tool sources this inside a procedure, so every name used by the
@@ -221,6 +231,53 @@ proc collectors_run {} {
     incr k
   }
   puts "collectors: $k matrix drain registers in the 32 rows above the macro tops from [expr {[lindex $drain_rows 0] / 1000.0}] to [expr {[lindex $drain_rows end] / 1000.0}] um, x [expr {$lo / 1000.0}] to [expr {$hi / 1000.0}] um"
+
+  # matrix staging head rows: beside their mop_ pins on the east edge.
+  # row_q is [half][row][bit] and info_q [half][row][info bit], flattened
+  # by synthesis, with 3 rows (STAGE_DEPTH) in each half.
+  set depth 3
+  set heads {}
+  foreach {stage port} {a mop_a b mop_b} {
+    for {set half 0} {$half < 2} {incr half} {
+      for {set bit 0} {$bit < 256} {incr bit} {
+        lappend heads [list "u_stage_$stage.row_q\\\[[expr {($half * $depth) * 256 + $bit}]\\\]" "$port\[$bit\]"]
+      }
+    }
+  }
+  set info_ports {a {mop_ctl[0] mop_ctl[1] mop_ctl[2] mop_ctl[3] mop_ctl[4] mop_ctl[5] mop_ctl[6] mop_ctl[7] mop_fmt} b {mop_last mop_first}}
+  dict for {stage ports} $info_ports {
+    set bits [llength $ports]
+    for {set half 0} {$half < 2} {incr half} {
+      for {set bit 0} {$bit < $bits} {incr bit} {
+        lappend heads [list "u_stage_$stage.info_q\\\[[expr {($half * $depth) * $bits + $bit}]\\\]" [lindex $ports $bit]]
+      }
+    }
+  }
+  set row_height [[lindex [$block getRows] 0] getBBox]
+  set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+  set lo [expr {[$core xMax] - [collectors_dbu 30.0]}]
+  set hi [$core xMax]
+  set in_row [dict create]
+  set k 0
+  foreach head $heads {
+    lassign $head name port
+    set inst [collectors_inst $name]
+    set pin_y [collectors_pin_y $port]
+    set best ""
+    foreach y $ys {
+      set distance [expr {abs($y + $row_height / 2 - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $y
+        set best_distance $distance
+      }
+    }
+    set n [expr {[dict exists $in_row $best] ? [dict get $in_row $best] : 0}]
+    dict set in_row $best [expr {$n + 1}]
+    set width [[$inst getMaster] getWidth]
+    collectors_place $rows taken $inst $best [expr {$hi - 2 * $width * $n - $width}] $lo $hi
+    incr k
+  }
+  puts "collectors: $k matrix staging head-row registers beside their mop_ pins in [dict size $in_row] rows, x [expr {$lo / 1000.0}] to [expr {$hi / 1000.0}] um"
 }
 
 collectors_run
