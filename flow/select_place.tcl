@@ -6,7 +6,14 @@
 # 22.7 ps in route-03. The register, and any buffer or inverter between it
 # and the selects, is moved to the centre of the selects before repair
 # builds the fan-out tree.
-# The register is found from the vop ports, as the one register in the
+# The half select u_stage_a.rd_half_q (u_stage_b.rd_half_q) picks one of
+# the two head rows on every bit of mop_a (mop_b). With the head rows
+# beside their pins on the east edge (flow/collectors.tcl), the placer
+# left both registers at x = 75 um beside the row counters, and at the
+# clock tree stage the mop outputs had 0.6 ps of setup slack, 225 ps of it
+# in the select's fan-out over 160 um (rel-1.3b). They are moved in the
+# same way.
+# Each register is found from the ports, as the one register in the
 # input cone of the first 16 bits of each bus, not by its name. Synthesis
 # names it after whichever of the merged registers it keeps, and the
 # placer's repair renames the nets between it and the selects.
@@ -77,7 +84,7 @@ proc select_loads {net depth} {
 }
 
 set registers {}
-foreach bus {vop_src0 vop_src1 vop_src2 vop_ctl} {
+foreach bus {vop_src0 vop_src1 vop_src2 vop_ctl mop_a mop_b} {
   set common {}
   for {set bit 0} {$bit < 16} {incr bit} {
     set port [$block findBTerm "$bus\[$bit\]"]
