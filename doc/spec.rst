@@ -256,7 +256,7 @@ In the workload run's sustained window most registers of the staging buffers, th
 
 Every enable comes from registers, so it settles early in the cycle, and each is timed against the early clock of its own gate, as the root gate's is. Each enable equals the load condition of its registers, and in a cycle with the enable high the registers take the value they took with one gate, so the gated design keeps the function at the ports, through reset, sleep, wake, the write-back handshake, configuration, scan shift and capture (row G7 of the Design review). Since every row is gated, a staging row shifts into the next only at its gate's edge, and no hold multiplexer remains. The test enable of every gate is ``scan_en``, so every register is clocked during shift, and the scan chains take one gate's registers after another.
 
-The gates stand beside the root gate, six a row in the ``clk`` pin's row and the rows around it, so that each gate's trunk starts where the datapath clock starts. The collector registers stand in the 24 rows below the north edge under their ``vop_src`` pins, the vector write-back registers in the 12 rows below the north edge under their ``vwb_`` pins, and the matrix drain registers in 32 rows above the macro row in the east gap beside the ``mdr_`` pins. The flow fixes them before global placement: with only the gated clock tying them together, the placer pulled the collectors toward the macros' read pins into the bank channels, and a bank's read data then crossed its neighbours' macros on M6 (runs/power-03.rst).
+The gates stand beside the root gate, six a row in the ``clk`` pin's row and the rows around it, so that each gate's trunk starts where the datapath clock starts. The collector registers stand in the 24 rows below the north edge under their ``vop_src`` pins, the vector write-back registers in the 12 rows below the north edge under their ``vwb_`` pins, and the matrix drain registers in 32 rows above the macro row in the east gap beside the ``mdr_`` pins. The head rows of the two matrix staging buffers (row 0 of both halves, 1,024 registers, with their 22 info registers) stand in the rows beside their ``mop_`` pins on the east edge, and each buffer's half select ``rd_half_q`` is moved after global placement to the centre of the selects it drives, so that the 2:1 select and the output buffer of each ``mop_`` bit stand between its two head registers and its pin. Left to the placer, the selects stood a median of 53 to 55 um and up to 148 um from their pins, and the ``mop_a`` outputs missed setup by up to 50.8 ps at SS (``runs/release-1.3.rst``). The flow fixes them before global placement: with only the gated clock tying them together, the placer pulled the collectors toward the macros' read pins into the bank channels, and a bank's read data then crossed its neighbours' macros on M6 (runs/power-03.rst).
 
 Idle standard-cell power is the clock tree above the root gate, the free-running registers, the ring and leakage. It must be at most 15% of the standard-cell power at full load. The ratio is measured on the routed netlist at the typical corner, with the switching activity of the workload run's sustained window for full load and of its idle window, which follows the end of traffic, for idle. In eco-05b, the released layout with the root gate alone, it is 8.6% (2.153 mW idle against 24.941 mW at full load). With the group gates the idle power is about the same and the power at full load much lower, so the ratio rises: 11.0% in power-05 (1.765 mW against 16.089 mW, first sign-off try, extracted parasitics).
 

@@ -24,6 +24,22 @@ Why setup is 50.8 ps short after the first pass
 
 The worst paths end at the ``mop_a`` outputs (``mop_a[52]`` -50.8 ps, ``mop_a[63]`` -43.5, ``mop_a[56]`` -39.7, ``mop_a[55]`` -37.2 ps at SS). The path of ``mop_a[52]``, read on the first pass's database with the second pass's SS extraction, starts at ``u_stage_a.rd_half_q`` (clock at 776.0 ps) and goes through its select fan-out (``place11498``, ``place11497``, ``wire17154``, ``place11483``, 38 loads, 57.2 fF) to one NAND2x2 and OA21x2 of the output select, whose NAND stage takes 129.8 ps for a 0.7 fF load, so most of it is the wire from the fan-out tree. The output buffer ``place5568`` (BUFx24) then drives 41.3 fF to the port, which it reaches 70.1 ps later with a slew of 211.9 ps. The output external delay is 640 ps against a capture clock at 1,896.4 ps (``u_wb.vwb_pend_data[57]``, the register nearest the mean). The select gates stand at x = 111 um and the output buffer at (114.5, 90.2) um, 125 um from the pin on the east edge at x = 239.5 um; the select tree's last buffer stands at x = 144.5 um and ``rd_half_q`` at x = 56.7 um. In power-05 the output buffer of the same port stood at x = 126 um, and the ``mop_a`` outputs were the worst paths there too (-8.7 ps at ``mop_a[6]`` before the second pass, +6.4 ps worst after it). Over all 512 ``mop_a`` and ``mop_b`` ports, the driver of each stands a median of 54.8 um from its pin in power-05 and 53.4 um in rel-1.3, and at most 132.4 and 147.9 um (first-pass databases, Manhattan distance from the driver's output pin to the port's pin). So both layouts leave the output select of ``mop_a`` in the middle of the die, and how far it lands from the pins moves the outputs by tens of picoseconds from one placement to the next. The flow places the collector, write-back and drain registers under their pins but leaves that select to the placer. A fix at the cause would place the last gates before each ``mop_a`` port near its pin, as ``flow/collectors.tcl`` places the registers; it is not written.
 
+Why synthesis followed the paths
+--------------------------------
+
+A synthesis run from a second checkout of the same commit (``/tmp/othercheckout/apricot-x``) with the build folder's path made fixed wrote a netlist that differed from the project's checkout's again, in the same 15 buffers. Its Yosys log was the same line for line, apart from times and one ``cp`` of the constraints. The difference is in the netlist's ``src`` attributes: the front end writes each source file's resolved path, relative to the working folder, into every cell, so the attribute strings differ in length from one checkout to the next, and the choice of which buffer drives which copy followed them. Commit 077025b runs synthesis on copies of ``rtl/``, ``flow/``, ``constraints/`` and ``design.json`` under one fixed folder (``/tmp/apricot-synth/src``), writes through a link to the build folder, and runs ORFS under ``env -i`` with a fixed ``PATH``, ``HOME`` and thread count (4); ``flock`` keeps two syntheses from sharing the folder. Run from the project's checkout with a build folder at ``/var/cache/apricot/synthtest/a`` and from the second checkout with its own build folder, an empty ``HOME`` and one more environment variable, it wrote the same ``1_2_yosys.v`` (md5 137605aa) and the same ``1_synth.odb`` (md5 63d9058f). The later stages were not tried at two paths.
+
+The mop outputs: head rows beside their pins
+--------------------------------------------
+
+Commit ff0f754 places the 1,024 head-row registers of ``u_stage_a`` and ``u_stage_b`` (row 0 of both halves, whose 2:1 select on ``rd_half_q`` drives each ``mop_a`` or ``mop_b`` bit) and the 22 head info registers FIRM in the row nearest their pin on the east edge, at half density from the edge inward (``flow/collectors.tcl``). On the floorplan of the new synthesis they stand from x = 211.2 to 234.5 um, at most 28.5 um from their pins. The paths into the head rows had over 400 ps of setup slack at placement in power-05.
+
+rel-1.3b, a clone of ff0f754 with an empty build folder, reached the clock tree with setup at +8.3 ps after repair, but with the ``mop_b`` outputs at +0.6 ps in a probe with the tree and placement parasitics: the placer had left ``u_stage_b.rd_half_q`` at (74.5, 122.3) um beside the row counters, and its fan-out to the selects on the east edge took 225 ps through three buffers (``place11844`` at x = 117.9, ``place11834`` at 226.2, ``place11832`` at 234.1 um). The output buffer of ``mop_b[12]`` was a BUFx2 40 ps before the pin, where rel-1.3 had a BUFx24 at 125 um. Commit 03f0c99 moves both half selects after global placement to the centre of their selects, as ``flow/select_place.tcl`` already did for the vector head select: on rel-1.3b's global placement to (231.2, 105.5) and (229.3, 107.1) um, 536 and 522 loads. rel-1.3b's global route ended with no overflow after extra iterations and setup +1.4 ps after repair (worst ``u_wb.vwb_pend/D``), 143 hold buffers; its detailed route was stopped, since rel-1.3c replaced it.
+
+rel-1.3c, a clone of 03f0c99 with an empty build folder, 14 threads: the clock tree stage ended with setup +14.5 ps after repair and 1,611 hold buffers. The same probe gave the ``mop_a`` outputs +34.1 ps at worst (``mop_a[6]``), the ``mop_b`` outputs more, and ``mdr_ready`` +34.9 ps. Global route ended with no overflow after extra iterations; its repair started at -76.6 ps (the enable of the gate ``u_vec.g_entry[0].g_operand[1].u_data_gate``) and ended at +0.7 ps (``u_stage_a.rd_half_q/D``), with 243 hold buffers. Detailed route ended with 0 violations in 24 min 36 s (25.6 GB at its peak).
+
+On sign-off's extraction of the routed database, the first pass found setup at -0.3 ps and hold at -18.6 ps (rel-1.3: -61.9 and -12.9 ps). It moved 18 leaf buffers of port registers up the tree (the latest 69.9 ps after the mean, ``u_iss.vq_entry[1][40]``), gave no gate a driver, resized 12 cells and inserted 355 hold buffers: 376 cells changed and 746 nets routed globally again.
+
 What is open
 ------------
 
