@@ -230,8 +230,11 @@ ECO2_REPEATER := BUFx4f_ASAP7_75t_R
 # at 334.8 ps at FF, so the margin is 15%.
 ECO2_SLEW_MARGIN := 15
 # Register clock pins over this slew at SS (ps) have their leaf split; the
-# limit is 60 ps at TT, and power-05's pins were 3 to 6% slower at SS.
-ECO2_CLOCK_SLEW := 55
+# limit is 60 ps at TT, and power-05's pins were 3 to 6% slower at SS. In
+# rel-1.3c the collector pins were 4% slower at SS (68.6 against 66.0 ps),
+# and a split at 55 ps took in the leaf of u_vec.vec_head (55.6 ps at SS,
+# 50.1 at TT), moved its clock and cost the vop_src outputs 41 ps.
+ECO2_CLOCK_SLEW := 58
 # A split leaf is cut until each group's bounding box is at most this
 # half-perimeter (um): power-05's leaves of 22 loads within 36 um were
 # under the limit at sign-off, one of 4 loads over 83 um was not.

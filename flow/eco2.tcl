@@ -211,17 +211,24 @@ puts "eco2: $repeaters repeaters"
 # register clock pin over ECO_CLOCK_SLEW ps at SS is split by position:
 # its loads are cut at the median along the longer side of their bounding
 # box, again and again, until every group's bounding box is at most
-# ECO_CLOCK_SPAN um in half-perimeter. The leaf buffer keeps the group
-# whose centre is nearest to it; each other group gets a BUFx24 beside
-# the leaf buffer, driven from the leaf buffer's input, so that the tree
-# net above keeps the wire and the arrival that the tree gave it and each
-# group's wire has a driver of its own. In power-05 one split in two by
-# distance from the leaf buffer left a leaf of 9 loads over 100 um (its
-# far loads lay on both sides of the buffer) at 62.6 ps; one cut at the
-# median left 4 of them over 83 um. With the new buffers at their groups'
-# centres, the tree net above clknet_leaf_12_gclk_regs reached out to a
-# lone register 111 um away with 19 loads, and sign-off found an output
-# path from a register of that leaf 1 ps short of setup at SS.
+# ECO_CLOCK_SPAN um in half-perimeter. Each group gets a BUFx24 at its
+# centre, driven from the leaf net, and the leaf buffer then drives only
+# these buffers: every register of the leaf gets a short wire from a
+# driver of its own, one buffer later than before.
+# In power-05 one split in two by distance from the leaf buffer left a
+# leaf of 9 loads over 100 um (its far loads lay on both sides of the
+# buffer) at 62.6 ps; one cut at the median left 4 of them over 83 um.
+# With the new buffers at their groups' centres and driven from the tree
+# net above, that net reached out to a lone register 111 um away with 19
+# loads, and sign-off found an output path from a register of that leaf
+# 1 ps short of setup at SS. With them beside the leaf buffer instead
+# (rel-1.3c), each group's wire still ran from the leaf buffer to the
+# group, and 8 collector clock pins stayed over the limit at TT (61.3 ps
+# at worst), while the collector leaves that lost half their loads
+# clocked their registers up to 60.2 ps before the mean, over the port
+# skew limit of 58.8 ps. The collector leaves are the early ones (20 to
+# 62 ps before the mean at SS in rel-1.3c), so the extra buffer moves
+# them toward the mean.
 proc eco2_box {points} {
   set xs [lsort -integer [lmap p $points {lindex $p 0}]]
   set ys [lsort -integer [lmap p $points {lindex $p 1}]]
@@ -283,55 +290,31 @@ dict for {name net} $leaves {
     puts "eco2: clock leaf $name over [set ::env(ECO_CLOCK_SLEW)] ps is not driven by a tree buffer with two loads or more; not split"
     continue
   }
-  set input_net [[[$driver getInst] findITerm A] getNet]
-  lassign [$driver getAvgXY] ok dx dy
   set points {}
   foreach iterm $loads {
     lassign [$iterm getAvgXY] ok x y
     lappend points [list $x $y $iterm]
   }
   set groups [eco2_cut $points $span_limit]
-  if {[llength $groups] < 2} {
-    puts "eco2: clock leaf $name over [set ::env(ECO_CLOCK_SLEW)] ps spans no more than [set ::env(ECO_CLOCK_SPAN)] um; not split"
-    continue
-  }
-  # the group nearest the leaf buffer stays on it
-  set nearest -1
-  set best {}
-  set index 0
   foreach group $groups {
-    lassign [eco2_centre $group] cx cy
-    set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
-    if {$best eq {} || $distance < $best} {
-      set best $distance
-      set nearest $index
-    }
-    incr index
-  }
-  set index 0
-  foreach group $groups {
-    if {$index == $nearest} {
-      incr index
-      continue
-    }
-    incr index
     set buffer [odb::dbInst_create $block $mouth_master "eco2_clock_split_$splits"]
     set new_net [odb::dbNet_create $block "eco2_clock_split_$splits"]
     $new_net setSigType CLOCK
-    [$buffer findITerm A] connect $input_net
-    [$buffer findITerm Y] connect $new_net
     foreach p $group {
       set iterm [lindex $p 2]
       $iterm disconnect
       $iterm connect $new_net
     }
-    $buffer setLocation {*}[[$driver getInst] getLocation]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+    lassign [eco2_centre $group] cx cy
+    $buffer setLocation $cx $cy
     $buffer setPlacementStatus PLACED
     lassign [eco2_box $group] width height
-    puts "eco2: clock leaf $name: [llength $group] of [llength $loads] loads to eco2_clock_split_$splits, [format %.1f [expr {($width + $height) / double($dbu)}]] um half-perimeter"
+    puts "eco2: clock leaf $name: [llength $group] of [llength $loads] loads to eco2_clock_split_$splits at ([format %.1f [expr {$cx / double($dbu)}]], [format %.1f [expr {$cy / double($dbu)}]]) um, [format %.1f [expr {($width + $height) / double($dbu)}]] um half-perimeter"
     incr splits
   }
-  lappend split_nets $net $input_net
+  lappend split_nets $net
   incr split_leaves
 }
 puts "eco2: $split_leaves clock leaves split by $splits buffers"
