@@ -38,7 +38,22 @@ rel-1.3b, a clone of ff0f754 with an empty build folder, reached the clock tree 
 
 rel-1.3c, a clone of 03f0c99 with an empty build folder, 14 threads: the clock tree stage ended with setup +14.5 ps after repair and 1,611 hold buffers. The same probe gave the ``mop_a`` outputs +34.1 ps at worst (``mop_a[6]``), the ``mop_b`` outputs more, and ``mdr_ready`` +34.9 ps. Global route ended with no overflow after extra iterations; its repair started at -76.6 ps (the enable of the gate ``u_vec.g_entry[0].g_operand[1].u_data_gate``) and ended at +0.7 ps (``u_stage_a.rd_half_q/D``), with 243 hold buffers. Detailed route ended with 0 violations in 24 min 36 s (25.6 GB at its peak).
 
-On sign-off's extraction of the routed database, the first pass found setup at -0.3 ps and hold at -18.6 ps (rel-1.3: -61.9 and -12.9 ps). It moved 18 leaf buffers of port registers up the tree (the latest 69.9 ps after the mean, ``u_iss.vq_entry[1][40]``), gave no gate a driver, resized 12 cells and inserted 355 hold buffers: 376 cells changed and 746 nets routed globally again.
+On sign-off's extraction of the routed database, the first pass found setup at -0.3 ps and hold at -18.6 ps (rel-1.3: -61.9 and -12.9 ps). It moved 18 leaf buffers of port registers up the tree (the latest 69.9 ps after the mean, ``u_iss.vq_entry[1][40]``), gave no gate a driver, resized 12 cells and inserted 355 hold buffers: 376 cells changed and 746 nets routed globally again. Its detailed route ended with 0 violations, and every signal and clock net of two pins or more had a wire (28.0 min for the pass, 27.9 GB).
+
+On sign-off's extraction of the first pass's database, the second pass found hold at -5.0 ps, setup at +6.0 ps and 23 pins over the slew limit. It made 2 threshold-voltage swaps (``_35034_`` NAND2x1 and ``place11877`` BUFx6f, both to SLVT), 19 repeaters (nine scan_out ports within the margin and under the limit got none), split 18 clock leaves by 19 buffers (16 of them leaves of the collector slots' gated clocks with 43 or 44 loads, each cut into two groups of 26 to 30 um half-perimeter), and inserted 25 hold buffers; its own timing after the repair, with the new nets unrouted, was hold +5.5 ps and setup +31.5 ps. The detailed route made again from the guides ended with 0 violations, and every net had a wire (27.4 min, 28.0 GB).
+
+First sign-off of rel-1.3c
+--------------------------
+
+``make views-commit`` wrote the views, which were committed in the clone, and ``make signoff SIGNOFF_FLAGS=--record`` printed ``SIGNOFF FAIL apricot (not signed off): 27 passed; failed: slack, clocks``, with the own checks 6 of 6. The three misses all come from the second pass's leaf splits:
+
+- ``output_setup/func/SS``: -41.1 ps, ``u_vec.vec_head`` to ``vop_src1[125]``, 23 of 1,341 endpoints. The leaf ``clknet_leaf_15_gclk_regs`` clocks ``u_vec.vec_head`` and both ``rd_half_q``, which ``flow/select_place.tcl`` had moved apart, and its buffer stood between them; ``vec_head``'s pin was at 55.6 ps at SS (50.1 ps at TT, under the limit), over the pass's threshold of 55 ps, so the leaf was split. The pass's hold repair then ran with the split nets unrouted and put an HB4xp67 (135.8 ps) on the output path of ``vop_src1[125]``, which had not missed hold before the pass.
+- ``slew/func/TT`` and ``slew/shift/TT``: 61.3 ps at ``u_vec.data_q[170]/CLK``, 8 of 6,858 pins over 60 ps. Before the pass, the collector leaves of 42 to 44 loads, which run along the four rows of their slot, had pins at up to 66.0 ps at TT (68.6 ps at SS). Split in two, each new group was driven by a BUFx24 beside the leaf buffer, so ``eco2_clock_split_5`` at (144.2, 150.9) um still drove 22 loads from x = 150.0 to 179.5 um.
+- ``port_skew/func/SS/clk``: 59.95 ps against 58.8, ``u_vec.data_q[382]/CLK`` before the mean, 13 of 3,361 port registers over. The collector leaves clock their registers 20 to 62 ps before the mean at SS; a leaf that lost half its loads to a split got faster, and ``data_q[382]`` moved from 57.3 to 60.2 ps before the mean (probe on both databases with sign-off's SS extraction).
+
+Power on that database (``make check-idle-power`` within the own checks, as the baseline was measured): sustained 14.555 mW of standard cells (sequential 3.918, combinational 6.543, clock network 4.094, leakage 0.048), 41.6% below 24.941 mW; idle 1.711 mW, 11.8%.
+
+Commit d697117 changes the split: every group of a split leaf gets a BUFx24 at its centre, driven from the leaf net, so the leaf buffer drives only those buffers, each register gets a short wire, and the early collector leaves move one buffer later; and the threshold is 58 ps at SS, which leaves the ``vec_head`` leaf alone and takes in every collector leaf with a pin over 60 ps at TT (the collector pins were 4% slower at SS). The clone took the commit, and ``make views-commit`` made the second pass again from the first pass's database.
 
 What is open
 ------------
