@@ -55,10 +55,29 @@ Power on that database (``make check-idle-power`` within the own checks, as the 
 
 Commit d697117 changes the split: every group of a split leaf gets a BUFx24 at its centre, driven from the leaf net, so the leaf buffer drives only those buffers, each register gets a short wire, and the early collector leaves move one buffer later; and the threshold is 58 ps at SS, which leaves the ``vec_head`` leaf alone and takes in every collector leaf with a pin over 60 ps at TT (the collector pins were 4% slower at SS). The clone took the commit, and ``make views-commit`` made the second pass again from the first pass's database.
 
+Second sign-off of rel-1.3c
+---------------------------
+
+The second pass of d697117, on the same first-pass database and sign-off extraction, split the 15 collector leaves with a pin over 58 ps at SS into 30 groups of 21 or 22 loads (25.4 to 29.8 um half-perimeter), each with a BUFx24 at its centre driven from the leaf net, made the same 2 threshold-voltage swaps and 19 repeaters, and inserted 25 hold buffers; its own timing after the repair, with the new nets unrouted, was hold +7.6 ps and setup +14.3 ps, and its detailed route ended with 0 violations with every net wired. ``make views-commit`` wrote the views, which were committed in the clone (222a06d), and ``make signoff SIGNOFF_FLAGS=--record`` printed ``SIGNOFF FAIL apricot (not signed off): 27 passed; failed: slack, clocks``, with the own checks 6 of 6:
+
+- ``clocks``: the clock slew check now passes at every corner in both modes; ``port_skew/func/SS/clk`` fails at 59.95 ps against 58.8, ``u_vec.data_q[806]/CLK`` at 495.6 ps against a mean of 555.5 ps, 3 of 3,361 port registers over. These are collector registers on leaves that were not split (pins under 58 ps at SS), which the tree clocks early; neither pass moves an early leaf.
+- ``slack``: ``output_setup/func/SS`` -1.7 ps, ``u_stage_a.rd_half_q`` to ``mop_a[6]``, 1 of 1,341 endpoints. The half select now stands at the centre of its selects, but its fan-out still passes five buffers (``place11877`` to ``wire16527``, 189 ps) before the select of bit 6; the output buffer is a BUFx2 beside the pin. Hold passes (+1.0 ps worst).
+- Everything else passes: equivalence, gate-level simulation, bench, coverage, LVS, DRC (sampled windows), IR, electrical, routing, ``rebuilt`` (6 of 6, the committed views equal the build's).
+
+The layout of that database is ``doc/images/rel-1.3c_routed.png``, drawn by ``scripts/gds_picture.py`` (the command of ``make picture-routed``) from the second pass's GDS; the dense column along the east edge is the head rows and their selects.
+
+Power on that database (``make check-idle-power``): sustained 14.531 mW of standard cells (sequential 3.918, combinational 6.526, clock network 4.087, leakage 0.048), 41.7% below the baseline's 24.941 mW; idle 1.709 mW, 11.8% (limit 15%). SLVT 4.0% of 36,475 cells, cell area 5,616.7 um2.
+
+What was run and what was not
+-----------------------------
+
+- rel-1.3c began from a clean checkout of 03f0c99 with an empty build folder; every stage through the first pass was built there once. The second pass, the views and sign-off ran twice in that folder, the second time after the clone took d697117 (a change to the second pass alone), so the signed-off candidate was not built in one run from an empty folder.
+- The commits of the views in the clone (ce281cd, 222a06d) stay in the clone: release 1.3 is not made, and the project's views and ``runs/signoff.csv`` stay release 1.2's.
+- ``make handoff-figures`` and ``make power-breakdown`` were not run on rel-1.3c.
+
 What is open
 ------------
 
-- Release 1.3 is not made. The rebuild's layout fails setup on the ``mop_a`` outputs by 46.8 ps at SS after the second pass's swaps; power-05's layout, built from the same commit's stages in the project's checkout, failed its third sign-off try on ``mop_a[7]`` by 1 ps. The next change is at the cause: place the output select of ``mop_a`` near its pins, then a rebuild from a clean checkout with an empty build folder.
-- Synthesis writes a different netlist for each path of the build folder (a different assignment of the 15 buffers of ``u_vec.head_sel_q[0]``), and the same one for the same path. Until the step that reads the path is found, or synthesis runs under one fixed path, a rebuild in a checkout at another path need not give the committed views, and the release's ``rebuilt`` check can fail on it.
-- The second pass's fixes for the resized buffer and the port net were run only as far as its repeater step on this rebuild's database (1ee2b51 in a session that ends after that step: the port's net is skipped and the step places 27 repeaters); the full pass and its route did not run with them.
+- Release 1.3 is not made: rel-1.3c misses sign-off by 1.7 ps of output setup on ``mop_a[6]`` and by 1.15 ps of port skew on three collector registers. The next changes, neither written: the second pass moves a port register's leaf that is more than a limit before the mean one buffer later (the split of d697117 does this for the leaves it splits), and its setup step sizes the half select's fan-out or swaps it to SLVT with the margin of sign-off's miss. Then both passes and sign-off, from a clean checkout with an empty build folder.
+- The synthesis is now the same from any checkout and build folder (077025b); the later stages were not tried at two paths.
 - Two detailed routes side by side need about 53 GB, more than the machine's 47 GB: one second pass was killed for memory (``runs/power-05.rst``). Runs of detailed routing or a repair pass go one at a time.

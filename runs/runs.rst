@@ -306,3 +306,23 @@ Every run is at 850 MHz (1.176 ns), slow corner (SS), ``func`` mode, with the fl
      - 0 router violations after the first pass
      -
      - ``release-1.3.rst``
+   * - rel-1.3b
+     - ff0f754
+     - head rows beside their mop_ pins, from a clean checkout with an empty build folder; stopped in detailed route
+     - +1.4 after global-route repair (mop_b outputs +0.6 at the tree)
+     -
+     - met after repair (143 buffers)
+     - 0
+     -
+     -
+     - ``release-1.3.rst``
+   * - rel-1.3c
+     - 03f0c99, second pass d697117
+     - half selects at their selects' centre; both passes, views and sign-off twice in the same build folder; SIGNOFF FAIL on slack and clocks
+     - -1.7 (sign-off, ``mop_a[6]``)
+     -
+     - +1.0 (sign-off)
+     - 0
+     - 0 router violations after each pass; sign-off DRC passes
+     - 5,616.7
+     - ``release-1.3.rst``

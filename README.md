@@ -17,7 +17,7 @@ The design of release 1.2 (commit 2b933cc) is **signed off** at 850 MHz, and 1.2
 
 with nothing pending. `signoff run signoff/apricot.toml --release` on the same build printed "SIGNOFF PASS apricot: 30 passed; not applicable: frozen, antenna, levels, faults". `runs/release-1.2.rst` records the run with its time by step, and `runs/signoff.csv` holds its figures, which equal release 1.1's.
 
-Group clock gates for the registers that hold their value in most cycles are the power recovery of release 1.3 (`runs/power-01.rst` to `runs/power-05.rst`, `runs/release-1.3.rst`). They are on the main line since commit 9e4938a, so its head is not the signed-off design: release 1.2 is built from its own commit, 2b933cc. power-05 is the first layout of the gated design built from the main line with every part back; global route cleared its overflow and detailed routing ended with 0 violations. Its second sign-off try failed on one register clock pin (62.6 ps against the 60 ps clock slew limit at TT); on that database the sustained standard-cell power is 16.134 mW against eco-05b's 24.941 mW, 35.3% lower, with an idle ratio of 10.9% (`make check-idle-power`, measured as the baseline was). With clock leaves split by position (commit 6877208) its third try passed the clock check (57.96 ps worst) and failed on one output, `mop_a[7]`, 1 ps short of setup at SS (and on the `record` check, which compares with release 1.2's figures). Release 1.3 is not made: its rebuild from a clean checkout with an empty build folder (rel-1.3, `runs/release-1.3.rst`) gave a netlist whose buffers of one merged register are assigned differently, so a different layout, and after its first pass the `mop_a` outputs are 50.8 ps short of setup at SS (46.8 ps in the second pass's own timing after its threshold-voltage swaps): the output select of `mop_a[52]` and its buffer stand in the middle of the die, 125 um from the pin, and power-05 had the same outputs as its worst paths. The next change is to place that select near the pins. The rebuild also found faults in both repair passes, fixed in commits 386594d (an unrouted net after the first pass), 0c3c08a (a resized cell in the second) and 1ee2b51 (a port net in the second). The integration notes, the committed views and `runs/signoff.csv` stay those of release 1.2.
+Group clock gates for the registers that hold their value in most cycles are the power recovery of release 1.3 (`runs/power-01.rst` to `runs/power-05.rst`, `runs/release-1.3.rst`). They are on the main line since commit 9e4938a, so its head is not the signed-off design: release 1.2 is built from its own commit, 2b933cc. Release 1.3 is not made. Its latest candidate, rel-1.3c, was built from a clean checkout of 03f0c99 with an empty build folder, with synthesis made independent of the checkout's and build folder's paths (077025b), the head rows of the matrix staging buffers placed beside their `mop_` pins (ff0f754) and their half selects at the centre of their selects (03f0c99); its second repair pass and sign-off ran a second time in the same folder after the pass's clock-leaf split was changed (d697117). That sign-off printed SIGNOFF FAIL, 27 passed, with the own checks 6 of 6: output setup misses by 1.7 ps at SS (`u_stage_a.rd_half_q` to `mop_a[6]`) and port skew by 1.15 ps (59.95 ps against 58.8, three early collector registers); the clock slew check, equivalence, gate-level simulation, LVS, IR and the rest pass. On that database the sustained standard-cell power is 14.531 mW against eco-05b's 24.941 mW, 41.7% lower, with an idle ratio of 11.8% (`make check-idle-power`, measured as the baseline was). The integration notes, the committed views and `runs/signoff.csv` stay those of release 1.2.
 
 The floorplan check lists one known miss: the starting utilization falls to 43.8% inside the fixed outline (target 46%), because the hold multiplexers are gone (`flow/floorplan_misses.txt`). It needs a decision on the outline or on the figure. The netlist is also far under the planned size: 28,849 synthesized cells at STAGE_DEPTH 3, which release 1.3 keeps fixed, against about 48,000 planned.
 
@@ -40,7 +40,7 @@ The floorplan check lists one known miss: the starting utilization falls to 43.8
 | routing on M1 to M7, power on M8 and M9 | sign-off routing check passes (no signal above M7, no router marker, no open or short) | eco-05b, 3cfa65b |
 | static IR drop within 3% per rail, 18.9 mV at the slow corner's 0.63 V | 9.9 mV, 1.57% of 0.63 V (the sign-off report's 1.42% is of the typical corner's 0.70 V), which leaves 9.0 mV to the compute unit | eco-05b, 3cfa65b |
 | idle standard-cell power at most 15% of full load | 8.6% (2.153 mW idle against 24.941 mW sustained, routed netlist with extracted parasitics, `make check-idle-power`) | eco-05b, 3cfa65b |
-| sustained standard-cell power at least 15% below 24.941 mW (the power recovery's target) | 16.134 mW, 35.3% lower, idle 10.9%, on a layout that sign-off does not pass (second try: one clock pin 2.6 ps over the clock slew limit; third try: `mop_a[7]` 1 ps short of setup, `runs/power-05.rst`) | power-05, 63ec2ed |
+| sustained standard-cell power at least 15% below 24.941 mW (the power recovery's target) | 14.531 mW, 41.7% lower, idle 11.8%, on a layout that sign-off does not pass (output setup -1.7 ps on `mop_a[6]`, port skew 59.95 ps against 58.8, `runs/release-1.3.rst`) | rel-1.3c, 03f0c99 with the second pass of d697117 |
 | slew at most 320 ps | no pin over in either mode at any corner | eco-05b, 3cfa65b |
 | no control output unknown after reset (four-state) | passes on the routed netlist (`make check-xprop`) | eco-05b, 3cfa65b |
 | sign-off (`signoff run signoff/apricot.toml`) | SIGNOFF PASS: 29 checks pass, nothing pending | eco-05b, 3cfa65b (rebuilt and signed off from 7a9b8cb, release 1.2) |
