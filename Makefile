@@ -12,51 +12,19 @@ include flow/threads.mk
 PYTHON_EXE ?= python3
 
 # The platform sets DONT_USE_CELLS itself, so the list is given here.
-# DFFHQx4 has no scan twin. Of the platform's barred *xp* cells, the delay
-# cells HB1xp67 to HB4xp67 are left free for hold repair: with the group
-# clock gates, hold buffers on the input ports drew 0.944 mW of the idle
-# power (runs/power-03.rst), and a delay cell does with one cell what
-# took several buffers.
-DONT_USE_CELLS := *x1p*_ASAP7* A*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* \
-  X*xp*_ASAP7* HAxp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# DFFHQx4 has no scan twin.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-# Synthesis and placement took the delay cells as buffers when they were
-# free (2,693 HB1xp67 in synthesis, 1,969 HB3xp67 port buffers in
-# power-04), so they are barred up to placement and freed from the clock
-# tree stage on, where hold repair places them.
-EARLY_DONT_USE_CELLS := $(DONT_USE_CELLS) HB*xp67_ASAP7*
-EARLY_STAGES := synth floorplan global_place place
-
-ORFS_BASE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
-  NUM_CORES=$(NUM_CORES)
-ORFS := $(ORFS_BASE) DONT_USE_CELLS='$(DONT_USE_CELLS)'
-ORFS_EARLY := $(ORFS_BASE) DONT_USE_CELLS='$(EARLY_DONT_USE_CELLS)'
-
-# Synthesis wrote a different netlist for each path of the build folder
-# and of the checkout, and the same one for the same paths
-# (runs/release-1.3.rst): the Yosys log was the same line for line, but
-# the buffers of u_vec.head_sel_q[0] drove each other's copies. The
-# source paths stand in every cell's src attribute, and the front end
-# resolves links, so synthesis reads copies of its inputs under one fixed
-# folder, writes through a link to this build's folder, and runs with a
-# fixed environment and thread count. One synthesis at a time holds the
-# folder.
-SYNTH_HOME := /tmp/apricot-synth
-SYNTH_CORES := 4
-ORFS_SYNTH = mkdir -p $(SYNTH_HOME) && flock $(SYNTH_HOME).lock sh -c 'cd $(SYNTH_HOME) && rm -rf src home work && \
-  mkdir src home && cp -r $(CURDIR)/rtl $(CURDIR)/flow $(CURDIR)/constraints $(CURDIR)/design.json src/ && \
-  ln -s $(WORK_HOME) work && \
-  exec env -i PATH=/usr/local/bin:/usr/bin:/bin HOME=$(SYNTH_HOME)/home PYTHON_EXE=/usr/bin/python3 FLOW_HOME=$(FLOW_HOME) \
-  make --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SYNTH_HOME)/src/flow/config.mk \
-  WORK_HOME=$(SYNTH_HOME)/work NUM_CORES=$(SYNTH_CORES) DONT_USE_CELLS="$(EARLY_DONT_USE_CELLS)" $$0 "$$@"'
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 # stage inputs
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SETTINGS := flow/setup.tcl
 SYNTH_INPUTS := $(RTL) $(SETTINGS) flow/registers.tcl $(STAMPS)/clock_period
 FLOORPLAN_INPUTS := $(STAMPS)/synth $(SETTINGS) \
-  flow/io.tcl flow/scan_swap.tcl flow/macros.tcl flow/floorplan.tcl flow/pdn.tcl flow/collectors.tcl
+  flow/io.tcl flow/scan_swap.tcl flow/macros.tcl flow/floorplan.tcl flow/pdn.tcl
 GLOBAL_PLACE_INPUTS := $(STAMPS)/floorplan $(SETTINGS) flow/select_place.tcl flow/scan_stitch.tcl constraints/func.sdc
 PLACE_INPUTS := $(STAMPS)/global_place $(SETTINGS) flow/supplies.tcl
 CTS_INPUTS := $(STAMPS)/place $(SETTINGS) flow/cts_prepare.tcl flow/cts.tcl constraints/func.sdc
@@ -81,12 +49,12 @@ SECTION_AFTER_final := end
 
 define run_stage
 	@mkdir -p $(STAMPS) $(LOGS)
-	@hash=$$( (echo '$(TOOLS) $(DONT_USE_CELLS) $(EARLY_DONT_USE_CELLS) $(STAGE_DEPTH) $(NUM_CORES)'; $(call settings_before,$(SECTION_AFTER_$(1))); cat $(2)) | sha256sum | cut -c1-32); \
+	@hash=$$( (echo '$(TOOLS) $(DONT_USE_CELLS) $(STAGE_DEPTH) $(NUM_CORES)'; $(call settings_before,$(SECTION_AFTER_$(1))); cat $(2)) | sha256sum | cut -c1-32); \
 	if [ -f $(3) ] && [ "$$hash" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
 	  echo "$(1): inputs unchanged, $(3) kept"; \
 	else \
 	  rm -f $(STAMPS)/$(1); \
-	  $(call timed,$(1)) $(if $(filter synth,$(1)),$(ORFS_SYNTH),$(if $(filter $(EARLY_STAGES),$(1)),$(ORFS_EARLY),$(ORFS))) $(4) && echo $$hash > $(STAMPS)/$(1); \
+	  $(call timed,$(1)) $(ORFS) $(4) && echo $$hash > $(STAMPS)/$(1); \
 	fi
 	@test -f $(STAMPS)/$(1)
 endef
@@ -154,12 +122,7 @@ test-check-floorplan: $(PLACE_STAGE)
 	  echo "check_floorplan passed a bad input (build/check-floorplan/bad_input.log)"; exit 1; \
 	fi
 	@grep FAIL build/check-floorplan/bad_input.log
-	@if CHECK_MISSES=tests/cases/bad_floorplan_misses.txt $(call CHECK,$(RESULTS)/$(CHECK_DB).odb,$(WORK_HOME)/scan_chains.txt,flow/config.mk) \
-	  > build/check-floorplan/bad_misses.log 2>&1; then \
-	  echo "check_floorplan passed a stale list of misses (build/check-floorplan/bad_misses.log)"; exit 1; \
-	fi
-	@grep 'names no item' build/check-floorplan/bad_misses.log
-	@echo "check_floorplan failed on the bad inputs, as it must"
+	@echo "check_floorplan failed on the bad input, as it must"
 
 # check_setup is run once on constraints that name a missing flop.
 test-check-setup: global_place
@@ -198,7 +161,7 @@ ECO_SKEW_LIMIT := 50
 
 eco: gds
 	@mkdir -p $(ECO_RESULTS) $(STAMPS)
-	@hash=$$( (echo '$(TOOLS) $(NUM_CORES) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_SKEW_LIMIT)'; cat $(STAMPS)/final flow/eco.tcl flow/eco_slew.tcl flow/eco_routed.tcl flow/net_names.tcl constraints/func.sdc) | sha256sum | cut -c1-32); \
+	@hash=$$( (echo '$(TOOLS) $(NUM_CORES) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_SKEW_LIMIT)'; cat $(STAMPS)/final flow/eco.tcl flow/net_names.tcl constraints/func.sdc) | sha256sum | cut -c1-32); \
 	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$hash" = "$$(cat $(STAMPS)/eco 2>/dev/null)" ]; then \
 	  echo "eco: inputs unchanged, $(ECO_RESULTS)/6_final.gds kept"; \
 	else \
@@ -225,24 +188,12 @@ ECO2_EXTRACT := build/signoff-eco
 ECO2_REPEATER := BUFx4f_ASAP7_75t_R
 # Nets with a pin within this share of the slew limit (%) get a repeater,
 # as the first pass repairs slew with a 10% margin; the detailed route
-# made again moved pins' slew by up to 13 ps in eco-05a. In power-05 the
-# pass gave no repeater to a net of 104 loads that its own route then left
-# at 334.8 ps at FF, so the margin is 15%.
-ECO2_SLEW_MARGIN := 15
-# Register clock pins over this slew at SS (ps) have their leaf split; the
-# limit is 60 ps at TT, and power-05's pins were 3 to 6% slower at SS. In
-# rel-1.3c the collector pins were 4% slower at SS (68.6 against 66.0 ps),
-# and a split at 55 ps took in the leaf of u_vec.vec_head (55.6 ps at SS,
-# 50.1 at TT), moved its clock and cost the vop_src outputs 41 ps.
-ECO2_CLOCK_SLEW := 58
-# A split leaf is cut until each group's bounding box is at most this
-# half-perimeter (um): power-05's leaves of 22 loads within 36 um were
-# under the limit at sign-off, one of 4 loads over 83 um was not.
-ECO2_CLOCK_SPAN := 40
+# made again moved pins' slew by up to 13 ps in eco-05a.
+ECO2_SLEW_MARGIN := 10
 
 eco2: eco
 	@mkdir -p $(ECO2_RESULTS) $(STAMPS)
-	@hash=$$( (echo '$(TOOLS) $(NUM_CORES) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO2_REPEATER) $(ECO2_SLEW_MARGIN) $(ECO2_CLOCK_SLEW) $(ECO2_CLOCK_SPAN)'; cat $(STAMPS)/eco flow/eco2.tcl flow/eco_slew.tcl flow/eco_routed.tcl flow/eco_route.tcl flow/eco_reference.tcl flow/net_names.tcl constraints/func.sdc) | sha256sum | cut -c1-32); \
+	@hash=$$( (echo '$(TOOLS) $(NUM_CORES) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO2_REPEATER) $(ECO2_SLEW_MARGIN)'; cat $(STAMPS)/eco flow/eco2.tcl flow/eco_route.tcl flow/eco_reference.tcl flow/net_names.tcl constraints/func.sdc) | sha256sum | cut -c1-32); \
 	if [ -f $(ECO2_RESULTS)/6_final.gds ] && [ "$$hash" = "$$(cat $(STAMPS)/eco2 2>/dev/null)" ]; then \
 	  echo "eco2: inputs unchanged, $(ECO2_RESULTS)/6_final.gds kept"; \
 	else \
@@ -251,7 +202,7 @@ eco2: eco
 	  $(call timed,eco2) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco2.tcl RUN_LOG_NAME_STEM=eco2 \
 	    ECO_ODB=$(ECO_RESULTS)/6_final.odb ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_OUT=$(ECO2_RESULTS) \
 	    ECO_SPEF_SLOW=$(CURDIR)/$(ECO2_EXTRACT)/parasitics/SS.spef ECO_SPEF_FAST=$(CURDIR)/$(ECO2_EXTRACT)/parasitics/FF.spef \
-	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_REPEATER=$(ECO2_REPEATER) ECO_SLEW_MARGIN=$(ECO2_SLEW_MARGIN) ECO_CLOCK_SLEW=$(ECO2_CLOCK_SLEW) ECO_CLOCK_SPAN=$(ECO2_CLOCK_SPAN) && \
+	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_REPEATER=$(ECO2_REPEATER) ECO_SLEW_MARGIN=$(ECO2_SLEW_MARGIN) && \
 	  cp $(RESULTS)/6_final.sdc $(ECO2_RESULTS)/6_1_fill.sdc && \
 	  cp $(RESULTS)/6_final.sdc $(ECO2_RESULTS)/6_final.sdc && \
 	  $(call timed,eco2-final) $(ORFS) FLOW_VARIANT=eco2 do-6_report do-gds PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/net_names.tcl && \

@@ -3,7 +3,7 @@ Integration notes
 
 Apricot-OSU is the hard block ``apricot``, which the compute unit places once in every 8-lane slice, 1,280 copies in all. The block is a rectangle of 239.76 x 159.84 um that holds the eight register-file macros, and it is closed as one flat level in ASAP7. Its ports work on ``clk`` at 850 MHz, except the configuration ring, which works on ``ring_clk``. The ports and their behavior are defined in the Interface document and the design in the Specification. The sign-off status of the block is given in the Status section of the README.
 
-Each figure below that depends on a layout run is given in a table with the run named beside it. The figures are those of eco-05b, the signed-off layout of release 1.2 (commit 2b933cc) from which the committed views come: route-04's layout (commit b626778) repaired on the routed database in two passes (commits 703dc37 and 3cfa65b). Release 1.2 rebuilds it from an empty build folder at commit 7a9b8cb and signs it off there, with the same figures as release 1.1 (commit 0b29c7c). A row that names route-04 gives a figure that was not measured again on eco-05b.
+Each figure below that depends on a layout run is given in a table with the run named beside it. The figures are those of eco-05b, the signed-off layout of release 1.2 from which the committed views come: route-04's layout (commit b626778) repaired on the routed database in two passes (commits 703dc37 and 3cfa65b). Release 1.2 rebuilds it from an empty build folder at commit 7a9b8cb and signs it off there, with the same figures as release 1.1 (commit 0b29c7c). A row that names route-04 gives a figure that was not measured again on eco-05b.
 
 Outline and pins
 ----------------

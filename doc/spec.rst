@@ -211,7 +211,7 @@ Order is defined by acceptance at the ports (Interface, section Ordering). A wri
 Datapath clock gate
 -------------------
 
-The datapath clock is gated at its root by a ``cg_cell`` in ``clk_ctrl`` placed next to the ``clk`` pin on the west edge. When the root gate is closed only ``iss_ctrl``, ``bank_arb``, ``cfg_sync``, ``clk_ctrl`` and the ring keep a clock. Below the root gate, 24 group gates clock the register groups that hold their value in most cycles (Group clock gates, below).
+The datapath clock is gated once, by a ``cg_cell`` in ``clk_ctrl`` placed next to the ``clk`` pin on the west edge. When the gate is closed only ``iss_ctrl``, ``bank_arb``, ``cfg_sync``, ``clk_ctrl`` and the ring keep a clock.
 
 The enable is ``hold_q``, one free-running register in ``clk_ctrl`` placed beside the gate, which takes the OR of these terms every cycle:
 
@@ -230,35 +230,7 @@ The plan had ``iss_valid`` reach the gate directly, one OR level from the pin. B
 
 ``clk_ctrl`` asserts that a write-back handshake or a non-empty issue queue implies the enable.
 
-Group clock gates
-~~~~~~~~~~~~~~~~~
-
-In the workload run's sustained window most registers of the staging buffers, the collector entries, the bank write data and the write-back entries keep their value in most cycles, yet with one gate they were clocked in every enabled cycle, and the clock network and the registers drew 63% of the sustained standard-cell power (runs/power-01.rst). Each of these groups therefore has a ``cg_cell`` of its own below the root gate, 24 in all, which covers 6,164 of the 6,858 registers:
-
-.. list-table::
-   :header-rows: 1
-
-   * - gates
-     - registers
-     - enable
-   * - 12, one for each row of each half of the two staging buffers (``mat_stage``, ``u_row_gate``)
-     - the row's A or B data
-     - the row is loaded or shifts (``take`` or ``shift_q``)
-   * - 6, one for each operand slot of the two collector entries (``vec_collect``, ``u_data_gate``)
-     - the slot's 256 data bits
-     - the slot is cleared at allocation or loaded from its bank
-   * - 4, one for each bank's write data (``rf_bank``, ``u_wdata_gate``)
-     - the bank's 256 write-data bits
-     - a write is loaded (``wr_load``)
-   * - 2, one for each write-back entry (``wb_ctrl``, ``u_vwb_gate``, ``u_mdr_gate``)
-     - the entry's register number and data
-     - the port's ready (``vwb_ready``, ``mdr_ready``)
-
-Every enable comes from registers, so it settles early in the cycle, and each is timed against the early clock of its own gate, as the root gate's is. Each enable equals the load condition of its registers, and in a cycle with the enable high the registers take the value they took with one gate, so the gated design keeps the function at the ports, through reset, sleep, wake, the write-back handshake, configuration, scan shift and capture (row G7 of the Design review). Since every row is gated, a staging row shifts into the next only at its gate's edge, and no hold multiplexer remains. The test enable of every gate is ``scan_en``, so every register is clocked during shift, and the scan chains take one gate's registers after another.
-
-The gates stand beside the root gate, six a row in the ``clk`` pin's row and the rows around it, so that each gate's trunk starts where the datapath clock starts. The collector registers stand in the 24 rows below the north edge under their ``vop_src`` pins, the vector write-back registers in the 12 rows below the north edge under their ``vwb_`` pins, and the matrix drain registers in 32 rows above the macro row in the east gap beside the ``mdr_`` pins. The head rows of the two matrix staging buffers (row 0 of both halves, 1,024 registers, with their 22 info registers) stand in the rows beside their ``mop_`` pins on the east edge, and each buffer's half select ``rd_half_q`` is moved after global placement to the centre of the selects it drives, so that the 2:1 select and the output buffer of each ``mop_`` bit stand between its two head registers and its pin. Left to the placer, the selects stood a median of 53 to 55 um and up to 148 um from their pins, and the ``mop_a`` outputs missed setup by up to 50.8 ps at SS (``runs/release-1.3.rst``). The flow fixes them before global placement: with only the gated clock tying them together, the placer pulled the collectors toward the macros' read pins into the bank channels, and a bank's read data then crossed its neighbours' macros on M6 (runs/power-03.rst).
-
-Idle standard-cell power is the clock tree above the root gate, the free-running registers, the ring and leakage. It must be at most 15% of the standard-cell power at full load. The ratio is measured on the routed netlist at the typical corner, with the switching activity of the workload run's sustained window for full load and of its idle window, which follows the end of traffic, for idle. In eco-05b, the released layout with the root gate alone, it is 8.6% (2.153 mW idle against 24.941 mW at full load). With the group gates the idle power is about the same and the power at full load much lower, so the ratio rises: 11.0% in power-05 (1.765 mW against 16.089 mW, first sign-off try, extracted parasitics).
+Idle standard-cell power is the clock tree above the gate, the free-running registers, the ring and leakage. It must be at most 15% of the standard-cell power at full load. The ratio is measured on the routed netlist at the typical corner, with the switching activity of the workload run's sustained window for full load and of its idle window, which follows the end of traffic, for idle. In eco-05b it is 8.6% (2.153 mW idle against 24.941 mW at full load).
 
 Timing budgets
 --------------
@@ -500,9 +472,9 @@ Static IR drop must be within 3% of the slow corner's supply on VDD and on VSS s
 Clocks
 ------
 
-``clk`` enters on the west edge beside ``iss_valid``. One tree carries it. The root gate stands next to the pin and the 24 group gates beside it (Group clock gates). Before the tree is built, the flow gives each clock net that has registers in a bank channel (``clk`` and the output of every gate) a clock mouth in that channel, a BUFx24 at the channel's north end, and the registers in the channel hang from it, so that no clock net spans two channels or crosses a macro (23 mouths in power-05, where the collector and write-back registers stand outside the channels). The tree builder makes a subtree below each gate and mouth and balances the branches with delay buffers. Three branches capture input ports: the free branch (``iss_ctrl``, ``bank_arb``, ``cfg_sync`` and ``clk_ctrl``, with ``hold_q``, the wake registers and ``rst_q``) and the two write-back gates. Once the tree is built, each is moved up the tree one buffer at a time until its latest register leads the mean of all registers by 10 ps at SS or its earliest by 25 ps, so that the port registers stay within the port skew limit. Tree buffers left without loads are then removed. The tree is estimated with M5's wire resistance and routed on M5 to M7.
+``clk`` enters on the west edge beside ``iss_valid``. One tree carries it, and the tree of the released layout is the one built in route-04. The root gate stands next to the pin, two root buffers below it. Below the gate, three long-wire buffers lead to the register tree and to one clock mouth for each bank channel, a BUFx24 that the flow places at the channel's north end before the tree is built. The registers in a channel hang from its mouth, and the tree builder makes a subtree below each mouth. In route-04 no clock net has sinks in two channels. The free branch reaches ``iss_ctrl``, ``bank_arb``, ``cfg_sync`` and ``clk_ctrl``, with ``hold_q``, the wake registers and ``rst_q``, and the tree builder balances it to the gated branch with a chain of 13 delay buffers ahead of its own tree. Every tree cell other than the gate and the long-wire buffers is a BUFx24_ASAP7_75t_L. The tree is estimated with M5's wire resistance and routed on M5 to M7.
 
-The SRAM clock pins hang from the ungated datapath clock, not from a group gate, since a macro must see every enabled edge: each bank's two macros have a clock mouth of their own between their clock pins (row G1 of the Design review). Once the tree is built, the mouth is moved up the ungated tree one buffer at a time until the macro clock arrives at least 40 ps before the mean of the bank's registers at SS, which gives that time to the 50 ps hold of the macro inputs.
+The SRAM clock pins are taken off the tree before it is built and joined to it afterwards, each through a buffer of its own driven from the tree net two levels above the bank register nearest the pin. The macro clock then arrives one buffer delay ahead of its bank registers, which gives that time to the 50 ps hold of the macro inputs and to the read path. In route-04 seven of these buffers hang one level below the mouths. The eighth, for ``u_bank0.u_sram_hi``, hangs from the register tree because the bank 0 register nearest that macro's clock pin (``u_bank0.we_q``) stands above the macros. That macro is therefore not clocked ahead of its write registers, and its inputs carry 479 hold buffers.
 
 ``ring_clk`` has its own small tree for ``cfg_ring`` and the ring side of the synchronizers on the west edge.
 

@@ -53,7 +53,6 @@ export FOOTPRINT_TCL = $(FLOW_DIR)/io.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/floorplan.tcl
-export POST_TAPCELL_TCL = $(FLOW_DIR)/collectors.tcl
 
 # Rows stop 2 um short of each macro, which leaves rows of 13.9 um in the
 # bank channels. The end caps are tap cells on this kit, so each channel

@@ -31,8 +31,6 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FASTROUTE_TCL)
-source [file join [file dirname [info script]] eco_slew.tcl]
-source [file join [file dirname [info script]] eco_routed.tcl]
 
 puts "eco: before, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps, setup [sta::format_time [sta::worst_slack_cmd max] 1] ps"
 report_checks -path_delay min -group_path_count 10 -format end -digits 1
@@ -119,13 +117,6 @@ proc port_registers {block} {
   return $registers
 }
 
-# The incremental global route starts before the first change to the
-# netlist, so that it routes every net that a change below touches. In
-# the release 1.3 rebuild it started after the gate drivers were
-# inserted, and one driver's output net got no route.
-remove_fillers
-global_route -start_incremental
-
 # late port registers
 # Detailed routing made some leaves of the staging buffers' clock later
 # than the tree builder had estimated (route-02: u_stage_b.row_q at 67.5 ps
@@ -205,58 +196,10 @@ foreach clock {clk ring_clk} {
 }
 puts "eco: setup margin [format %.1f $setup_margin] ps, hold margin [format %.1f $hold_margin] ps"
 
-# clock gates whose output is over the slew limit
-# The group gates stand beside the root gate, and an ICGx1 there drives its
-# whole trunk: in power-05 the gate of one staging row drove two BUFx24
-# 70 and 150 um away, and its output reached 371.7 ps against the 320 ps
-# limit. The flow's repairs leave clock nets alone, so such a gate gets a
-# BUFx24 beside it that drives every load of its output.
-set violators [dict create]
-foreach pin [slew_violators] {
-  dict set violators $pin 1
-}
-set gate_drivers 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set net [[$inst findITerm GCLK] getNet]
-  set loads {}
-  set over 0
-  foreach iterm [$net getITerms] {
-    set pin "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
-    if {[dict exists $violators $pin]} {
-      set over 1
-    }
-    if {[$iterm isInputSignal]} {
-      lappend loads [$iterm getName]
-    }
-  }
-  if {!$over} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  set dbu [$block getDbUnitsPerMicron]
-  set buffer eco_gate_driver_$gate_drivers
-  insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net [$net getName] -load_pins $loads \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $buffer
-  dict set clock_nets [$net getName] $net
-  puts "eco: [$inst getName] over the slew limit; $buffer beside it drives its [llength $loads] loads"
-  incr gate_drivers
-}
-puts "eco: $gate_drivers clock gates given a driver"
-
-# The delay cells are free for hold repair only: the slew repair of
-# power-05's first pass took HB1xp67 as repeaters, whose output reached
-# 650 ps once routed.
-set delay_cells [get_lib_cells */HB*xp67_ASAP7*]
-if {![llength $delay_cells]} {
-  error "eco: no delay cells HB*xp67 in the libraries"
-}
-set_dont_use $delay_cells
+remove_fillers
+global_route -start_incremental
 repair_design -slew_margin 10 -verbose
 repair_timing -setup -setup_margin $setup_margin -verbose
-unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin -verbose
 report_checks -path_delay max -group_path_count 10 -format end -digits 1
 report_checks -path_delay min -group_path_count 10 -format end -digits 1
@@ -353,7 +296,6 @@ puts "eco: wires of [llength $wired] nets removed, detailed routing from the gui
 detailed_route -output_drc $::env(ECO_OUT)/eco_drc.rpt \
   -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
 
-eco_check_routed $block eco
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -122,7 +122,6 @@ proc eco_finish {block before out {extra_nets {}}} {
   puts "eco: wires of [llength $wired] nets removed, detailed routing from the guides"
   detailed_route -output_drc $out/eco_drc.rpt \
     -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
-  eco_check_routed $block eco2
 
   filler_placement $::env(FILL_CELLS)
   global_connect

@@ -34,11 +34,6 @@ puts "== arbiter loop closing on itself"
 report_checks -corner slow -path_delay max -from $arb -to $arb -digits 1
 puts "== gate enable"
 report_checks -corner slow -path_delay max -to [get_pins u_clk.u_gate.u_icg/ENA] -format full_clock_expanded -digits 1
-puts "== enables of all clock gates"
-set enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*" *] -filter "direction == input && name == ENA"]
-puts "[llength $enables] clock gate enables"
-report_checks -corner slow -path_delay max -to $enables -group_path_count 25 -endpoint_path_count 1 -format end -digits 1
-report_checks -corner fast -path_delay min -to $enables -group_path_count 25 -endpoint_path_count 1 -format end -digits 1
 puts "== iss_valid to its worst endpoint"
 report_checks -corner slow -path_delay max -from [get_ports iss_valid] -digits 1
 puts "== worst paths"

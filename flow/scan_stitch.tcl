@@ -126,37 +126,15 @@ proc end_clear {chain} {
   error "scan: every register of a chain is a synchronizer first stage"
 }
 
-# chains 0 to 10: clk registers by clock gate, in bands of equal count
-# A shift path between two group gates shares only the tree above them, so
-# chains that wander from gate to gate took 3,843 hold misses at the tree
-# (runs/power-02.rst). Each gate's registers follow one another instead, in
-# a serpentine of their own, the gates south to north by their mean place.
-set by_gate {}
-foreach entry [dict get $flops clk] {
-  set driver [driver_of [[[lindex $entry 0] findITerm CLK] getNet]]
-  set gate [expr {$driver eq "NULL" ? "clk" : [[$driver getInst] getName]}]
-  dict lappend by_gate $gate $entry
-}
-set gates {}
-dict for {gate entries} $by_gate {
-  set sum 0
-  foreach entry $entries {
-    incr sum [lindex $entry 2]
-  }
-  lappend gates [list $gate [expr {double($sum) / [llength $entries]}]]
-}
-set clk_order {}
-foreach gate [lsort -real -index 1 $gates] {
-  lappend clk_order {*}[serpentine [dict get $by_gate [lindex $gate 0]]]
-}
-set total [llength $clk_order]
+# chains 0 to 10: clk registers in bands of equal count, south to north
+set clk_flops [lsort -integer -index 2 [dict get $flops clk]]
+set total [llength $clk_flops]
 set chains {}
 for {set k 0} {$k < $clk_chains} {incr k} {
   set first [expr {$k * $total / $clk_chains}]
   set last [expr {($k + 1) * $total / $clk_chains - 1}]
-  lappend chains [end_clear [lrange $clk_order $first $last]]
+  lappend chains [end_clear [serpentine [lrange $clk_flops $first $last]]]
 }
-puts "scan: clk registers of [dict size $by_gate] clock nets chained one net after another"
 # chain 11: the ring_clk registers
 lappend chains [end_clear [serpentine [dict get $flops ring_clk]]]
 

@@ -6,54 +6,7 @@
 # 22.7 ps in route-03. The register, and any buffer or inverter between it
 # and the selects, is moved to the centre of the selects before repair
 # builds the fan-out tree.
-# The half select u_stage_a.rd_half_q (u_stage_b.rd_half_q) picks one of
-# the two head rows on every bit of mop_a (mop_b). With the head rows
-# beside their pins on the east edge (flow/collectors.tcl), the placer
-# left both registers at x = 75 um beside the row counters, and at the
-# clock tree stage the mop outputs had 0.6 ps of setup slack, 225 ps of it
-# in the select's fan-out over 160 um (rel-1.3b). They are moved in the
-# same way.
-# Each register is found from the ports, as the one register in the
-# input cone of the first 16 bits of each bus, not by its name. Synthesis
-# names it after whichever of the merged registers it keeps, and the
-# placer's repair renames the nets between it and the selects.
 set block [ord::get_db_block]
-
-proc registers_behind {net depth} {
-  set registers {}
-  set nets [list $net]
-  set seen {}
-  for {set level 0} {$level < $depth && [llength $nets]} {incr level} {
-    set next {}
-    foreach net $nets {
-      if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
-        continue
-      }
-      dict set seen [$net getName] 1
-      foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isBlock]} {
-          continue
-        }
-        if {[$master isSequential]} {
-          lappend registers $inst
-          continue
-        }
-        foreach input [$inst getITerms] {
-          if {[$input isInputSignal]} {
-            lappend next [$input getNet]
-          }
-        }
-      }
-    }
-    set nets $next
-  }
-  return $registers
-}
 
 proc select_loads {net depth} {
   set loads {}
@@ -83,27 +36,11 @@ proc select_loads {net depth} {
   return [list $loads $stages]
 }
 
-set registers {}
-foreach bus {vop_src0 vop_src1 vop_src2 vop_ctl mop_a mop_b} {
-  set common {}
-  for {set bit 0} {$bit < 16} {incr bit} {
-    set port [$block findBTerm "$bus\[$bit\]"]
-    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
-      error "select_place: no port $bus\[$bit\]"
-    }
-    set behind [registers_behind [$port getNet] 12]
-    set common [expr {$bit == 0 ? $behind : [lmap inst $common {expr {$inst in $behind ? $inst : [continue]}}]}]
-  }
-  if {[llength $common] != 1} {
-    error "select_place: [llength $common] registers common to the first bits of $bus"
-  }
-  if {[lindex $common 0] ni $registers} {
-    lappend registers [lindex $common 0]
-  }
-}
-
 set moved 0
-foreach inst $registers {
+foreach inst [$block getInsts] {
+  if {![string match {u_vec.head_sel_q*} [$inst getName]]} {
+    continue
+  }
   set output NULL
   foreach pin [$inst getITerms] {
     if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
@@ -113,7 +50,7 @@ foreach inst $registers {
   if {$output eq "NULL"} {
     error "select_place: [$inst getName] drives nothing"
   }
-  lassign [select_loads [$output getNet] 6] loads stages
+  lassign [select_loads [$output getNet] 2] loads stages
   if {[llength $loads] < 16} {
     error "select_place: [$inst getName] has only [llength $loads] loads"
   }
@@ -133,4 +70,7 @@ foreach inst $registers {
   puts [format "select_place: %s from (%.1f, %.1f) to (%.1f, %.1f), %d loads" [$inst getName] \
     [expr {$old_x / 1000.0}] [expr {$old_y / 1000.0}] [expr {$x / 1000.0}] [expr {$y / 1000.0}] [llength $loads]]
   incr moved
+}
+if {$moved == 0} {
+  error "select_place: no head select register found"
 }

@@ -5,7 +5,6 @@ module mat_stage #(
   input  logic                 clk,
   input  logic                 rst,
   input  logic                 port_clear,
-  input  logic                 scan_en,
   input  logic                 in_valid,
   input  logic [255:0]         in_data,
   input  logic [INFO_BITS-1:0] in_info,
@@ -45,20 +44,12 @@ module mat_stage #(
       assign take = write[h] & (count_q[h] == 2'(j));
 
       if (j < STAGE_DEPTH - 1) begin : g_shift
-        logic row_clk;
-
-        // The row is clocked only when it takes a beat or shifts (runs/power-01.rst: the rows
-        // load in under 58% of cycles), so it needs no hold multiplexer. The enable comes from
-        // registers only: the crossbar's select, the half and count registers and shift_q.
-        cg_cell u_row_gate (
-          .clk    (clk),
-          .enable (take | shift_q[h]),
-          .scan_en(scan_en),
-          .gclk   (row_clk)
-        );
-
-        always_ff @(posedge row_clk) begin
-          row_q[h][j] <= take ? in_data : row_q[h][j + 1];
+        always_ff @(posedge clk) begin
+          if (take) begin
+            row_q[h][j] <= in_data;
+          end else if (shift_q[h]) begin
+            row_q[h][j] <= row_q[h][j + 1];
+          end
         end
 
         always_ff @(posedge clk) begin
@@ -71,18 +62,10 @@ module mat_stage #(
           end
         end
       end else begin : g_tail
-        logic row_clk;
-
-        // the tail row is clocked only when it takes a beat
-        cg_cell u_row_gate (
-          .clk    (clk),
-          .enable (take),
-          .scan_en(scan_en),
-          .gclk   (row_clk)
-        );
-
-        always_ff @(posedge row_clk) begin
-          row_q[h][j] <= in_data;
+        always_ff @(posedge clk) begin
+          if (take) begin
+            row_q[h][j] <= in_data;
+          end
         end
 
         always_ff @(posedge clk) begin

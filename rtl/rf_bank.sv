@@ -35,20 +35,11 @@ module rf_bank (
     end
   end
 
-  // The write data is clocked only when a buffered write is aimed at this bank
-  // (runs/power-01.rst: 14 to 18% of cycles); wr_load comes from the write-back registers.
-  // The select follows the write the arbiter will pick, so it does not wait for the grant.
-  logic wdata_clk;
-
-  cg_cell u_wdata_gate (
-    .clk    (clk),
-    .enable (wr_load),
-    .scan_en(scan_en),
-    .gclk   (wdata_clk)
-  );
-
-  always_ff @(posedge wdata_clk) begin
-    wdata_q <= wr_sel_mdr ? mdr_data : vwb_data;
+  // the select follows the write the arbiter will pick, so it does not wait for the grant
+  always_ff @(posedge clk) begin
+    if (wr_load) begin
+      wdata_q <= wr_sel_mdr ? mdr_data : vwb_data;
+    end
   end
 
   rf_sram u_sram_lo (

@@ -2,7 +2,6 @@ module vec_collect (
   input  logic              clk,
   input  logic              rst,
   input  logic              port_clear,
-  input  logic              scan_en,
 
   input  logic              vq_valid,
   input  logic [1:0]        vq_nsrc,
@@ -101,23 +100,12 @@ module vec_collect (
         present_q[S] <= present_next[S];
       end
 
-      // The operand slot is clocked only when it is cleared or loaded (runs/power-01.rst: 12.5%
-      // of cycles). The enable comes from registers only: the issue queue's count and head, the
-      // entry's valid and tail registers and the crossbar's select.
-      logic clear;
-      logic data_clk;
-
-      assign clear = alloc[e] & unused[k];
-
-      cg_cell u_data_gate (
-        .clk    (clk),
-        .enable (clear | data_valid[S]),
-        .scan_en(scan_en),
-        .gclk   (data_clk)
-      );
-
-      always_ff @(posedge data_clk) begin
-        data_q[S] <= clear ? '0 : data_in[S];
+      always_ff @(posedge clk) begin
+        if (alloc[e] & unused[k]) begin
+          data_q[S] <= '0;
+        end else if (data_valid[S]) begin
+          data_q[S] <= data_in[S];
+        end
       end
     end
   end

@@ -1,7 +1,6 @@
 module wb_ctrl (
   input  logic         clk,
   input  logic         rst,
-  input  logic         scan_en,
 
   input  logic         vwb_valid,
   output logic         vwb_ready,
@@ -55,34 +54,19 @@ module wb_ctrl (
     end
   end
 
-  // A free entry loads whatever is offered, since only the pending flag waits for the valid
-  // input. Each entry is clocked only while it is ready (runs/power-01.rst: 6 to 25% of cycles);
-  // the ready terms are the wake and pending registers.
-  logic vwb_clk;
-  logic mdr_clk;
-
-  cg_cell u_vwb_gate (
-    .clk    (clk),
-    .enable (vwb_ready),
-    .scan_en(scan_en),
-    .gclk   (vwb_clk)
-  );
-
-  cg_cell u_mdr_gate (
-    .clk    (clk),
-    .enable (mdr_ready),
-    .scan_en(scan_en),
-    .gclk   (mdr_clk)
-  );
-
-  always_ff @(posedge vwb_clk) begin
-    vwb_reg_q <= vwb_reg;
-    vwb_data_q <= vwb_data;
+  // a free entry loads whatever is offered, since only the pending flag waits for the valid input
+  always_ff @(posedge clk) begin
+    if (vwb_ready) begin
+      vwb_reg_q <= vwb_reg;
+      vwb_data_q <= vwb_data;
+    end
   end
 
-  always_ff @(posedge mdr_clk) begin
-    mdr_reg_q <= mdr_reg;
-    mdr_data_q <= mdr_data;
+  always_ff @(posedge clk) begin
+    if (mdr_ready) begin
+      mdr_reg_q <= mdr_reg;
+      mdr_data_q <= mdr_data;
+    end
   end
 
   // acceptance order of the buffered writes, vwb first on a tie

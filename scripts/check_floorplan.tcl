@@ -1,6 +1,5 @@
 # usage: CHECK_PLACED=3_place.odb CHECK_START=2_1_floorplan.odb
-#   CHECK_CHAINS=scan_chains.txt CHECK_CONFIG=flow/config.mk [CHECK_MISSES=flow/floorplan_misses.txt]
-#   openroad -exit check_floorplan.tcl
+#   CHECK_CHAINS=scan_chains.txt CHECK_CONFIG=flow/config.mk openroad -exit check_floorplan.tcl
 
 set utilization_target 46.0
 set utilization_tolerance 1.0
@@ -12,7 +11,6 @@ set east_gap_target 25.0
 set east_gap_tolerance 10.0
 set flush_tolerance 0.1
 set gate_distance 5.0
-set group_gate_distance 15.0
 set slvt_limit 35.0
 set top_signal_layer 7
 
@@ -30,39 +28,6 @@ proc expect {condition what} {
   } else {
     fail $what
   }
-}
-
-# known misses
-# An item named in the list still fails, but is counted apart as a listed
-# miss with its reason. A listed item that passes, a key that names no item
-# and a line that does not parse fail the check, so the list cannot go stale.
-set misses {}
-set misses_file [expr {[info exists ::env(CHECK_MISSES)] ? $::env(CHECK_MISSES) : "flow/floorplan_misses.txt"}]
-if {$misses_file ne ""} {
-  set handle [open $misses_file]
-  foreach line [split [read $handle] "\n"] {
-    if {[regexp {^\s*(#|$)} $line]} {
-      continue
-    }
-    if {![regexp {^([a-z_]+)\s+(\S.*)$} $line -> key reason]} {
-      error "check: unreadable line in $misses_file: $line"
-    }
-    dict set misses $key $reason
-  }
-  close $handle
-}
-set listed_misses 0
-proc expect_item {key condition what} {
-  set held [uplevel 1 [list expr $condition]]
-  if {![dict exists $::misses $key]} {
-    if {$held} { pass "$key: $what" } else { fail "$key: $what" }
-  } elseif {$held} {
-    fail "$key: $what, but it is listed as a known miss"
-  } else {
-    incr ::listed_misses
-    puts "listed miss: $key: $what ([dict get $::misses $key])"
-  }
-  dict unset ::misses $key
 }
 
 foreach name {CHECK_PLACED CHECK_START CHECK_CHAINS CHECK_CONFIG} {
@@ -124,7 +89,7 @@ proc utilization {block} {
 }
 set start_utilization [utilization $start]
 set placed_utilization [utilization $block]
-expect_item start_utilization {abs($start_utilization - $utilization_target) <= $utilization_tolerance} \
+expect {abs($start_utilization - $utilization_target) <= $utilization_tolerance} \
   [format "utilization at the start %.1f%% (target %.0f%% within %.1f points; placed %.1f%%)" \
     $start_utilization $utilization_target $utilization_tolerance $placed_utilization]
 
@@ -268,29 +233,21 @@ set clk_index [lsearch -exact $west_order clk]
 set neighbours [lrange $west_order [expr {$clk_index - 1}] [expr {$clk_index + 1}]]
 expect {$clk_index >= 0 && "iss_valid" in $neighbours} "clk pin beside iss_valid (west order $neighbours)"
 
-# clock gates beside the clock pin
-# the root gate and the 24 group gates below it
+# root clock gate beside the clock pin
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend gates $inst
   }
 }
-expect {[llength $gates] == 25} "[llength $gates] clock gates (25 expected)"
-set clk_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
-set farthest 0.0
-foreach gate $gates {
-  lassign [box_um [$gate getBBox]] gx0 gy0 gx1 gy1
+expect {[llength $gates] == 1} "[llength $gates] clock gates (one expected)"
+if {[llength $gates] == 1} {
+  set clk_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
+  lassign [box_um [[lindex $gates 0] getBBox]] gx0 gy0 gx1 gy1
   set distance [expr {abs($gx0 - [um [$clk_box xMin]]) + abs(($gy0 + $gy1) / 2 - [um [$clk_box yMin]])}]
-  if {[$gate getName] eq "u_clk.u_gate.u_icg"} {
-    expect {$distance <= $gate_distance} \
-      [format "u_clk.u_gate.u_icg %.1f um from the clk pin (at most %.0f)" $distance $gate_distance]
-  } else {
-    set farthest [expr {max($farthest, $distance)}]
-  }
+  expect {$distance <= $gate_distance} \
+    [format "[[lindex $gates 0] getName] %.1f um from the clk pin (at most %.0f)" $distance $gate_distance]
 }
-expect {$farthest <= $group_gate_distance} \
-  [format "group clock gates at most %.1f um from the clk pin (at most %.0f)" $farthest $group_gate_distance]
 
 # scan chains
 proc driver_of {net} {
@@ -484,12 +441,8 @@ foreach inst [$block getInsts] {
 set slvt_share [expr {100.0 * $slvt / max($cells, 1)}]
 expect {$slvt_share <= $slvt_limit} [format "SLVT %.1f%% of %d cells (at most %.0f%%)" $slvt_share $cells $slvt_limit]
 
-dict for {key reason} $misses {
-  fail "$key is listed as a known miss but names no item"
-}
-
 if {$failures} {
-  puts "check_floorplan: $failures failed, $listed_misses listed misses"
+  puts "check_floorplan: $failures failed"
   exit 1
 }
-puts "check_floorplan: all passed but $listed_misses listed misses"
+puts "check_floorplan: all passed"

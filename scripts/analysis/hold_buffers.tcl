@@ -5,7 +5,7 @@ report_worst_slack -min
 set block [ord::get_db_block]
 
 proc is_buffer {inst} {
-  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+  return [regexp {^BUF} [[$inst getMaster] getName]]
 }
 
 proc driver_of {net} {

@@ -11,8 +11,6 @@ FORMS = {
     "group": re.compile(r"group (\S+) registers (\d+) timed (\d+) (setup|hold)_slack_ps (-?[\d.]+) from (\S+) to (\S+)$"),
     "gate": re.compile(r"gate (\S+) (setup|hold)_slack_ps (-?[\d.]+) from (\S+) "
                        r"clock_at_gate_ps (-?[\d.]+) clock_at_launch_ps (-?[\d.]+)$"),
-    "group_gate": re.compile(r"group_gate (\S+) (setup|hold)_slack_ps (-?[\d.]+) from (\S+) "
-                             r"clock_at_gate_ps (-?[\d.]+) clock_at_launch_ps (-?[\d.]+)$"),
     "paths": re.compile(r"paths (\S+) to (\S+) pins (\d+) graph (\d+) timer (\d+) ?(\S*)$"),
     "worst": re.compile(r"worst (setup|hold)_slack_ps (-?[\d.]+)$"),
     "end": re.compile(r"end$"),
@@ -26,7 +24,6 @@ REPORTS = {
     "gate_hold_FF.txt": ("gate", "hold"),
     "port_paths.txt": ("paths", None),
 }
-GROUP_GATES = 24
 PAIRS = [("rst_n", "outputs"), ("iss_valid", "mdr_ready,vwb_ready"), ("rst_n", "mdr_ready,vwb_ready")]
 
 
@@ -38,8 +35,6 @@ def read(path, kind, check, errors):
     allowed = {"design", "parasitics", "constraints", kind, "end"}
     if kind == "group":
         allowed |= {"feeds", "worst"}
-    if kind == "gate":
-        allowed |= {"group_gate"}
     ended = False
     with open(path) as lines:
         for number, line in enumerate(lines, 1):
@@ -65,11 +60,6 @@ def read(path, kind, check, errors):
         errors.append(f"{path}: {len(found.get('gate', []))} gate lines, not 1")
     if kind == "gate" and found.get("gate") and found["gate"][0][1] != check:
         errors.append(f"{path}: holds {found['gate'][0][1]} slack, not {check}")
-    if kind == "gate" and len(found.get("group_gate", [])) != GROUP_GATES:
-        errors.append(f"{path}: {len(found.get('group_gate', []))} group_gate lines, not {GROUP_GATES}")
-    for gate in found.get("group_gate", []):
-        if gate[1] != check:
-            errors.append(f"{path}: group gate {gate[0]} holds {gate[1]} slack, not {check}")
     if kind == "paths" and [(p[0], p[1]) for p in found.get("paths", [])] != PAIRS:
         errors.append(f"{path}: the port pairs are not {PAIRS}")
     return found
@@ -135,13 +125,6 @@ def main():
     table.append(f"{'check':<12}{'slack':>10}{'gate clock':>12}{'launch clock':>14}")
     for corner, gate in gates:
         table.append(f"{gate[1] + ' ' + corner:<12}{float(gate[2]):>10.1f}{float(gate[4]):>12.1f}{float(gate[5]):>14.1f}")
-    table.append("")
-    table.append(f"{GROUP_GATES} group clock gates, worst enable (ps)")
-    table.append(f"{'check':<12}{'slack':>10}{'gate clock':>12}{'launch clock':>14}  gate, enable from")
-    for check, corner in (("setup", "SS"), ("hold", "FF")):
-        worst = min(found[f"gate_{check}_{corner}.txt"]["group_gate"], key=lambda g: float(g[2]))
-        table.append(f"{check + ' ' + corner:<12}{float(worst[2]):>10.1f}{float(worst[4]):>12.1f}{float(worst[5]):>14.1f}"
-                     f"  {worst[0]}, {worst[3]}")
     table.append("")
 
     failed = 0

@@ -81,7 +81,7 @@ endef
 test-handoff-bad-inputs:
 	$(call handoff_bad_input,loop-groups,handoff-bad-loop,group crossbar is empty)
 	$(call handoff_bad_input,port-paths,handoff-bad-paths,3 of 3 port pairs have a path)
-	$(call handoff_bad_input,gate-enable,handoff-bad-gate,expected 25 clock gates)
+	$(call handoff_bad_input,gate-enable,handoff-bad-gate,expected one clock gate)
 	$(call handoff_bad_input,figures,handoff-bad-figures,unparsed line)
 
 handoff-bad-loop:

@@ -1,6 +1,6 @@
 # Hand-off views of apricot
 
-These are the abstract, timing and constraint views of the hard block `apricot`, a rectangle of 239.76 x 159.84 um that the compute unit places once in every slice. They are generated files. `make views` writes them from the signed-off database (`SIGNOFF_VARIANT`, default `eco2`) into `build/views`, and `make views-commit` copies them here. They are the views of release 1.2 (commit 2b933cc), the layout eco-05b. The copies in this folder were written by `make views` on a rebuild of commit 96881f2 from an empty build folder on 14 threads, and the release run, a rebuild of commit 7a9b8cb from an empty build folder, wrote the same files again (sign-off's `rebuilt` check passed on it). The LEF and Liberty files also agree with those of release 1.1 (commit 0b29c7c).
+These are the abstract, timing and constraint views of the hard block `apricot`, a rectangle of 239.76 x 159.84 um that the compute unit places once in every slice. They are generated files. `make views` writes them from the signed-off database (`SIGNOFF_VARIANT`, default `eco2`) into `build/views`, and `make views-commit` copies them here. They are the views of release 1.2, the layout eco-05b. The copies in this folder were written by `make views` on a rebuild of commit 96881f2 from an empty build folder on 14 threads, and the release run, a rebuild of commit 7a9b8cb from an empty build folder, wrote the same files again (sign-off's `rebuilt` check passed on it). The LEF and Liberty files also agree with those of release 1.1 (commit 0b29c7c).
 
 | file | contents |
 |---|---|
