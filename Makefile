@@ -59,7 +59,7 @@ define run_stage
 	@test -f $(STAMPS)/$(1)
 endef
 
-.PHONY: eco eco2 report-final picture-routed picture-congestion views signoff signoff-own check-floorplan-final ci ci-function ci-bad-inputs ci-early bench picture report-place all synth floorplan global_place place cts route final gds ci-flow early \
+.PHONY: eco eco2 eco-src eco-synth status ci-function-status report-final picture-routed picture-congestion views signoff signoff-own check-floorplan-final ci ci-function ci-bad-inputs ci-early bench picture report-place all synth floorplan global_place place cts route final gds ci-flow early \
   check-floorplan test-check-floorplan test-check-setup clean
 
 all: place
@@ -210,28 +210,86 @@ eco2: eco
 	fi
 	@test -f $(STAMPS)/eco2
 
-# The whole sign-off: every stage to GDS and both repair passes on the
-# routed database (eco, eco2), rebuilt where their inputs changed, then
-# every check of the sign-off command in both modes and at every corner,
-# and the project's own checks of the signed-off database. A pass changes
-# nothing where sign-off's view of its input has no miss, and the database
-# is then handed on as it was routed. SIGNOFF_VARIANT=eco signs off the
-# first pass alone, SIGNOFF_VARIANT=base the routed database without
-# repair. SIGNOFF_FLAGS=--record
-# writes the figures to runs/signoff.csv.
+# ECO of the status crossing on the signed-off database. Release 1.2's
+# RTL, testbench and scripts stay as they are, so that make rebuilds its
+# layout (eco2). eco/status_ack.patch changes the RTL, the testbench and
+# the model in a copy (build/eco/src), whose synthesis is the netlist that
+# sign-off's equivalence check compares with the final one.
+# eco/status_ack.tcl makes the RTL change on the routed database, in the
+# flow variant status, which signoff/apricot_status.toml judges against
+# its start.
+ECO_SRC := build/eco/src
+ECO_SYNTH := $(CURDIR)/build/eco/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH)/results/asap7/apricot/base/1_2_yosys.v
+STATUS_RESULTS := $(WORK_HOME)/results/asap7/apricot/status
+
+# The copy's design.json names the copy's files.
+eco-src:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model design.json $(ECO_SRC)/
+	patch -s -p1 -d $(ECO_SRC) < eco/status_ack.patch
+	python3 -c 'import json, sys; root = sys.argv[1]; path = root + "/design.json"; \
+	  design = json.load(open(path)); \
+	  design["files"] = [root + "/" + name for name in design["files"]]; \
+	  design["bench"]["files"] = [root + "/" + name for name in design["bench"]["files"]]; \
+	  design["model"] = root + "/" + design["model"]; \
+	  json.dump(design, open(path, "w"), indent=2)' $(ECO_SRC)
+
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
+
+eco-synth: eco-src synth
+	@mkdir -p $(ECO_SYNTH)
+	@hash=$$( (echo '$(TOOLS) $(DONT_USE_CELLS) $(STAGE_DEPTH) $(NUM_CORES)'; $(call settings_before,floorplan); cat $(ECO_RTL) $(SETTINGS) flow/registers.tcl $(STAMPS)/clock_period) | sha256sum | cut -c1-32); \
+	if [ -f $(ECO_SYNTH_NETLIST) ] && [ "$$hash" = "$$(cat $(ECO_SYNTH)/stamp 2>/dev/null)" ]; then \
+	  echo "eco-synth: inputs unchanged, $(ECO_SYNTH_NETLIST) kept"; \
+	else \
+	  rm -f $(ECO_SYNTH)/stamp; \
+	  $(call timed,eco-synth) $(ORFS) WORK_HOME=$(ECO_SYNTH) VERILOG_FILES='$(addprefix $(CURDIR)/,$(ECO_RTL))' \
+	    do-yosys-canonicalize do-yosys && echo $$hash > $(ECO_SYNTH)/stamp; \
+	fi
+	@test -f $(ECO_SYNTH)/stamp
+
+status: eco2
+	@mkdir -p $(STATUS_RESULTS) $(STAMPS)
+	@hash=$$( (echo '$(TOOLS) $(NUM_CORES)'; cat $(STAMPS)/eco2 eco/status_ack.tcl flow/net_names.tcl) | sha256sum | cut -c1-32); \
+	if [ -f $(STATUS_RESULTS)/6_final.gds ] && [ "$$hash" = "$$(cat $(STAMPS)/status 2>/dev/null)" ]; then \
+	  echo "status: inputs unchanged, $(STATUS_RESULTS)/6_final.gds kept"; \
+	else \
+	  rm -f $(STAMPS)/status; \
+	  $(call timed,status) $(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/status_ack.tcl RUN_LOG_NAME_STEM=status \
+	    ECO_ODB=$(ECO2_RESULTS)/6_final.odb ECO_OUT=$(STATUS_RESULTS) && \
+	  cp $(RESULTS)/6_final.sdc $(STATUS_RESULTS)/6_1_fill.sdc && \
+	  cp $(RESULTS)/6_final.sdc $(STATUS_RESULTS)/6_final.sdc && \
+	  $(call timed,status-final) $(ORFS) FLOW_VARIANT=status do-6_report do-gds PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/net_names.tcl && \
+	  echo $$hash > $(STAMPS)/status; \
+	fi
+	@test -f $(STAMPS)/status
+
+# The whole sign-off: every stage to GDS, both repair passes on the
+# routed database (eco, eco2) and the status ECO, rebuilt where their
+# inputs changed, then every check of the sign-off command in both modes
+# and at every corner (signoff/apricot_status.toml), and the project's own
+# checks of the signed-off database. A pass changes nothing where
+# sign-off's view of its input has no miss, and the database is then
+# handed on as it was routed. SIGNOFF_VARIANT=eco2 signs off release
+# 1.2's layout with signoff/apricot.toml, eco the first pass alone, base
+# the routed database without repair. SIGNOFF_FLAGS=--record writes the
+# figures to runs/signoff.csv.
 SIGNOFF_OUT := build/signoff-full
 SIGNOFF_FLAGS ?=
-SIGNOFF_VARIANT ?= eco2
+SIGNOFF_VARIANT ?= status
+SIGNOFF_CONFIG := $(if $(filter status,$(SIGNOFF_VARIANT)),signoff/apricot_status.toml,signoff/apricot.toml)
 SIGNED := $(WORK_HOME)/results/asap7/apricot/$(SIGNOFF_VARIANT)
-SIGNED_STAGE := $(if $(filter eco eco2,$(SIGNOFF_VARIANT)),$(SIGNOFF_VARIANT),gds)
+SIGNED_STAGE := $(if $(filter eco eco2 status,$(SIGNOFF_VARIANT)),$(SIGNOFF_VARIANT),gds)
 FINAL_ODB := $(SIGNED)/6_final.odb
 FINAL_SPEF := $(SIGNED)/6_final.spef
 FINAL_NETLIST := $(SIGNED)/6_final.v
 
-signoff: $(SIGNED_STAGE) views
+signoff: $(SIGNED_STAGE) views eco-synth
 	@mkdir -p build
 	@passed=0; failed=0; \
-	if $(call timed,signoff) signoff run signoff/apricot.toml -D variant=$(SIGNOFF_VARIANT) -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); then passed=$$((passed + 1)); \
+	if $(call timed,signoff) signoff run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_VARIANT) -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); echo "sign-off run failed"; fi; \
 	if $(call timed,own-checks) $(MAKE) --no-print-directory signoff-own; then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); echo "own checks failed"; fi; \
@@ -351,7 +409,7 @@ views: $(SIGNED_STAGE)
 
 # wall time and peak memory of each step of the last build of every stage
 BUILD_STEPS := synth floorplan global_place place cts route final eco-extract eco eco-final \
-  eco2-extract eco2 eco2-final views-ss views-tt views-ff signoff own-checks
+  eco2-extract eco2 eco2-final eco-synth status status-final views-ss views-tt views-ff signoff own-checks
 
 .PHONY: build-times
 build-times:
@@ -399,7 +457,7 @@ SIGNOFF_CI := lock,design,bench,mutants,coverage
 
 ci:
 	@passed=0; failed=0; \
-	for step in ci-function ci-flow ci-bad-inputs ci-early; do \
+	for step in ci-function ci-function-status ci-flow ci-bad-inputs ci-early; do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "$$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
@@ -407,6 +465,10 @@ ci:
 
 ci-function:
 	signoff run signoff/apricot.toml -j $(NUM_CORES) --only $(SIGNOFF_CI) --out build/signoff-ci
+
+# the same checks on the RTL and testbench of the status ECO
+ci-function-status: eco-src
+	signoff run signoff/apricot_status.toml -j $(NUM_CORES) --only design,bench,mutants,coverage --out build/signoff-ci-status
 
 ci-bad-inputs:
 	$(MAKE) test-check-floorplan test-check-setup CHECK_DB=3_3_place_gp PLACE_STAGE=global_place

@@ -2,7 +2,6 @@
 
 set clk_period 10000
 set ring_period 10000
-set signoff [expr {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]}]
 
 # clk
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -17,13 +16,6 @@ set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 # clock tree latencies, once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
-}
-
-# scan mode
-if {$signoff} {
-  # Shift is on throughout this mode. The flow leaves scan_en free, so that
-  # shift paths get hold repair there.
-  set_case_analysis 1 [get_ports scan_en]
 }
 
 # drivers and loads
@@ -45,7 +37,10 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
 
-# clk: every core port, 40% of the period
+# clk: every core port, 40% of the period. scan_en is an ordinary input
+# here, so its paths to the scan enables of every chain (chain 11 on
+# ring_clk included), to the clock gate's test enable and to the macro
+# enables are timed, which covers the switch between shift and capture.
 set clk_budget [expr {0.4 * $clk_period}]
 set clk_inputs [get_ports {iss_valid iss_vop_* iss_mop_* vop_ready vwb_valid vwb_reg* vwb_data*
   mop_ready mdr_valid mdr_reg* mdr_data* rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]

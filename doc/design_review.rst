@@ -193,7 +193,7 @@ The records and scripts of route-03 were read after its sign-off run. Nothing wa
 Review of the group clock gates
 -------------------------------
 
-Clock gates for the register groups that hold their value in most cycles (runs/power-01.rst) were proposed as an architecture change: 24 ``cg_cell`` gates below the root gate, one for each staging row of each half, each collector operand slot, each bank's write data and each write-back entry, covering 6,164 of the 6,858 registers. A reviewer who had no part in the change was given only the specification, the interface description and the change with its RTL difference. Nothing was run for the review. The change and its flow steps were first built on a branch that was lost with its build folders (runs/power-02.rst, runs/power-03.rst) and were made again on the main line (runs/power-04.rst, runs/power-05.rst); the last column gives what the runs of the change showed.
+Clock gates for the register groups that hold their value in most cycles (runs/power-01.rst) were proposed as an architecture change: 24 ``cg_cell`` gates below the root gate, one for each staging row of each half, each collector operand slot, each bank's write data and each write-back entry, covering 6,164 of the 6,858 registers. A reviewer who had no part in the change was given only the specification, the interface description and the change with its RTL difference. Nothing was run for the review. The change and its flow steps were first built on a branch that was lost with its build folders (runs/power-02.rst, runs/power-03.rst) and were made again on the main line (runs/power-04.rst, runs/power-05.rst). They did not reach sign-off (runs/release-1.3.rst) and were taken off the main line again at commit f945840, so release 1.2.1 has no group gates. The last column gives what the runs of the change showed.
 
 .. list-table::
    :header-rows: 1

@@ -141,7 +141,7 @@ Clocks
      - 8 ps
    * - ``ring_clk``
      - ``func``
-     - 10 ns, asynchronous to ``clk``, at most 13.7 ns
+     - period 10 ns to 13.7 ns, asynchronous to ``clk``
      - 300 ps
      - 8 ps
    * - both
@@ -264,7 +264,7 @@ Both resets are active low and synchronous to their clocks, and each resets only
      - ``iss_ready``, ``vwb_ready``, ``mdr_ready``, ``mop_valid`` and ``vop_valid`` are low from the first edge that samples ``rst_n`` low until the first edge after the edge that samples it high, so the first transfer can take place at the second edge after release. Work in flight is dropped, including a beat accepted at the first edge of the reset, and the register file is kept (a register targeted by a dropped write-back holds its old or its new data). The delivery counters restart at zero, and the configuration returns to its defaults and is reloaded from the ring. The ring keeps running.
    * - ``ring_rst_n`` alone
      - one ``ring_clk`` edge that samples it low
-     - ``ring_out_valid`` is low and arriving frames are dropped over the same span of ``ring_clk`` edges. The ring registers return to their defaults and are sent to the core, ``MROWS`` and ``VOPS`` read zero until the next snapshot, and traffic on the core ports continues.
+     - ``ring_out_valid`` is low and arriving frames are dropped over the same span of ``ring_clk`` edges. The ring registers return to their defaults and are sent to the core, ``MROWS`` and ``VOPS`` read zero until the first snapshot loaded after the release arrives, within 12 ``ring_clk`` periods, and traffic on the core ports continues.
 
 After power-up the datapath clock gate is in an unknown state, which is why ``rst_n`` must then be held low for eight edges. The outputs are defined from the eighth edge that samples it low.
 
@@ -338,7 +338,7 @@ A slice acts on the ``done`` bit (bit 15) and the 4-bit ``hop`` count (bits 14:1
 
 A frame that enters the first slice with hop count ``h`` is executed by slice ``h``, counting the first slice as 0, so a frame can address 16 slices from its entry point. A frame that returns to the controller with ``done`` 0 found no slice to execute it. The frame format and the registers are given in the Interface document, section Configuration ring.
 
-A write reaches the core within ten ring cycles of its execution. The ``ring_clk`` period must be at most 13.7 ns, because the status snapshot after a core reset relies on it (Specification, section Configuration ring).
+A write reaches the core within ten ring cycles of its execution. The ``ring_clk`` period must be 10 ns to 13.7 ns. The upper limit is what the status snapshot after a core reset relies on (Specification, section Configuration ring).
 
 Issue port senders
 ------------------
@@ -353,12 +353,12 @@ The SIMD sequencer, which drives the issue port, and the senders of the two writ
      - reason
    * - No operation is issued while a write to one of its source registers is offered on ``vwb_`` or ``mdr_`` and not yet accepted. An operation issued at the edge that accepts the write sees the written data.
      - A write-back port can hold its ready low for two cycles or more, for example while the datapath clock starts, and the vector ALU and the matrix core cannot withdraw a result. A write accepted after the issue beat would be ordered after the read.
-   * - No write is presented on ``vwb_`` or ``mdr_`` to a register that an operation already accepted on the issue port has yet to read.
+   * - No write is presented on ``vwb_`` or ``mdr_`` to a register that an operation already accepted on the issue port has yet to read. An operation has read a register once the ``vop_`` beat or the ``mop_`` row pair that carries it is valid on its port.
      - The read would deliver undefined data. The SIMD sequencer's scoreboard prevents the case.
    * - For the stated throughput, at most two matrix operations are issued and not yet completed, an operation being complete when its last row pair is taken on ``mop_``.
      - ``iss_ready`` is high only while both issue queues have room, so a full matrix queue also holds off vector operations.
 
-``iss_ready`` stays high while the datapath clock is stopped, as long as the queues have room. ``vwb_ready`` and ``mdr_ready`` are low while the clock is stopped and in any cycle after one in which their valid was low. A write is therefore accepted at the second edge after its valid rises at the earliest, and each write-back port accepts at most one write every two cycles.
+``iss_ready`` stays high while the datapath clock is stopped, as long as the queues have room. ``vwb_ready`` and ``mdr_ready`` are low while the clock is stopped and in any cycle after one in which their valid was low. A write is therefore accepted at the second edge after its valid rises at the earliest, and each write-back port accepts at most one write every two cycles. With its valid held and no other request on its bank, a port accepts a write at every second edge.
 
 These figures come from the testbench on the RTL and do not depend on a layout run.
 

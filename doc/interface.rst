@@ -233,7 +233,7 @@ Clocks, resets and scan (west edge)
    * - ``ring_clk``
      - in
      - 1
-     - ring clock, 10 ns, asynchronous to ``clk``
+     - ring clock, period 10 ns to 13.7 ns, asynchronous to ``clk``
    * - ``ring_rst_n``
      - in
      - 1
@@ -338,7 +338,7 @@ All work in flight is dropped. This covers issue beats, queued operations, rows 
 Ring reset
 ~~~~~~~~~~
 
-``ring_rst_n`` is sampled at every edge of ``ring_clk``. From the first edge that samples it low until the first edge after the edge that samples it high again, ``ring_out_valid`` is low and frames arriving on ``ring_in_`` are dropped. The ring registers return to their reset values, and after release the ring side sends them to the core. Traffic on the core ports continues throughout.
+``ring_rst_n`` is sampled at every edge of ``ring_clk``. From the first edge that samples it low until the first edge after the edge that samples it high again, ``ring_out_valid`` is low and frames arriving on ``ring_in_`` are dropped. The ring registers return to their reset values, and after release the ring side sends them to the core. ``MROWS`` and ``VOPS`` read zero until the first snapshot loaded after the release arrives (section Registers). Traffic on the core ports continues throughout.
 
 Scan
 ~~~~
@@ -413,6 +413,8 @@ A write to a read-only register changes nothing, and its frame returns the regis
 
 ``AGE_LIMIT`` is the number of cycles that a vector or write-back request may wait for its bank before it takes priority over the matrix streams. Every cycle in which the request is not granted counts. With 0 it takes priority at once.
 
-``MROWS`` and ``VOPS`` are snapshots. Each read returns a value that the core's counter held at some earlier cycle. Counting back from the read to that cycle, at most 120 ns pass outside core resets, where a core reset lasts from the first ``clk`` edge that samples ``rst_n`` low until 80 ns after the last one. Away from core resets this is two round trips of the status crossing. A core reset stops the snapshots for 42.3 ns after it ends (Specification, section Configuration ring), so a read shortly after a reset can return a value from before it. Successive reads never move backwards in the counter's sequence except across a core reset. After a ring reset they read zero until the next snapshot arrives.
+A read returns the contents that the register holds at the ``ring_clk`` edge at which the slice registers the frame.
+
+``MROWS`` and ``VOPS`` are snapshots. Each read returns a value that the core's counter held at some earlier cycle. Counting back from the read to that cycle, at most 10 ``ring_clk`` periods plus 10 ``clk`` periods (112 ns at the 10 ns ring clock) pass outside core resets, where a core reset lasts from the first ``clk`` edge that samples ``rst_n`` low until 80 ns after the last one. A core reset stops the snapshots for 42.3 ns after it ends (Specification, section Configuration ring), so a read shortly after a reset can return a value from before it. Successive reads never move backwards in the counter's sequence except across a core reset. After a ring reset they read zero until the first snapshot loaded after the release arrives, within 12 ``ring_clk`` periods of the release, and no later read returns a value from before the release.
 
 The core uses ``CLK_ON`` and ``AGE_LIMIT`` from a shadow copy. A write takes effect in the core within a few ring cycles of the frame's execution. The exact delay is free, and nothing at the core ports depends on it except timing.

@@ -68,13 +68,13 @@ The four banks give four accesses a cycle. The peak load asks for two matrix row
 Queues and entries
 ------------------
 
-The vector and matrix operations of an accepted issue beat enter separate queues of two entries in ``iss_ctrl``. ``iss_ready`` is registered and is high only when both queues will have room after the current cycle, whatever the next beat carries, so a full vector queue also holds off a matrix operation.
+The vector and matrix operations of an accepted issue beat enter separate queues of two entries in ``iss_ctrl``. ``iss_ready`` is registered and is high exactly when both queues will have room after the current cycle, outside the core reset window, whatever the next beat carries, so a full vector queue also holds off a matrix operation.
 
 The A and B sequencers each take the head of the matrix queue when they are idle or in the cycle in which their last row is granted. Each takes it in its own cycle, and the head leaves the queue once both have it, so A can start the next tile while B finishes the current one. Pairing on ``mop_`` is by order in the two staging buffers. ``mop_fmt`` and ``mop_ctl`` travel with the A rows, and ``mop_first`` and ``mop_last`` with the B rows.
 
 The head of the vector queue moves into a free collector entry. The two entries are delivered to ``vop_`` in issue order. An operand that the operation does not use is marked present with zero data when the entry is filled.
 
-Each write-back port has one input entry. The entry loads the port's register number and data at every edge at which the port's ready is high, and the valid input sets only the pending flag, so that the late valid input does not drive 266 load enables. Ready is the AND of the port's wake register, which holds the valid input of the previous cycle, and a free entry. A write is therefore accepted at the second edge after its valid rises at the earliest, whether or not the datapath is asleep, and each port accepts at most one write every two cycles. One flag records whether the buffered ``mdr_`` write is older than the buffered ``vwb_`` write.
+Each write-back port has one input entry. The entry loads the port's register number and data at every edge at which the port's ready is high, and the valid input sets only the pending flag, so that the late valid input does not drive 266 load enables. Ready is the AND of the port's wake register, which holds the valid input of the previous cycle, and a free entry. A write is therefore accepted at the second edge after its valid rises at the earliest, whether or not the datapath is asleep, and each port accepts at most one write every two cycles. With its valid held and no other request on its bank, a port accepts a write at every second edge. One flag records whether the buffered ``mdr_`` write is older than the buffered ``vwb_`` write.
 
 Pipeline
 --------
@@ -133,7 +133,7 @@ The row latency is counted from the issue handshake that carries the matrix oper
 
 The path gives five cycles. When the first A and B rows lie in one bank, one of them is granted a cycle later and the pair appears in cycle 6, which is the worst case without contention. The latency run measures 6 on the frozen RTL (commit 327281f).
 
-A vector operation takes the same steps: queue, collector entry in cycle 1, grant in cycle 2, and ``vop_valid`` in cycle 5 when its sources lie in different banks. Each further source in one bank adds a cycle. A write-back accepted at an edge requests its bank in the next cycle. The grant loads the bank's registers at the end of the grant cycle, and the macros perform the write at the edge after that, so a read granted in the cycle after the write's grant already sees the new data.
+A vector operation takes the same steps: queue, collector entry in cycle 1, grant in cycle 2, and ``vop_valid`` in cycle 5 when its sources lie in different banks. Each further source in one bank adds a cycle. An operation without sources is valid on ``vop_`` in cycle 2. A write-back accepted at an edge requests its bank in the next cycle. The grant loads the bank's registers at the end of the grant cycle, and the macros perform the write at the edge after that, so a read granted in the cycle after the write's grant already sees the new data.
 
 Bank arbiter
 ------------
@@ -152,9 +152,9 @@ When both streams ask for one bank, A and B take turns through one shared turn b
 
 Each of the eight vector and write-back requesters has a 3-bit wait counter. It counts every cycle in which the request is present and not granted, saturates at 7, and clears when the request is granted or withdrawn. A request that has gone ``AGE_LIMIT`` cycles without a grant is aged from the next cycle, and with ``AGE_LIMIT`` 0 it is aged from its first cycle. The aged flag is registered, so that the grant logic starts from flops, and a change of ``AGE_LIMIT`` takes effect one cycle later.
 
-An aged request keeps its bank from the streams until it is granted. Its class loses the bank at most once between two grants to the class, because the turn bit flips at every contest. A write-back request has at most one write ahead of it in its class, the other port's older write, so once aged it waits at most three more cycles (two vector grants and one write). A vector operand has at most five operands ahead of it in its class, three of the older entry and two lower operands of its own entry, and an entry allocated later is always younger. Once aged it therefore waits at most eleven more cycles (five vector and six write-back grants). From its first request, no write-back waits more than ``AGE_LIMIT`` + 3 cycles and no vector operand more than ``AGE_LIMIT`` + 11 cycles, 6 and 14 at the reset value. A stream loses its bank only to the other stream or to an aged request.
+An aged request keeps its bank from the streams until it is granted. Its class loses the bank at most once between two grants to the class, because the turn bit flips at every contest. A write-back request has at most one write ahead of it in its class, the other port's older write, so once aged it waits at most three more cycles (two vector grants and one write). A vector operand has at most five operands ahead of it in its class, three of the older entry and two lower operands of its own entry, and an entry allocated later is always younger. Once aged it therefore waits at most eleven more cycles (five vector and six write-back grants). From its first request, no write-back waits more than ``AGE_LIMIT`` + 3 cycles and no vector operand more than ``AGE_LIMIT`` + 11 cycles, 6 and 14 at the reset value. An operation enters its collector entry at the first edge that follows both its issue beat and the ``vop_`` handshake of the operation two ahead of it, one operation an edge, and its operands request their banks from the next cycle. A stream loses its bank only to the other stream or to an aged request.
 
-A read that matches a buffered write does not request until that write is granted. The match compares all ten bits of the register number against the two write entries and is registered from the entries of the previous cycle, so the read requests two cycles after the write's grant at the earliest, one cycle later than the bank would allow. The wait bounds above count from the read's first request.
+A read that matches a buffered write does not request until that write is granted. The match compares all ten bits of the register number against the two write entries and is registered from the entries of the previous cycle, so an operand that matches a buffered write requests two cycles after the write's grant, one cycle later than the bank would allow. The wait bounds above count from the read's first request.
 
 The grants leave the arbiter for the address and enable registers of all four banks, for the write-data selects and for the crossbar select pipeline. Wire on this loop counts as much as logic depth, so the arbiter and both sequencers are placed together at the middle of the die, just north of the macro row.
 
@@ -173,6 +173,7 @@ When the A and B tiles start in one bank (for example ``a_base`` 0x000 and ``b_b
      - flops
      - pair rate bound, tiles in different banks
      - pair rate bound, tiles starting in one bank
+     - ``throughput_pct`` target
      - ``throughput_pct``
      - same-bank tile, cycles for 16 row pairs
    * - 1
@@ -180,13 +181,15 @@ When the A and B tiles start in one bank (for example ``a_base`` 0x000 and ``b_b
      - 4,762
      - 50%
      - 40%
-     - not run
+     - 42.5
+     - 47.0 to 47.6
      - not run
    * - 2
      - 32,927
      - 5,812
      - 100%
      - 80%
+     - 85
      - 88.5
      - 19
    * - 3
@@ -194,14 +197,15 @@ When the A and B tiles start in one bank (for example ``a_base`` 0x000 and ``b_b
      - 6,858
      - 100%
      - 100%
+     - 85
      - 91.9
      - 16
 
-The cell and flop counts come from synthesis with the flow's settings (synth-depth, RTL of commit a78c412) and include the eight macros and the clock gate. The throughput and same-bank figures come from the ``workload`` and ``samebank`` runs of the testbench on the same RTL, at depth 2 through a copy of the top (synth-depth). Each step of depth adds 1,046 staging flops (two halves of one 265-bit A row and one 258-bit B row).
+The throughput target at each depth is 85% of the pair rate bound for tiles in different banks. The cell and flop counts come from synthesis with the flow's settings (synth-depth, RTL of commit a78c412) and include the eight macros and the clock gate. The throughput and same-bank figures come from the ``workload`` and ``samebank`` runs of the testbench on the same RTL, at depth 2 through a copy of the top (synth-depth). The depth 1 figure comes from the ``workload`` run with seeds 1 to 3 on release 1.2.1's RTL, with the default of ``STAGE_DEPTH`` changed to 1 in a copy. Each step of depth adds 1,046 staging flops (two halves of one 265-bit A row and one 258-bit B row).
 
 ``STAGE_DEPTH`` is 3, the largest depth in the table. It comes nearest the planned 48,000 cells (46,110 in eco-05b) and is the only one at which the same-bank tile streams without a gap. On the frozen RTL (commit 327281f) the ``workload`` run gives a sustained throughput of 93.1% at this depth, against the target of 85%.
 
-The sustained run of the testbench (``+test=workload``) offers the peak load: one A and one B row a cycle with the matrix core always ready, a three-source vector operation every four cycles with the vector ALU always ready, a vector result write-back every four cycles and one drain row every sixteen cycles, all to random registers. Write-back registers are drawn from those that no accepted operation still has to read, as the SIMD sequencer's scoreboard guarantees. ``FIGURE throughput_pct`` is 100 times the lesser of the matrix beats per cycle and four times the vector operations per cycle, taken over at least 2,000 cycles after warm-up, and must be at least 85. Only the latency run prints ``FIGURE row_latency_cycles``, the worst row latency over its tiles.
+The sustained run of the testbench (``+test=workload``) offers the peak load: one A and one B row a cycle, in 16-row tiles at random bases, with the matrix core always ready, a three-source vector operation every four cycles with the vector ALU always ready, a vector result write-back every four cycles and one drain row every sixteen cycles, all to random registers. Write-back registers are drawn from those that no accepted operation still has to read, as the SIMD sequencer's scoreboard guarantees. ``FIGURE throughput_pct`` is 100 times the lesser of the matrix beats per cycle and four times the vector operations per cycle, taken over at least 2,000 cycles after warm-up, and must be at least 85. Only the latency run prints ``FIGURE row_latency_cycles``, the worst row latency over its tiles.
 
 Ordering
 --------
@@ -264,7 +268,7 @@ The core clock period is 1,176 ps. Setup uncertainty is 3% of it, 35.3 ps, and h
      - ``clk``
      - 590 ps
      - 551 ps
-   * - ``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out`` 0 to 10
+   * - ``rst_n``, ``scan_in`` and ``scan_out`` 0 to 10
      - ``clk``
      - 40% of the period, 470.4 ps
      - 670 ps
@@ -272,12 +276,12 @@ The core clock period is 1,176 ps. Setup uncertainty is 3% of it, 35.3 ps, and h
      - ``ring_clk``, 10 ns
      - 4,000 ps
      - 10,000 - 4,000 - 300 = 5,700 ps
-   * - every port in ``shift``
+   * - every port in ``shift``, ``scan_en`` included
      - both at 10 ns
      - 4,000 ps
      - 5,700 ps
 
-For an input the figure covers the input buffer, the route, any logic and the setup of the capturing register. For an output it covers the launching register's clock-to-output, any logic, the route and the output buffer. ``mop_valid``, ``vwb_ready`` and ``mdr_ready`` each pass one AND gate of two registers, and the ``mop_`` and ``vop_`` data a 2 to 1 select between two registers. The ``mop_`` outputs have the least, 501 ps, for a route from ``mat_stage`` registers placed beside their east pins.
+``scan_en`` is timed in ``shift`` alone, where it is an ordinary input with the shift budget. Its paths to the scan enables of all 12 chains, to the test enable of the datapath clock gate and to the macro chip enables are timed there for setup and hold at every corner. In ``func`` it is held at 0. For an input the figure covers the input buffer, the route, any logic and the setup of the capturing register. For an output it covers the launching register's clock-to-output, any logic, the route and the output buffer. ``mop_valid``, ``vwb_ready`` and ``mdr_ready`` each pass one AND gate of two registers, and the ``mop_`` and ``vop_`` data a 2 to 1 select between two registers. The ``mop_`` outputs have the least, 501 ps, for a route from ``mat_stage`` registers placed beside their east pins.
 
 Sign-off of eco-05b, with propagated clocks, extracted parasitics and 5% OCV, meets setup and hold at every corner. Paths through a macro rest on the typical-only view, so these figures are estimates.
 
@@ -354,7 +358,9 @@ Configuration to the core. The ring side loads ``cfg_data`` and raises ``cfg_req
 
 Reload request. A core reset sets ``reload_req``, and the next capture clears it, even when that capture belongs to a handshake that was already under way at the reset. That is harmless because the held data was current when it was sent, and a later write has its own send pending. The ring side takes the request as a level, not an edge. A second core reset can set ``reload_req`` again while the acknowledge of the last capture is still crossing, so the ring would never see a rising edge and the core would keep its reset values (finding D3 of the Design review). The level costs at most one extra send.
 
-Status to the ring. The core counts each ``mop_`` and ``vop_`` handshake a cycle after it. It loads a snapshot of both counters into ``status_data`` only when ``status_req`` and its synchronized acknowledge are both low, so each value is held for a full round trip. The ring copies the snapshot into ``MROWS`` and ``VOPS`` when it sees the request. A new snapshot reaches the ring about every 67 ns, and the ring captures it up to three ring cycles after it is loaded, so a read returns a value that the counter held up to about 97 ns earlier. A status counter may change every core cycle, and the ring still captures only held values.
+Status to the ring. The core counts each ``mop_`` and ``vop_`` handshake a cycle after it. It loads a snapshot of both counters into ``status_data`` only when ``status_req`` and its synchronized acknowledge are both low, so each value is held for a full round trip. The ring copies the snapshot into ``MROWS`` and ``VOPS`` when it sees the request. A new snapshot reaches the ring about every 67 ns, and the ring captures it up to three ring cycles after it is loaded, so a read returns a value that the counter held up to about 9 ring periods plus 6 core periods earlier (97 ns at 10 ns). A status counter may change every core cycle, and the ring still captures only held values.
+
+A ring reset sets ``status_ack`` instead of clearing it, and clears ``MROWS`` and ``VOPS``. The core sees the acknowledge high, withdraws a request that it made before or during the reset and loads no snapshot. After the release the acknowledge follows the synchronized request again, so it falls once the withdrawn request has crossed, and only then does the core load a snapshot and raise its request. The first capture after a ring reset is therefore of a snapshot loaded after the release. The withdrawn request, the falling acknowledge and the new request each cross in up to three cycles of the receiving clock, so the capture follows the release within 12 ring cycles. A cleared acknowledge would let the ring side capture a request that the core had raised while the ring was held in reset, with a snapshot as old as the reset is long.
 
 A core reset drops ``status_req`` without waiting for the ring, which may still be capturing the old snapshot. The request reaches the ring's synchronizer within one core period, and the capture follows within three ring cycles, 31.2 ns in all at the 10 ns ring clock. The snapshot register is therefore not reset, and a new snapshot is loaded no earlier than 36 core cycles (42.3 ns) after the last reset edge, which is longer than the 40 ns round trip of the crossing. This holds for a ring period of up to 13.7 ns, which is a condition of use.
 
@@ -509,9 +515,9 @@ A reset of one domain leaves the other running.
 
 Core reset. ``rst_n`` is captured in a free-running register beside its pin, ``rst_q <= ~rst_n``, which resets the logic one edge later and is fanned out with a full cycle. ``~rst_n | rst_q`` clears ``iss_ready``, the two wake registers (and with them ``vwb_ready`` and ``mdr_ready``), the head-valid registers of both staging buffers (and with them ``mop_valid``) and ``vop_valid``. These fall at the first edge that samples ``rst_n`` low and stay low until the first edge after the edge that samples it high, so the first transfer can take place at the second edge after release. No port accepts a transfer at an edge at which the logic behind it resets, no port presents state left from before the reset, and no combinational path runs from ``rst_n`` to an output. A beat accepted at the first edge that samples ``rst_n`` low is work in flight and is dropped with the rest. The register file keeps its contents, except that a register targeted by a dropped write-back holds its old or its new data. The configuration returns to its reset values, the status counters to zero, and the core requests a reload from the ring.
 
-Ring reset. ``ring_rst_n`` is registered in the same way in its own domain. From the first ``ring_clk`` edge that samples it low until the first edge after the edge that samples it high, ``ring_out_valid`` is low and arriving frames are dropped. The ring registers return to their reset values, ``MROWS`` and ``VOPS`` read zero until the next snapshot arrives, and after release the ring side sends the configuration to the core without disturbing traffic on the core ports.
+Ring reset. ``ring_rst_n`` is registered in the same way in its own domain. From the first ``ring_clk`` edge that samples it low until the first edge after the edge that samples it high, ``ring_out_valid`` is low and arriving frames are dropped. The ring registers return to their reset values, ``MROWS`` and ``VOPS`` read zero until the first snapshot loaded after the release arrives (section Configuration ring), and after release the ring side sends the configuration to the core without disturbing traffic on the core ports.
 
-A reset of either side during a crossing handshake clears that side's request or acknowledge, and the handshake completes by the rule that a request is raised only while the acknowledge is seen low. A core reset loses no configuration, because the reload request follows it.
+A reset of either side during a crossing handshake clears that side's request or acknowledge, except the status acknowledge, which a ring reset sets, and the handshake completes by the rule that a request is raised only while the acknowledge is seen low. A core reset loses no configuration, because the reload request follows it.
 
 Scan
 ----

@@ -1,0 +1,37 @@
+include = ["signoff/apricot.limits.toml", "signoff/apricot_common.toml"]
+design = "build/eco/src/design.json"
+
+# The status ECO on release 1.2's layout: the RTL, testbench and model of
+# the copy that make eco-src patches, the netlist that make eco-synth
+# synthesizes from it, and the layout of make status.
+[vars]
+work = "apricot"
+variant = "status"
+
+[files]
+synth = "build/eco/synth/results/asap7/apricot/base/1_2_yosys.v"
+odb = "build/$work/results/asap7/apricot/$variant/6_final.odb"
+gds = "build/$work/results/asap7/apricot/$variant/6_final.gds"
+
+[frozen]
+start = "build/$work/results/asap7/apricot/eco2/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["_47295_"]
+reason = "The inverter of the status request's synchronizer output fed only the old AND gate of status_ack, and is removed with it."
+
+# the size of the change
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 1
+
+[[goal]]
+figure = "cells_resized"
+max = 1
+
+[[goal]]
+figure = "cells_moved"
+max = 0
