@@ -16,8 +16,7 @@ gds = "build/$work/results/asap7/apricot/$variant/6_final.gds"
 [frozen]
 start = "build/$work/results/asap7/apricot/eco2/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_47295_"]
-reason = "The inverter of the status request's synchronizer output fed only the old AND gate of status_ack, and is removed with it."
+reason = "The status ECO makes one gate of the ring side's status acknowledge a NAND gate of the same footprint; no cell moves and the clock tree and pins stay."
 
 # the size of the change
 [[goal]]
@@ -26,7 +25,7 @@ max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 1
+max = 0
 
 [[goal]]
 figure = "cells_resized"
