@@ -5,7 +5,8 @@
 # the old AND gate already reads, and the QN of the synchronizer's second
 # stage, which the inverter that makes status_sync reads. The AND gate
 # becomes a NAND gate of the same footprint on those two nets, as the
-# synthesis of the patched RTL has it. No cell is added, removed or moved.
+# synthesis of the patched RTL has it. No cell is added, removed or moved,
+# so the fill stays as it is.
 # As in the repair passes, the nets whose pins change are routed globally
 # again and the whole detailed route is made again from the guides, since
 # routing among the kept wires stopped on pins without access points in
@@ -73,7 +74,6 @@ puts "status_ack: [$gate getName] ([master_name $gate]) reads [$reset_low getNam
 
 # the change
 set before [eco_snapshot $block]
-remove_fillers
 global_route -start_incremental
 $gate swapMaster $nand
 set sync_iterm [$gate findITerm $sync_pin]

@@ -18,14 +18,15 @@ start = "build/$work/results/asap7/apricot/eco2/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "The status ECO makes one gate of the ring side's status acknowledge a NAND gate of the same footprint; no cell moves and the clock tree and pins stay."
 
-# the size of the change
+# the size of the change: one gate of a new type in the old one's place,
+# whether counted as resized or as removed and added
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 1
 
 [[goal]]
 figure = "cells_removed"
-max = 0
+max = 1
 
 [[goal]]
 figure = "cells_resized"
