@@ -243,4 +243,29 @@ Clock gates for the register groups that hold their value in most cycles (runs/p
      - note
      - The specification describes one datapath clock gate, the old macro clock rule, the gate as the only cell fixed by the flow and the eco-05b figures.
      - The specification is rewritten once the layout is signed off.
-     - The Datapath clock gate and Clocks sections now describe the group gates and the new tree (power-05); the figures of the released layout stay eco-05b's until release 1.3.
+     - The Datapath clock gate and Clocks sections described the group gates and the new tree while the change was on the main line (power-05). With the change taken off again, the Specification describes release 1.2.1, which has one datapath clock gate.
+
+Faults found in release 1.2
+---------------------------
+
+Two faults were reported against the signed-off design of release 1.2, each with its failing case. Both are repaired in release 1.2.1 by the status ECO (``eco/``, runs/eco-06.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 28 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - S1
+     - serious
+     - With ``MROWS`` or ``VOPS`` read on every ring cycle and both counters moving, a ring reset of 39 cycles was followed by reads of values that the counters held about 425 ns earlier. The ring reset cleared ``status_ack`` while the core kept its request and snapshot, and the ring side captured that snapshot after the release.
+     - A ring reset sets ``status_ack``, so the core withdraws the request and loads a fresh snapshot after the release (Specification, section Configuration ring). On the routed database one AND gate becomes a NAND gate of the same footprint.
+     - ``statusring`` in the ECO's testbench (ring resets of 1 to 40 cycles) fails on release 1.2's RTL and passes on the patched copy. Sign-off's equivalence check proves the ECO's layout against the synthesis of the patched RTL.
+   * - S2
+     - serious
+     - ``scan_en`` was held constant in both sign-off modes, so no sign-off report timed its paths to the scan enables, the clock gate's test enable or the macro enables, at any corner.
+     - ``scan_en`` is an ordinary input in ``shift``, with the shift budget (Specification, section Timing budgets).
+     - Sign-off of the status ECO's layout in ``shift`` (runs/eco-06.rst).

@@ -589,6 +589,8 @@ The reference model reproduces the order and content of everything that leaves t
      - 101 pairs of one-cycle core resets, the second 0 to 100 cycles after the first, under traffic, with the status registers read back to back
    * - ``ring_reset``
      - a ring reset alone in mid-traffic after 0, 1 and 2 ring writes
+   * - ``statusring``
+     - ring resets of 1 to 40 ring cycles while 16-row tiles and one-source vector operations keep both counters moving, with the status registers read on every ring cycle and each read held to the status bound (in the status ECO's testbench)
    * - ``ring``
      - every register at every hop count, the effect of ``CLK_ON`` and ``AGE_LIMIT``, and status reads back to back while the counters change every core cycle
    * - ``ringchain``
@@ -606,7 +608,7 @@ The reference model reproduces the order and content of everything that leaves t
    * - ``random``
      - random traffic on every port under the scoreboard rule, with resets of both domains, seeded by ``+seed``
 
-The twelve runs are ``workload``, ``latency,samebank,workload_unpaced``, ``backpressure,fullqueue``, ``hazard``, ``core_reset,reload``, ``statusreset``, ``ring_reset``, ``ring,ringchain``, ``tiles``, ``timing,aging``, ``sleep,wbissue`` and ``random`` with ``+seed=1``.
+The twelve runs are ``workload``, ``latency,samebank,workload_unpaced``, ``backpressure,fullqueue``, ``hazard``, ``core_reset,reload``, ``statusreset``, ``ring_reset``, ``ring,ringchain``, ``tiles``, ``timing,aging``, ``sleep,wbissue`` and ``random`` with ``+seed=1``. The status ECO's testbench (``eco/status_ack.patch``) runs ``ring_reset,statusring`` in place of ``ring_reset``. Its model takes the status bound and the time after a ring reset in which zero may be read from the clock periods, and its ring clock period is set by ``+ring_period_ns`` (10 ns by default).
 
 Targets
 -------
