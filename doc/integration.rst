@@ -235,7 +235,7 @@ The external delay of an interface is the part of the cycle that belongs to the 
      - 590 ps
      - 551 ps
    * - core reset and scan
-     - ``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out`` 0 to 10
+     - ``rst_n``, ``scan_in`` and ``scan_out`` 0 to 10
      - ``clk``
      - 40% of the period, 470.4 ps
      - 670 ps
@@ -245,7 +245,7 @@ The external delay of an interface is the part of the cycle that belongs to the 
      - 40% of the period, 4,000 ps
      - 5,700 ps
 
-In ``shift`` all ports have 4,000 ps against the 10 ns period. The block was closed with each input driven by a BUFx4_ASAP7_75t_R and each output loaded with 5 fF. The Liberty views tabulate the output arcs by load from 1.44 to 92.16 fF, and the compute unit times its actual drivers and loads with them. All outputs are driven from registers through at most one AND gate or one 2 to 1 select.
+In ``shift`` all ports have 4,000 ps against the 10 ns period, ``scan_en`` included. The block was closed with each input driven by a BUFx4_ASAP7_75t_R and each output loaded with 5 fF. The Liberty views tabulate the output arcs by load from 1.44 to 92.16 fF, and the compute unit times its actual drivers and loads with them. All outputs are driven from registers through at most one AND gate or one 2 to 1 select.
 
 Resets
 ------
@@ -315,7 +315,7 @@ Full scan uses 12 chains, from ``scan_in[k]`` to ``scan_out[k]``, with one ``sca
      - inverted
      - eco-05b
 
-``scan_en`` is held constant in the sign-off timing of both modes. The flow times a change of it over eight core periods (9.4 ns), so it should change only while both clocks run at the shift period or are stopped.
+``scan_en`` is timed in ``shift`` alone, as an ordinary input with the shift budget, and the hand-off SDC of that mode (``views/shift.sdc``) times it the same way. It is held at 0 in ``func``, so it must change only while both clocks run at the shift period or are stopped.
 
 Configuration ring
 ------------------
