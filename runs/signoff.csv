@@ -21,3 +21,25 @@ apricot,setup_slack_ns,0.024234
 apricot,synth_cells,37858
 apricot,timed_endpoints,32316
 apricot,wire_length_um,670712
+apricot_status,bench_cycles,2048
+apricot_status,bench_idle_end_ns,5335.51
+apricot_status,bench_idle_start_ns,4041.91
+apricot_status,bench_row_latency_cycles,6
+apricot_status,bench_samebank_cycles,16
+apricot_status,bench_sustained_end_ns,3931.37
+apricot_status,bench_sustained_start_ns,1522.92
+apricot_status,bench_throughput_pct,93.1
+apricot_status,bench_unpaced_throughput_pct,24.4
+apricot_status,cell_area_um2,6453.63
+apricot_status,core_area_um2,36279.7
+apricot_status,die_area_um2,38323.2
+apricot_status,excepted_endpoints,100
+apricot_status,exceptions,17
+apricot_status,hold_slack_ns,0.0055
+apricot_status,max_delays_ns,1.176
+apricot_status,period_ns,1.176
+apricot_status,power_mw,56.2042
+apricot_status,setup_slack_ns,0.022995
+apricot_status,synth_cells,37857
+apricot_status,timed_endpoints,39183
+apricot_status,wire_length_um,670598

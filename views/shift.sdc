@@ -15,10 +15,6 @@ set_clock_uncertainty -setup 300 ring_clk
 set_clock_uncertainty -hold 8 ring_clk
 set_propagated_clock [get_clocks {ring_clk}]
 
-# case analysis
-# Shift is on throughout this mode.
-set_case_analysis 1 [get_ports {scan_en}]
-
 # drivers and loads
 set_load -pin_load 5 [get_ports {iss_ready mdr_ready mop_a[*] mop_b[*] mop_ctl[*] mop_first mop_fmt
   mop_last mop_valid ring_out_data[*] ring_out_valid scan_out[*] vop_ctl[*] vop_src0[*] vop_src1[*]
@@ -37,42 +33,42 @@ set_timing_derate -cell_delay -early 0.9 [get_lib_cells {fakeram_256x128/fakeram
 set_timing_derate -cell_delay -late 1.1 [get_lib_cells {fakeram_256x128/fakeram_256x128}]
 
 # port delays
-# clk delays count from u_iss.vq_entry[0][30]/CLK, the register nearest the mean
-# clock arrival at every corner (mean 447.8, 338.6, 278.1 ps at SS, TT and FF;
-# this register 448.1, 338.6, 277.9 ps).
-# ring_clk delays count from u_ring.ring_out_data[4]/CLK, the register nearest the mean
-# clock arrival at every corner (mean 67.6, 50.6, 41.3 ps at SS, TT and FF;
-# this register 67.6, 50.5, 41.3 ps).
+# clk delays count from u_vec.data_q[97]/CLK, the register nearest the mean
+# clock arrival at every corner (mean 415.2, 313.0, 255.4 ps at SS, TT and FF;
+# this register 415.2, 313.0, 255.4 ps).
+# ring_clk delays count from u_ring.ring_out_data[6]/CLK, the register nearest the mean
+# clock arrival at every corner (mean 67.7, 50.7, 41.5 ps at SS, TT and FF;
+# this register 67.6, 50.6, 41.4 ps).
 set_input_delay 0 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {
-  u_iss.vq_entry[0][30]/CLK}] [get_ports {iss_mop_a_base[*] iss_mop_b_base[*] iss_mop_ctl[*]
-  iss_mop_en iss_mop_fmt iss_mop_rows[*] iss_valid iss_vop_ctl[*] iss_vop_en iss_vop_nsrc[*]
-  iss_vop_src0[*] iss_vop_src1[*] iss_vop_src2[*] mdr_data[*] mdr_reg[*] mdr_valid mop_ready rst_n
-  scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
-  scan_in[8] scan_in[9] scan_in[10] vop_ready vwb_data[*] vwb_reg[*] vwb_valid}]
+  u_vec.data_q[97]/CLK}] [get_ports {iss_mop_a_base[*] iss_mop_b_base[*] iss_mop_ctl[*] iss_mop_en
+  iss_mop_fmt iss_mop_rows[*] iss_valid iss_vop_ctl[*] iss_vop_en iss_vop_nsrc[*] iss_vop_src0[*]
+  iss_vop_src1[*] iss_vop_src2[*] mdr_data[*] mdr_reg[*] mdr_valid mop_ready rst_n scan_en
+  scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]
+  scan_in[9] scan_in[10] vop_ready vwb_data[*] vwb_reg[*] vwb_valid}]
 set_input_delay 4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {
-  u_iss.vq_entry[0][30]/CLK}] [get_ports {iss_mop_a_base[*] iss_mop_b_base[*] iss_mop_ctl[*]
-  iss_mop_en iss_mop_fmt iss_mop_rows[*] iss_valid iss_vop_ctl[*] iss_vop_en iss_vop_nsrc[*]
-  iss_vop_src0[*] iss_vop_src1[*] iss_vop_src2[*] mdr_data[*] mdr_reg[*] mdr_valid mop_ready rst_n
-  scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
-  scan_in[8] scan_in[9] scan_in[10] vop_ready vwb_data[*] vwb_reg[*] vwb_valid}]
+  u_vec.data_q[97]/CLK}] [get_ports {iss_mop_a_base[*] iss_mop_b_base[*] iss_mop_ctl[*] iss_mop_en
+  iss_mop_fmt iss_mop_rows[*] iss_valid iss_vop_ctl[*] iss_vop_en iss_vop_nsrc[*] iss_vop_src0[*]
+  iss_vop_src1[*] iss_vop_src2[*] mdr_data[*] mdr_reg[*] mdr_valid mop_ready rst_n scan_en
+  scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]
+  scan_in[9] scan_in[10] vop_ready vwb_data[*] vwb_reg[*] vwb_valid}]
 set_input_delay 0 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {
-  u_ring.ring_out_data[4]/CLK}] [get_ports {ring_in_data[*] ring_in_valid ring_rst_n scan_in[11]}]
+  u_ring.ring_out_data[6]/CLK}] [get_ports {ring_in_data[*] ring_in_valid ring_rst_n scan_in[11]}]
 set_input_delay 4000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {
-  u_ring.ring_out_data[4]/CLK}] [get_ports {ring_in_data[*] ring_in_valid ring_rst_n scan_in[11]}]
+  u_ring.ring_out_data[6]/CLK}] [get_ports {ring_in_data[*] ring_in_valid ring_rst_n scan_in[11]}]
 set_output_delay 0 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {
-  u_iss.vq_entry[0][30]/CLK}] [get_ports {iss_ready mdr_ready mop_a[*] mop_b[*] mop_ctl[*] mop_first
+  u_vec.data_q[97]/CLK}] [get_ports {iss_ready mdr_ready mop_a[*] mop_b[*] mop_ctl[*] mop_first
   mop_fmt mop_last mop_valid scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
   scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] vop_ctl[*] vop_src0[*] vop_src1[*]
   vop_src2[*] vop_valid vwb_ready}]
 set_output_delay 4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {
-  u_iss.vq_entry[0][30]/CLK}] [get_ports {iss_ready mdr_ready mop_a[*] mop_b[*] mop_ctl[*] mop_first
+  u_vec.data_q[97]/CLK}] [get_ports {iss_ready mdr_ready mop_a[*] mop_b[*] mop_ctl[*] mop_first
   mop_fmt mop_last mop_valid scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
   scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] vop_ctl[*] vop_src0[*] vop_src1[*]
   vop_src2[*] vop_valid vwb_ready}]
 set_output_delay 0 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {
-  u_ring.ring_out_data[4]/CLK}] [get_ports {ring_out_data[*] ring_out_valid scan_out[11]}]
+  u_ring.ring_out_data[6]/CLK}] [get_ports {ring_out_data[*] ring_out_valid scan_out[11]}]
 set_output_delay 4000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {
-  u_ring.ring_out_data[4]/CLK}] [get_ports {ring_out_data[*] ring_out_valid scan_out[11]}]
+  u_ring.ring_out_data[6]/CLK}] [get_ports {ring_out_data[*] ring_out_valid scan_out[11]}]
 
 # crossings
 # Every crossing is bounded by one core period, so that a synchronizer keeps
