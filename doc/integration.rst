@@ -3,7 +3,7 @@ Integration notes
 
 Apricot-OSU is the hard block ``apricot``, which the compute unit places once in every 8-lane slice, 1,280 copies in all. The block is a rectangle of 239.76 x 159.84 um that holds the eight register-file macros, and it is closed as one flat level in ASAP7. Its ports work on ``clk`` at 850 MHz, except the configuration ring, which works on ``ring_clk``. The ports and their behavior are defined in the Interface document and the design in the Specification. The sign-off status of the block is given in the Status section of the README.
 
-Each figure below that depends on a layout run is given in a table with the run named beside it. The figures are those of eco-05b, the signed-off layout of release 1.2 from which the committed views come: route-04's layout (commit b626778) repaired on the routed database in two passes (commits 703dc37 and 3cfa65b). Release 1.2 rebuilds it from an empty build folder at commit 7a9b8cb and signs it off there, with the same figures as release 1.1 (commit 0b29c7c). A row that names route-04 gives a figure that was not measured again on eco-05b.
+Each figure below that depends on a layout run is given in a table with the run named beside it. The released layout is eco-06, the layout of release 1.2.1 from which the committed views come: eco-05b, release 1.2's signed-off layout (route-04's layout of commit b626778 repaired on the routed database in two passes, commits 703dc37 and 3cfa65b), with the status ECO of commit 2559589, which changes one gate of the ring side and makes the detailed route again from the same guides. A row that names eco-05b or route-04 gives a figure that was not measured again on eco-06.
 
 Outline and pins
 ----------------
@@ -117,11 +117,11 @@ The static IR drop may reach 3% of the slow corner's supply on each rail, 18.9 m
      - value
      - run
    * - drop of the block's grid from its M9 pins
-     - 9.9 mV, 1.57% of 0.63 V (1.42% of 0.70 V in the sign-off report)
-     - eco-05b
+     - 9.9 mV, 1.58% of 0.63 V (1.42% of 0.70 V in the sign-off report)
+     - eco-06
    * - left to the compute unit and the levels above, on each rail
-     - 9.0 mV, 1.43% of 0.63 V
-     - eco-05b
+     - 9.0 mV, 1.42% of 0.63 V
+     - eco-06
 
 Clocks
 ------
@@ -164,37 +164,37 @@ The port budgets count from the mean clock arrival at the block's registers. The
      - run
      - measured by
    * - mean ``clk`` arrival at the registers, the budget reference
-     - 414.9 ps
-     - 312.8 ps
-     - 255.3 ps
-     - eco-05b
+     - 415.2 ps
+     - 313.0 ps
+     - 255.4 ps
+     - eco-06
      - ``make signoff`` (figure ``clock_arrival_clk``)
    * - ``clk`` clock tree path, rising, min to max
-     - 357.1 to 441.3 ps
-     - 271.1 to 338.0 ps
-     - 222.6 to 281.6 ps
-     - eco-05b
+     - 355.1 to 440.7 ps
+     - 269.1 to 337.3 ps
+     - 220.5 to 280.9 ps
+     - eco-06
      - ``make views``
    * - ``clk`` pin capacitance
      - 5.08 fF
      - 5.44 fF
      - 6.00 fF
-     - eco-05b
+     - eco-06
      - ``make views``
    * - ``ring_clk`` clock tree path, rising, min to max
-     - 50.8 to 56.5 ps
-     - 39.2 to 44.4 ps
-     - 32.9 to 37.7 ps
-     - eco-05b
+     - 50.7 to 57.1 ps
+     - 39.1 to 44.9 ps
+     - 32.7 to 38.2 ps
+     - eco-06
      - ``make views``
    * - ``ring_clk`` pin capacitance
      - 3.93 fF
-     - 4.11 fF
+     - 4.12 fF
      - 4.39 fF
-     - eco-05b
+     - eco-06
      - ``make views``
 
-The mean arrival of ``ring_clk`` at its registers is 67.6 ps at SS, 50.6 ps at TT and 41.3 ps at FF in eco-05b (``make signoff``, figure ``clock_arrival_ring_clk``).
+The mean arrival of ``ring_clk`` at its registers is 67.7 ps at SS, 50.7 ps at TT and 41.5 ps at FF in eco-06 (``make signoff``, figure ``clock_arrival_ring_clk``).
 
 Port budgets
 ------------
@@ -293,27 +293,27 @@ Full scan uses 12 chains, from ``scan_in[k]`` to ``scan_out[k]``, with one ``sca
      - ``clk``
      - 618
      - not inverted
-     - eco-05b
+     - eco-06
    * - 1 to 4
      - ``clk``
      - 619 each
      - inverted
-     - eco-05b
+     - eco-06
    * - 5
      - ``clk``
      - 618
      - not inverted
-     - eco-05b
+     - eco-06
    * - 6 to 10
      - ``clk``
      - 619 each
      - inverted
-     - eco-05b
+     - eco-06
    * - 11
      - ``ring_clk``
      - 51
      - inverted
-     - eco-05b
+     - eco-06
 
 ``scan_en`` is timed in ``shift`` alone, as an ordinary input with the shift budget, and the hand-off SDC of that mode (``views/shift.sdc``) times it the same way. It is held at 0 in ``func``, so it must change only while both clocks run at the shift period or are stopped.
 
@@ -397,24 +397,24 @@ Internal timing and idle power
      - run
    * - arbiter turn bits, wait counters and aged flags
      - 37
-     - +397.0 ps
-     - +12.6 ps
-     - eco-05b
+     - +408.2 ps
+     - +11.4 ps
+     - eco-06
    * - next-row address of the A and B streams
      - 20
-     - +303.0 ps
-     - +27.8 ps
-     - eco-05b
+     - +309.5 ps
+     - +27.7 ps
+     - eco-06
    * - bank address, chip enable and write enable
      - 40
-     - +453.1 ps
-     - +24.4 ps
-     - eco-05b
+     - +459.0 ps
+     - +25.4 ps
+     - eco-06
    * - first stage of the crossbar select pipeline
      - 32
-     - +483.8 ps
-     - +27.3 ps
-     - eco-05b
+     - +493.3 ps
+     - +28.5 ps
+     - eco-06
 
 .. list-table::
    :header-rows: 1
@@ -424,24 +424,24 @@ Internal timing and idle power
      - run
      - measured by
    * - enable of the root clock gate, setup slack at SS
-     - +551.5 ps
-     - eco-05b
+     - +553.2 ps
+     - eco-06
      - ``make handoff-figures``
    * - enable of the root clock gate, hold slack at FF
-     - +276.3 ps
-     - eco-05b
+     - +275.0 ps
+     - eco-06
      - ``make handoff-figures``
    * - paths from ``rst_n`` to any output
      - none
-     - eco-05b
+     - eco-06
      - ``make handoff-figures``
    * - paths from ``iss_valid`` or ``rst_n`` to ``vwb_ready`` or ``mdr_ready``
      - none
-     - eco-05b
+     - eco-06
      - ``make handoff-figures``
    * - idle standard-cell power against full load (limit 15%)
-     - 8.6% (2.153 mW against 24.941 mW)
-     - eco-05b
+     - 8.6% (2.152 mW against 24.939 mW)
+     - eco-06
      - ``make check-idle-power``
 
 The idle ratio is measured at the typical corner on the routed netlist with extracted parasitics, with the activity of the sustained and the idle windows of the ``workload`` test.
@@ -494,16 +494,16 @@ Each Liberty view is written in an OpenROAD session of its own that loads only i
      - value
      - run
    * - database of the committed views
-     - routed database after the second repair pass (commit 3cfa65b), signed off at commit 411fdd1
-     - eco-05b
+     - routed database of the status ECO (commit 2559589), signed off in a clean checkout of commit 8b47cde
+     - eco-06
    * - ``mop_valid`` clock-to-output, rising, at 1.44 fF
-     - 525.2 ps at SS, 390.9 ps at TT, 315.5 ps at FF
-     - eco-05b
+     - 524.6 ps at SS, 390.2 ps at TT, 314.8 ps at FF
+     - eco-06
 
 What stays open
 ---------------
 
-The committed views come from eco-05b, which sign-off passes with nothing pending. Its margins are these.
+The committed views come from eco-06, which sign-off passes with nothing pending. Its margins are these.
 
 .. list-table::
    :header-rows: 1
@@ -513,21 +513,21 @@ The committed views come from eco-05b, which sign-off passes with nothing pendin
      - limit
      - run
    * - setup at SS
-     - met: +24.2 ps (``mdr_ready``)
+     - met: +23.0 ps (``mdr_ready``)
      - 0
-     - eco-05b
+     - eco-06
    * - hold
-     - met: +5.1 ps at FF
+     - met: +5.5 ps at FF
      - 0
-     - eco-05b
+     - eco-06
    * - slew
      - no pin over in either mode at any corner
      - 320 ps
-     - eco-05b
+     - eco-06
    * - DRC of the GDS
      - Clean on the deck's sample of the die's windows. The kit has no antenna rules, and LVS traced the metal to the cell pins without extracting devices.
      -
-     - eco-05b
+     - eco-06
 
 Timing through the macros rests on their typical-only Liberty view, derated by 10% at all corners, so any figure that involves a macro is an estimate. These points also remain open for the integration.
 
@@ -543,4 +543,4 @@ Timing through the macros rests on their typical-only Liberty view, derated by 1
      - route-04 rebuild at 96881f2
    * - figures not measured
      - Timing at TT, hold at SS and the ``shift`` mode are not among the hand-off timing figures.
-     - eco-05b
+     - eco-06

@@ -3,7 +3,7 @@ Specification
 
 Apricot-OSU is the operand staging unit and banked vector register file of one 8-lane SIMD slice. It accepts a decoded vector operation and a decoded matrix operation together on one issue port, reads their operands from a register file of four banks, and delivers matrix rows to the matrix core and three-operand groups to the vector ALU. Two 256-bit write-back streams, the vector result (``vwb_``) and the matrix accumulator drain (``mdr_``), write into the same register file. A configuration ring on its own clock carries two control registers and two status counters.
 
-The block is built in ASAP7 for 850 MHz (1.176 ns) with eight fakeram_256x128 macros. Its released layout is eco-05b, the layout of route-04 repaired on the routed database in two passes (eco-04d, then eco-05b at commit 3cfa65b) and signed off at commit 411fdd1. Every layout figure in this document names the run that measured it. The block was planned at about 48,000 cells. At ``STAGE_DEPTH`` 3 the synthesized netlist holds 37,858 cells, and eco-05b holds 46,110 after scan, clock tree and both repair passes. The function is neither padded nor cut to meet the estimate, and the locked ceiling of 96,000 cells allows for the spread that synthesis settings alone give. It is closed as one flat level, ``apricot``. It is not partitioned because the bank arbiter loop reaches every bank, and a partition edge would cut the one path that has to close in a single cycle.
+The block is built in ASAP7 for 850 MHz (1.176 ns) with eight fakeram_256x128 macros. Its released layout is eco-06: eco-05b, the layout of route-04 repaired on the routed database in two passes (eco-04d, then eco-05b at commit 3cfa65b), with the status ECO (commit 2559589), signed off in a clean checkout of commit 8b47cde. Every layout figure in this document names the run that measured it. The block was planned at about 48,000 cells. At ``STAGE_DEPTH`` 3 the synthesized netlist holds 37,857 cells, and eco-06 holds 46,110 after scan, clock tree and both repair passes. The function is neither padded nor cut to meet the estimate, and the locked ceiling of 96,000 cells allows for the spread that synthesis settings alone give. It is closed as one flat level, ``apricot``. It is not partitioned because the bank arbiter loop reaches every bank, and a partition edge would cut the one path that has to close in a single cycle.
 
 The ports, the handshake rules, the ordering of requests that meet on one register, the frame format and the ring registers are specified in the Interface document, and their tables are not repeated here.
 
@@ -203,7 +203,7 @@ When the A and B tiles start in one bank (for example ``a_base`` 0x000 and ``b_b
 
 The throughput target at each depth is 85% of the pair rate bound for tiles in different banks. The cell and flop counts come from synthesis with the flow's settings (synth-depth, RTL of commit a78c412) and include the eight macros and the clock gate. The throughput and same-bank figures come from the ``workload`` and ``samebank`` runs of the testbench on the same RTL, at depth 2 through a copy of the top (synth-depth). The depth 1 figure comes from the ``workload`` run with seeds 1 to 3 on release 1.2.1's RTL, with the default of ``STAGE_DEPTH`` changed to 1 in a copy. Each step of depth adds 1,046 staging flops (two halves of one 265-bit A row and one 258-bit B row).
 
-``STAGE_DEPTH`` is 3, the largest depth in the table. It comes nearest the planned 48,000 cells (46,110 in eco-05b) and is the only one at which the same-bank tile streams without a gap. On the frozen RTL (commit 327281f) the ``workload`` run gives a sustained throughput of 93.1% at this depth, against the target of 85%.
+``STAGE_DEPTH`` is 3, the largest depth in the table. It comes nearest the planned 48,000 cells (46,110 in eco-06) and is the only one at which the same-bank tile streams without a gap. On the frozen RTL (commit 327281f) the ``workload`` run gives a sustained throughput of 93.1% at this depth, against the target of 85%.
 
 The sustained run of the testbench (``+test=workload``) offers the peak load: one A and one B row a cycle, in 16-row tiles at random bases, with the matrix core always ready, a three-source vector operation every four cycles with the vector ALU always ready, a vector result write-back every four cycles and one drain row every sixteen cycles, all to random registers. Write-back registers are drawn from those that no accepted operation still has to read, as the SIMD sequencer's scoreboard guarantees. ``FIGURE throughput_pct`` is 100 times the lesser of the matrix beats per cycle and four times the vector operations per cycle, taken over at least 2,000 cycles after warm-up, and must be at least 85. Only the latency run prints ``FIGURE row_latency_cycles``, the worst row latency over its tiles.
 
@@ -234,7 +234,7 @@ The plan had ``iss_valid`` reach the gate directly, one OR level from the pin. B
 
 ``clk_ctrl`` asserts that a write-back handshake or a non-empty issue queue implies the enable.
 
-Idle standard-cell power is the clock tree above the gate, the free-running registers, the ring and leakage. It must be at most 15% of the standard-cell power at full load. The ratio is measured on the routed netlist at the typical corner, with the switching activity of the workload run's sustained window for full load and of its idle window, which follows the end of traffic, for idle. In eco-05b it is 8.6% (2.153 mW idle against 24.941 mW at full load).
+Idle standard-cell power is the clock tree above the gate, the free-running registers, the ring and leakage. It must be at most 15% of the standard-cell power at full load. The ratio is measured on the routed netlist at the typical corner, with the switching activity of the workload run's sustained window for full load and of its idle window, which follows the end of traffic, for idle. In eco-06 it is 8.6% (2.152 mW idle against 24.939 mW at full load).
 
 Timing budgets
 --------------
@@ -283,25 +283,25 @@ The core clock period is 1,176 ps. Setup uncertainty is 3% of it, 35.3 ps, and h
 
 ``scan_en`` is timed in ``shift`` alone, where it is an ordinary input with the shift budget. Its paths to the scan enables of all 12 chains, to the test enable of the datapath clock gate and to the macro chip enables are timed there for setup and hold at every corner. In ``func`` it is held at 0. For an input the figure covers the input buffer, the route, any logic and the setup of the capturing register. For an output it covers the launching register's clock-to-output, any logic, the route and the output buffer. ``mop_valid``, ``vwb_ready`` and ``mdr_ready`` each pass one AND gate of two registers, and the ``mop_`` and ``vop_`` data a 2 to 1 select between two registers. The ``mop_`` outputs have the least, 501 ps, for a route from ``mat_stage`` registers placed beside their east pins.
 
-Sign-off of eco-05b, with propagated clocks, extracted parasitics and 5% OCV, meets setup and hold at every corner. Paths through a macro rest on the typical-only view, so these figures are estimates.
+Sign-off of eco-06, with propagated clocks, extracted parasitics and 5% OCV, meets setup and hold at every corner. Paths through a macro rest on the typical-only view, so these figures are estimates.
 
 .. list-table::
    :header-rows: 1
 
-   * - eco-05b
+   * - eco-06
      - SS
      - TT
      - FF
    * - worst setup slack
-     - +24.2 ps (``mdr_ready``)
-     - +151.0 ps
-     - +211.9 ps
+     - +23.0 ps (``mdr_ready``)
+     - +149.7 ps
+     - +216.3 ps
    * - worst hold slack
-     - +27.0 ps
-     - +13.8 ps
-     - +5.1 ps
+     - +27.4 ps
+     - +14.4 ps
+     - +5.5 ps
 
-Arbiter loop. The loop from the stream address registers through bank decode and grant to the bank address and enable registers, the stream address registers and the priority state has 1,176 - 35 = 1,141 ps less about 110 ps of clock-to-output and setup at the slow corner. About 1,030 ps remain for logic and for the route to the farthest bank channel, about 100 um from the middle of the die. Every path of the loop starts from a register, since the read-after-write matches, the staging credit and the aged flags are registered. The table gives the worst slack into each group of the loop's registers in eco-05b, timed with sign-off's parasitics. The worst setup path into every group starts at the drain entry's pending flag (``u_wb.mdr_pend_reg[1]``).
+Arbiter loop. The loop from the stream address registers through bank decode and grant to the bank address and enable registers, the stream address registers and the priority state has 1,176 - 35 = 1,141 ps less about 110 ps of clock-to-output and setup at the slow corner. About 1,030 ps remain for logic and for the route to the farthest bank channel, about 100 um from the middle of the die. Every path of the loop starts from a register, since the read-after-write matches, the staging credit and the aged flags are registered. The table gives the worst slack into each group of the loop's registers in eco-06, timed with sign-off's parasitics. The worst setup path into every group starts at the drain entry's pending flag (``u_wb.mdr_pend_reg[1]``).
 
 .. list-table::
    :header-rows: 1
@@ -312,24 +312,24 @@ Arbiter loop. The loop from the stream address registers through bank decode and
      - hold slack at FF
    * - arbiter turn bits, wait counters and aged flags
      - 37
-     - +397.0 ps
-     - +12.6 ps
+     - +408.2 ps
+     - +11.4 ps
    * - next-row address of the A and B streams
      - 20
-     - +303.0 ps
-     - +27.8 ps
+     - +309.5 ps
+     - +27.7 ps
    * - bank address, chip enable and write enable
      - 40
-     - +453.1 ps
-     - +24.4 ps
+     - +459.0 ps
+     - +25.4 ps
    * - first stage of the crossbar select pipeline
      - 32
-     - +483.8 ps
-     - +27.3 ps
+     - +493.3 ps
+     - +28.5 ps
 
 SRAM read stage. The macro clock-to-output is 218 ps typical and 240 ps derated. The read stage then has 1,176 - 35 - 240 = 901 ps for the route out of the channel, the crossbar and the setup of the staging or collector register. The longest route, from bank 0 to the matrix staging buffers at the east edge, is about 200 um. The macro clock pins must arrive with the staging registers, since any lateness of the macro clock is taken from this figure.
 
-Clock-gate enable. The enable pin is driven by ``hold_q`` alone (``u_clk.gate_enable`` in the netlist). Its path runs from the free-branch clock of ``hold_q`` to the gate, whose own clock arrives earlier by the insertion delay below the gate. In eco-05b, timed with sign-off's parasitics, the gate's clock pin is at 56.7 ps and ``hold_q``'s at 477.6 ps at SS (39.0 and 260.0 ps at FF), and the enable has +551.5 ps of setup slack at SS and +276.3 ps of hold slack at FF. The ``iss_valid``, ``vwb_valid`` and ``mdr_valid`` inputs end at the D pin of ``hold_q`` with the ordinary input budgets (1,176 - 470 - 35 = 671 ps for ``iss_valid`` and 551 ps for the write-back valids, less the register's setup). The registered terms of ``hold_q`` are kept as one net, so that the three valid inputs enter only its last gates.
+Clock-gate enable. The enable pin is driven by ``hold_q`` alone (``u_clk.gate_enable`` in the netlist). Its path runs from the free-branch clock of ``hold_q`` to the gate, whose own clock arrives earlier by the insertion delay below the gate. In eco-06, timed with sign-off's parasitics, the gate's clock pin is at 56.7 ps and ``hold_q``'s at 476.2 ps at SS (39.0 and 259.0 ps at FF), and the enable has +553.2 ps of setup slack at SS and +275.0 ps of hold slack at FF. The ``iss_valid``, ``vwb_valid`` and ``mdr_valid`` inputs end at the D pin of ``hold_q`` with the ordinary input budgets (1,176 - 470 - 35 = 671 ps for ``iss_valid`` and 551 ps for the write-back valids, less the register's setup). The registered terms of ``hold_q`` are kept as one net, so that the three valid inputs enter only its last gates.
 
 Configuration ring
 ------------------
@@ -367,7 +367,7 @@ A core reset drops ``status_req`` without waiting for the ring, which may still 
 Floorplan
 ---------
 
-The outline was sized from the depth 3 netlist as it enters placement and frozen with the RTL. The sizes below are those of the flow settings, and the measured figures those of eco-05b.
+The outline was sized from the depth 3 netlist as it enters placement and frozen with the RTL. The sizes below are those of the flow settings, and the measured figures those of eco-06.
 
 .. list-table::
    :header-rows: 1
@@ -389,10 +389,10 @@ The outline was sized from the depth 3 netlist as it enters placement and frozen
      - 239.76 x 159.84 um, 38,323.2 um2, 1.5 : 1
    * - utilization
      - (cells + macros) / core
-     - 46.1% as sized, 45.9% at the start of placement (eco-05b)
+     - 46.1% as sized, 45.9% at the start of placement (eco-06)
    * - standard cells, routed
      - after scan, clock tree and both repair passes
-     - 6,453.6 um2 (eco-05b)
+     - 6,453.6 um2 (eco-06)
    * - bank tile
      - two macros and an 18 um channel
      - 51.44 um wide
@@ -435,7 +435,7 @@ Synthesis merges the four copies of the vector head select into one register (``
 
 Pins are spread evenly over each span, with a site on every second track of 48 nm pitch. The macros block M1 to M4 along the lower west edge, which is why the west pins start above the macro row.
 
-Signals route on M1 to M7 (the router uses M2 to M7), and M8 and M9 carry only power. Bank data leaves each channel northward on M5 and M7, also over the macros, which block only M1 to M4, and crosses the die on M4 and M6. The channel mouths are the densest spot, with about 530 wires (256 read, 256 write, address and controls) through 18 um, where M5 and M7 offer about 375 + 281 = 656 tracks before straps. At global route in route-04 the demand at each mouth (y 80 to 100 um) is at most 77.9% of the free tracks on any layer from M2 to M7 (M3 at bank 2), M6 over the macro row averages 26.3% of its free tracks, and the overflow clears after 14 extra iterations. The detailed route of eco-05b ends with no router marker.
+Signals route on M1 to M7 (the router uses M2 to M7), and M8 and M9 carry only power. Bank data leaves each channel northward on M5 and M7, also over the macros, which block only M1 to M4, and crosses the die on M4 and M6. The channel mouths are the densest spot, with about 530 wires (256 read, 256 write, address and controls) through 18 um, where M5 and M7 offer about 375 + 281 = 656 tracks before straps. At global route in route-04 the demand at each mouth (y 80 to 100 um) is at most 77.9% of the free tracks on any layer from M2 to M7 (M3 at bank 2), M6 over the macro row averages 26.3% of its free tracks, and the overflow clears after 14 extra iterations. The detailed route of eco-06 ends with no router marker.
 
 The power grid is built of the straps below, with VDD and VSS in one pair at each pitch. Each layer joins only the next layer of the grid, and the M9 straps are the block's supply pins. The core grid stops 2 um short of each macro. Over each macro a macro grid carries M5 to M7 straps, which join the macro's M4 supply pins to the M8 straps above it.
 
@@ -473,7 +473,7 @@ The power grid is built of the straps below, with VDD and VSS in one pair at eac
 
 The macro grid's M6 straps stand at four times the core pitch because M6 is the only horizontal signal layer over the macro row. The grid has an M7 layer of its own because stacked vias from M5 to M8 leave M6 and M7 pads wider than M6 allows (640 nm) and V7 without its M7 enclosure. The M7 straps take about 11% of the M7 tracks, and their 10 um pitch puts a pair in each bank channel, whose M6 straps would otherwise reach nothing above them. The cuts of V6 and V7 stand at a 78 nm pitch and those of V8 at 114 nm, because the default via arrays break the 45 nm cut spacing.
 
-Static IR drop must be within 3% of the slow corner's supply on VDD and on VSS separately, which is 18.9 mV at 0.63 V, with each macro drawing 3 mW (24 mW, or 38 mA, for all eight). The 3% counts from the chip supply to a cell, and the drops of the levels add. In eco-05b sign-off measures 9.9 mV from the block's M9 pins to its cells, which is 1.57% of 0.63 V. The sign-off report states the same drop as 1.42%, a share of the typical corner's 0.70 V. That leaves 18.9 - 9.9 = 9.0 mV on each rail to the compute unit and the levels above it.
+Static IR drop must be within 3% of the slow corner's supply on VDD and on VSS separately, which is 18.9 mV at 0.63 V, with each macro drawing 3 mW (24 mW, or 38 mA, for all eight). The 3% counts from the chip supply to a cell, and the drops of the levels add. In eco-06 sign-off measures 9.9 mV from the block's M9 pins to its cells, which is 1.58% of 0.63 V. The sign-off report states the same drop as 1.42%, a share of the typical corner's 0.70 V. That leaves 18.9 - 9.9 = 9.0 mV on each rail to the compute unit and the levels above it.
 
 Clocks
 ------
@@ -487,26 +487,26 @@ The SRAM clock pins are taken off the tree before it is built and joined to it a
 .. list-table::
    :header-rows: 1
 
-   * - eco-05b
+   * - eco-06
      - SS
      - TT
      - FF
    * - mean ``clk`` arrival at the registers, the reference of the port budgets
-     - 414.9 ps
-     - 312.8 ps
-     - 255.3 ps
+     - 415.2 ps
+     - 313.0 ps
+     - 255.4 ps
    * - port skew, worst port register from the mean (limit 58.8 ps, 5% of the period)
-     - 37.9 ps
+     - 37.1 ps
      -
      -
    * - mean ``ring_clk`` arrival at its registers
-     - 67.6 ps
-     - 50.6 ps
-     - 41.3 ps
+     - 67.7 ps
+     - 50.7 ps
+     - 41.5 ps
 
 In ``shift`` both clocks run at 10 ns. The test enable of ``cg_cell`` is ``scan_en``, so the datapath clock runs during shift, and ``rf_sram`` forces the macro chip enable low while ``scan_en`` is high.
 
-SLVT cells may be at most 35% of all cells, for the product's leakage budget. LVT is unrestricted. In eco-05b, 4.8% of the 46,110 cells are SLVT.
+SLVT cells may be at most 35% of all cells, for the product's leakage budget. LVT is unrestricted. In eco-06, 4.8% of the 46,110 cells are SLVT.
 
 Resets
 ------
@@ -524,7 +524,7 @@ Scan
 
 Full scan uses 12 chains. Chains 0 to 10 hold the ``clk`` registers and chain 11 holds the ``ring_clk`` registers, so no chain crosses a clock domain. Synthesis maps flops to DFFHQN, and the flow swaps them for SDFH by script because the tool's scan replacement does not run on this kit. The chains are stitched after global placement. The ``clk`` registers are split by height into 11 bands of equal count, south to north. Each chain runs east through the lower half of its band and back west through the upper half, so that both of its ends lie near the west edge. No chain ends on the first stage of a synchronizer, which would then drive a ``scan_out`` route and lose resolution time to its load. The flow records the order of every chain with the placed design.
 
-The SDFH has only a QN output, so every stage inverts, and a chain of odd length returns its input inverted at ``scan_out``. In eco-05b the 6,858 scan flops form the chains below, and every chain of the routed netlist returns a pattern after exactly its length.
+The SDFH has only a QN output, so every stage inverts, and a chain of odd length returns its input inverted at ``scan_out``. In eco-06 the 6,858 scan flops form the chains below, and every chain of the routed netlist returns a pattern after exactly its length.
 
 .. list-table::
    :header-rows: 1

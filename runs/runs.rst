@@ -326,3 +326,13 @@ Every run is at 850 MHz (1.176 ns), slow corner (SS), ``func`` mode, with the fl
      - 0 router violations after each pass; sign-off DRC passes
      - 5,616.7
      - ``release-1.3.rst``
+   * - eco-06
+     - f945840 rebuilt to eco2, status ECO of 2559589, signed off at 8b47cde
+     - status ECO on eco-05b (one gate swapped and rewired, detailed route made again from the guides); SIGNOFF PASS from a clean checkout, release 1.2.1
+     - +23.0 (sign-off, ``mdr_ready``)
+     - 0
+     - +5.5 (sign-off, FF)
+     - 0
+     - 0 router violations; sign-off DRC passes
+     - 6,453.6
+     - ``eco-06.rst``

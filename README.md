@@ -6,44 +6,48 @@ The block is built flat in ASAP7 for 850 MHz as the level `apricot`.
 
 ![routed layout](doc/images/apricot_routed.png)
 
-The picture shows the wiring of the signed-off routed design of eco-05b on M4 (blue), M5 (green), M6 (orange) and M7 (red), power straps included. The eight macros stand as four bank tiles along the south edge, and bank data leaves the channels between each tile's two macros northward on M5 and M7. The densest wiring is north of the channels, where the crossbar and the staging buffers sit. It is made by `make picture-routed` from the GDS. `doc/images/apricot_congestion_m6.png` shows the use of M6 at global route (`make picture-congestion`), and `doc/images/apricot_place.png` the placed design by unit (`make picture`).
+The picture shows the wiring of the signed-off routed design of eco-06 on M4 (blue), M5 (green), M6 (orange) and M7 (red), power straps included. The eight macros stand as four bank tiles along the south edge, and bank data leaves the channels between each tile's two macros northward on M5 and M7. The densest wiring is north of the channels, where the crossbar and the staging buffers sit. It is made by `make picture-routed` from the GDS. `doc/images/apricot_congestion_m6.png` shows the use of M6 at global route (`make picture-congestion`), and `doc/images/apricot_place.png` the placed design by unit (`make picture`).
 
 ## Status
 
-The design of release 1.2 (commit 2b933cc) is **signed off** at 850 MHz, and 1.2 is the current release. The main line's head carries unfinished power work (below) and is not signed off. The signed-off layout is eco-05b: route-04's layout repaired on the routed database in two passes, `make eco` (18 slew buffers, 8 hold buffers, 3 resized cells) and `make eco2` (11 threshold-voltage swaps on the `vop_src` select path and 8 repeaters on nets across the macro row), each pass followed by the whole detailed route made again from the guides with no router marker. Release 1.2 rebuilds it from the committed files alone: `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit 7a9b8cb beside the project's checkout, with an empty build folder, ran every stage on the 14 threads of `flow/threads.mk`, made the same repairs as eco-05b, wrote the hand-off views in 4 h 24 min (27.7 GB at its peak) and, 24 minutes later, printed
+Release 1.2.1 is **signed off** at 850 MHz. Its layout is eco-06: release 1.2's signed-off layout, eco-05b, with the status ECO, which makes a ring reset set the status acknowledge so that `MROWS` and `VOPS` never return a snapshot loaded before the release (Specification, section Configuration ring). Release 1.2's RTL, testbench and scripts are unchanged, so `make` still builds eco-05b. The ECO is a patch to a copy of the RTL, testbench and model (`eco/status_ack.patch`) and a script on eco-05b's routed database (`eco/status_ack.tcl`) that swaps one AND2x2 gate for a NAND2x1 of the same footprint and rewires one of its inputs, after which the whole detailed route is made again from the guides. `signoff/apricot_status.toml` signs it off against the synthesis of the patched RTL, with a `[frozen]` table that holds the ports, pins, outline, clock tree and placement to eco-05b. The same release times `scan_en` at sign-off: it is an ordinary input of the `shift` mode, worst hold +28.5 ps at FF and worst setup +4,379.2 ps at SS (`runs/eco-06.rst`).
 
-    SIGNOFF PASS apricot: 29 passed; not applicable: frozen, antenna, levels, faults, record
+The layout was built from an empty build folder on the 14 threads of `flow/threads.mk`, in a clone that took the ECO's commits while its second repair pass ran (no stage input up to that pass changed). `make signoff` in a clean checkout of commit 8b47cde, with its build folder linked to that build, kept every stage by its content hash, wrote the hand-off views again and printed
+
+    SIGNOFF PASS apricot_status: 31 passed; not applicable: antenna, levels, faults
     own checks: 6 passed, 0 failed
 
-with nothing pending. `signoff run signoff/apricot.toml --release` on the same build printed "SIGNOFF PASS apricot: 30 passed; not applicable: frozen, antenna, levels, faults". `runs/release-1.2.rst` records the run with its time by step, and `runs/signoff.csv` holds its figures, which equal release 1.1's.
+with nothing pending, its `record` check finding the figures within 2% of `runs/signoff.csv` (24 of 24 items). `signoff run signoff/apricot_status.toml --release` on the same build printed "SIGNOFF PASS apricot_status: 31 passed; not applicable: antenna, levels, faults". `runs/eco-06.rst` records the ECO and its runs.
 
-Group clock gates for the registers that hold their value in most cycles are the power recovery of release 1.3 (`runs/power-01.rst` to `runs/power-05.rst`, `runs/release-1.3.rst`). They are on the main line since commit 9e4938a, so its head is not the signed-off design: release 1.2 is built from its own commit, 2b933cc. Release 1.3 is not made. Its latest candidate, rel-1.3c, was built from a clean checkout of 03f0c99 with an empty build folder, with synthesis made independent of the checkout's and build folder's paths (077025b), the head rows of the matrix staging buffers placed beside their `mop_` pins (ff0f754) and their half selects at the centre of their selects (03f0c99); its second repair pass and sign-off ran a second time in the same folder after the pass's clock-leaf split was changed (d697117). That sign-off printed SIGNOFF FAIL, 27 passed, with the own checks 6 of 6: output setup misses by 1.7 ps at SS (`u_stage_a.rd_half_q` to `mop_a[6]`) and port skew by 1.15 ps (59.95 ps against 58.8, three early collector registers); the clock slew check, equivalence, gate-level simulation, LVS, IR and the rest pass. On that database the sustained standard-cell power is 14.531 mW against eco-05b's 24.941 mW, 41.7% lower, with an idle ratio of 11.8% (`make check-idle-power`, measured as the baseline was). The integration notes, the committed views and `runs/signoff.csv` stay those of release 1.2.
+eco-05b is route-04's layout repaired on the routed database in two passes, `make eco` (18 slew buffers, 8 hold buffers, 3 resized cells) and `make eco2` (11 threshold-voltage swaps on the `vop_src` select path and 8 repeaters on nets across the macro row), each followed by the whole detailed route made again from the guides. Release 1.2 (commit 2b933cc) signed it off from an empty build folder at commit 7a9b8cb (`runs/release-1.2.rst`).
 
-The floorplan check lists one known miss: the starting utilization falls to 43.8% inside the fixed outline (target 46%), because the hold multiplexers are gone (`flow/floorplan_misses.txt`). It needs a decision on the outline or on the figure. The netlist is also far under the planned size: 28,849 synthesized cells at STAGE_DEPTH 3, which release 1.3 keeps fixed, against about 48,000 planned.
+Group clock gates for the registers that hold their value in most cycles were the power recovery planned for a release 1.3 (`runs/power-01.rst` to `runs/power-05.rst`, `runs/release-1.3.rst`). Their last layout, rel-1.3c, missed sign-off by 1.7 ps of output setup and 1.15 ps of port skew, with a sustained standard-cell power of 14.531 mW, 41.7% below eco-05b's. They were taken off the main line at commit f945840 and are not part of release 1.2.1; the last commit that holds them is f75c1fe.
 
 ## Targets and measured results
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| core clock 850 MHz (1.176 ns), setup at SS with 5% OCV and 3% uncertainty | met: +24.2 ps at SS (`mdr_ready`), +151.0 ps at TT, +211.9 ps at FF | eco-05b, 3cfa65b |
-| hold at SS, TT and FF | +5.1 ps at FF, +13.8 ps at TT, +27.0 ps at SS | eco-05b, 3cfa65b |
-| port skew within 5% of the period (58.8 ps) | 37.9 ps at SS | eco-05b, 3cfa65b |
-| arbiter loop single cycle | worst setup slack into the loop's registers +303.0 ps at SS (sequencer address), worst hold +12.6 ps at FF (arbiter state), with sign-off's parasitics (`make handoff-figures`, `runs/eco-05b-handoff.txt`) | eco-05b, 3cfa65b |
-| datapath clock gate enable | +551.5 ps at SS and +276.3 ps hold at FF from `u_clk.gate_enable` into the gate, whose clock arrives at 56.7 ps against 477.6 ps | eco-05b, 3cfa65b |
-| no path from `rst_n` to an output, nor from `iss_valid` or `rst_n` to `vwb_ready` or `mdr_ready` | none found (`make handoff-figures`) | eco-05b, 3cfa65b |
-| sustained throughput at least 85% | 93.1% (`FIGURE throughput_pct`, STAGE_DEPTH 3) | bench `workload`, 327281f |
-| matrix row latency at most 7 cycles from the issue handshake | 6 cycles worst (`FIGURE row_latency_cycles`) | bench `latency`, 327281f |
-| about 48,000 cells | 37,858 synthesized cells at STAGE_DEPTH 3; 46,110 after scan, clock tree and both repair passes | eco-05b, 3cfa65b |
-| outline 1.5:1 at 46% starting utilization, die at most 38,324 um2 | die 239.76 x 159.84 um (38,323.2 um2), core 233.28 x 155.52 um, 45.9% at the start of placement (`make check-floorplan-final`) | eco-05b, 3cfa65b |
-| SLVT at most 35% of cells | 4.8% of 46,110 cells (`make check-slvt`) | eco-05b, 3cfa65b |
-| 12 scan chains, none crossing a clock domain | 11 chains of 618 to 619 `clk` registers and one of 51 `ring_clk` registers, each returning a pattern after exactly its length on the routed netlist (`make check-shift`) | eco-05b, 3cfa65b |
-| routing on M1 to M7, power on M8 and M9 | sign-off routing check passes (no signal above M7, no router marker, no open or short) | eco-05b, 3cfa65b |
-| static IR drop within 3% per rail, 18.9 mV at the slow corner's 0.63 V | 9.9 mV, 1.57% of 0.63 V (the sign-off report's 1.42% is of the typical corner's 0.70 V), which leaves 9.0 mV to the compute unit | eco-05b, 3cfa65b |
-| idle standard-cell power at most 15% of full load | 8.6% (2.153 mW idle against 24.941 mW sustained, routed netlist with extracted parasitics, `make check-idle-power`) | eco-05b, 3cfa65b |
-| sustained standard-cell power at least 15% below 24.941 mW (the power recovery's target) | 14.531 mW, 41.7% lower, idle 11.8%, on a layout that sign-off does not pass (output setup -1.7 ps on `mop_a[6]`, port skew 59.95 ps against 58.8, `runs/release-1.3.rst`) | rel-1.3c, 03f0c99 with the second pass of d697117 |
-| slew at most 320 ps | no pin over in either mode at any corner | eco-05b, 3cfa65b |
-| no control output unknown after reset (four-state) | passes on the routed netlist (`make check-xprop`) | eco-05b, 3cfa65b |
-| sign-off (`signoff run signoff/apricot.toml`) | SIGNOFF PASS: 29 checks pass, nothing pending | eco-05b, 3cfa65b (rebuilt and signed off from 7a9b8cb, release 1.2) |
+| core clock 850 MHz (1.176 ns), setup at SS with 5% OCV and 3% uncertainty | met: +23.0 ps at SS, +149.7 ps at TT, +216.3 ps at FF (`func`) | eco-06, 2559589 |
+| hold at SS, TT and FF | +5.5 ps at FF, +14.4 ps at TT, +27.4 ps at SS, in both modes | eco-06, 2559589 |
+| setup and hold in `shift` with `scan_en` timed | worst setup +947.9 ps at SS, hold as in `func`; from `scan_en`, +4,379.2 ps setup at SS and +28.5 ps hold at FF | eco-06, 2559589 |
+| port skew within 5% of the period (58.8 ps) | 37.1 ps | eco-06, 2559589 |
+| arbiter loop single cycle | worst setup slack into the loop's registers +309.5 ps at SS (sequencer address), worst hold +11.4 ps at FF (arbiter state), with sign-off's parasitics (`make handoff-figures`, `runs/eco-06-handoff.txt`) | eco-06, 2559589 |
+| datapath clock gate enable | +553.2 ps at SS and +275.0 ps hold at FF from `u_clk.gate_enable` into the gate, whose clock arrives at 56.7 ps against 476.2 ps | eco-06, 2559589 |
+| no path from `rst_n` to an output, nor from `iss_valid` or `rst_n` to `vwb_ready` or `mdr_ready` | none found (`make handoff-figures`) | eco-06, 2559589 |
+| sustained throughput at least 85% | 93.1% (`FIGURE throughput_pct`, STAGE_DEPTH 3) | bench `workload` on the patched RTL, 2559589 |
+| matrix row latency at most 7 cycles from the issue handshake | 6 cycles worst (`FIGURE row_latency_cycles`) | bench `latency` on the patched RTL, 2559589 |
+| MROWS and VOPS no older than 10 `ring_clk` plus 10 `clk` periods, zero after a ring reset only until the first snapshot after the release | held on every read of `statusring` (ring resets of 1 to 40 cycles) and of the other runs | bench on the patched RTL, 2559589 |
+| about 48,000 cells | 37,857 synthesized cells at STAGE_DEPTH 3; 46,110 after scan, clock tree and both repair passes | eco-06, 2559589 |
+| outline 1.5:1 at 46% starting utilization, die at most 38,324 um2 | die 239.76 x 159.84 um (38,323.2 um2), core 233.28 x 155.52 um, 45.9% at the start of placement (`make check-floorplan-final`) | eco-06, 2559589 |
+| SLVT at most 35% of cells | 4.8% of 46,110 cells (`make check-slvt`) | eco-06, 2559589 |
+| 12 scan chains, none crossing a clock domain | 11 chains of 618 to 619 `clk` registers and one of 51 `ring_clk` registers, each returning a pattern after exactly its length on the routed netlist (`make check-shift`) | eco-06, 2559589 |
+| routing on M1 to M7, power on M8 and M9 | sign-off routing check passes (no signal above M7, no router marker, no open or short) | eco-06, 2559589 |
+| static IR drop within 3% per rail, 18.9 mV at the slow corner's 0.63 V | 9.9 mV, 1.58% of 0.63 V (the sign-off report's 1.42% is of the typical corner's 0.70 V), which leaves 9.0 mV to the compute unit | eco-06, 2559589 |
+| idle standard-cell power at most 15% of full load | 8.6% (2.152 mW idle against 24.939 mW sustained, routed netlist with extracted parasitics, `make check-idle-power`) | eco-06, 2559589 |
+| sustained standard-cell power at least 15% below 24.941 mW (the power recovery's target) | not met in this release: 24.939 mW. The group clock gates reached 14.531 mW (41.7% lower) on rel-1.3c, a layout that sign-off does not pass and that this release does not contain (`runs/release-1.3.rst`) | eco-06, 2559589; rel-1.3c, 03f0c99 |
+| slew at most 320 ps | no pin over in either mode at any corner | eco-06, 2559589 |
+| no control output unknown after reset (four-state) | passes on the routed netlist (`make check-xprop`) | eco-06, 2559589 |
+| sign-off (`signoff run signoff/apricot_status.toml`) | SIGNOFF PASS: 31 checks pass, nothing pending | eco-06, 2559589 (signed off from a clean checkout of 8b47cde, release 1.2.1) |
 
 Figures that involve the SRAM rest on its typical-only Liberty view, derated by 10%, and are estimates. The power figures leave out the toggles of the nets that the macros' read data drive, which OpenSTA does not annotate from the trace. A scratch run without the macros put them at about 0.9 mW at full load (`runs/power-01.rst`), so the sustained figure is that much low and the idle ratio slightly high.
 
@@ -53,9 +57,12 @@ Each release is named by the commit that holds its records, and its layout is re
 
 | release | commit | layout | rebuilt from | sign-off |
 |---|---|---|---|---|
+| 1.2.1 | RELCOMMIT | eco-06 (eco-05b with the status ECO) | 8b47cde: a clean checkout on the build that every stage had made from an empty build folder on 14 threads | SIGNOFF PASS (31 passed), own checks 6 of 6, and `--release` SIGNOFF PASS (31 passed) on the same build |
 | 1.2 | 2b933cc | eco-05b | 7a9b8cb: every stage from an empty build folder on 14 threads | SIGNOFF PASS (29 passed), own checks 6 of 6, and `--release` SIGNOFF PASS (30 passed) on the same build |
 | 1.1 | 0b29c7c | eco-05b | 411fdd1: route-04's stages from b626778 on 8 threads, both repair passes on 14 | SIGNOFF PASS (29 passed), and `--release` SIGNOFF PASS (30 passed), on a build that kept every stage from earlier builds |
 | 1.0 | 40e3c84 | route-04, before the repair on the routed database | b626778 on 8 threads | SIGNOFF OPEN, and `--release` SIGNOFF FAIL on slack (`mdr_ready` -16.1 ps at SS), hold (four scan shift paths, -2.3 ps at FF) and slew (36 pins at SS), as `runs/route-04.rst` records |
+
+For release 1.2.1, the `record` check of the clean checkout's sign-off found the figures within 2% of `runs/signoff.csv` (24 of 24 items), and `make test-check-views-sdc` on the same build failed the hand-off SDC check on both bad inputs, as it must. The layout's build took 170.8 min on 14 threads to the end of the own checks, with every step once, and detailed routing, both repair passes and the ECO each needed about 28 GB (`runs/eco-06.rst` gives the time of each step). Commits after 8b47cde change records and documents only.
 
 For release 1.2, the `record` check of `--release` found the run's figures within 2% of `runs/signoff.csv` (24 of 24 items), and `make test-check-views-sdc` on the same build failed the hand-off SDC check on both bad inputs, as it must. The build took 4 h 48 min on 14 threads with a 4-thread layout experiment beside it, 264.5 min of it to the views, and detailed routing and both repair passes each needed about 28 GB (`runs/release-1.2.rst` gives the time of each step).
 

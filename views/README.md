@@ -1,6 +1,6 @@
 # Hand-off views of apricot
 
-These are the abstract, timing and constraint views of the hard block `apricot`, a rectangle of 239.76 x 159.84 um that the compute unit places once in every slice. They are generated files. `make views` writes them from the signed-off database (`SIGNOFF_VARIANT`, default `eco2`) into `build/views`, and `make views-commit` copies them here. They are the views of release 1.2, the layout eco-05b. The copies in this folder were written by `make views` on a rebuild of commit 96881f2 from an empty build folder on 14 threads, and the release run, a rebuild of commit 7a9b8cb from an empty build folder, wrote the same files again (sign-off's `rebuilt` check passed on it). The LEF and Liberty files also agree with those of release 1.1 (commit 0b29c7c).
+These are the abstract, timing and constraint views of the hard block `apricot`, a rectangle of 239.76 x 159.84 um that the compute unit places once in every slice. They are generated files. `make views` writes them from the signed-off database (`SIGNOFF_VARIANT`, default `status`) into `build/views`, and `make views-commit` copies them here. They are the views of release 1.2.1, the layout eco-06 (eco-05b with the status ECO). The copies in this folder were written by `make views-commit` on a build of the status ECO that started from an empty build folder on 14 threads, and the sign-off of a clean checkout of commit 8b47cde wrote the same files again (sign-off's `rebuilt` check passed on it). The LEF equals that of release 1.2; the Liberty values differ from release 1.2's by up to about 2 ps, and `shift.sdc` times `scan_en` as an input.
 
 | file | contents |
 |---|---|
@@ -26,7 +26,7 @@ Every corner reads the parasitics of its own SPEF. The kit has one set of extrac
 
 ## Constraints
 
-`func.sdc` and `shift.sdc` hold each mode's constraints as sign-off reads them, with every pattern and Tcl variable resolved: clocks and their uncertainty, propagated clocks, the case analysis of `scan_en`, drivers and loads, derates, the port delays as numbers and the bounds of the clock-domain crossings. They read no other file and set no flow switch. The source of both is `constraints/`, whose files also serve the flow and read the sign-off command's procedures for the mean clock arrival.
+`func.sdc` and `shift.sdc` hold each mode's constraints as sign-off reads them, with every pattern and Tcl variable resolved: clocks and their uncertainty, propagated clocks, the case analysis of `scan_en` in `func` (in `shift` it is an input with the shift budget), drivers and loads, derates, the port delays as numbers and the bounds of the clock-domain crossings. They read no other file and set no flow switch. The source of both is `constraints/`, whose files also serve the flow and read the sign-off command's procedures for the mean clock arrival.
 
 The port budgets count from the mean clock arrival at the block's registers. In these files each delay is given against the clock pin of one register (`-reference_pin`), the one nearest that mean at every corner, which the header comment of the port delays names with its arrival and the mean at SS, TT and FF. A timer then counts each budget from that register's clock arrival at whatever corner it runs.
 
