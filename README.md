@@ -57,7 +57,7 @@ Each release is named by the commit that holds its records, and its layout is re
 
 | release | commit | layout | rebuilt from | sign-off |
 |---|---|---|---|---|
-| 1.2.1 | RELCOMMIT | eco-06 (eco-05b with the status ECO) | 8b47cde: a clean checkout on the build that every stage had made from an empty build folder on 14 threads | SIGNOFF PASS (31 passed), own checks 6 of 6, and `--release` SIGNOFF PASS (31 passed) on the same build |
+| 1.2.1 | 12ac5e5 | eco-06 (eco-05b with the status ECO) | 8b47cde: a clean checkout on the build that every stage had made from an empty build folder on 14 threads | SIGNOFF PASS (31 passed), own checks 6 of 6, and `--release` SIGNOFF PASS (31 passed) on the same build |
 | 1.2 | 2b933cc | eco-05b | 7a9b8cb: every stage from an empty build folder on 14 threads | SIGNOFF PASS (29 passed), own checks 6 of 6, and `--release` SIGNOFF PASS (30 passed) on the same build |
 | 1.1 | 0b29c7c | eco-05b | 411fdd1: route-04's stages from b626778 on 8 threads, both repair passes on 14 | SIGNOFF PASS (29 passed), and `--release` SIGNOFF PASS (30 passed), on a build that kept every stage from earlier builds |
 | 1.0 | 40e3c84 | route-04, before the repair on the routed database | b626778 on 8 threads | SIGNOFF OPEN, and `--release` SIGNOFF FAIL on slack (`mdr_ready` -16.1 ps at SS), hold (four scan shift paths, -2.3 ps at FF) and slew (36 pins at SS), as `runs/route-04.rst` records |
