@@ -10,6 +10,8 @@ A ring reset cleared ``status_ack`` and the ring's copies, while the core kept `
 
 The ring side now sets ``status_ack`` during its reset. The core sees the acknowledge high, withdraws its request and loads nothing, and after the release the acknowledge follows the synchronized request and falls once the withdrawn request has crossed. Only then does the core load a snapshot. The mend needs no new register, which would otherwise join scan chain 11, and on the routed database it is one gate: the next state of ``status_ack`` changes from ``~ring_rst_q & status_sync`` to ``ring_rst_q | status_sync``, a NAND of the two inverted inputs. The synthesis of the patched RTL maps it the same way (``NAND2x1_ASAP7_75t_R _41289_`` on the buffered ``ring_rst_q`` QN and the synchronizer's QN).
 
+The other handshakes were read for the same cause. In the configuration crossing the ring side is the requester, and its reset clears its own request and sends again only once it sees the core's acknowledge low, with the values current then. A core reset drops ``status_req``, sets ``reload_req`` so that the ring sends again, and holds the next snapshot until the crossing's round trip has passed (the 42.3 ns settle). No other acknowledge is cleared by a reset while the other side holds a request. In the constraints, ``scan_en`` was the only port under case analysis.
+
 The ``statusring`` test (in ``eco/status_ack.patch``) applies ring resets of 1 to 40 ring cycles while 16-row tiles and one-source vector operations keep both counters moving, and reads ``MROWS`` and ``VOPS`` on every ring cycle. The model holds each read to the Interface's bound, 10 ring plus 10 core periods outside core resets, and allows zero only within 12 ring periods of a ring release. On release 1.2's RTL with the patched testbench (a local Verilator build)::
 
     BENCH FAIL  VOPS read 134, which the counter did not hold since 3511.61 ns or is older than the previous read (134) (test statusring, 3633.370 ns, cycle 3090)
@@ -28,12 +30,12 @@ The layout
 
 The ECO is made on eco2's routed database by ``eco/status_ack.tcl`` (``make status``, flow variant ``status``). The script finds ``u_ring.status_ack``, the AND2x2 gate on its D pin, and the input that an inverter of the synchronizer's QN drives. It swaps the gate for a NAND2x1 of the same width, moves that input to the QN net and routes the changed nets globally again. As in the repair passes, the whole detailed route is then made again from the guides (``flow/eco_route.tcl``), because routing among kept wires stopped on pins without access points in this design (``runs/eco-04.rst``). The fill stays as it is.
 
-A first version of the script removed the inverter, taking it for the gate's only load. A trial on the rebuilt routed database before the repair passes, stopped before detailed routing, found a second load, the AND gate of the capture condition (``_47296_``), and the script stopped on its own check. The inverter now stays. The trial's netlist passed sign-off's ``equiv``, ``structure`` and ``crossings`` against the synthesis of the patched RTL, and the same ``equiv`` check failed on the unchanged database (5 of 6 items), as it must.
+A first version of the script removed the inverter, taking it for the gate's only load. A trial on the rebuilt routed database before the repair passes, stopped before detailed routing, found a second load, the AND gate of the capture condition (``_47296_``), and the script stopped on its own check. The inverter now stays. A second trial of the corrected script, also stopped before detailed routing, gave a netlist that passed sign-off's ``equiv``, ``structure`` and ``crossings`` against the synthesis of the patched RTL, and the same ``equiv`` check failed on the unchanged database (5 of 6 items), as it must.
 
 The build (commit f945840 to 8b47cde, fourteen threads)
 --------------------------------------------------------
 
-A clone of the main line beside the project's checkout, with its build folder linked to a new, empty folder, ran ``make eco2`` from commit f945840, whose RTL, testbench, constraints and scripts equal release 1.2's (commit 7a9b8cb). The ECO's commits were pulled into the clone while the second pass ran; none of them changes an input of a stage up to ``eco2``. The rebuild repeated release 1.2's repairs line for line::
+A clone of the main line beside the project's checkout, with its build folder linked to a new, empty folder, ran ``make eco2`` from commit f945840, whose RTL, testbench, constraints and scripts equal release 1.2's (commit 7a9b8cb). The ECO's commits were pulled into the clone while the first repair pass ran; none of them changes an input of a stage up to ``eco2``. The rebuild repeated release 1.2's repairs line for line::
 
     eco: before, hold -2.3 ps, setup -16.0 ps
     eco: 29 new or resized cells
@@ -122,6 +124,8 @@ With the views and ``runs/signoff.csv`` committed (commit 8b47cde), a clean clon
 ``signoff run signoff/apricot_status.toml --release`` on the same build (``-D variant=status``, 14 jobs) printed::
 
     SIGNOFF PASS apricot_status: 31 passed; not applicable: antenna, levels, faults
+
+``make test-check-views-sdc`` on the same build failed the hand-off SDC check on both bad inputs, as it must.
 
 Wall time and peak memory by step
 ---------------------------------

@@ -10,14 +10,14 @@ The picture shows the wiring of the signed-off routed design of eco-06 on M4 (bl
 
 ## Status
 
-Release 1.2.1 is **signed off** at 850 MHz. Its layout is eco-06: release 1.2's signed-off layout, eco-05b, with the status ECO, which makes a ring reset set the status acknowledge so that `MROWS` and `VOPS` never return a snapshot loaded before the release (Specification, section Configuration ring). Release 1.2's RTL, testbench and scripts are unchanged, so `make` still builds eco-05b. The ECO is a patch to a copy of the RTL, testbench and model (`eco/status_ack.patch`) and a script on eco-05b's routed database (`eco/status_ack.tcl`) that swaps one AND2x2 gate for a NAND2x1 of the same footprint and rewires one of its inputs, after which the whole detailed route is made again from the guides. `signoff/apricot_status.toml` signs it off against the synthesis of the patched RTL, with a `[frozen]` table that holds the ports, pins, outline, clock tree and placement to eco-05b. The same release times `scan_en` at sign-off: it is an ordinary input of the `shift` mode, worst hold +28.5 ps at FF and worst setup +4,379.2 ps at SS (`runs/eco-06.rst`).
+Release 1.2.1 is **signed off** at 850 MHz. Its layout is eco-06: release 1.2's signed-off layout, eco-05b, with the status ECO, which makes a ring reset set the status acknowledge so that `MROWS` and `VOPS` never return a snapshot loaded before the release (Specification, section Configuration ring). Release 1.2's RTL, testbench and scripts are unchanged, so `make eco2` still builds eco-05b. The ECO is a patch to a copy of the RTL, testbench and model (`eco/status_ack.patch`) and a script on eco-05b's routed database (`eco/status_ack.tcl`) that swaps one AND2x2 gate for a NAND2x1 of the same footprint and rewires one of its inputs, after which the whole detailed route is made again from the guides. `signoff/apricot_status.toml` signs it off against the synthesis of the patched RTL, with a `[frozen]` table that holds the ports, pins, outline, clock tree and placement to eco-05b. The same release times `scan_en` at sign-off: it is an ordinary input of the `shift` mode, worst hold +28.5 ps at FF and worst setup +4,379.2 ps at SS (`runs/eco-06.rst`).
 
-The layout was built from an empty build folder on the 14 threads of `flow/threads.mk`, in a clone that took the ECO's commits while its second repair pass ran (no stage input up to that pass changed). `make signoff` in a clean checkout of commit 8b47cde, with its build folder linked to that build, kept every stage by its content hash, wrote the hand-off views again and printed
+The layout was built from an empty build folder on the 14 threads of `flow/threads.mk`, in a clone that took the ECO's commits while its first repair pass ran (no stage input up to the second pass changed). `make signoff` in a clean checkout of commit 8b47cde, with its build folder linked to that build, kept every stage by its content hash, wrote the hand-off views again and printed
 
     SIGNOFF PASS apricot_status: 31 passed; not applicable: antenna, levels, faults
     own checks: 6 passed, 0 failed
 
-with nothing pending, its `record` check finding the figures within 2% of `runs/signoff.csv` (24 of 24 items). `signoff run signoff/apricot_status.toml --release` on the same build printed "SIGNOFF PASS apricot_status: 31 passed; not applicable: antenna, levels, faults". `runs/eco-06.rst` records the ECO and its runs.
+with nothing pending, its `record` check finding the figures within 2% of `runs/signoff.csv` (24 of 24 items). `signoff run signoff/apricot_status.toml --release` on the same build printed "SIGNOFF PASS apricot_status: 31 passed; not applicable: antenna, levels, faults". `runs/eco-06.rst` records the ECO and its runs. A rebuild of the final commit from an empty build folder was not run.
 
 eco-05b is route-04's layout repaired on the routed database in two passes, `make eco` (18 slew buffers, 8 hold buffers, 3 resized cells) and `make eco2` (11 threshold-voltage swaps on the `vop_src` select path and 8 repeaters on nets across the macro row), each followed by the whole detailed route made again from the guides. Release 1.2 (commit 2b933cc) signed it off from an empty build folder at commit 7a9b8cb (`runs/release-1.2.rst`).
 
