@@ -125,7 +125,7 @@ With the views and ``runs/signoff.csv`` committed (commit 8b47cde), a clean clon
 
     SIGNOFF PASS apricot_status: 31 passed; not applicable: antenna, levels, faults
 
-``make test-check-views-sdc`` on the same build failed the hand-off SDC check on both bad inputs, as it must.
+``make test-check-views-sdc``, ``make test-own-checks`` and ``make test-handoff-bad-inputs`` on the same build failed each check on its bad inputs, as they must (the hand-off SDC check on both of its inputs; SLVT share, scan shift, four-state reset and idle power; loop groups, port paths, gate enable and the figures script).
 
 Wall time and peak memory by step
 ---------------------------------
@@ -172,3 +172,4 @@ Not run or open
 - The status ECO's layout was built in one clone whose checkout took the ECO's commits during the second pass. The sign-off of a clean checkout reused that build folder, whose stages its content hashes kept; an empty build folder at the final commit was not run.
 - The ECO makes the whole detailed route again, so the layout is not eco-05b's wire for wire. The Integration notes' figures of eco-05b that sign-off does not measure (``make handoff-figures`` and the hand-off tables) are given for eco-06 where they were measured again, as the notes say.
 - The test of the status bound at ring periods other than 10 ns rests on local Verilator runs of the patched bench, not on a sign-off check.
+- ``eco/status_ack.tcl`` repeats the ten-line driver lookup of ``flow/eco.tcl`` (``duplicates``). Moving it into ``flow/eco_route.tcl``, which both could read, would change an input of the second repair pass and so redo the released layout.
