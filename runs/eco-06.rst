@@ -84,7 +84,7 @@ Sign-off and the project's own checks printed::
      - 32,316
      - 39,183
 
-The timed endpoints grow by 6,867 with ``scan_en`` no longer held in ``shift``. In that mode sign-off's reports hold 13,726 endpoint slacks that start at ``scan_en``: the scan enables of all 6,858 registers, chain 11 included, the test enable of the datapath clock gate (``u_clk.u_gate.u_icg/SE``) and the chip enables of the macros. Its worst figures:
+The timed endpoints grow by 6,867 with ``scan_en`` no longer held in ``shift``. In that mode sign-off's reports hold 13,726 endpoint slacks, setup and hold, that start at ``scan_en``: the scan enables of all 6,858 registers, chain 11 included, the test enable of the datapath clock gate (``u_clk.u_gate.u_icg/SE``) and the chip enables of the macros. Its worst figures:
 
 .. list-table::
    :header-rows: 1
