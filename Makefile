@@ -59,7 +59,7 @@ define run_stage
 	@test -f $(STAMPS)/$(1)
 endef
 
-.PHONY: eco eco2 eco-src eco-synth status ci-function-status report-final picture-routed picture-congestion views signoff signoff-own check-floorplan-final ci ci-function ci-bad-inputs ci-early bench picture report-place all synth floorplan global_place place cts route final gds ci-flow early \
+.PHONY: eco eco2 eco-src eco-synth status handshake ci-function-eco report-final picture-routed picture-congestion views signoff signoff-own check-floorplan-final ci ci-function ci-bad-inputs ci-early bench picture report-place all synth floorplan global_place place cts route final gds ci-flow early \
   check-floorplan test-check-floorplan test-check-setup clean
 
 all: place
@@ -229,6 +229,7 @@ eco-src:
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb model design.json $(ECO_SRC)/
 	patch -s -p1 -d $(ECO_SRC) < eco/status_ack.patch
+	patch -s -p1 -d $(ECO_SRC) < eco/handshake_reset.patch
 	python3 -c 'import json, sys; root = sys.argv[1]; path = root + "/design.json"; \
 	  design = json.load(open(path)); \
 	  design["files"] = [root + "/" + name for name in design["files"]]; \
@@ -266,6 +267,34 @@ status: eco2
 	fi
 	@test -f $(STAMPS)/status
 
+# ECO of both crossing handshakes' reset on the status ECO's database:
+# eco/handshake_reset.patch (applied by eco-src after eco/status_ack.patch)
+# holds the ring side one ring_clk edge longer in reset and takes the reset
+# off the core's configuration acknowledge, and eco/handshake_reset.tcl
+# makes the same change on the routed database in the flow variant
+# handshake, which signoff/apricot_handshake.toml judges against its start.
+# The new register joins scan chain 11, so the variant has its own chain
+# record.
+HANDSHAKE_RESULTS := $(WORK_HOME)/results/asap7/apricot/handshake
+HANDSHAKE_CHAINS := $(WORK_HOME)/scan_chains_handshake.txt
+
+handshake: status
+	@mkdir -p $(HANDSHAKE_RESULTS) $(STAMPS)
+	@hash=$$( (echo '$(TOOLS) $(NUM_CORES)'; cat $(STAMPS)/status eco/handshake_reset.tcl flow/eco_route.tcl flow/net_names.tcl $(WORK_HOME)/scan_chains.txt) | sha256sum | cut -c1-32); \
+	if [ -f $(HANDSHAKE_RESULTS)/6_final.gds ] && [ -f $(HANDSHAKE_CHAINS) ] && [ "$$hash" = "$$(cat $(STAMPS)/handshake 2>/dev/null)" ]; then \
+	  echo "handshake: inputs unchanged, $(HANDSHAKE_RESULTS)/6_final.gds kept"; \
+	else \
+	  rm -f $(STAMPS)/handshake; \
+	  $(call timed,handshake) $(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/handshake_reset.tcl RUN_LOG_NAME_STEM=handshake \
+	    ECO_ODB=$(STATUS_RESULTS)/6_final.odb ECO_OUT=$(HANDSHAKE_RESULTS) \
+	    ECO_CHAINS=$(WORK_HOME)/scan_chains.txt ECO_CHAINS_OUT=$(HANDSHAKE_CHAINS) && \
+	  cp $(RESULTS)/6_final.sdc $(HANDSHAKE_RESULTS)/6_1_fill.sdc && \
+	  cp $(RESULTS)/6_final.sdc $(HANDSHAKE_RESULTS)/6_final.sdc && \
+	  $(call timed,handshake-final) $(ORFS) FLOW_VARIANT=handshake do-6_report do-gds PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/net_names.tcl && \
+	  echo $$hash > $(STAMPS)/handshake; \
+	fi
+	@test -f $(STAMPS)/handshake
+
 # The whole sign-off: every stage to GDS, both repair passes on the
 # routed database (eco, eco2) and the status ECO, rebuilt where their
 # inputs changed, then every check of the sign-off command in both modes
@@ -278,10 +307,11 @@ status: eco2
 # figures to runs/signoff.csv.
 SIGNOFF_OUT := build/signoff-full
 SIGNOFF_FLAGS ?=
-SIGNOFF_VARIANT ?= status
-SIGNOFF_CONFIG := $(if $(filter status,$(SIGNOFF_VARIANT)),signoff/apricot_status.toml,signoff/apricot.toml)
+SIGNOFF_VARIANT ?= handshake
+SIGNOFF_CONFIG := $(if $(filter handshake,$(SIGNOFF_VARIANT)),signoff/apricot_handshake.toml,signoff/apricot.toml)
 SIGNED := $(WORK_HOME)/results/asap7/apricot/$(SIGNOFF_VARIANT)
-SIGNED_STAGE := $(if $(filter eco eco2 status,$(SIGNOFF_VARIANT)),$(SIGNOFF_VARIANT),gds)
+SIGNED_STAGE := $(if $(filter eco eco2 status handshake,$(SIGNOFF_VARIANT)),$(SIGNOFF_VARIANT),gds)
+SIGNED_CHAINS := $(if $(filter handshake,$(SIGNOFF_VARIANT)),$(HANDSHAKE_CHAINS),$(WORK_HOME)/scan_chains.txt)
 FINAL_ODB := $(SIGNED)/6_final.odb
 FINAL_SPEF := $(SIGNED)/6_final.spef
 FINAL_NETLIST := $(SIGNED)/6_final.v
@@ -298,8 +328,8 @@ signoff: $(SIGNED_STAGE) views eco-synth
 
 signoff-own:
 	@passed=0; failed=0; \
-	for step in check-floorplan-final check-slvt check-idle-power check-shift check-xprop check-views-sdc-all; do \
-	  if $(MAKE) --no-print-directory $$step ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) NETLIST=$(FINAL_NETLIST); then \
+	for step in check-floorplan-final check-slvt check-idle-power check-shift check-xprop check-views-sdc-all check-handshake; do \
+	  if $(MAKE) --no-print-directory $$step ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) NETLIST=$(FINAL_NETLIST) CHAINS=$(SIGNED_CHAINS); then \
 	    passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "$$step failed"; fi; \
 	done; \
 	echo "own checks: $$passed passed, $$failed failed"; \
@@ -308,7 +338,7 @@ signoff-own:
 # the floorplan and scan check on the routed database; signal wires above
 # M7 are the sign-off command's routing check (top_layer)
 check-floorplan-final:
-	$(call CHECK,$(FINAL_ODB),$(WORK_HOME)/scan_chains.txt,flow/config.mk)
+	$(call CHECK,$(FINAL_ODB),$(SIGNED_CHAINS),flow/config.mk)
 
 # hand-off views: GDS, abstract LEF, Liberty at SS, TT and FF, netlist,
 # parasitics and constraints, from the signed-off database into build/views.
@@ -409,7 +439,7 @@ views: $(SIGNED_STAGE)
 
 # wall time and peak memory of each step of the last build of every stage
 BUILD_STEPS := synth floorplan global_place place cts route final eco-extract eco eco-final \
-  eco2-extract eco2 eco2-final eco-synth status status-final views-ss views-tt views-ff signoff own-checks
+  eco2-extract eco2 eco2-final eco-synth status status-final handshake handshake-final views-ss views-tt views-ff signoff own-checks
 
 .PHONY: build-times
 build-times:
@@ -457,7 +487,7 @@ SIGNOFF_CI := lock,design,bench,mutants,coverage
 
 ci:
 	@passed=0; failed=0; \
-	for step in ci-function ci-function-status ci-flow ci-bad-inputs ci-early; do \
+	for step in ci-function ci-function-eco ci-flow ci-bad-inputs ci-early; do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "$$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
@@ -466,12 +496,14 @@ ci:
 ci-function:
 	signoff run signoff/apricot.toml -j $(NUM_CORES) --only $(SIGNOFF_CI) --out build/signoff-ci
 
-# the same checks on the RTL and testbench of the status ECO
-ci-function-status: eco-src
-	signoff run signoff/apricot_status.toml -j $(NUM_CORES) --only design,bench,mutants,coverage --out build/signoff-ci-status
+# the same checks on the RTL and testbench of the ECOs
+ci-function-eco: eco-src
+	signoff run signoff/apricot_handshake.toml -j $(NUM_CORES) --only design,bench,mutants,coverage --out build/signoff-ci-eco
+	$(MAKE) --no-print-directory check-handshake
 
-ci-bad-inputs:
+ci-bad-inputs: eco-src
 	$(MAKE) test-check-floorplan test-check-setup CHECK_DB=3_3_place_gp PLACE_STAGE=global_place
+	$(MAKE) --no-print-directory test-check-handshake
 
 ci-early: global_place
 	signoff run signoff/apricot.toml -j $(NUM_CORES) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff-ci-early

@@ -14,11 +14,12 @@ OWN := python3 scripts/own
 OWN_LOGS := build/own/logs
 
 .PHONY: own-checks test-own-checks check-slvt test-check-slvt check-idle-power \
-  test-check-idle-power check-shift test-check-shift check-xprop test-check-xprop
+  test-check-idle-power check-shift test-check-shift check-xprop test-check-xprop \
+  check-handshake test-check-handshake
 
 own-checks: check-slvt check-shift check-xprop check-idle-power
 
-test-own-checks: test-check-slvt test-check-shift test-check-xprop test-check-idle-power
+test-own-checks: test-check-slvt test-check-shift test-check-xprop test-check-idle-power test-check-handshake
 
 check-slvt:
 	$(OWN)/slvt_share.py $(ODB)
@@ -31,6 +32,13 @@ check-shift:
 
 check-xprop:
 	$(OWN)/xprop.py $(if $(NETLIST),--netlist $(NETLIST),--odb $(ODB))
+
+# the order of both crossing handshakes inside the ECOs' RTL, over the
+# testbench's runs
+HANDSHAKE_SRC ?= build/eco/src
+
+check-handshake:
+	$(OWN)/handshake.py --src $(HANDSHAKE_SRC)
 
 # Each check is run once on a bad input and must fail on it, for the fault
 # that the input holds: $(1) names the run, $(2) is the command, $(3) the
@@ -57,6 +65,10 @@ test-check-idle-power:
 test-check-shift:
 	$(call own_bad_input,shift,$(OWN)/scan_shift.py --odb $(ODB) --chains $(CHAINS) \
 	  --patch tests/cases/own_shift_cut.txt --out build/own/shift-bad,do not return the pattern)
+
+test-check-handshake:
+	$(call own_bad_input,handshake,$(OWN)/handshake.py --src $(HANDSHAKE_SRC) \
+	  --patch tests/cases/handshake_unmended.patch --out build/own/handshake-bad,cfg handshakes out of order)
 
 test-check-xprop:
 	$(call own_bad_input,xprop,$(OWN)/xprop.py --odb $(ODB) \
