@@ -269,3 +269,23 @@ Two faults were reported against the signed-off design of release 1.2, each with
      - ``scan_en`` was held constant in both sign-off modes, so no sign-off report timed its paths to the scan enables, the clock gate's test enable or the macro enables, at any corner.
      - ``scan_en`` is an ordinary input in ``shift``, with the shift budget (Specification, section Timing budgets).
      - Sign-off of the status ECO's layout in ``shift`` (runs/eco-06.rst).
+
+Fault found in release 1.2.1
+----------------------------
+
+One fault was reported against release 1.2.1 with its failing case. It is repaired in release 1.2.2 by the handshake reset ECO (``eco/ring_hold.patch``, ``eco/ring_hold.tcl``, runs/eco-07.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 28 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - S3
+     - serious
+     - After a ring reset of one ``ring_clk`` edge, sampled at the edge at which ``status_ack`` falls in the normal course of the handshake, the acknowledge fell again at the first edge after the reset on the synchronizer's second stage, which still held a sample from before the reset, while the first stage held the core's new request. The ring side then captured a snapshot every second ring cycle, each on the request of the one before, until the next reset. The configuration crossing had the same fault after a ring reset, and after a core reset, which cleared ``cfg_ack`` while the ring side still held its request, so that the core acknowledged that request a second time after the release and the ring side took the second acknowledge for that of its next send.
+     - The ring side's handshake registers (``status_ack``, ``MROWS``, ``VOPS``, ``pending_q``, ``cfg_req``) stay in reset one ``ring_clk`` edge longer than the other ring registers, through a second reset register, and ``cfg_ack`` has no reset (Specification, section Configuration ring). On the routed database one scan flop, one inverter and one AND gate are added, and 20 gate inputs move.
+     - ``statusphase`` in the ECOs' testbench (one-cycle ring resets at every phase of the status handshake) fails on release 1.2.1's RTL and passes on the patched copy. At the rated clocks the configuration fault shows at no port, so ``make check-handshake`` probes both handshakes inside the RTL over the twelve runs. Sign-off's equivalence check proves the ECO's layout against the synthesis of the patched RTL.

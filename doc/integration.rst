@@ -3,7 +3,7 @@ Integration notes
 
 Apricot-OSU is the hard block ``apricot``, which the compute unit places once in every 8-lane slice, 1,280 copies in all. The block is a rectangle of 239.76 x 159.84 um that holds the eight register-file macros, and it is closed as one flat level in ASAP7. Its ports work on ``clk`` at 850 MHz, except the configuration ring, which works on ``ring_clk``. The ports and their behavior are defined in the Interface document and the design in the Specification. The sign-off status of the block is given in the Status section of the README.
 
-Each figure below that depends on a layout run is given in a table with the run named beside it. The released layout is eco-06, the layout of release 1.2.1 from which the committed views come: eco-05b, release 1.2's signed-off layout (route-04's layout of commit b626778 repaired on the routed database in two passes, commits 703dc37 and 3cfa65b), with the status ECO of commit 2559589, which changes one gate of the ring side and makes the detailed route again from the same guides. A row that names eco-05b or route-04 gives a figure that was not measured again on eco-06.
+Each figure below that depends on a layout run is given in a table with the run named beside it. The released layout is eco-07, the layout of release 1.2.2 from which the committed views come: eco-05b, release 1.2's signed-off layout (route-04's layout of commit b626778 repaired on the routed database in two passes, commits 703dc37 and 3cfa65b), with the status ECO of commit 2559589 (eco-06) and the handshake reset ECO of commit 00e88ed. Each ECO changes a few gates of the crossing logic and makes the detailed route again from the same guides. A row that names eco-05b or route-04 gives a figure that was not measured again on eco-07.
 
 Outline and pins
 ----------------
@@ -118,10 +118,10 @@ The static IR drop may reach 3% of the slow corner's supply on each rail, 18.9 m
      - run
    * - drop of the block's grid from its M9 pins
      - 9.9 mV, 1.58% of 0.63 V (1.42% of 0.70 V in the sign-off report)
-     - eco-06
+     - eco-07
    * - left to the compute unit and the levels above, on each rail
      - 9.0 mV, 1.42% of 0.63 V
-     - eco-06
+     - eco-07
 
 Clocks
 ------
@@ -164,37 +164,37 @@ The port budgets count from the mean clock arrival at the block's registers. The
      - run
      - measured by
    * - mean ``clk`` arrival at the registers, the budget reference
-     - 415.2 ps
-     - 313.0 ps
-     - 255.4 ps
-     - eco-06
+     - 415.7 ps
+     - 313.3 ps
+     - 255.7 ps
+     - eco-07
      - ``make signoff`` (figure ``clock_arrival_clk``)
    * - ``clk`` clock tree path, rising, min to max
-     - 355.1 to 440.7 ps
-     - 269.1 to 337.3 ps
-     - 220.5 to 280.9 ps
-     - eco-06
+     - 355.8 to 441.7 ps
+     - 269.7 to 337.8 ps
+     - 221.0 to 281.3 ps
+     - eco-07
      - ``make views``
    * - ``clk`` pin capacitance
-     - 5.08 fF
-     - 5.44 fF
-     - 6.00 fF
-     - eco-06
+     - 5.10 fF
+     - 5.46 fF
+     - 6.01 fF
+     - eco-07
      - ``make views``
    * - ``ring_clk`` clock tree path, rising, min to max
-     - 50.7 to 57.1 ps
-     - 39.1 to 44.9 ps
-     - 32.7 to 38.2 ps
-     - eco-06
+     - 50.7 to 56.3 ps
+     - 39.1 to 44.2 ps
+     - 32.7 to 37.6 ps
+     - eco-07
      - ``make views``
    * - ``ring_clk`` pin capacitance
-     - 3.93 fF
-     - 4.12 fF
-     - 4.39 fF
-     - eco-06
+     - 4.00 fF
+     - 4.18 fF
+     - 4.46 fF
+     - eco-07
      - ``make views``
 
-The mean arrival of ``ring_clk`` at its registers is 67.7 ps at SS, 50.7 ps at TT and 41.5 ps at FF in eco-06 (``make signoff``, figure ``clock_arrival_ring_clk``).
+The mean arrival of ``ring_clk`` at its registers is 67.8 ps at SS, 50.7 ps at TT and 41.4 ps at FF in eco-07 (``make signoff``, figure ``clock_arrival_ring_clk``).
 
 Port budgets
 ------------
@@ -293,27 +293,27 @@ Full scan uses 12 chains, from ``scan_in[k]`` to ``scan_out[k]``, with one ``sca
      - ``clk``
      - 618
      - not inverted
-     - eco-06
+     - eco-07
    * - 1 to 4
      - ``clk``
      - 619 each
      - inverted
-     - eco-06
+     - eco-07
    * - 5
      - ``clk``
      - 618
      - not inverted
-     - eco-06
+     - eco-07
    * - 6 to 10
      - ``clk``
      - 619 each
      - inverted
-     - eco-06
+     - eco-07
    * - 11
      - ``ring_clk``
-     - 51
-     - inverted
-     - eco-06
+     - 52
+     - not inverted
+     - eco-07
 
 ``scan_en`` is timed in ``shift`` alone, as an ordinary input with the shift budget, and the hand-off SDC of that mode (``views/shift.sdc``) times it the same way. It is held at 0 in ``func``, so it must change only while both clocks run at the shift period or are stopped.
 
@@ -397,24 +397,24 @@ Internal timing and idle power
      - run
    * - arbiter turn bits, wait counters and aged flags
      - 37
-     - +408.2 ps
-     - +11.4 ps
-     - eco-06
+     - +399.7 ps
+     - +12.1 ps
+     - eco-07
    * - next-row address of the A and B streams
      - 20
-     - +309.5 ps
-     - +27.7 ps
-     - eco-06
+     - +307.4 ps
+     - +27.5 ps
+     - eco-07
    * - bank address, chip enable and write enable
      - 40
-     - +459.0 ps
-     - +25.4 ps
-     - eco-06
+     - +460.4 ps
+     - +25.8 ps
+     - eco-07
    * - first stage of the crossbar select pipeline
      - 32
-     - +493.3 ps
-     - +28.5 ps
-     - eco-06
+     - +487.4 ps
+     - +28.4 ps
+     - eco-07
 
 .. list-table::
    :header-rows: 1
@@ -424,24 +424,24 @@ Internal timing and idle power
      - run
      - measured by
    * - enable of the root clock gate, setup slack at SS
-     - +553.2 ps
-     - eco-06
+     - +552.6 ps
+     - eco-07
      - ``make handoff-figures``
    * - enable of the root clock gate, hold slack at FF
-     - +275.0 ps
-     - eco-06
+     - +275.5 ps
+     - eco-07
      - ``make handoff-figures``
    * - paths from ``rst_n`` to any output
      - none
-     - eco-06
+     - eco-07
      - ``make handoff-figures``
    * - paths from ``iss_valid`` or ``rst_n`` to ``vwb_ready`` or ``mdr_ready``
      - none
-     - eco-06
+     - eco-07
      - ``make handoff-figures``
    * - idle standard-cell power against full load (limit 15%)
-     - 8.6% (2.152 mW against 24.939 mW)
-     - eco-06
+     - 8.6% (2.152 mW against 24.936 mW)
+     - eco-07
      - ``make check-idle-power``
 
 The idle ratio is measured at the typical corner on the routed netlist with extracted parasitics, with the activity of the sustained and the idle windows of the ``workload`` test.
@@ -483,7 +483,7 @@ Hand-off views
      - constraints of both modes, resolved from their sign-off form
      - committed under ``views/``
 
-Each Liberty view is written in an OpenROAD session of its own that loads only its corner, because with several corners loaded the fast view would take the slow clock-to-output times. The session reads the ``func`` constraints in their sign-off form (``scan_en`` held at 0, the flow's input hold guard and ``scan_en`` exceptions left out) without ``set_driving_cell``, so that the arcs start at the ports. The clock-to-output arcs include the clock tree of the block. The kit has one set of extraction rules, so the three SPEF files hold the same extraction, and the macro's typical Liberty view stands in at all three corners. The SDC files time the block alone. Each holds its mode's sign-off form with every pattern and variable resolved, and gives the port delays against the clock pin of the register nearest the mean clock arrival at every corner, which its comment names. It reads no other file, and ``make views`` reads it alone on the final netlist, where it must give the same constraints as the sign-off form and leave no endpoint unconstrained (``views/README.md``). In ``shift``, OpenSTA passes no rising edge through the block's clock gate while its SE pin is held at 1, so a plain OpenSTA session leaves the endpoints below the gate untimed. The sign-off command times them.
+Each Liberty view is written in an OpenROAD session of its own that loads only its corner, because with several corners loaded the fast view would take the slow clock-to-output times. The session reads the ``func`` constraints in their sign-off form (``scan_en`` held at 0, the flow's input hold guard and ``scan_en`` exceptions left out) without ``set_driving_cell``, so that the arcs start at the ports. The clock-to-output arcs include the clock tree of the block. The kit has one set of extraction rules, so the three SPEF files hold the same extraction, and the macro's typical Liberty view stands in at all three corners. The SDC files time the block alone. Each holds its mode's sign-off form with every pattern and variable resolved, and gives the port delays against the clock pin of the register nearest the mean clock arrival at every corner, which its comment names. It reads no other file, and ``make views`` reads it alone on the final netlist, where it must give the same constraints as the sign-off form and leave no endpoint unconstrained (``views/README.md``). Neither file holds the SE pin of the block's clock gate at 1 (``scan_en`` is held at 0 in ``func`` and free in ``shift``), so a plain OpenSTA session reading either file times the registers and macros below the gate as the sign-off command does.
 
 ``make views-commit`` copies the LEF, the Liberty views and the SDC files into ``views/``. The ``rebuilt`` check of sign-off compares them with a fresh build (LEF and SDC word for word, Liberty values within 1% or 0.5 ps), so ``make views`` must run on the signed-off database before sign-off.
 
@@ -494,16 +494,16 @@ Each Liberty view is written in an OpenROAD session of its own that loads only i
      - value
      - run
    * - database of the committed views
-     - routed database of the status ECO (commit 2559589), signed off in a clean checkout of commit 8b47cde
-     - eco-06
+     - routed database of the handshake reset ECO (commit 00e88ed), signed off in a clean checkout of commit COMMIT_CLEAN
+     - eco-07
    * - ``mop_valid`` clock-to-output, rising, at 1.44 fF
-     - 524.6 ps at SS, 390.2 ps at TT, 314.8 ps at FF
-     - eco-06
+     - 526.5 ps at SS, 392.0 ps at TT, 316.5 ps at FF
+     - eco-07
 
 What stays open
 ---------------
 
-The committed views come from eco-06, which sign-off passes with nothing pending. Its margins are these.
+The committed views come from eco-07, which sign-off passes with nothing pending. Its margins are these.
 
 .. list-table::
    :header-rows: 1
@@ -513,21 +513,21 @@ The committed views come from eco-06, which sign-off passes with nothing pending
      - limit
      - run
    * - setup at SS
-     - met: +23.0 ps (``mdr_ready``)
+     - met: +21.4 ps (``mdr_ready``)
      - 0
-     - eco-06
+     - eco-07
    * - hold
-     - met: +5.5 ps at FF
+     - met: +5.7 ps at FF
      - 0
-     - eco-06
+     - eco-07
    * - slew
      - no pin over in either mode at any corner
      - 320 ps
-     - eco-06
+     - eco-07
    * - DRC of the GDS
      - Clean on the deck's sample of the die's windows. The kit has no antenna rules, and LVS traced the metal to the cell pins without extracting devices.
      -
-     - eco-06
+     - eco-07
 
 Timing through the macros rests on their typical-only Liberty view, derated by 10% at all corners, so any figure that involves a macro is an estimate. These points also remain open for the integration.
 
@@ -543,4 +543,4 @@ Timing through the macros rests on their typical-only Liberty view, derated by 1
      - route-04 rebuild at 96881f2
    * - figures not measured
      - Timing at TT, hold at SS and the ``shift`` mode are not among the hand-off timing figures.
-     - eco-06
+     - eco-07

@@ -415,6 +415,6 @@ A write to a read-only register changes nothing, and its frame returns the regis
 
 A read returns the contents that the register holds at the ``ring_clk`` edge at which the slice registers the frame.
 
-``MROWS`` and ``VOPS`` are snapshots. Each read returns a value that the core's counter held at some earlier cycle. Counting back from the read to that cycle, at most 10 ``ring_clk`` periods plus 10 ``clk`` periods (112 ns at the 10 ns ring clock) pass outside core resets, where a core reset lasts from the first ``clk`` edge that samples ``rst_n`` low until 80 ns after the last one. A core reset stops the snapshots for 42.3 ns after it ends (Specification, section Configuration ring), so a read shortly after a reset can return a value from before it. Successive reads never move backwards in the counter's sequence except across a core reset. After a ring reset they read zero until the first snapshot loaded after the release arrives, within 12 ``ring_clk`` periods of the release, and no later read returns a value from before the release.
+``MROWS`` and ``VOPS`` are snapshots. Each read returns a value that the core's counter held at some earlier cycle. Counting back from the read to that cycle, at most 10 ``ring_clk`` periods plus 10 ``clk`` periods (112 ns at the 10 ns ring clock) pass outside core resets, where a core reset lasts from the first ``clk`` edge that samples ``rst_n`` low until 80 ns after the last one. A core reset stops the snapshots for 42.3 ns after it ends (Specification, section Configuration ring), so a read shortly after a reset can return a value from before it. Successive reads never move backwards in the counter's sequence except across a core reset. After a ring reset they read zero until the first snapshot loaded after the release arrives, within 12 ``ring_clk`` periods of the release, and no later read returns a value from before the release. Outside core resets, successive snapshots arrive at least six ``ring_clk`` periods apart, also across a ring reset of any length and phase, whose clear to zero is not a snapshot.
 
 The core uses ``CLK_ON`` and ``AGE_LIMIT`` from a shadow copy. A write takes effect in the core within a few ring cycles of the frame's execution. The exact delay is free, and nothing at the core ports depends on it except timing.

@@ -3,7 +3,7 @@ Specification
 
 Apricot-OSU is the operand staging unit and banked vector register file of one 8-lane SIMD slice. It accepts a decoded vector operation and a decoded matrix operation together on one issue port, reads their operands from a register file of four banks, and delivers matrix rows to the matrix core and three-operand groups to the vector ALU. Two 256-bit write-back streams, the vector result (``vwb_``) and the matrix accumulator drain (``mdr_``), write into the same register file. A configuration ring on its own clock carries two control registers and two status counters.
 
-The block is built in ASAP7 for 850 MHz (1.176 ns) with eight fakeram_256x128 macros. Its released layout is eco-06: eco-05b, the layout of route-04 repaired on the routed database in two passes (eco-04d, then eco-05b at commit 3cfa65b), with the status ECO (commit 2559589), signed off in a clean checkout of commit 8b47cde. Every layout figure in this document names the run that measured it. The block was planned at about 48,000 cells. At ``STAGE_DEPTH`` 3 the synthesized netlist holds 37,857 cells, and eco-06 holds 46,110 after scan, clock tree and both repair passes. The function is neither padded nor cut to meet the estimate, and the locked ceiling of 96,000 cells allows for the spread that synthesis settings alone give. It is closed as one flat level, ``apricot``. It is not partitioned because the bank arbiter loop reaches every bank, and a partition edge would cut the one path that has to close in a single cycle.
+The block is built in ASAP7 for 850 MHz (1.176 ns) with eight fakeram_256x128 macros. Its released layout is eco-07: eco-05b, the layout of route-04 repaired on the routed database in two passes (eco-04d, then eco-05b at commit 3cfa65b), with the status ECO (commit 2559589, eco-06) and the handshake reset ECO (commit 00e88ed). Every layout figure in this document names the run that measured it. The block was planned at about 48,000 cells. At ``STAGE_DEPTH`` 3 the synthesized netlist holds 37,884 cells, and eco-07 holds 46,113 after scan, clock tree, both repair passes and the ECOs. The function is neither padded nor cut to meet the estimate, and the locked ceiling of 96,000 cells allows for the spread that synthesis settings alone give. It is closed as one flat level, ``apricot``. It is not partitioned because the bank arbiter loop reaches every bank, and a partition edge would cut the one path that has to close in a single cycle.
 
 The ports, the handshake rules, the ordering of requests that meet on one register, the frame format and the ring registers are specified in the Interface document, and their tables are not repeated here.
 
@@ -203,7 +203,7 @@ When the A and B tiles start in one bank (for example ``a_base`` 0x000 and ``b_b
 
 The throughput target at each depth is 85% of the pair rate bound for tiles in different banks. The cell and flop counts come from synthesis with the flow's settings (synth-depth, RTL of commit a78c412) and include the eight macros and the clock gate. The throughput and same-bank figures come from the ``workload`` and ``samebank`` runs of the testbench on the same RTL, at depth 2 through a copy of the top (synth-depth). The depth 1 figure comes from the ``workload`` run with seeds 1 to 3 on release 1.2.1's RTL, with the default of ``STAGE_DEPTH`` changed to 1 in a copy. Each step of depth adds 1,046 staging flops (two halves of one 265-bit A row and one 258-bit B row).
 
-``STAGE_DEPTH`` is 3, the largest depth in the table. It comes nearest the planned 48,000 cells (46,110 in eco-06) and is the only one at which the same-bank tile streams without a gap. On the frozen RTL (commit 327281f) the ``workload`` run gives a sustained throughput of 93.1% at this depth, against the target of 85%.
+``STAGE_DEPTH`` is 3, the largest depth in the table. It comes nearest the planned 48,000 cells (46,113 in eco-07) and is the only one at which the same-bank tile streams without a gap. On the frozen RTL (commit 327281f) the ``workload`` run gives a sustained throughput of 93.1% at this depth, against the target of 85%.
 
 The sustained run of the testbench (``+test=workload``) offers the peak load: one A and one B row a cycle, in 16-row tiles at random bases, with the matrix core always ready, a three-source vector operation every four cycles with the vector ALU always ready, a vector result write-back every four cycles and one drain row every sixteen cycles, all to random registers. Write-back registers are drawn from those that no accepted operation still has to read, as the SIMD sequencer's scoreboard guarantees. ``FIGURE throughput_pct`` is 100 times the lesser of the matrix beats per cycle and four times the vector operations per cycle, taken over at least 2,000 cycles after warm-up, and must be at least 85. Only the latency run prints ``FIGURE row_latency_cycles``, the worst row latency over its tiles.
 
@@ -234,7 +234,7 @@ The plan had ``iss_valid`` reach the gate directly, one OR level from the pin. B
 
 ``clk_ctrl`` asserts that a write-back handshake or a non-empty issue queue implies the enable.
 
-Idle standard-cell power is the clock tree above the gate, the free-running registers, the ring and leakage. It must be at most 15% of the standard-cell power at full load. The ratio is measured on the routed netlist at the typical corner, with the switching activity of the workload run's sustained window for full load and of its idle window, which follows the end of traffic, for idle. In eco-06 it is 8.6% (2.152 mW idle against 24.939 mW at full load).
+Idle standard-cell power is the clock tree above the gate, the free-running registers, the ring and leakage. It must be at most 15% of the standard-cell power at full load. The ratio is measured on the routed netlist at the typical corner, with the switching activity of the workload run's sustained window for full load and of its idle window, which follows the end of traffic, for idle. In eco-07 it is 8.6% (2.152 mW idle against 24.936 mW at full load).
 
 Timing budgets
 --------------
@@ -283,25 +283,25 @@ The core clock period is 1,176 ps. Setup uncertainty is 3% of it, 35.3 ps, and h
 
 ``scan_en`` is timed in ``shift`` alone, where it is an ordinary input with the shift budget. Its paths to the scan enables of all 12 chains, to the test enable of the datapath clock gate and to the macro chip enables are timed there for setup and hold at every corner. In ``func`` it is held at 0. For an input the figure covers the input buffer, the route, any logic and the setup of the capturing register. For an output it covers the launching register's clock-to-output, any logic, the route and the output buffer. ``mop_valid``, ``vwb_ready`` and ``mdr_ready`` each pass one AND gate of two registers, and the ``mop_`` and ``vop_`` data a 2 to 1 select between two registers. The ``mop_`` outputs have the least, 501 ps, for a route from ``mat_stage`` registers placed beside their east pins.
 
-Sign-off of eco-06, with propagated clocks, extracted parasitics and 5% OCV, meets setup and hold at every corner. Paths through a macro rest on the typical-only view, so these figures are estimates.
+Sign-off of eco-07, with propagated clocks, extracted parasitics and 5% OCV, meets setup and hold at every corner. Paths through a macro rest on the typical-only view, so these figures are estimates.
 
 .. list-table::
    :header-rows: 1
 
-   * - eco-06
+   * - eco-07
      - SS
      - TT
      - FF
    * - worst setup slack
-     - +23.0 ps (``mdr_ready``)
-     - +149.7 ps
-     - +216.3 ps
+     - +21.4 ps (``mdr_ready``)
+     - +147.9 ps
+     - +216.4 ps
    * - worst hold slack
-     - +27.4 ps
-     - +14.4 ps
-     - +5.5 ps
+     - +26.7 ps
+     - +14.3 ps
+     - +5.7 ps
 
-Arbiter loop. The loop from the stream address registers through bank decode and grant to the bank address and enable registers, the stream address registers and the priority state has 1,176 - 35 = 1,141 ps less about 110 ps of clock-to-output and setup at the slow corner. About 1,030 ps remain for logic and for the route to the farthest bank channel, about 100 um from the middle of the die. Every path of the loop starts from a register, since the read-after-write matches, the staging credit and the aged flags are registered. The table gives the worst slack into each group of the loop's registers in eco-06, timed with sign-off's parasitics. The worst setup path into every group starts at the drain entry's pending flag (``u_wb.mdr_pend_reg[1]``).
+Arbiter loop. The loop from the stream address registers through bank decode and grant to the bank address and enable registers, the stream address registers and the priority state has 1,176 - 35 = 1,141 ps less about 110 ps of clock-to-output and setup at the slow corner. About 1,030 ps remain for logic and for the route to the farthest bank channel, about 100 um from the middle of the die. Every path of the loop starts from a register, since the read-after-write matches, the staging credit and the aged flags are registered. The table gives the worst slack into each group of the loop's registers in eco-07, timed with sign-off's parasitics. The worst setup path into every group starts at the drain entry's pending flag (``u_wb.mdr_pend_reg[1]``).
 
 .. list-table::
    :header-rows: 1
@@ -312,24 +312,24 @@ Arbiter loop. The loop from the stream address registers through bank decode and
      - hold slack at FF
    * - arbiter turn bits, wait counters and aged flags
      - 37
-     - +408.2 ps
-     - +11.4 ps
+     - +399.7 ps
+     - +12.1 ps
    * - next-row address of the A and B streams
      - 20
-     - +309.5 ps
-     - +27.7 ps
+     - +307.4 ps
+     - +27.5 ps
    * - bank address, chip enable and write enable
      - 40
-     - +459.0 ps
-     - +25.4 ps
+     - +460.4 ps
+     - +25.8 ps
    * - first stage of the crossbar select pipeline
      - 32
-     - +493.3 ps
-     - +28.5 ps
+     - +487.4 ps
+     - +28.4 ps
 
 SRAM read stage. The macro clock-to-output is 218 ps typical and 240 ps derated. The read stage then has 1,176 - 35 - 240 = 901 ps for the route out of the channel, the crossbar and the setup of the staging or collector register. The longest route, from bank 0 to the matrix staging buffers at the east edge, is about 200 um. The macro clock pins must arrive with the staging registers, since any lateness of the macro clock is taken from this figure.
 
-Clock-gate enable. The enable pin is driven by ``hold_q`` alone (``u_clk.gate_enable`` in the netlist). Its path runs from the free-branch clock of ``hold_q`` to the gate, whose own clock arrives earlier by the insertion delay below the gate. In eco-06, timed with sign-off's parasitics, the gate's clock pin is at 56.7 ps and ``hold_q``'s at 476.2 ps at SS (39.0 and 259.0 ps at FF), and the enable has +553.2 ps of setup slack at SS and +275.0 ps of hold slack at FF. The ``iss_valid``, ``vwb_valid`` and ``mdr_valid`` inputs end at the D pin of ``hold_q`` with the ordinary input budgets (1,176 - 470 - 35 = 671 ps for ``iss_valid`` and 551 ps for the write-back valids, less the register's setup). The registered terms of ``hold_q`` are kept as one net, so that the three valid inputs enter only its last gates.
+Clock-gate enable. The enable pin is driven by ``hold_q`` alone (``u_clk.gate_enable`` in the netlist). Its path runs from the free-branch clock of ``hold_q`` to the gate, whose own clock arrives earlier by the insertion delay below the gate. In eco-07, timed with sign-off's parasitics, the gate's clock pin is at 56.9 ps and ``hold_q``'s at 477.3 ps at SS (39.2 and 259.9 ps at FF), and the enable has +552.6 ps of setup slack at SS and +275.5 ps of hold slack at FF. The ``iss_valid``, ``vwb_valid`` and ``mdr_valid`` inputs end at the D pin of ``hold_q`` with the ordinary input budgets (1,176 - 470 - 35 = 671 ps for ``iss_valid`` and 551 ps for the write-back valids, less the register's setup). The registered terms of ``hold_q`` are kept as one net, so that the three valid inputs enter only its last gates.
 
 Configuration ring
 ------------------
@@ -360,14 +360,20 @@ Reload request. A core reset sets ``reload_req``, and the next capture clears it
 
 Status to the ring. The core counts each ``mop_`` and ``vop_`` handshake a cycle after it. It loads a snapshot of both counters into ``status_data`` only when ``status_req`` and its synchronized acknowledge are both low, so each value is held for a full round trip. The ring copies the snapshot into ``MROWS`` and ``VOPS`` when it sees the request. A new snapshot reaches the ring about every 67 ns, and the ring captures it up to three ring cycles after it is loaded, so a read returns a value that the counter held up to about 9 ring periods plus 6 core periods earlier (97 ns at 10 ns). A status counter may change every core cycle, and the ring still captures only held values.
 
-A ring reset sets ``status_ack`` instead of clearing it, and clears ``MROWS`` and ``VOPS``. The core sees the acknowledge high, withdraws a request that it made before or during the reset and loads no snapshot. After the release the acknowledge follows the synchronized request again, so it falls once the withdrawn request has crossed, and only then does the core load a snapshot and raise its request. The first capture after a ring reset is therefore of a snapshot loaded after the release. The withdrawn request, the falling acknowledge and the new request each cross in up to three cycles of the receiving clock, so the capture follows the release within 12 ring cycles. A cleared acknowledge would let the ring side capture a request that the core had raised while the ring was held in reset, with a snapshot as old as the reset is long.
+A ring reset forces the ring side of both handshakes, and holds it one ``ring_clk`` edge longer than the other ring registers through a second reset register, ``ring_rst_qq``. From the first edge after the edge that samples ``ring_rst_n`` low to the first edge after the edge that samples it high again, ``cfg_req`` is held low with a send pending, ``status_ack`` is held high, and ``MROWS`` and ``VOPS`` are held at zero. The core follows a forced request or acknowledge within two ``clk`` edges of its synchronizer and one of logic, well inside a ring period, so every sample that the ring side's synchronizers pass on after the reset was taken once the core had seen the forced value. Without the extra edge, a reset of one edge leaves the second synchronizer stage holding a sample from before the reset while the first holds one from during it, and the ring side would act on the older one.
+
+For the status crossing the core sees the acknowledge high, withdraws a request that it made before or during the reset and loads no snapshot. After the reset the acknowledge follows the synchronized request again, so it falls once the withdrawn request has crossed, and only then does the core load a snapshot and raise its request. The first capture after a ring reset is therefore of a snapshot loaded after the release whose own request has crossed, so successive captures stay at least six ring cycles apart at every length and phase of the reset. The withdrawn request, the falling acknowledge and the new request each cross in up to three cycles of the receiving clock, so the capture follows the release within 12 ring cycles. A cleared acknowledge would let the ring side capture a request that the core had raised while the ring was held in reset, with a snapshot as old as the reset is long.
+
+For the configuration crossing the core sees the request low and lowers an acknowledge that it raised for a send made before the reset. The ring side sends again only once it sees that acknowledge low, so it never takes the acknowledge of an earlier send for that of a new one.
+
+The core's configuration acknowledge has no reset and follows the synchronized request at every edge, a core reset included. A core reset that cleared it while the ring side still held its request would let the core capture that request a second time after the release and raise a second acknowledge for it, and the ring side, having sampled the cleared one, would take the second for the acknowledge of its next send. After a core reset the core's copy is therefore loaded by a send still under way or by the send that the reload request starts.
 
 A core reset drops ``status_req`` without waiting for the ring, which may still be capturing the old snapshot. The request reaches the ring's synchronizer within one core period, and the capture follows within three ring cycles, 31.2 ns in all at the 10 ns ring clock. The snapshot register is therefore not reset, and a new snapshot is loaded no earlier than 36 core cycles (42.3 ns) after the last reset edge, which is longer than the 40 ns round trip of the crossing. This holds for a ring period of up to 13.7 ns, which is a condition of use.
 
 Floorplan
 ---------
 
-The outline was sized from the depth 3 netlist as it enters placement and frozen with the RTL. The sizes below are those of the flow settings, and the measured figures those of eco-06.
+The outline was sized from the depth 3 netlist as it enters placement and frozen with the RTL. The sizes below are those of the flow settings, and the measured figures those of eco-07.
 
 .. list-table::
    :header-rows: 1
@@ -389,10 +395,10 @@ The outline was sized from the depth 3 netlist as it enters placement and frozen
      - 239.76 x 159.84 um, 38,323.2 um2, 1.5 : 1
    * - utilization
      - (cells + macros) / core
-     - 46.1% as sized, 45.9% at the start of placement (eco-06)
+     - 46.1% as sized, 45.9% at the start of placement (eco-07)
    * - standard cells, routed
      - after scan, clock tree and both repair passes
-     - 6,453.6 um2 (eco-06)
+     - 6,454.2 um2 (eco-07)
    * - bank tile
      - two macros and an 18 um channel
      - 51.44 um wide
@@ -435,7 +441,7 @@ Synthesis merges the four copies of the vector head select into one register (``
 
 Pins are spread evenly over each span, with a site on every second track of 48 nm pitch. The macros block M1 to M4 along the lower west edge, which is why the west pins start above the macro row.
 
-Signals route on M1 to M7 (the router uses M2 to M7), and M8 and M9 carry only power. Bank data leaves each channel northward on M5 and M7, also over the macros, which block only M1 to M4, and crosses the die on M4 and M6. The channel mouths are the densest spot, with about 530 wires (256 read, 256 write, address and controls) through 18 um, where M5 and M7 offer about 375 + 281 = 656 tracks before straps. At global route in route-04 the demand at each mouth (y 80 to 100 um) is at most 77.9% of the free tracks on any layer from M2 to M7 (M3 at bank 2), M6 over the macro row averages 26.3% of its free tracks, and the overflow clears after 14 extra iterations. The detailed route of eco-06 ends with no router marker.
+Signals route on M1 to M7 (the router uses M2 to M7), and M8 and M9 carry only power. Bank data leaves each channel northward on M5 and M7, also over the macros, which block only M1 to M4, and crosses the die on M4 and M6. The channel mouths are the densest spot, with about 530 wires (256 read, 256 write, address and controls) through 18 um, where M5 and M7 offer about 375 + 281 = 656 tracks before straps. At global route in route-04 the demand at each mouth (y 80 to 100 um) is at most 77.9% of the free tracks on any layer from M2 to M7 (M3 at bank 2), M6 over the macro row averages 26.3% of its free tracks, and the overflow clears after 14 extra iterations. The detailed route of eco-07 ends with no router marker.
 
 The power grid is built of the straps below, with VDD and VSS in one pair at each pitch. Each layer joins only the next layer of the grid, and the M9 straps are the block's supply pins. The core grid stops 2 um short of each macro. Over each macro a macro grid carries M5 to M7 straps, which join the macro's M4 supply pins to the M8 straps above it.
 
@@ -473,7 +479,7 @@ The power grid is built of the straps below, with VDD and VSS in one pair at eac
 
 The macro grid's M6 straps stand at four times the core pitch because M6 is the only horizontal signal layer over the macro row. The grid has an M7 layer of its own because stacked vias from M5 to M8 leave M6 and M7 pads wider than M6 allows (640 nm) and V7 without its M7 enclosure. The M7 straps take about 11% of the M7 tracks, and their 10 um pitch puts a pair in each bank channel, whose M6 straps would otherwise reach nothing above them. The cuts of V6 and V7 stand at a 78 nm pitch and those of V8 at 114 nm, because the default via arrays break the 45 nm cut spacing.
 
-Static IR drop must be within 3% of the slow corner's supply on VDD and on VSS separately, which is 18.9 mV at 0.63 V, with each macro drawing 3 mW (24 mW, or 38 mA, for all eight). The 3% counts from the chip supply to a cell, and the drops of the levels add. In eco-06 sign-off measures 9.9 mV from the block's M9 pins to its cells, which is 1.58% of 0.63 V. The sign-off report states the same drop as 1.42%, a share of the typical corner's 0.70 V. That leaves 18.9 - 9.9 = 9.0 mV on each rail to the compute unit and the levels above it.
+Static IR drop must be within 3% of the slow corner's supply on VDD and on VSS separately, which is 18.9 mV at 0.63 V, with each macro drawing 3 mW (24 mW, or 38 mA, for all eight). The 3% counts from the chip supply to a cell, and the drops of the levels add. In eco-07 sign-off measures 9.9 mV from the block's M9 pins to its cells, which is 1.58% of 0.63 V. The sign-off report states the same drop as 1.42%, a share of the typical corner's 0.70 V. That leaves 18.9 - 9.9 = 9.0 mV on each rail to the compute unit and the levels above it.
 
 Clocks
 ------
@@ -487,26 +493,26 @@ The SRAM clock pins are taken off the tree before it is built and joined to it a
 .. list-table::
    :header-rows: 1
 
-   * - eco-06
+   * - eco-07
      - SS
      - TT
      - FF
    * - mean ``clk`` arrival at the registers, the reference of the port budgets
-     - 415.2 ps
-     - 313.0 ps
-     - 255.4 ps
+     - 415.7 ps
+     - 313.3 ps
+     - 255.7 ps
    * - port skew, worst port register from the mean (limit 58.8 ps, 5% of the period)
-     - 37.1 ps
+     - 37.4 ps
      -
      -
    * - mean ``ring_clk`` arrival at its registers
-     - 67.7 ps
+     - 67.8 ps
      - 50.7 ps
-     - 41.5 ps
+     - 41.4 ps
 
 In ``shift`` both clocks run at 10 ns. The test enable of ``cg_cell`` is ``scan_en``, so the datapath clock runs during shift, and ``rf_sram`` forces the macro chip enable low while ``scan_en`` is high.
 
-SLVT cells may be at most 35% of all cells, for the product's leakage budget. LVT is unrestricted. In eco-06, 4.8% of the 46,110 cells are SLVT.
+SLVT cells may be at most 35% of all cells, for the product's leakage budget. LVT is unrestricted. In eco-07, 4.8% of the 46,113 cells are SLVT.
 
 Resets
 ------
@@ -517,14 +523,14 @@ Core reset. ``rst_n`` is captured in a free-running register beside its pin, ``r
 
 Ring reset. ``ring_rst_n`` is registered in the same way in its own domain. From the first ``ring_clk`` edge that samples it low until the first edge after the edge that samples it high, ``ring_out_valid`` is low and arriving frames are dropped. The ring registers return to their reset values, ``MROWS`` and ``VOPS`` read zero until the first snapshot loaded after the release arrives (section Configuration ring), and after release the ring side sends the configuration to the core without disturbing traffic on the core ports.
 
-A reset of either side during a crossing handshake clears that side's request or acknowledge, except the status acknowledge, which a ring reset sets, and the handshake completes by the rule that a request is raised only while the acknowledge is seen low. A core reset loses no configuration, because the reload request follows it.
+A reset of either side during a crossing handshake clears that side's request or acknowledge, except the configuration acknowledge, which has no reset, and the status acknowledge, which a ring reset sets, and the handshake completes by the rule that a request is raised only while the acknowledge is seen low. The ring side's handshake registers stay in reset one ``ring_clk`` edge after the others (section Configuration ring). A core reset loses no configuration, because the reload request follows it.
 
 Scan
 ----
 
 Full scan uses 12 chains. Chains 0 to 10 hold the ``clk`` registers and chain 11 holds the ``ring_clk`` registers, so no chain crosses a clock domain. Synthesis maps flops to DFFHQN, and the flow swaps them for SDFH by script because the tool's scan replacement does not run on this kit. The chains are stitched after global placement. The ``clk`` registers are split by height into 11 bands of equal count, south to north. Each chain runs east through the lower half of its band and back west through the upper half, so that both of its ends lie near the west edge. No chain ends on the first stage of a synchronizer, which would then drive a ``scan_out`` route and lose resolution time to its load. The flow records the order of every chain with the placed design.
 
-The SDFH has only a QN output, so every stage inverts, and a chain of odd length returns its input inverted at ``scan_out``. In eco-06 the 6,858 scan flops form the chains below, and every chain of the routed netlist returns a pattern after exactly its length.
+The SDFH has only a QN output, so every stage inverts, and a chain of odd length returns its input inverted at ``scan_out``. In eco-07 the 6,859 scan flops form the chains below, and every chain of the routed netlist returns a pattern after exactly its length.
 
 .. list-table::
    :header-rows: 1
@@ -551,8 +557,8 @@ The SDFH has only a QN output, so every stage inverts, and a chain of odd length
      - inverted
    * - 11
      - ``ring_clk``
-     - 51
-     - inverted
+     - 52
+     - not inverted
 
 On leaving ``shift`` the bank enable registers hold chain data, so the first functional edge could write a random row. A core and a ring reset are therefore required before functional operation, and the register file contents are undefined after scan.
 
@@ -590,7 +596,9 @@ The reference model reproduces the order and content of everything that leaves t
    * - ``ring_reset``
      - a ring reset alone in mid-traffic after 0, 1 and 2 ring writes
    * - ``statusring``
-     - ring resets of 1 to 40 ring cycles while 16-row tiles and one-source vector operations keep both counters moving, with the status registers read on every ring cycle and each read held to the status bound (in the status ECO's testbench)
+     - ring resets of 1 to 40 ring cycles while 16-row tiles and one-source vector operations keep both counters moving, with the status registers read on every ring cycle and each read held to the status bound and to values that the counter held after the last ring release (in the ECOs' testbench)
+   * - ``statusphase``
+     - the same traffic with ``VOPS`` read on every ring cycle, and one-cycle ring resets 0 to 6 ring cycles plus 0 to 8 core cycles after an observed snapshot, three times each, with successive snapshots required to arrive at least six ring cycles apart (in the ECOs' testbench)
    * - ``ring``
      - every register at every hop count, the effect of ``CLK_ON`` and ``AGE_LIMIT``, and status reads back to back while the counters change every core cycle
    * - ``ringchain``
@@ -608,7 +616,9 @@ The reference model reproduces the order and content of everything that leaves t
    * - ``random``
      - random traffic on every port under the scoreboard rule, with resets of both domains, seeded by ``+seed``
 
-The twelve runs are ``workload``, ``latency,samebank,workload_unpaced``, ``backpressure,fullqueue``, ``hazard``, ``core_reset,reload``, ``statusreset``, ``ring_reset``, ``ring,ringchain``, ``tiles``, ``timing,aging``, ``sleep,wbissue`` and ``random`` with ``+seed=1``. The status ECO's testbench (``eco/status_ack.patch``) runs ``ring_reset,statusring`` in place of ``ring_reset``. Its model takes the status bound and the time after a ring reset in which zero may be read from the clock periods, and its ring clock period is set by ``+ring_period_ns`` (10 ns by default).
+The twelve runs are ``workload``, ``latency,samebank,workload_unpaced``, ``backpressure,fullqueue``, ``hazard``, ``core_reset,reload``, ``statusreset``, ``ring_reset``, ``ring,ringchain``, ``tiles``, ``timing,aging``, ``sleep,wbissue`` and ``random`` with ``+seed=1``. The ECOs' testbench (``eco/status_ack.patch`` and ``eco/ring_hold.patch``) runs ``ring_reset,statusring,statusphase`` in place of ``ring_reset``. Its model takes the status bound and the time after a ring reset in which zero may be read from the clock periods, and its ring clock period is set by ``+ring_period_ns`` (10 ns by default).
+
+The testbench reaches only the ports, and at the rated clocks the configuration handshake shows no fault at them. ``make check-handshake`` therefore builds the ECOs' RTL and testbench with two probes bound inside and runs the twelve runs. It fails when the ring side lowers ``cfg_req`` on an acknowledge sampled no later than the edge that raised the request, or captures a status snapshot whose request rose after the synchronizer sample that captures it, outside the ring side's reset.
 
 Targets
 -------

@@ -336,3 +336,13 @@ Every run is at 850 MHz (1.176 ns), slow corner (SS), ``func`` mode, with the fl
      - 0 router violations; sign-off DRC passes
      - 6,453.6
      - ``eco-06.rst``
+   * - eco-07
+     - 00e88ed
+     - handshake reset ECO on eco-06 (a register, an inverter and an AND gate added, 20 gate inputs moved, detailed route made again from the guides); SIGNOFF PASS, release 1.2.2
+     - +21.4 (sign-off, ``mdr_ready``)
+     - 0
+     - +5.7 (sign-off, FF)
+     - 0
+     - 0 router violations; sign-off DRC passes
+     - 6,454.2
+     - ``eco-07.rst``

@@ -33,42 +33,42 @@ set_timing_derate -cell_delay -early 0.9 [get_lib_cells {fakeram_256x128/fakeram
 set_timing_derate -cell_delay -late 1.1 [get_lib_cells {fakeram_256x128/fakeram_256x128}]
 
 # port delays
-# clk delays count from u_vec.data_q[97]/CLK, the register nearest the mean
-# clock arrival at every corner (mean 415.2, 313.0, 255.4 ps at SS, TT and FF;
-# this register 415.2, 313.0, 255.4 ps).
-# ring_clk delays count from u_ring.ring_out_data[6]/CLK, the register nearest the mean
-# clock arrival at every corner (mean 67.7, 50.7, 41.5 ps at SS, TT and FF;
-# this register 67.6, 50.6, 41.4 ps).
+# clk delays count from u_stage_b.row_q[533]/CLK, the register nearest the mean
+# clock arrival at every corner (mean 415.7, 313.3, 255.7 ps at SS, TT and FF;
+# this register 415.8, 313.3, 255.6 ps).
+# ring_clk delays count from u_ring.ring_rst_qq/CLK, the register nearest the mean
+# clock arrival at every corner (mean 67.8, 50.7, 41.4 ps at SS, TT and FF;
+# this register 68.0, 50.8, 41.5 ps).
 set_input_delay 0 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {
-  u_vec.data_q[97]/CLK}] [get_ports {iss_mop_a_base[*] iss_mop_b_base[*] iss_mop_ctl[*] iss_mop_en
-  iss_mop_fmt iss_mop_rows[*] iss_valid iss_vop_ctl[*] iss_vop_en iss_vop_nsrc[*] iss_vop_src0[*]
-  iss_vop_src1[*] iss_vop_src2[*] mdr_data[*] mdr_reg[*] mdr_valid mop_ready rst_n scan_en
-  scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]
-  scan_in[9] scan_in[10] vop_ready vwb_data[*] vwb_reg[*] vwb_valid}]
+  u_stage_b.row_q[533]/CLK}] [get_ports {iss_mop_a_base[*] iss_mop_b_base[*] iss_mop_ctl[*]
+  iss_mop_en iss_mop_fmt iss_mop_rows[*] iss_valid iss_vop_ctl[*] iss_vop_en iss_vop_nsrc[*]
+  iss_vop_src0[*] iss_vop_src1[*] iss_vop_src2[*] mdr_data[*] mdr_reg[*] mdr_valid mop_ready rst_n
+  scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+  scan_in[8] scan_in[9] scan_in[10] vop_ready vwb_data[*] vwb_reg[*] vwb_valid}]
 set_input_delay 4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {
-  u_vec.data_q[97]/CLK}] [get_ports {iss_mop_a_base[*] iss_mop_b_base[*] iss_mop_ctl[*] iss_mop_en
-  iss_mop_fmt iss_mop_rows[*] iss_valid iss_vop_ctl[*] iss_vop_en iss_vop_nsrc[*] iss_vop_src0[*]
-  iss_vop_src1[*] iss_vop_src2[*] mdr_data[*] mdr_reg[*] mdr_valid mop_ready rst_n scan_en
-  scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]
-  scan_in[9] scan_in[10] vop_ready vwb_data[*] vwb_reg[*] vwb_valid}]
+  u_stage_b.row_q[533]/CLK}] [get_ports {iss_mop_a_base[*] iss_mop_b_base[*] iss_mop_ctl[*]
+  iss_mop_en iss_mop_fmt iss_mop_rows[*] iss_valid iss_vop_ctl[*] iss_vop_en iss_vop_nsrc[*]
+  iss_vop_src0[*] iss_vop_src1[*] iss_vop_src2[*] mdr_data[*] mdr_reg[*] mdr_valid mop_ready rst_n
+  scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+  scan_in[8] scan_in[9] scan_in[10] vop_ready vwb_data[*] vwb_reg[*] vwb_valid}]
 set_input_delay 0 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {
-  u_ring.ring_out_data[6]/CLK}] [get_ports {ring_in_data[*] ring_in_valid ring_rst_n scan_in[11]}]
+  u_ring.ring_rst_qq/CLK}] [get_ports {ring_in_data[*] ring_in_valid ring_rst_n scan_in[11]}]
 set_input_delay 4000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {
-  u_ring.ring_out_data[6]/CLK}] [get_ports {ring_in_data[*] ring_in_valid ring_rst_n scan_in[11]}]
+  u_ring.ring_rst_qq/CLK}] [get_ports {ring_in_data[*] ring_in_valid ring_rst_n scan_in[11]}]
 set_output_delay 0 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {
-  u_vec.data_q[97]/CLK}] [get_ports {iss_ready mdr_ready mop_a[*] mop_b[*] mop_ctl[*] mop_first
+  u_stage_b.row_q[533]/CLK}] [get_ports {iss_ready mdr_ready mop_a[*] mop_b[*] mop_ctl[*] mop_first
   mop_fmt mop_last mop_valid scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
   scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] vop_ctl[*] vop_src0[*] vop_src1[*]
   vop_src2[*] vop_valid vwb_ready}]
 set_output_delay 4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {
-  u_vec.data_q[97]/CLK}] [get_ports {iss_ready mdr_ready mop_a[*] mop_b[*] mop_ctl[*] mop_first
+  u_stage_b.row_q[533]/CLK}] [get_ports {iss_ready mdr_ready mop_a[*] mop_b[*] mop_ctl[*] mop_first
   mop_fmt mop_last mop_valid scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
   scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] vop_ctl[*] vop_src0[*] vop_src1[*]
   vop_src2[*] vop_valid vwb_ready}]
 set_output_delay 0 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {
-  u_ring.ring_out_data[6]/CLK}] [get_ports {ring_out_data[*] ring_out_valid scan_out[11]}]
+  u_ring.ring_rst_qq/CLK}] [get_ports {ring_out_data[*] ring_out_valid scan_out[11]}]
 set_output_delay 4000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {
-  u_ring.ring_out_data[6]/CLK}] [get_ports {ring_out_data[*] ring_out_valid scan_out[11]}]
+  u_ring.ring_rst_qq/CLK}] [get_ports {ring_out_data[*] ring_out_valid scan_out[11]}]
 
 # crossings
 # Every crossing is bounded by one core period, so that a synchronizer keeps

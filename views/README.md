@@ -1,6 +1,6 @@
 # Hand-off views of apricot
 
-These are the abstract, timing and constraint views of the hard block `apricot`, a rectangle of 239.76 x 159.84 um that the compute unit places once in every slice. They are generated files. `make views` writes them from the signed-off database (`SIGNOFF_VARIANT`, default `status`) into `build/views`, and `make views-commit` copies them here. They are the views of release 1.2.1, the layout eco-06 (eco-05b with the status ECO). The copies in this folder were written by `make views-commit` on a build of the status ECO that started from an empty build folder on 14 threads, and the sign-off of a clean checkout of commit 8b47cde wrote the same files again (sign-off's `rebuilt` check passed on it). The LEF equals that of release 1.2; the Liberty values differ from release 1.2's by up to about 2 ps, and `shift.sdc` times `scan_en` as an input.
+These are the abstract, timing and constraint views of the hard block `apricot`, a rectangle of 239.76 x 159.84 um that the compute unit places once in every slice. They are generated files. `make views` writes them from the signed-off database (`SIGNOFF_VARIANT`, default `handshake`) into `build/views`, and `make views-commit` copies them here. They are the views of release 1.2.2, the layout eco-07 (eco-05b with the status ECO and the handshake reset ECO). The copies in this folder were written by `make views-commit` on the build that made eco-07, and the sign-off of a clean checkout of commit COMMIT_CLEAN wrote the same files again (sign-off's `rebuilt` check passed on it). The LEF equals that of releases 1.2 and 1.2.1. The Liberty values differ from release 1.2.1's by up to about 2 ps, and the `ring_clk` port delays now count from the new register `u_ring.ring_rst_qq`, the one nearest the mean arrival.
 
 | file | contents |
 |---|---|
@@ -18,11 +18,11 @@ Each Liberty file is written by `write_timing_model` in an OpenROAD session that
 
 Every corner reads the parasitics of its own SPEF. The kit has one set of extraction rules, so the three SPEF files hold the same extraction. The SRAM has only a typical Liberty view, which stands in at all three corners.
 
-| figure (eco-05b) | SS | TT | FF |
+| figure (eco-07) | SS | TT | FF |
 |---|---|---|---|
-| `clk` pin capacitance | 5.08 fF | 5.44 fF | 6.00 fF |
-| `clk` clock tree path, rising, min to max | 357.1 to 441.3 ps | 271.1 to 338.0 ps | 222.6 to 281.6 ps |
-| `mop_valid` clock-to-output, rising, at 1.44 fF | 525.2 ps | 390.9 ps | 315.5 ps |
+| `clk` pin capacitance | 5.10 fF | 5.46 fF | 6.01 fF |
+| `clk` clock tree path, rising, min to max | 355.8 to 441.7 ps | 269.7 to 337.8 ps | 221.0 to 281.3 ps |
+| `mop_valid` clock-to-output, rising, at 1.44 fF | 526.5 ps | 392.0 ps | 316.5 ps |
 
 ## Constraints
 
@@ -32,23 +32,23 @@ The port budgets count from the mean clock arrival at the block's registers. In 
 
 `make views` writes each file by `write_sdc` from the sign-off form on the signed-off database, with the parasitics of all three corners loaded, and groups the per-port lines into one command a budget. It then reads the file alone in a plain OpenROAD session with the kit's and the macro's SS Liberty, the kit's LEF and the final netlist (`make check-views-sdc`). The session refuses any file that the SDC would read besides itself, and passes only if the file reads without a warning or an unknown object, `check_setup` finds every port with its delay and every register with its clock, no endpoint is unconstrained, and `write_sdc` of the session gives the same commands as that of the sign-off form. `make test-check-views-sdc` runs the same session on `constraints/func.sdc`, which sources the sign-off command's file by its install path, and on `func.sdc` without `ring_clk`, and both must fail.
 
-In `shift`, OpenSTA passes no rising edge through the kit's clock gate (ICGx1) while its SE pin is held at 1, so in a plain session the registers and macros below the root gate, and the ports and register inputs fed only by them, are untimed. The check counts those endpoints apart and prints their number, and any other unconstrained endpoint fails it. The sign-off command times the shift paths below the gate. A compute unit that times `shift` with OpenSTA must do the same for the block's gate.
+Neither file holds an SE pin of a clock gate at 1. `func.sdc` holds `scan_en` at 0 and `shift.sdc` leaves it free, so a plain OpenSTA session reading either file times every register and macro below the root gate (ICGx1). OpenSTA passes no rising edge through that gate while its SE pin is held at 1, so the check still counts apart any endpoint below a gate held open that way, prints their number, and fails on any other unconstrained endpoint. It counts none in either file.
 
-These are the lines of the check on that rebuild:
+These are the lines of the check on the views of eco-07 (`make views-commit`):
 
-    pass: views/func.sdc read alone, without a warning or an unknown object
+    pass: build/views/func.sdc read alone, without a warning or an unknown object
     pass: check_setup clean: every port has its delay, every register its clock
     pass: no unconstrained endpoint apart from those below a clock gate held open by SE
     note: 0 endpoints below a clock gate with SE held at 1 are untimed in this session (sign-off times them)
     check_sdc: all passed
-    pass: views/shift.sdc read alone, without a warning or an unknown object
+    pass: build/views/func.sdc holds the 6003 commands of the sign-off form, as write_sdc writes both
+    pass: build/views/shift.sdc read alone, without a warning or an unknown object
     pass: check_setup clean: every port has its delay, every register its clock
     pass: no unconstrained endpoint apart from those below a clock gate held open by SE
-    note: 13065 endpoints below a clock gate with SE held at 1 are untimed in this session (sign-off times them)
+    note: 0 endpoints below a clock gate with SE held at 1 are untimed in this session (sign-off times them)
     check_sdc: all passed
-    pass: views/func.sdc holds the 6003 commands of the sign-off form, as write_sdc writes both
-    pass: views/shift.sdc holds the 6003 commands of the sign-off form, as write_sdc writes both
+    pass: build/views/shift.sdc holds the 6002 commands of the sign-off form, as write_sdc writes both
 
 ## Sign-off
 
-The check `rebuilt` of the sign-off command compares every file here with the one in `build/views`, as listed under `[[rebuilt]]` in `signoff/apricot.toml`. The LEF and the SDC must be equal word for word, and Liberty values must agree within 1% or 0.5 ps. `make views` must therefore have run on the signed-off database before sign-off, as `make signoff` does. After the layout or the constraints change, `make views-commit` renews the files here.
+The check `rebuilt` of the sign-off command compares every file here with the one in `build/views`, as listed under `[[rebuilt]]` in `signoff/apricot_common.toml`. The LEF and the SDC must be equal word for word, and Liberty values must agree within 1% or 0.5 ps. `make views` must therefore have run on the signed-off database before sign-off, as `make signoff` does. After the layout or the constraints change, `make views-commit` renews the files here.
