@@ -216,8 +216,9 @@ eco2: eco
 # the model in a copy (build/eco/src), whose synthesis is the netlist that
 # sign-off's equivalence check compares with the final one.
 # eco/status_ack.tcl makes the RTL change on the routed database, in the
-# flow variant status, which signoff/apricot_status.toml judges against
-# its start.
+# flow variant status, on which the handshake reset ECO below starts. The
+# copy also takes that ECO's patch, so the status variant alone was last
+# signed off at commit 8b47cde.
 ECO_SRC := build/eco/src
 ECO_SYNTH := $(CURDIR)/build/eco/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH)/results/asap7/apricot/base/1_2_yosys.v
@@ -296,10 +297,10 @@ handshake: status
 	@test -f $(STAMPS)/handshake
 
 # The whole sign-off: every stage to GDS, both repair passes on the
-# routed database (eco, eco2) and the status ECO, rebuilt where their
-# inputs changed, then every check of the sign-off command in both modes
-# and at every corner (signoff/apricot_status.toml), and the project's own
-# checks of the signed-off database. A pass changes nothing where
+# routed database (eco, eco2) and both ECOs (status, handshake), rebuilt
+# where their inputs changed, then every check of the sign-off command in
+# both modes and at every corner (signoff/apricot_handshake.toml), and the
+# project's own checks of the signed-off database and the ECOs' RTL. A pass changes nothing where
 # sign-off's view of its input has no miss, and the database is then
 # handed on as it was routed. SIGNOFF_VARIANT=eco2 signs off release
 # 1.2's layout with signoff/apricot.toml, eco the first pass alone, base

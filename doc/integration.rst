@@ -494,7 +494,7 @@ Each Liberty view is written in an OpenROAD session of its own that loads only i
      - value
      - run
    * - database of the committed views
-     - routed database of the handshake reset ECO (commit 00e88ed), signed off in a clean checkout of commit COMMIT_CLEAN
+     - routed database of the handshake reset ECO (commit 00e88ed), signed off in a clean checkout of commit c8fff80
      - eco-07
    * - ``mop_valid`` clock-to-output, rising, at 1.44 fF
      - 526.5 ps at SS, 392.0 ps at TT, 316.5 ps at FF

@@ -79,7 +79,7 @@ The layout
 
 Before the routed run, a trial of the script stopped after legalization passed sign-off's ``equiv`` and ``frozen`` checks against the synthesis of the patched RTL (``cells_added`` 3, nothing removed, resized or moved; fillers are not counted). A first routed run without the ``cfg_ack`` change (flow variant ``ringhold``, renamed since) passed every sign-off check but ``rebuilt``, whose views had not been renewed; it is superseded and its database is not used.
 
-The ECO took 26.0 min (28 GB) and its final report 2.5 min on 14 threads.
+The ECO took 26.0 min (26.5 GB peak) and its final report 2.5 min on 14 threads (`make build-times`). The whole chain, every step once, comes to 202.5 min on 14 threads, the clean checkout's views, sign-off and own checks included.
 
 Sign-off
 --------
@@ -126,7 +126,18 @@ The views' ``ring_clk`` delays now count from ``u_ring.ring_rst_qq``, the regist
 The sign-off of a clean checkout
 --------------------------------
 
-CLEAN_RUN
+With the views and ``runs/signoff.csv`` committed (commit c8fff80), a clean clone of that commit, its build folder linked to the same build, ran ``make signoff`` with no argument. Every stage up to ``handshake`` was kept by its content hash, the views were written again, and the sign-off run and the own checks printed::
+
+    PASS  rebuilt      6 of 6 items passed, 2 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS apricot_handshake: 31 passed; not applicable: antenna, levels, faults
+    own checks: 7 passed, 0 failed
+
+``make handoff-figures`` in the clone gave the figures above (``runs/eco-07-handoff.txt``). ``signoff run signoff/apricot_handshake.toml --release`` on the same build (14 jobs) printed::
+
+    SIGNOFF PASS apricot_handshake: 31 passed; not applicable: antenna, levels, faults
+
+``make test-check-views-sdc``, ``make test-own-checks`` (on the signed-off database, its SPEF and the handshake variant's chain record) and ``make test-handoff-bad-inputs`` on the same build failed each check on its bad inputs, as they must. For about 17 minutes of the clone's sign-off, ``.ci/run`` on another fresh clone of c8fff80 with an empty HOME shared the machine and printed "5 passed, 0 failed" (17 min 16 s).
 
 Not run or open
 ---------------

@@ -12,12 +12,12 @@ The picture shows the wiring of the signed-off routed design of eco-07 on M4 (bl
 
 Release 1.2.2 is **signed off** at 850 MHz. Its layout is eco-07: release 1.2.1's layout, eco-06, with the handshake reset ECO, which keeps both clock-domain crossing handshakes in step across a reset of either side (Specification, section Configuration ring). After a one-cycle ring reset at one phase of the status handshake, release 1.2.1's ring side acted on a synchronizer sample from before the reset and then captured a status snapshot every second ring cycle. The ECO holds the ring side of both handshakes in reset for one more `ring_clk` edge, through a new register `u_ring.ring_rst_qq`, and takes the reset off the core's configuration acknowledge, whose clearing by a core reset gave one configuration request two acknowledges. It is a patch to a copy of the RTL, testbench and model (`eco/handshake_reset.patch`, applied after `eco/status_ack.patch`) and a script on eco-06's routed database (`eco/handshake_reset.tcl`). The script adds a scan flop in chain 11, an inverter and an AND gate, moves 19 reset inputs of the ring side's handshake logic and the reset input of `cfg_ack`'s gate, and makes the whole detailed route again from the guides. `signoff/apricot_handshake.toml` signs it off against the synthesis of the patched RTL, with a `[frozen]` table that holds the ports, pins, outline, clock tree (the new register excepted) and placement to eco-06. Release 1.2's RTL, testbench and scripts stay unchanged, so `make eco2` still builds eco-05b and `make status` eco-06 (`runs/eco-07.rst`).
 
-`make signoff` in a clean checkout of commit COMMIT_CLEAN, with its build folder linked to the build that made eco-07, kept every stage by its content hash, wrote the hand-off views again and printed
+`make signoff` in a clean checkout of commit c8fff80, with its build folder linked to the build that made eco-07, kept every stage by its content hash, wrote the hand-off views again and printed
 
     SIGNOFF PASS apricot_handshake: 31 passed; not applicable: antenna, levels, faults
     own checks: 7 passed, 0 failed
 
-with nothing pending, its `record` check finding the figures within 2% of `runs/signoff.csv`. eco-06 and eco-05b came from a build that ran every stage from an empty build folder on 14 threads; eco-07 was added to that build. A rebuild of the final commit from an empty build folder was not run.
+with nothing pending, its `record` check finding the figures within 2% of `runs/signoff.csv` (24 of 24 items). `signoff run signoff/apricot_handshake.toml --release` on the same build printed the same verdict. eco-06 and eco-05b came from a build that ran every stage from an empty build folder on 14 threads; eco-07 was added to that build. A rebuild of the final commit from an empty build folder was not run.
 
 Release 1.2.1 (commit 12ac5e5) signed off eco-06, eco-05b with the status ECO, which makes a ring reset set the status acknowledge (`eco/status_ack.patch`, `eco/status_ack.tcl`, `runs/eco-06.rst`). Its sign-off configuration, `signoff/apricot_status.toml`, is in the tree at commit 8b47cde; at later commits `make eco-src` applies both patches, so that configuration no longer matches the copy and was removed.
 
@@ -50,7 +50,7 @@ Group clock gates for the registers that hold their value in most cycles were th
 | sustained standard-cell power at least 15% below 24.941 mW (the power recovery's target) | not met in this release: 24.936 mW. The group clock gates reached 14.531 mW (41.7% lower) on rel-1.3c, a layout that sign-off does not pass and that this release does not contain (`runs/release-1.3.rst`) | eco-07, 00e88ed; rel-1.3c, 03f0c99 |
 | slew at most 320 ps | no pin over in either mode at any corner | eco-07, 00e88ed |
 | no control output unknown after reset (four-state) | passes on the routed netlist (`make check-xprop`) | eco-07, 00e88ed |
-| sign-off (`signoff run signoff/apricot_handshake.toml`) | SIGNOFF PASS: 31 checks pass, nothing pending | eco-07, 00e88ed (signed off from a clean checkout of COMMIT_CLEAN, release 1.2.2) |
+| sign-off (`signoff run signoff/apricot_handshake.toml`) | SIGNOFF PASS: 31 checks pass, nothing pending | eco-07, 00e88ed (signed off from a clean checkout of c8fff80, release 1.2.2) |
 
 Figures that involve the SRAM rest on its typical-only Liberty view, derated by 10%, and are estimates. The power figures leave out the toggles of the nets that the macros' read data drive, which OpenSTA does not annotate from the trace. A scratch run without the macros put them at about 0.9 mW at full load (`runs/power-01.rst`), so the sustained figure is that much low and the idle ratio slightly high.
 
@@ -60,10 +60,13 @@ Each release is named by the commit that holds its records, and its layout is re
 
 | release | commit | layout | rebuilt from | sign-off |
 |---|---|---|---|---|
+| 1.2.2 | RECORDS | eco-07 (eco-06 with the handshake reset ECO) | c8fff80: a clean checkout on the build that made eco-06 from an empty build folder and then eco-07, 14 threads | SIGNOFF PASS (31 passed), own checks 7 of 7, and `--release` SIGNOFF PASS (31 passed) on the same build |
 | 1.2.1 | 12ac5e5 | eco-06 (eco-05b with the status ECO) | 8b47cde: a clean checkout on the build that every stage had made from an empty build folder on 14 threads | SIGNOFF PASS (31 passed), own checks 6 of 6, and `--release` SIGNOFF PASS (31 passed) on the same build |
 | 1.2 | 2b933cc | eco-05b | 7a9b8cb: every stage from an empty build folder on 14 threads | SIGNOFF PASS (29 passed), own checks 6 of 6, and `--release` SIGNOFF PASS (30 passed) on the same build |
 | 1.1 | 0b29c7c | eco-05b | 411fdd1: route-04's stages from b626778 on 8 threads, both repair passes on 14 | SIGNOFF PASS (29 passed), and `--release` SIGNOFF PASS (30 passed), on a build that kept every stage from earlier builds |
 | 1.0 | 40e3c84 | route-04, before the repair on the routed database | b626778 on 8 threads | SIGNOFF OPEN, and `--release` SIGNOFF FAIL on slack (`mdr_ready` -16.1 ps at SS), hold (four scan shift paths, -2.3 ps at FF) and slew (36 pins at SS), as `runs/route-04.rst` records |
+
+For release 1.2.2, the `record` check of the clean checkout's sign-off found the figures within 2% of `runs/signoff.csv` (24 of 24 items), and `make test-check-views-sdc`, `make test-own-checks` and `make test-handoff-bad-inputs` on the same build failed each check on its bad inputs, as they must. The ECO and its final report took 28.5 min on 14 threads at a peak of 26.5 GB, and the whole chain, every step once, 202.5 min (`runs/eco-07.rst`). Commits after c8fff80 change records, documents and Makefile comments only.
 
 For release 1.2.1, the `record` check of the clean checkout's sign-off found the figures within 2% of `runs/signoff.csv` (24 of 24 items), and `make test-check-views-sdc` on the same build failed the hand-off SDC check on both bad inputs, as it must. The layout's build took 170.8 min on 14 threads to the end of the own checks, with every step once, and detailed routing, both repair passes and the ECO each needed about 28 GB (`runs/eco-06.rst` gives the time of each step). Commits after 8b47cde change records and documents only.
 

@@ -1,6 +1,6 @@
 # Hand-off views of apricot
 
-These are the abstract, timing and constraint views of the hard block `apricot`, a rectangle of 239.76 x 159.84 um that the compute unit places once in every slice. They are generated files. `make views` writes them from the signed-off database (`SIGNOFF_VARIANT`, default `handshake`) into `build/views`, and `make views-commit` copies them here. They are the views of release 1.2.2, the layout eco-07 (eco-05b with the status ECO and the handshake reset ECO). The copies in this folder were written by `make views-commit` on the build that made eco-07, and the sign-off of a clean checkout of commit COMMIT_CLEAN wrote the same files again (sign-off's `rebuilt` check passed on it). The LEF equals that of releases 1.2 and 1.2.1. The Liberty values differ from release 1.2.1's by up to about 2 ps, and the `ring_clk` port delays now count from the new register `u_ring.ring_rst_qq`, the one nearest the mean arrival.
+These are the abstract, timing and constraint views of the hard block `apricot`, a rectangle of 239.76 x 159.84 um that the compute unit places once in every slice. They are generated files. `make views` writes them from the signed-off database (`SIGNOFF_VARIANT`, default `handshake`) into `build/views`, and `make views-commit` copies them here. They are the views of release 1.2.2, the layout eco-07 (eco-05b with the status ECO and the handshake reset ECO). The copies in this folder were written by `make views-commit` on the build that made eco-07, and the sign-off of a clean checkout of commit c8fff80 wrote the same files again (sign-off's `rebuilt` check passed on it). The LEF equals that of releases 1.2 and 1.2.1. The Liberty values differ from release 1.2.1's by up to about 2 ps, and the `ring_clk` port delays now count from the new register `u_ring.ring_rst_qq`, the one nearest the mean arrival.
 
 | file | contents |
 |---|---|
