@@ -146,5 +146,7 @@ Not run or open
 - The ECO makes the whole detailed route again, so eco-07 is not eco-06 wire for wire.
 - The configuration faults show at no port at the rated clocks, so the testbench does not see them; ``make check-handshake`` probes them inside the RTL, outside the sign-off command.
 - The bench's seeds change only the initial state; ``statusphase`` runs one stimulus.
+- The six-cycle spacing of snapshots is checked across one-cycle ring resets only (``statusphase``). Across longer resets it rests on the reasoning of the Specification, and ``make check-handshake`` sees the order of the captures in ``statusring``'s resets of 1 to 40 cycles.
+- ``make signoff SIGNOFF_VARIANT=status`` no longer signs off eco-06, since the copy takes both patches; eco-06's sign-off configuration is at commit 8b47cde.
 - ``eco/handshake_reset.tcl`` repeats the preamble and an assertion procedure of ``eco/status_ack.tcl`` (``duplicates``). Sharing them would change an input of the status ECO's stage and redo the released layout.
 - The status bound at ring periods other than 10 ns rests on local Verilator runs, not on a sign-off check.
