@@ -273,7 +273,7 @@ Two faults were reported against the signed-off design of release 1.2, each with
 Fault found in release 1.2.1
 ----------------------------
 
-One fault was reported against release 1.2.1 with its failing case. It is repaired in release 1.2.2 by the handshake reset ECO (``eco/ring_hold.patch``, ``eco/ring_hold.tcl``, runs/eco-07.rst).
+One fault was reported against release 1.2.1 with its failing case. It is repaired in release 1.2.2 by the handshake reset ECO (``eco/handshake_reset.patch``, ``eco/handshake_reset.tcl``, runs/eco-07.rst).
 
 .. list-table::
    :header-rows: 1

@@ -449,7 +449,7 @@ The idle ratio is measured at the typical corner on the routed netlist with extr
 Hand-off views
 --------------
 
-``make views`` writes the views from the routed database of the signed-off variant (``SIGNOFF_VARIANT``, ``eco2`` by default) into ``build/views``.
+``make views`` writes the views from the routed database of the signed-off variant (``SIGNOFF_VARIANT``, ``handshake`` by default) into ``build/views``.
 
 .. list-table::
    :header-rows: 1

@@ -360,7 +360,7 @@ Reload request. A core reset sets ``reload_req``, and the next capture clears it
 
 Status to the ring. The core counts each ``mop_`` and ``vop_`` handshake a cycle after it. It loads a snapshot of both counters into ``status_data`` only when ``status_req`` and its synchronized acknowledge are both low, so each value is held for a full round trip. The ring copies the snapshot into ``MROWS`` and ``VOPS`` when it sees the request. A new snapshot reaches the ring about every 67 ns, and the ring captures it up to three ring cycles after it is loaded, so a read returns a value that the counter held up to about 9 ring periods plus 6 core periods earlier (97 ns at 10 ns). A status counter may change every core cycle, and the ring still captures only held values.
 
-A ring reset forces the ring side of both handshakes, and holds it one ``ring_clk`` edge longer than the other ring registers through a second reset register, ``ring_rst_qq``. From the first edge after the edge that samples ``ring_rst_n`` low to the first edge after the edge that samples it high again, ``cfg_req`` is held low with a send pending, ``status_ack`` is held high, and ``MROWS`` and ``VOPS`` are held at zero. The core follows a forced request or acknowledge within two ``clk`` edges of its synchronizer and one of logic, well inside a ring period, so every sample that the ring side's synchronizers pass on after the reset was taken once the core had seen the forced value. Without the extra edge, a reset of one edge leaves the second synchronizer stage holding a sample from before the reset while the first holds one from during it, and the ring side would act on the older one.
+A ring reset forces the ring side of both handshakes, and holds it one ``ring_clk`` edge longer than the other ring registers through a second reset register, ``ring_rst_qq``. From the first edge after the edge that samples ``ring_rst_n`` low to the first edge after the edge that samples it high again, ``cfg_req`` is held low with a send pending, ``status_ack`` is held high, and ``MROWS`` and ``VOPS`` are held at zero. The first sample that the ring side acts on after the reset is taken at the edge that applies the forced values and can still show a request or acknowledge that the core raised before the reset. Such a sample can only hold the status acknowledge high, or a send back, for one more edge. The core follows a forced request or acknowledge within two ``clk`` edges of its synchronizer and one of logic, well inside a ring period, so every later sample was taken once the core had seen the forced value. Without the extra edge, a reset of one edge leaves the second synchronizer stage holding a sample from before the reset while the first holds one from during it, and the ring side would act on the older one.
 
 For the status crossing the core sees the acknowledge high, withdraws a request that it made before or during the reset and loads no snapshot. After the reset the acknowledge follows the synchronized request again, so it falls once the withdrawn request has crossed, and only then does the core load a snapshot and raise its request. The first capture after a ring reset is therefore of a snapshot loaded after the release whose own request has crossed, so successive captures stay at least six ring cycles apart at every length and phase of the reset. The withdrawn request, the falling acknowledge and the new request each cross in up to three cycles of the receiving clock, so the capture follows the release within 12 ring cycles. A cleared acknowledge would let the ring side capture a request that the core had raised while the ring was held in reset, with a snapshot as old as the reset is long.
 
@@ -616,7 +616,7 @@ The reference model reproduces the order and content of everything that leaves t
    * - ``random``
      - random traffic on every port under the scoreboard rule, with resets of both domains, seeded by ``+seed``
 
-The twelve runs are ``workload``, ``latency,samebank,workload_unpaced``, ``backpressure,fullqueue``, ``hazard``, ``core_reset,reload``, ``statusreset``, ``ring_reset``, ``ring,ringchain``, ``tiles``, ``timing,aging``, ``sleep,wbissue`` and ``random`` with ``+seed=1``. The ECOs' testbench (``eco/status_ack.patch`` and ``eco/ring_hold.patch``) runs ``ring_reset,statusring,statusphase`` in place of ``ring_reset``. Its model takes the status bound and the time after a ring reset in which zero may be read from the clock periods, and its ring clock period is set by ``+ring_period_ns`` (10 ns by default).
+The twelve runs are ``workload``, ``latency,samebank,workload_unpaced``, ``backpressure,fullqueue``, ``hazard``, ``core_reset,reload``, ``statusreset``, ``ring_reset``, ``ring,ringchain``, ``tiles``, ``timing,aging``, ``sleep,wbissue`` and ``random`` with ``+seed=1``. The ECOs' testbench (``eco/status_ack.patch`` and ``eco/handshake_reset.patch``) runs ``ring_reset,statusring,statusphase`` in place of ``ring_reset``. Its model takes the status bound and the time after a ring reset in which zero may be read from the clock periods, and its ring clock period is set by ``+ring_period_ns`` (10 ns by default).
 
 The testbench reaches only the ports, and at the rated clocks the configuration handshake shows no fault at them. ``make check-handshake`` therefore builds the ECOs' RTL and testbench with two probes bound inside and runs the twelve runs. It fails when the ring side lowers ``cfg_req`` on an acknowledge sampled no later than the edge that raised the request, or captures a status snapshot whose request rose after the synchronizer sample that captures it, outside the ring side's reset.
 

@@ -10,7 +10,7 @@ The picture shows the wiring of the signed-off routed design of eco-07 on M4 (bl
 
 ## Status
 
-Release 1.2.2 (commit 1de89c5) is **signed off** at 850 MHz. Its layout is eco-07: release 1.2.1's layout, eco-06, with the handshake reset ECO, which keeps both clock-domain crossing handshakes in step across a reset of either side (Specification, section Configuration ring). After a one-cycle ring reset at one phase of the status handshake, release 1.2.1's ring side acted on a synchronizer sample from before the reset and then captured a status snapshot every second ring cycle. The ECO holds the ring side of both handshakes in reset for one more `ring_clk` edge, through a new register `u_ring.ring_rst_qq`, and takes the reset off the core's configuration acknowledge, whose clearing by a core reset gave one configuration request two acknowledges. It is a patch to a copy of the RTL, testbench and model (`eco/handshake_reset.patch`, applied after `eco/status_ack.patch`) and a script on eco-06's routed database (`eco/handshake_reset.tcl`). The script adds a scan flop in chain 11, an inverter and an AND gate, moves 19 reset inputs of the ring side's handshake logic and the reset input of `cfg_ack`'s gate, and makes the whole detailed route again from the guides. `signoff/apricot_handshake.toml` signs it off against the synthesis of the patched RTL, with a `[frozen]` table that holds the ports, pins, outline, clock tree (the new register excepted) and placement to eco-06. Release 1.2's RTL, testbench and scripts stay unchanged, so `make eco2` still builds eco-05b and `make status` eco-06 (`runs/eco-07.rst`).
+Release 1.2.2 (commit 1de89c5) is **signed off** at 850 MHz. Its layout is eco-07: release 1.2.1's layout, eco-06, with the handshake reset ECO, which keeps both clock-domain crossing handshakes in step across a reset of either side (Specification, section Configuration ring). The ECO holds the ring side of both handshakes in reset for one more `ring_clk` edge, through a new register `u_ring.ring_rst_qq`, and takes the reset off the core's configuration acknowledge, so that a core reset cannot make the core acknowledge one configuration request twice. It is a patch to a copy of the RTL, testbench and model (`eco/handshake_reset.patch`, applied after `eco/status_ack.patch`) and a script on eco-06's routed database (`eco/handshake_reset.tcl`). The script adds a scan flop in chain 11, an inverter and an AND gate, moves 19 reset inputs of the ring side's handshake logic and the reset input of `cfg_ack`'s gate, and makes the whole detailed route again from the guides. `signoff/apricot_handshake.toml` signs it off against the synthesis of the patched RTL, with a `[frozen]` table that holds the ports, pins, outline, clock tree (the new register excepted) and placement to eco-06. Release 1.2's RTL, testbench and scripts stay unchanged, so `make eco2` still builds eco-05b and `make status` eco-06 (`runs/eco-07.rst`).
 
 `make signoff` in a clean checkout of commit c8fff80, with its build folder linked to the build that made eco-07, kept every stage by its content hash, wrote the hand-off views again and printed
 
